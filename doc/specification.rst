@@ -1,0 +1,547 @@
+Albizia-DEMOD specification
+===========================
+
+``demod_slice`` demodulates bursts of quaternary 2RC CPM symbols at modulation
+index 1/4 without a carrier phase reference, and decodes the outer rate-1/2
+convolutional code by iterating between a 16-state soft-in soft-out (SISO)
+demodulator and a four-state SISO decoder through an interleaver. Bursts arrive
+from the channelizer on a 32-bit valid/ready stream, one symbol a beat, and the
+decoded bits leave on a 32-bit valid/ready stream to the frame assembler. An
+AHB-Lite slave on the fabric clock holds the waveform table, the iteration count
+and the status. The block is one flat hardened macro in sky130hd with eight kit
+SRAMs, and the chip carries four copies.
+
+The ports, registers, resets and the outcome of every request that can meet
+another are given in the interface description. This document gives the
+arithmetic that the reference model and the RTL share bit for bit, the schedules,
+the memory maps, the floorplan and the clocking.
+
+Parameters
+----------
+
+=========================== ======================================================
+Item                        Value
+=========================== ======================================================
+Core clock                  ``clk_core``, 12.5 ns (80 MHz)
+Fabric clock                ``clk_fabric``, 20 ns (50 MHz), asynchronous
+Scan shift                  both clocks at 40 ns (25 MHz)
+Timing modes                ``func`` and ``shift``
+Burst length N              16 to 1,024 symbols
+Information bits K          N - 2
+Iterations                  1 to 8, 4 after reset
+State lanes ``LANES``       4 (2 also builds)
+Trellis step                16 / ``LANES`` cycles
+Demodulator window          48 steps
+Decoder window              64 steps
+Latency budget              44,000 core cycles for N = 1,024 and four iterations
+=========================== ======================================================
+
+Number formats
+--------------
+
+All quantities are two's complement integers. ``floor(x / 2^k)`` is an arithmetic
+shift right by k. ``sat_n(x)`` clamps x to the n-bit signed range
+[-2^(n-1), 2^(n-1) - 1]. ``sat127(x)`` clamps to [-127, 127]. ``wrap_n(x)`` is x
+modulo 2^n, kept as an n-bit pattern.
+
+Modulo metrics are compared as follows. For two n-bit metric patterns x and y,
+x is at least y when ``wrap_n(x - y)`` is below 2^(n-1). This is exact while all
+metrics that are compared lie within 2^(n-1) of each other, which the spread
+bounds below guarantee.
+
+Transmitter
+-----------
+
+The reference model builds its test bursts with this transmitter, and the
+receiver is defined against it.
+
+Outer code
+~~~~~~~~~~
+
+K information bits u(0) to u(K-1) are followed by two zero tail bits, so that
+the encoder runs N = K + 2 steps and ends in state 0. The encoder state before
+step i is (u(i-1), u(i-2)), zero at the start. Step i emits two coded bits:
+
+- v(2i) = u(i) xor u(i-1) xor u(i-2) (generator 7 octal),
+- v(2i+1) = u(i) xor u(i-2) (generator 5 octal).
+
+The 2N coded bits v(0) to v(2N-1) are in natural order, the decoder's order.
+
+Interleaver
+~~~~~~~~~~~
+
+The interleaver is a pruned row-column block interleaver of 32 columns.
+
+- R = ceil(2N / 32) rows, F = 2N - 32 (R - 1) entries in the last row (2 to 32).
+- Natural position j lies in row j div 32 and column j mod 32.
+- The columns are read in the order c(m) = bitrev5(m) for m = 0 to 31, where
+  bitrev5 reverses the five bits of m.
+- Column c holds R entries when c < F, else R - 1.
+- The interleaved sequence lists, for m = 0 to 31, the positions 32 r + c(m) for
+  r = 0 to rows(c(m)) - 1.
+
+``ilv(t)`` is the natural position of interleaved position t, for t = 0 to
+2N - 1. A counter pair (m, r) steps through it forwards or backwards, and skips
+at most one position in each column (row R - 1 of a column at or beyond F).
+
+The interleaved bits x(t) = v(ilv(t)) are mapped two to a symbol:
+symbol n carries x(2n) as its high bit and x(2n+1) as its low bit.
+
+Symbol mapping
+~~~~~~~~~~~~~~
+
+A symbol index a from 0 to 3 stands for the level 2a - 3 (-3, -1, +1, +3). The
+bits map to the index in Gray order:
+
+========== ========== =========== =======
+high bit   low bit    index a     level
+========== ========== =========== =======
+0          0          0           -3
+0          1          1           -1
+1          1          2           +1
+1          0          3           +3
+========== ========== =========== =======
+
+Modulation and channel
+~~~~~~~~~~~~~~~~~~~~~~
+
+The phase is phi(t) = 2 pi h sum over n of level(n) q(t - nT), h = 1/4, with the
+2RC phase pulse q(t) = t / (4T) - sin(pi t / T) / (4 pi) for 0 <= t <= 2T, 0 before
+and 1/2 after. The two symbols before the burst are taken as index 0, and the
+phase before them as zero. Two samples are taken in each symbol, at t = nT + T/4 and nT + 3T/4. The
+model's channel applies amplitude 64, a carrier phase offset, a frequency error
+and complex white Gaussian noise, and rounds and clamps each component to 8 bits.
+
+Beat n of the input stream carries symbol n as ``smp_data`` = {Q1, I1, Q0, I0},
+with I0 in bits 7:0: sample 0 is (I0, Q0) at nT + T/4 and sample 1 is (I1, Q1) at
+nT + 3T/4.
+
+Waveform table
+--------------
+
+The table holds 16 waveforms w(a, b), one for each pair of the current symbol a
+and the previous symbol b, at entry 4a + b. Each entry is one 32-bit word packed
+like a sample beat, {wQ1, wI1, wQ0, wI0}. The reset values are the nominal
+2RC waveforms at h = 1/4, rounded from 127 exp(j psi) with
+psi = 2 pi h ((2a-3) q(tau) + (2b-3) q(tau + T)) at tau = T/4 and 3T/4:
+
+===== === === ====== ====== ====== ====== ================
+Entry a   b   wI0    wQ0    wI1    wQ1    Reset value
+===== === === ====== ====== ====== ====== ================
+0     0   0   -25    -125   -125   -25    ``0xE78383E7``
+1     0   1   104    -73    22     -125   ``0x8316B768``
+2     0   2   108    66     125    20     ``0x147D426C``
+3     0   3   -17    126    -17    126    ``0x7EEF7EEF``
+4     1   0   -22    -125   -104   -73    ``0xB79883EA``
+5     1   1   106    -71    71     -106   ``0x9647B96A``
+6     1   2   107    68     107    68     ``0x446B446B``
+7     1   3   -20    125    -66    108    ``0x6CBE7DEC``
+8     2   0   -20    -125   -66    -108   ``0x94BE83EC``
+9     2   1   107    -68    107    -68    ``0xBC6BBC6B``
+10    2   2   106    71     71     106    ``0x6A47476A``
+11    2   3   -22    125    -104   73     ``0x49987DEA``
+12    3   0   -17    -126   -17    -126   ``0x82EF82EF``
+13    3   1   108    -66    125    -20    ``0xEC7DBE6C``
+14    3   2   104    73     22     125    ``0x7D164968``
+15    3   3   -25    125    -125   25     ``0x19837DE7``
+===== === === ====== ====== ====== ====== ================
+
+Correlator
+----------
+
+For symbol n and waveform (a, b), with r the two received samples:
+
+- zr(n, a, b) = floor((I0 wI0 + Q0 wQ0 + I1 wI1 + Q1 wQ1) / 512)
+- zi(n, a, b) = floor((Q0 wI0 - I0 wQ0 + Q1 wI1 - I1 wQ1) / 512)
+
+The sums lie within [-65,536, 65,536], so zr and zi lie within [-128, 128] and are
+held as 9-bit signed values with no saturation. The correlator works one step
+ahead of the lanes and writes the 16 correlations of the next symbol into one
+half of a ping-pong register file while the lanes read the other half. It also
+fetches the two a-priori LLRs of that symbol.
+
+Trellis
+-------
+
+The state after symbol n is s = (a(n), a(n-1)), the pair of the last two symbol
+indices, numbered 4a + b. State (a, b) has the four predecessors (b, x) and the
+four successors (y, a), x and y from 0 to 3. Every branch into (a, b) uses the
+correlation with waveform (a, b). Time point n lies before symbol n, so symbol n
+takes the trellis from time point n to n + 1, and a burst has time points 0 to N.
+
+Each survivor carries a phase reference p = (pr, pi), a leaky sum of its past
+correlations. Between time points n and n + 1 the carrier phase of the path
+advances by (2x - 3) pi / 4, where x = a(n-1) is the second index of the
+predecessor (b, x). The reference of the predecessor is therefore rotated by that
+odd multiple of pi/4 and scaled by the leak factor before it is used or updated.
+
+Rotated reference
+~~~~~~~~~~~~~~~~~
+
+For a reference (pr, pi) of predecessor (b, x), let s = pr + pi and d = pr - pi,
+and S = floor(17 s / 32), D = floor(17 d / 32). The rotated and scaled reference
+(qr, qi) is:
+
+==== ================ ========== ==========
+x    rotation         qr         qi
+==== ================ ========== ==========
+0    -3 pi / 4        -D         -S
+1    -pi / 4          S          -D
+2    +pi / 4          D          S
+3    +3 pi / 4        -S         D
+==== ================ ========== ==========
+
+The scale 17/32 is the leak factor 0.751 divided by the square root of 2. qr and
+qi lie within [-271, 271] and are held as 10-bit signed values.
+
+Branch metric
+~~~~~~~~~~~~~
+
+The branch from predecessor P = (b, x) into state (a, b) at symbol n has
+
+    g(n, a, P) = floor((zr(n, a, b) qr(P) + zi(n, a, b) qi(P)) / 64) + ap(n, a)
+
+where (qr, qi) is the rotated reference of P at time point n, and ap(n, a) is the
+a-priori metric of symbol index a:
+
+    ap(n, a) = hi(a) La(2n) + lo(a) La(2n+1)
+
+hi(a) and lo(a) are the Gray bits of a, and La(t) is the a-priori LLR of
+interleaved bit t, read from the LLR banks (the decoder's extrinsic output of the
+previous iteration, and 0 in the first iteration). LLRs are log(P(1) / P(0)) in
+units of 1/8 nat, held as 8-bit values within [-127, 127]. The channel part lies
+within [-1,084, 1,084] and ap within [-254, 254].
+
+The correlation term needs no saturation, so the lanes can hand the products
+over in carry-save form and resolve them in the next stage's add. The floor of the
+sum over 64 equals the upper bits of one full-width add in which the metric and
+the a-priori term enter six places up.
+
+max* and its correction
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The correction table is T = {5, 3, 2, 1, 1, 0, 0, 0}, indexed by min(d div 4, 7)
+for a non-negative difference d. It approximates 8 ln(1 + exp(-d / 8)).
+
+- max*2(x, y) = max(x, y) + T(|x - y|).
+- max*4(c0, c1, c2, c3) = m + T(m - m2), where m is the largest candidate and m2 the
+  largest of the other three. Ties take the lowest index as the winner, which
+  only matters for the survivor's reference.
+
+Forward recursion
+~~~~~~~~~~~~~~~~~
+
+Forward metrics A are 14-bit modulo values. At time point 0, A(0, s) = 0 and the
+reference p(0, s) = (0, 0) for every state. For symbol n and state (a, b), with
+candidates c(x) = wrap14(A(n, (b, x)) + g(n, a, (b, x))):
+
+- A(n+1, (a, b)) = wrap14(max*4(c(0), c(1), c(2), c(3))), compared modulo 2^14;
+- x* is the winning index;
+- pr(n+1, (a, b)) = sat9(qr((b, x*)) + zr(n, a, b)), and pi likewise with qi and zi.
+
+The correction of a step is only needed when the state is used as a predecessor,
+so the lanes may carry it as an addend into the next step's add.
+
+Backward recursion
+~~~~~~~~~~~~~~~~~~
+
+Backward metrics B are 14-bit modulo values. For symbol n and state P = (b, x)
+at time point n, the successors are (a, b) for a = 0 to 3, and the branch metrics
+use the forward reference of P at time point n, read from the window ring:
+
+- e(a) = wrap14(B(n+1, (a, b)) + g(n, a, P));
+- B(n, P) = wrap14(max*4(e(0), e(1), e(2), e(3))).
+
+The backward recursion shares the lanes' branch-metric arithmetic with the
+forward recursion.
+
+Metric width
+~~~~~~~~~~~~
+
+Any state reaches any other in two steps, so after two steps every metric lies
+within two branch-metric ranges and two corrections of the largest. The branch
+metric spans 2 x 1,084 + 2 x 254 = 2,676, and the correction adds at most 5, so the
+spread of the 16 forward or backward metrics is at most 2 x 2,681 = 5,362. The
+modulo compare needs a spread below 2^(n-1), so n = 14 (8,192) leaves a margin of
+1.5. An 8-bit metric would wrap after a spread of 128, which a single strong
+branch exceeds. The candidates of one compare lie within 5,362 + 2,676 of each
+other, also below 8,192. The reference model measures the spread over its cases
+and asserts the bound.
+
+LLR unit
+~~~~~~~~
+
+The LLR unit runs beside the backward recursion. For symbol n, every branch from
+P = (b, x) into (a, b) has the relative branch sum
+
+    t(P, a) = sext14(wrap14(A(n, P) - A(n, (0,0)))) + sext14(wrap14(e(a) - B(n+1, (0,0))))
+
+where e(a) is the backward candidate above and sext14 reads a 14-bit pattern as
+signed. Both terms lie within the 14-bit range, so t fits 16 bits. The symbol
+metric of index a is M(a) = the maximum of t(P, a) over the 16 predecessors
+(max-log, no correction). The a-posteriori bit LLRs and the extrinsic output are:
+
+- Lhi = max(M(2), M(3)) - max(M(0), M(1)), and Le(2n) = sat127(Lhi - La(2n));
+- Llo = max(M(1), M(2)) - max(M(0), M(3)), and Le(2n+1) = sat127(Llo - La(2n+1)).
+
+Le replaces La in place in the LLR banks, at the natural positions ilv(2n) and
+ilv(2n+1).
+
+Windows and the metric banks
+----------------------------
+
+Each iteration runs the demodulator over the burst in windows of 48 symbols.
+Window w covers symbols 48w to min(48w + 47, N - 1), so a burst has
+W = ceil(N / 48) windows, at most 22. For each window the lanes run the forward
+recursion over the window, then the backward recursion over the same window,
+and then turn around to the next window.
+
+- The forward pass of window w starts from A(48w) and the reference p(48w) in the
+  state registers, and writes A(n) and p(n) for the window's time points into the
+  ring. At time point 0 the start values are written to the ring first.
+- The backward pass of window w starts from the boundary metric B(48w + 48): zero
+  for every state in the first iteration and for the last window, else the value
+  that the previous iteration's backward pass stored.
+- At the end of the backward pass of window w (w > 0), B(48w) is stored as the
+  boundary metric of window w - 1 for the next iteration.
+- The forward pass of window w + 1 restarts from time point 48w + 48, which the
+  backward pass has overwritten in the state registers, so its metrics and
+  references are read back from the ring at the turnaround.
+
+Metric bank map
+~~~~~~~~~~~~~~~
+
+State (a, b) belongs to bank (a + b) mod 4, at index a within the bank. Every
+cycle of both schedules touches each bank at most once.
+
+=============== ============================================================
+Words           Use
+=============== ============================================================
+0 to 195        Demodulator ring: time point n in slot n mod 49, word
+                4 (n mod 49) + a. Bits 31:18 A, bits 17:9 pr, bits 8:0 pi.
+196 to 239      Demodulator boundary metrics: boundary of window w (its
+                B(48w + 48)) at words 196 + 2w and 197 + 2w. Word 196 + 2w
+                holds index 0 in bits 15:0 and index 1 in bits 31:16, word
+                197 + 2w indices 2 and 3. Each 16-bit field holds the 14-bit
+                metric sign-extended.
+240 to 255      Decoder boundary metrics (see Decoder).
+=============== ============================================================
+
+The ring holds 49 time points, a window and its start point, so a window's
+forward pass never overwrites its own start point.
+
+Step schedules
+~~~~~~~~~~~~~~
+
+State (a, b) runs on lane (a + b) mod ``LANES``. A lane is a two-stage pipeline
+inside the recursion loop: stage 1 selects the predecessors' (or successors')
+metrics and references from the state registers and forms the branch metrics in
+carry-save form, and stage 2 adds, compares, selects, updates the reference, and
+writes the state registers and the metric bank. A state that stage 2 writes at the
+end of cycle c can be read by stage 1 in cycle c + 2. State registers are
+ping-ponged by step parity.
+
+At 4 lanes a step takes four cycles. The forward schedule ends each step with one
+whole row (3, x), and the next step's first cycle reads only rows 0 to 2. The
+backward schedule is its transpose, and ends each step with column (x, 3).
+
+======== ============================== ==============================
+Cycle    Forward (lanes 0, 1, 2, 3)     Backward (lanes 0, 1, 2, 3)
+======== ============================== ==============================
+0        (0,0) (0,1) (1,1) (1,2)        (0,0) (1,0) (1,1) (2,1)
+1        (1,3) (1,0) (0,2) (0,3)        (3,1) (0,1) (2,0) (3,0)
+2        (2,2) (2,3) (2,0) (2,1)        (2,2) (3,2) (0,2) (1,2)
+3        (3,1) (3,2) (3,3) (3,0)        (1,3) (2,3) (3,3) (0,3)
+======== ============================== ==============================
+
+In the forward cycle 0, the states read rows 0, 1 and 2, written in cycles 0 to 2
+of the previous step and ready two cycles later. Row 3, written in cycle 3, is
+first read in cycle 1. The backward schedule has the same property for columns.
+
+At 2 lanes a step takes eight cycles. Each 4-lane cycle c is split into cycle 2c,
+which runs its states on banks 0 and 1, and cycle 2c + 1, which runs those on
+banks 2 and 3. Lane 0 then alternates between banks 0 and 2, lane 1 between banks
+1 and 3, the last cycle of a forward step holds (3, 3) and (3, 0), two states of
+row 3, and the first two cycles of the next step read rows 0 to 2 only.
+
+An assertion in the lanes checks that no lane reads a state register that has
+not been written in the current step, so every testbench run checks the
+schedule.
+
+Turnarounds
+~~~~~~~~~~~
+
+A turnaround from forward to backward loads the window's boundary metrics (two
+words a bank), and one from backward to forward reloads the start point from the
+ring (four words a bank). Each takes at most 16 cycles, including the lanes' and
+the correlator's pipeline fill.
+
+Decoder
+-------
+
+The decoder is a four-state log-MAP SISO of the outer code. Its state is
+sigma = 2 u(i-1) + u(i-2). From state sigma with input u, the next state is
+2u + u(i-1), and the coded bits are c1 = u xor u(i-1) xor u(i-2) and
+c2 = u xor u(i-2). Its channel inputs are the demodulator's extrinsic LLRs,
+L1(i) = Le(2i) and L2(i) = Le(2i+1) in natural order, read from bank 0 and bank 1
+at address i. The branch metric is
+
+    gd(i, sigma, u) = c1 L1(i) + c2 L2(i).
+
+Metrics are 12-bit modulo values, and the spread is at most
+2 x (508 + 5) = 1,026, within 2^11. Recursions use max*2:
+
+- alpha(0) = (0, -512, -512, -512); the encoder starts in state 0.
+- alpha(i+1, sigma') = max*2 over the two predecessors of
+  wrap12(alpha(i, sigma) + gd(i, sigma, u)); the predecessor with the lower
+  sigma comes first.
+- beta(N) = (0, -512, -512, -512); the tail ends in state 0.
+- beta(i, sigma) = max*2(wrap12(beta(i+1, next(sigma, 0)) + gd(i, sigma, 0)),
+  wrap12(beta(i+1, next(sigma, 1)) + gd(i, sigma, 1))).
+
+Windows of 64 steps: window v covers steps 64v to min(64v + 63, N - 1). The
+forward recursion of window v + 1 runs beside the backward recursion of window v,
+one step a cycle each. The forward pass stores, for each step i of window v, the
+word {L1(i), alpha(i, 1), alpha(i, 0)} in bank 2 (v mod 2) and
+{L2(i), alpha(i, 3), alpha(i, 2)} in bank 2 (v mod 2) + 1, at address i mod 64,
+with L in bits 31:24 and the metrics in 23:12 and 11:0. The backward pass of
+window v starts from beta(64v + 64): beta(N) for the last window, zero for every
+state in the first iteration, else the value that the previous iteration stored.
+At its end it stores beta(64v) as the boundary of window v - 1: in banks 0 and 1
+for v - 1 even, 2 and 3 for v - 1 odd, at address 240 + ((v - 1) div 2), with
+sigma 0 and 1 in the first bank and 2 and 3 in the second, each 12-bit metric
+sign-extended into a 16-bit field. Boundary words are read and written between
+windows.
+
+Outputs of step i, with the relative branch sum
+td(sigma, u) = sext12(wrap12(alpha(i, sigma) - alpha(i, 0))) + gd(i, sigma, u)
++ sext12(wrap12(beta(i+1, next(sigma, u)) - beta(i+1, 0))):
+
+- APP(c1) = max over branches with c1 = 1 of td, minus max over c1 = 0
+  (max-log); APP(c2) likewise.
+- Extrinsic Le'(2i) = sat127(APP(c1) - L1(i)) and Le'(2i+1) = sat127(APP(c2) -
+  L2(i)), written in place, except in the last iteration.
+- In the last iteration, the decision u(i) is 1 when the maximum of td over
+  u = 1 exceeds the maximum over u = 0, else 0, for i < K.
+
+The decoder needs at most one read and one write of each LLR bank in a cycle. It
+pauses between windows while the output packer has no room for a window's
+decisions.
+
+Output words
+------------
+
+Each burst leaves as a header word with ``dec_first`` high, then ceil(K / 32) data
+words, the last with ``dec_last`` high.
+
+======== ========================================================
+Bits     Header field
+======== ========================================================
+10:0     Burst length N in symbols
+21:11    Information bits K = N - 2
+25:22    Iterations run for this burst (1 to 8)
+31:26    Zero
+======== ========================================================
+
+Data word k holds u(32k) in bit 0 to u(32k + 31) in bit 31. Bits past K - 1 in the
+last word are zero. The header leaves when the last iteration's decoder pass
+starts, so a burst always begins with its header.
+
+Burst framing
+-------------
+
+A burst is a run of beats that starts with ``smp_first`` and ends with
+``smp_last``, of 16 to 1,024 beats. The input buffer writes beat n to sample
+address n. A burst that is complete and legal is handed to the sequencer. Every
+other case is dropped and counted in the drop counter:
+
+- a beat with ``smp_last`` at a length below 16, including a one-beat burst with
+  both flags: the burst is dropped, one count;
+- a beat with ``smp_first`` inside a burst: the burst so far is dropped, one
+  count, and the new burst starts with this beat;
+- a 1,025th beat without ``smp_last``: the burst is dropped, one count, and the
+  buffer discards beats up to and including the next beat with ``smp_last``,
+  with no further count, unless a beat with ``smp_first`` comes first, which
+  starts a new burst;
+- a beat outside a burst without ``smp_first``: discarded, one count.
+
+Sequencing and overlap
+----------------------
+
+The sequencer latches the iteration count when a burst has loaded, then runs for
+each iteration a demodulator pass and a decoder pass. The first iteration reads
+no a-priori LLRs (they are taken as zero). While the last decoder pass of a burst
+runs, the sample buffer is free, so the next burst loads. The block is busy from
+the first accepted beat of a burst until the last decoder pass of the last burst
+has ended.
+
+Cycle budget
+------------
+
+============================================================ =========
+Phase, N = 1,024, four iterations, 4 lanes                   Cycles
+============================================================ =========
+Load                                                         1,024
+Demodulator pass: 2 x 1,024 x 4, plus 22 x 2 turnarounds     8,896
+of up to 16
+Decoder pass: 1,024 steps, one window of fill, 17 window     1,190
+turnarounds of about 2, pipeline
+Four iterations                                              40,344
+Output drain and control                                     140
+Total                                                        41,508
+============================================================ =========
+
+The budget is 44,000. At 2 lanes a demodulator pass takes about 17,100 cycles and
+the budget is missed, so 2 lanes serve only the size count.
+
+Floorplan
+---------
+
+The die is a rectangle at 4:3 with 45% utilization over the core, counting
+standard cells, taps and macros. The first estimate is 2.55 by 1.91 mm, and the
+outline is fixed at RTL freeze from the routed cell area of the first full pass.
+Data flows from west to east: the sample banks and input buffer on the west, the
+correlator, lanes, state registers, LLR unit and sequencer in the middle between
+the metric banks (banks 0 and 1 above, 2 and 3 below), and the decoder and output
+packer on the east between the LLR banks. The AHB bridge, register file and reset
+logic sit in a south band. Channels between macros are at least 60 um, with
+10 um halos. Each macro is turned so that the pins of the port that it uses face
+the logic. Samples enter on the west edge, decoded data leaves on the east edge,
+AHB, clocks and resets are on the south edge with ``clk_core`` at its centre, and
+the scan ports are on the north edge in the gaps between macros. Signals use met1
+to met4, and power uses met4 and met5.
+
+Clocking
+--------
+
+``clk_core`` enters at the south centre and drives a tree whose trunks and
+branches above the leaf level run on met3 and met4 at double width and spacing.
+The insertion delay over every ``clk_core`` register and SRAM clock pin is at
+most 3.5 ns and the skew at most 0.6 ns, at the slow corner with the late derates.
+The tree's own spread is budgeted at 0.3 ns. Clock gates with a test enable
+cover the lanes, the correlator, the decoder, the waveform table writes and the
+output packer. ``clk_fabric`` clocks only the AHB bridge.
+
+Power
+-----
+
+The grid has met1 rails and met4 and met5 straps, and the block's power pins are
+its met5 straps. The static drop is at most 3% of each rail, with 3 mW for each
+SRAM.
+
+Test
+----
+
+Full scan uses eight chains, stitched by location after global placement.
+Chains 0 to 6 hold the ``clk_core`` flops and are balanced, and chain 7 holds the
+``clk_fabric`` flops. No chain ends on a synchronizer's first stage. ``scan_en``
+enables every clock gate, and ``test_mode`` bypasses the core reset synchronizer.
+
+Long-life set-up
+----------------
+
+Timing is signed off at ss, 1.60 V, 100 C, with a 6% late derate on cell delays
+for end-of-life aging on top of 5% OCV, and hold also at the fast corner. The
+maximum transition is 0.75 ns on data nets and 0.40 ns on clock nets. A build
+script derives these settings from the installed kit and stops if any would be
+looser than the kit's own.
