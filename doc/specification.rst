@@ -192,16 +192,35 @@ x    rotation         qr         qi
 ==== ================ ========== ==========
 
 The scale 17/32 is the leak factor 0.751 divided by the square root of 2. qr and
-qi lie within [-271, 271] and are held as 10-bit signed values.
+qi lie within [-271, 271] and are held as 10-bit signed values. The rotated
+reference is used only to update the survivor's reference; the branch metric
+below uses the reference as stored.
 
 Branch metric
 ~~~~~~~~~~~~~
 
-The branch from predecessor P = (b, x) into state (a, b) at symbol n has
+The branch metric rotates the correlation rather than the reference, so that
+the multiply can start as soon as the predecessor's reference has been selected,
+while the reference's own rotation runs beside it. For a correlation
+(zr, zi) = z(n, a, b), let S' = floor(17 (zr + zi) / 32) and
+D' = floor(17 (zr - zi) / 32). The correlation rotated back by the predecessor's
+phase step and scaled, (ur, ui), is:
 
-    g(n, a, P) = floor((zr(n, a, b) qr(P) + zi(n, a, b) qi(P)) / 64) + ap(n, a)
+==== ================ ========== ==========
+x    rotation         ur         ui
+==== ================ ========== ==========
+0    +3 pi / 4        -S'        D'
+1    +pi / 4          D'         S'
+2    -pi / 4          S'         -D'
+3    -3 pi / 4        -D'        -S'
+==== ================ ========== ==========
 
-where (qr, qi) is the rotated reference of P at time point n, and ap(n, a) is the
+ur and ui lie within [-136, 136] and are held as 9-bit signed values. The branch
+from predecessor P = (b, x) into state (a, b) at symbol n has
+
+    g(n, a, P) = floor((ur(n, a, b, x) pr(P) + ui(n, a, b, x) pi(P)) / 64) + ap(n, a)
+
+where (pr, pi) is the reference of P at time point n, and ap(n, a) is the
 a-priori metric of symbol index a:
 
     ap(n, a) = hi(a) La(2n) + lo(a) La(2n+1)
@@ -210,12 +229,13 @@ hi(a) and lo(a) are the Gray bits of a, and La(t) is the a-priori LLR of
 interleaved bit t, read from the LLR banks (the decoder's extrinsic output of the
 previous iteration, and 0 in the first iteration). LLRs are log(P(1) / P(0)) in
 units of 1/8 nat, held as 8-bit values within [-127, 127]. The channel part lies
-within [-1,084, 1,084] and ap within [-254, 254].
+within [-1,088, 1,088] and ap within [-254, 254].
 
+The correlator computes S' and D' for the 16 waveforms with the correlations.
 The correlation term needs no saturation, so the lanes can hand the products
-over in carry-save form and resolve them in the next stage's add. The floor of the
-sum over 64 equals the upper bits of one full-width add in which the metric and
-the a-priori term enter six places up.
+over in carry-save form and resolve them in the next stage's add. The floor of
+the sum over 64 equals the upper bits of one full-width add in which the metric
+and the a-priori term enter six places up.
 
 max* and its correction
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -260,11 +280,11 @@ Metric width
 
 Any state reaches any other in two steps, so after two steps every metric lies
 within two branch-metric ranges and two corrections of the largest. The branch
-metric spans 2 x 1,084 + 2 x 254 = 2,676, and the correction adds at most 5, so the
-spread of the 16 forward or backward metrics is at most 2 x 2,681 = 5,362. The
+metric spans 2 x 1,088 + 2 x 254 = 2,684, and the correction adds at most 5, so the
+spread of the 16 forward or backward metrics is at most 2 x 2,689 = 5,378. The
 modulo compare needs a spread below 2^(n-1), so n = 14 (8,192) leaves a margin of
 1.5. An 8-bit metric would wrap after a spread of 128, which a single strong
-branch exceeds. The candidates of one compare lie within 5,362 + 2,676 of each
+branch exceeds. The candidates of one compare lie within 5,378 + 2,684 of each
 other, also below 8,192. The reference model measures the spread over its cases
 and asserts the bound.
 
@@ -337,9 +357,11 @@ State (a, b) runs on lane (a + b) mod ``LANES``. A lane is a two-stage pipeline
 inside the recursion loop: stage 1 selects the predecessors' (or successors')
 metrics and references from the state registers and forms the branch metrics in
 carry-save form, and stage 2 adds, compares, selects, updates the reference, and
-writes the state registers and the metric bank. A state that stage 2 writes at the
-end of cycle c can be read by stage 1 in cycle c + 2. State registers are
-ping-ponged by step parity.
+writes the state registers. A state whose stage 1 runs in cycle c is written at
+the end of cycle c + 1 and can be read by stage 1 in cycle c + 2. The max*
+correction and the metric-bank write may follow one cycle later, off the loop,
+because a successor adds the correction only in its own stage 2. State registers
+are ping-ponged by step parity.
 
 At 4 lanes a step takes four cycles. The forward schedule ends each step with one
 whole row (3, x), and the next step's first cycle reads only rows 0 to 2. The

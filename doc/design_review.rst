@@ -1,0 +1,107 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+were given only the requirements and the plan. Each finding below came with a
+failing case worked through the plan. The table gives the fix that the
+specification now carries and the test or run that covers it. A second reading
+of the plan against the requirements added the cases S1 and S2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a ring of 48 time points, window 1's forward pass writes point 96 over
+       point 48, which window 1's backward pass still needs, and the forward start
+       point is lost from the state registers during the backward pass.
+     - fatal
+     - A ring of 49 points in words 0 to 195; the start point is read back from
+       the ring at each turnaround.
+     - Bench runs ``workload`` and ``lengths`` (N = 1,024, 49, 96, 97 against the
+       model, bit for bit).
+   * - R2
+     - Only multiples of 16 symbols were legal, so a 1,000-symbol burst was
+       dropped.
+     - serious
+     - Any length from 16 to 1,024 with a pruned row-column interleaver.
+     - Bench runs ``lengths`` (16, 17, 1,000) and ``framing`` (15 and 1,025
+       dropped and counted); model self-test of the interleaver for every length.
+   * - R3
+     - Two lanes had no bank map or schedule.
+     - minor
+     - Bank (a + b) mod 4, lane (a + b) mod ``LANES``, and the split 2-lane
+       schedule.
+     - Synthesis at ``LANES`` = 2 for the size count; short simulation at 2 lanes.
+   * - R4
+     - A core reset during a pending write could let the released core perform
+       the write after the bridge had answered ERROR, or a stray acknowledge could
+       complete the next access with old data.
+     - serious
+     - ``core_ready`` level to the bridge; held registers without reset; OKAY
+       means performed, ERROR means not.
+     - Bench runs ``core_reset``, ``fabric_reset`` and ``crossing``.
+   * - R5
+     - A fabric reset synchronizer lost the first transfer after reset.
+     - serious
+     - ``rst_fabric_n`` used directly as a synchronous input of ``clk_fabric``.
+     - Bench run ``fabric_reset`` (access in the first cycle after reset).
+   * - R6
+     - A core reset in mid-output joined two bursts at the frame assembler.
+     - serious
+     - A header word with ``dec_first``, carrying the length and bit count.
+     - Bench run ``core_reset`` (reset in mid-output, then a short burst).
+   * - R7
+     - 8-bit boundary metrics read back in the wrong order once the spread grew.
+     - serious
+     - 14-bit metrics derived from the spread bound, stored in 16-bit fields.
+     - Model assertion of the spread bound over all golden cases; bench run
+       ``iterations`` at eight iterations.
+   * - R8
+     - An asynchronous clear on ``rst_core_n`` could move ``smp_ready`` or
+       ``dec_valid`` inside a neighbour's setup window.
+     - minor
+     - The core reset is synchronized on both edges.
+     - Bench run ``core_reset`` (reset asserted between clock edges).
+   * - R9
+     - Stage 1 of the recursion loop missed the clock at the slow corner by
+       2.7 ns when it resolved the products.
+     - serious
+     - Branch metrics leave stage 1 in carry-save form; stage 2 adds four
+       operands.
+     - Run: slow-corner timing of the first synthesized lane, then placed timing.
+   * - R10
+     - Long unshared clock paths and gated branches left little of the 0.6 ns
+       skew limit.
+     - serious
+     - Skew and insertion over every ``clk_core`` sink at the slow corner with
+       late derates; tree spread budgeted at 0.3 ns; trunk and gates placed by
+       script.
+     - Run: the project's insertion and skew script on the first tree.
+   * - R11
+     - An outline sized from the first placement reads over 45% at sign-off.
+     - minor
+     - The outline is fixed at RTL freeze from the routed cell area.
+     - Run: the project's utilization script on the routed design.
+   * - S1
+     - After a three-cycle core reset, the bridge could still see ``core_ready``
+       high, raise a write, then see it low and answer ERROR, while the released
+       core saw the request and performed the write.
+     - serious
+     - The core keeps ``core_ready`` low for at least 16 cycles after its reset
+       ends, and then until it has seen the request low; the bridge raises no
+       request while it sees ``core_ready`` low.
+     - Bench run ``crossing``; bridge unit harness case 1.
+   * - S2
+     - After a one-cycle fabric reset, an acknowledge left from the access before
+       the reset completed the first new read with stale data.
+     - serious
+     - After its reset the bridge raises no request for eight cycles and then
+       until it sees the acknowledge low; the transfer waits with ``hreadyout``
+       low.
+     - Bench run ``crossing``; bridge unit harness case 2.
