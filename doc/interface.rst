@@ -108,7 +108,9 @@ Address     Name      Access Reset        Fields
   clears ``HOLD``.
 - ``CTRL.HOLD`` is read by the input buffer between bursts. A burst whose first
   beat was accepted in or before the cycle in which the write is performed runs
-  to its end. Writes to ``CTRL`` are accepted while busy.
+  to its end. While the buffer discards the rest of an overlong burst, a beat
+  with ``smp_first`` still starts a new burst. Writes to ``CTRL`` are accepted
+  while busy.
 - ``BURSTS`` counts a burst when its last beat is accepted. ``DROPS`` counts as the
   specification's burst framing section says.
 - The iteration count of a burst is taken from ``ITER`` when its last beat is
@@ -129,7 +131,10 @@ cycles, the first with ``hreadyout`` low. ``hrdata`` is valid in the last cycle 
 an OKAY read and is zero otherwise.
 
 OKAY means that the access was performed. ERROR means that it was not, or that
-a core reset has since returned the register to its reset value.
+a core reset has since returned the register to its reset value. An access that
+the core performed shortly before a core reset can still end with OKAY; the
+register is then back at its reset value and ``FSTATUS.CORE_RESET`` is set, so
+software that sees that bit set programs the block again.
 
 Crossing to the core
 --------------------
@@ -198,7 +203,9 @@ a burst's first beat
 ``HOLD`` set while a burst loads         That burst completes; no new burst starts
 ``HOLD`` set in the cycle of a first     The burst is accepted and completes
 beat
-Core reset during a pending access       ERROR; the register is at its reset value
+Core reset during a pending access       ERROR, or OKAY if the core performed it
+                                         just before; the register is at its
+                                         reset value, ``FSTATUS.CORE_RESET`` set
 Core reset in mid-output                 Partial frame, then the next burst's header
 Fabric reset during a pending access     No response; the core may have performed it
 Output backpressure                      Decoding stops between windows, then input

@@ -192,35 +192,16 @@ x    rotation         qr         qi
 ==== ================ ========== ==========
 
 The scale 17/32 is the leak factor 0.751 divided by the square root of 2. qr and
-qi lie within [-271, 271] and are held as 10-bit signed values. The rotated
-reference is used only to update the survivor's reference; the branch metric
-below uses the reference as stored.
+qi lie within [-271, 271] and are held as 10-bit signed values.
 
 Branch metric
 ~~~~~~~~~~~~~
 
-The branch metric rotates the correlation rather than the reference, so that
-the multiply can start as soon as the predecessor's reference has been selected,
-while the reference's own rotation runs beside it. For a correlation
-(zr, zi) = z(n, a, b), let S' = floor(17 (zr + zi) / 32) and
-D' = floor(17 (zr - zi) / 32). The correlation rotated back by the predecessor's
-phase step and scaled, (ur, ui), is:
+The branch from predecessor P = (b, x) into state (a, b) at symbol n has
 
-==== ================ ========== ==========
-x    rotation         ur         ui
-==== ================ ========== ==========
-0    +3 pi / 4        -S'        D'
-1    +pi / 4          D'         S'
-2    -pi / 4          S'         -D'
-3    -3 pi / 4        -D'        -S'
-==== ================ ========== ==========
+    g(n, a, P) = floor((zr(n, a, b) qr(P) + zi(n, a, b) qi(P)) / 64) + ap(n, a)
 
-ur and ui lie within [-136, 136] and are held as 9-bit signed values. The branch
-from predecessor P = (b, x) into state (a, b) at symbol n has
-
-    g(n, a, P) = floor((ur(n, a, b, x) pr(P) + ui(n, a, b, x) pi(P)) / 64) + ap(n, a)
-
-where (pr, pi) is the reference of P at time point n, and ap(n, a) is the
+where (qr, qi) is the rotated reference of P at time point n, and ap(n, a) is the
 a-priori metric of symbol index a:
 
     ap(n, a) = hi(a) La(2n) + lo(a) La(2n+1)
@@ -229,13 +210,16 @@ hi(a) and lo(a) are the Gray bits of a, and La(t) is the a-priori LLR of
 interleaved bit t, read from the LLR banks (the decoder's extrinsic output of the
 previous iteration, and 0 in the first iteration). LLRs are log(P(1) / P(0)) in
 units of 1/8 nat, held as 8-bit values within [-127, 127]. The channel part lies
-within [-1,088, 1,088] and ap within [-254, 254].
+within [-1,084, 1,084] and ap within [-254, 254].
 
-The correlator computes S' and D' for the 16 waveforms with the correlations.
-The correlation term needs no saturation, so the lanes can hand the products
-over in carry-save form and resolve them in the next stage's add. The floor of
-the sum over 64 equals the upper bits of one full-width add in which the metric
-and the a-priori term enter six places up.
+The rotated reference of a state depends only on its own reference and its own
+second index, so the lanes compute S and D when they write a state and keep them
+in the state registers. Stage 1 then only selects S or D, and the signs of the
+table become sign flips of the Booth-coded correlation. The correlation term
+needs no saturation, so the lanes hand the products over in carry-save form and
+resolve them in the next stage's add. The floor of the sum over 64 equals the
+upper bits of one full-width add in which the metric and the a-priori term enter
+six places up.
 
 max* and its correction
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -243,7 +227,7 @@ max* and its correction
 The correction table is T = {5, 3, 2, 1, 1, 0, 0, 0}, indexed by min(d div 4, 7)
 for a non-negative difference d. It approximates 8 ln(1 + exp(-d / 8)).
 
-- max*2(x, y) = max(x, y) + T(|x - y|).
+- max*2(x, y) = max(x, y) + T(abs(x - y)).
 - max*4(c0, c1, c2, c3) = m + T(m - m2), where m is the largest candidate and m2 the
   largest of the other three. Ties take the lowest index as the winner, which
   only matters for the survivor's reference.
@@ -280,11 +264,11 @@ Metric width
 
 Any state reaches any other in two steps, so after two steps every metric lies
 within two branch-metric ranges and two corrections of the largest. The branch
-metric spans 2 x 1,088 + 2 x 254 = 2,684, and the correction adds at most 5, so the
-spread of the 16 forward or backward metrics is at most 2 x 2,689 = 5,378. The
+metric spans 2 x 1,084 + 2 x 254 = 2,676, and the correction adds at most 5, so the
+spread of the 16 forward or backward metrics is at most 2 x 2,681 = 5,362. The
 modulo compare needs a spread below 2^(n-1), so n = 14 (8,192) leaves a margin of
 1.5. An 8-bit metric would wrap after a spread of 128, which a single strong
-branch exceeds. The candidates of one compare lie within 5,378 + 2,684 of each
+branch exceeds. The candidates of one compare lie within 5,362 + 2,676 of each
 other, also below 8,192. The reference model measures the spread over its cases
 and asserts the bound.
 
