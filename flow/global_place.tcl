@@ -1,0 +1,17 @@
+# Global placement stage
+
+source flow/setup.tcl
+open_stage [file join $::env(FLOW_DIR) floorplan floorplan.odb]
+
+global_placement -timing_driven -density $place_density
+
+# Stitch the chains by where the flops landed, then let the placer follow
+source flow/scan_stitch.tcl
+global_placement -incremental -timing_driven -density $place_density
+
+# Legalize, so that the floorplan check sees cells on rows
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+source flow/checks.tcl
+save_stage global_place
