@@ -171,8 +171,10 @@ takes the trellis from time point n to n + 1, and a burst has time points 0 to N
 
 Each survivor carries a phase reference p = (pr, pi), a leaky sum of its past
 correlations. Between time points n and n + 1 the carrier phase of the path
-advances by (2x - 3) pi / 4, where x = a(n-1) is the second index of the
-predecessor (b, x). The reference of the predecessor is therefore rotated by that
+advances by (2x - 3) pi / 4, where x = a(n-2) is the second index of the
+predecessor (b, x) = (a(n-1), a(n-2)). The correlation of symbol n carries the
+phase that symbols up to n - 2 have accumulated, one symbol more than that of
+symbol n - 1. The reference of the predecessor is therefore rotated by that
 odd multiple of pi/4 and scaled by the leak factor before it is used or updated.
 
 Rotated reference
@@ -192,7 +194,8 @@ x    rotation         qr         qi
 ==== ================ ========== ==========
 
 The scale 17/32 is the leak factor 0.751 divided by the square root of 2. qr and
-qi lie within [-271, 271] and are held as 10-bit signed values.
+qi lie within [-272, 272] and are held as 10-bit signed values, and
+abs(qr) + abs(qi) is at most 273.
 
 Branch metric
 ~~~~~~~~~~~~~
@@ -210,7 +213,8 @@ hi(a) and lo(a) are the Gray bits of a, and La(t) is the a-priori LLR of
 interleaved bit t, read from the LLR banks (the decoder's extrinsic output of the
 previous iteration, and 0 in the first iteration). LLRs are log(P(1) / P(0)) in
 units of 1/8 nat, held as 8-bit values within [-127, 127]. The channel part lies
-within [-1,084, 1,084] and ap within [-254, 254].
+within [-546, 546], since each correlation component is at most 128 and
+abs(qr) + abs(qi) at most 273, and ap lies within [-254, 254].
 
 The rotated reference of a state depends only on its own reference and its own
 second index, so the lanes compute S and D when they write a state and keep them
@@ -264,13 +268,14 @@ Metric width
 
 Any state reaches any other in two steps, so after two steps every metric lies
 within two branch-metric ranges and two corrections of the largest. The branch
-metric spans 2 x 1,084 + 2 x 254 = 2,676, and the correction adds at most 5, so the
-spread of the 16 forward or backward metrics is at most 2 x 2,681 = 5,362. The
-modulo compare needs a spread below 2^(n-1), so n = 14 (8,192) leaves a margin of
-1.5. An 8-bit metric would wrap after a spread of 128, which a single strong
-branch exceeds. The candidates of one compare lie within 5,362 + 2,676 of each
-other, also below 8,192. The reference model measures the spread over its cases
-and asserts the bound.
+metric spans 2 x 546 + 2 x 254 = 1,600, and the correction adds at most 5, so the
+spread of the 16 forward or backward metrics is at most 2 x 1,605 = 3,210. The
+candidates of one compare lie within 3,210 + 1,600 = 4,810 of each other, and
+the LLR unit's terms below within 3,210 + 800. The modulo compare needs a spread
+below 2^(n-1), so 13 bits (4,096) are too few for the candidates and n = 14
+(8,192) leaves a margin of 1.7. An 8-bit metric would wrap after a spread of 128,
+which a single strong branch exceeds. The reference model asserts these bounds
+at every step of its cases and reports the largest spread seen.
 
 LLR unit
 ~~~~~~~~
@@ -390,12 +395,14 @@ sigma = 2 u(i-1) + u(i-2). From state sigma with input u, the next state is
 2u + u(i-1), and the coded bits are c1 = u xor u(i-1) xor u(i-2) and
 c2 = u xor u(i-2). Its channel inputs are the demodulator's extrinsic LLRs,
 L1(i) = Le(2i) and L2(i) = Le(2i+1) in natural order, read from bank 0 and bank 1
-at address i. The branch metric is
+at address i; these are the LLRs of natural positions 2i and 2i + 1, which the
+demodulator wrote. The branch metric is
 
     gd(i, sigma, u) = c1 L1(i) + c2 L2(i).
 
-Metrics are 12-bit modulo values, and the spread is at most
-2 x (508 + 5) = 1,026, within 2^11. Recursions use max*2:
+Metrics are 12-bit modulo values. The spread is at most 2 x (508 + 5) = 1,026,
+and the two candidates of a compare lie within 1,026 + 508 = 1,534, both within
+2^11. Recursions use max*2:
 
 - alpha(0) = (0, -512, -512, -512); the encoder starts in state 0.
 - alpha(i+1, sigma') = max*2 over the two predecessors of
@@ -411,8 +418,9 @@ one step a cycle each. The forward pass stores, for each step i of window v, the
 word {L1(i), alpha(i, 1), alpha(i, 0)} in bank 2 (v mod 2) and
 {L2(i), alpha(i, 3), alpha(i, 2)} in bank 2 (v mod 2) + 1, at address i mod 64,
 with L in bits 31:24 and the metrics in 23:12 and 11:0. The backward pass of
-window v starts from beta(64v + 64): beta(N) for the last window, zero for every
-state in the first iteration, else the value that the previous iteration stored.
+window v starts from beta(64v + 64). The last window always starts from beta(N).
+Any other window starts from zero for every state in the first iteration, and
+from the value that the previous iteration stored in later ones.
 At its end it stores beta(64v) as the boundary of window v - 1: in banks 0 and 1
 for v - 1 even, 2 and 3 for v - 1 odd, at address 240 + ((v - 1) div 2), with
 sigma 0 and 1 in the first bank and 2 and 3 in the second, each 12-bit metric
@@ -490,8 +498,8 @@ Phase, N = 1,024, four iterations, 4 lanes                   Cycles
 Load                                                         1,024
 Demodulator pass: 2 x 1,024 x 4, plus 22 x 2 turnarounds     8,896
 of up to 16
-Decoder pass: 1,024 steps, one window of fill, 17 window     1,190
-turnarounds of about 2, pipeline
+Decoder pass: 1,024 steps, one window of fill, 16 window     1,190
+turnarounds, pipeline
 Four iterations                                              40,344
 Output drain and control                                     140
 Total                                                        41,508
