@@ -1,4 +1,5 @@
 include = "signoff/demod_slice.limits.toml"
+design = "design.json"
 
 # Timing and layout
 
@@ -19,14 +20,17 @@ sdc = ["constraints/shift.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/setup/sram/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/setup/sram/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.sv"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/setup/sram/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.sv"]
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]
