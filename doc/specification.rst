@@ -505,8 +505,15 @@ Output drain and control                                     140
 Total                                                        41,508
 ============================================================ =========
 
-The budget is 44,000. At 2 lanes a demodulator pass takes about 17,100 cycles and
-the budget is missed, so 2 lanes serve only the size count.
+The budget is 44,000. For another length N and iteration count I, the same items
+give
+
+    E = N + I (8N + 32 ceil(N / 48) + N + min(N, 64) + ceil(N / 64) + 86) + 140
+
+cycles, and a burst must complete within floor(44,000 E / 41,508) cycles, from its
+first accepted beat to its last accepted output word with no stalls. At 2 lanes a
+demodulator pass takes about 17,100 cycles and the budget is missed, so 2 lanes
+serve only the size count.
 
 Floorplan
 ---------

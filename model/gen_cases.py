@@ -69,6 +69,8 @@ CASES = [
          purpose="one iteration, no a-priori LLRs, no decoder extrinsic write"),
     Case("iter8", 300, 8, 1307, 4.0, 3.90, 0.0020,
          purpose="eight iterations at low SNR, LLRs saturate in late iterations"),
+    Case("iter8_short", 16, 8, 1308, 6.0, 2.40, 0.0010,
+         purpose="shortest burst at eight iterations, timed alone against the cycle budget"),
     Case("table", 120, 2, 1401, 10.0, 0.60, 0.0010, custom_table=True,
          purpose="programmed table, indices permuted and scaled, samples to match"),
     Case("noise_only", 64, 2, 1501, source="uniform",
