@@ -1,0 +1,90 @@
+Verification
+============
+
+The block is verified at its ports by one self-checking testbench, written from
+the specification and the interface description, against golden cases from the
+bit-exact reference model. Unit harnesses check the demodulator, the decoder
+and the AHB bridge against the model's traces and the crossing cases. The
+sign-off command runs the testbench on the RTL and on the netlists, measures
+coverage and draws mutants.
+
+Reference model
+---------------
+
+``model/demod_model.py`` implements the transmitter, the channel and the
+receiver exactly as the specification's arithmetic. ``model/gen_cases.py``
+writes the golden cases into ``tests/cases`` (``index.txt`` lists them) and
+checks them with ``--check``. ``model/test_model.py`` tests the interleaver for
+every length, the encoder's termination, noiseless decoding, the reset table,
+the spread assertions and a second, plain-integer receiver against the main one.
+Clean bursts decode correctly even with small arithmetic faults, so the cases
+include pure noise, a long noisy burst and a clipped low-SNR burst, whose
+decisions expose such faults.
+
+Testbench runs
+--------------
+
+=========================== ===================================================
+Run                         What it checks
+=========================== ===================================================
+``test=workload``           Three 1,024-symbol bursts back to back at four
+                            iterations; prints ``FIGURE burst_cycles`` and fails
+                            above 44,000 cycles
+``test=stalls``, two seeds  Random gaps on ``smp_valid`` and random and long
+                            lows on ``dec_ready``; nothing lost, order kept
+``test=lengths``            16, 17, 49, 96, 97 and 1,000 symbols
+``test=iterations``         One and eight iterations, ``ITER`` range, an ``ITER``
+                            write swept across a first beat, latency of a short
+                            eight-iteration burst
+``test=framing``            Every framing rule with ``DROPS`` and ``BURSTS``
+                            read after each, and overlong bursts
+``test=registers``          Reset values, ERROR cases, writes while busy,
+                            ``HOLD``, a programmed table
+``test=core_reset``         Core reset alone in mid-load, mid-demodulation and
+                            mid-output, between edges, with AHB traffic; the
+                            first cycle after the reset
+``test=fabric_reset``       Fabric reset alone at each handshake phase; the
+                            first transfer after the reset
+``test=crossing``           Three-cycle core resets and one-cycle fabric resets
+                            against pending accesses, over clock phases
+``test=noise``              Noise only, long noise, low SNR, programmed table
+=========================== ===================================================
+
+Every run checks each output word against the model, the stream and AHB
+protocols, that the stream outputs move only on ``clk_core`` edges, and that no
+output is unknown when it is valid.
+
+Mutants that no test can catch
+------------------------------
+
+Two draws of mutants were analysed to the end. Each survivor below changes no
+behaviour that the specification or the interface promises at the ports, so no
+test was added for it. They stand here as known limits of the testbench.
+
+========================================= =====================================
+Mutant                                    Why no port shows it
+========================================= =====================================
+Metric bank 0, or both sample banks,      An idle read changes no memory
+selected in every idle cycle              contents, and every reader takes
+                                          data only in the cycle its own read
+                                          lands.
+Demodulator start accepted while a pass   The sequencer starts a pass only
+runs                                      when the previous one has ended.
+Reload of state (3,0) into the second     Only backward passes over even
+ping-pong half                            windows do it, and backward steps
+                                          read references from the ring.
+Sequencer's last-iteration flag while a   A burst cannot finish loading while
+burst is pending and the demodulator      the demodulator runs.
+runs
+Decoder waits for one more window of      Changes only when the decoder pauses
+room under output backpressure            under backpressure; the interface
+                                          gives no queue depth.
+Waveform entry written on the falling     The table is read much later; it
+edge (inverted gate clock)                would matter only in scan shift,
+                                          which the testbench does not run.
+A-priori values captured again on a       The value is overwritten at the same
+forward token in its last slot            edge that passes the held value on.
+========================================= =====================================
+
+The scan chains are checked by the project's own shift simulation, not by the
+testbench.
