@@ -13,3 +13,20 @@ synthesize = $(SYNTHESIS) $(SYNTH_SCRIPT) top $(TOP) out $(1) files $(2) sdc $(3
 
 # Layout scripts run in the router's Tcl
 route = $(ROUTER) -threads $(THREADS) -no_splash -exit $(1)
+
+# Equivalence of the placed netlist with the RTL
+include tools/equiv.mk
+
+# Four-state simulation of a top module, with netlists' cells untimed; a file list follows
+four_state_simulation = $(SIMULATOR) sim -nospecify --threads 1 --timescale 1ns/1ps --top $(1) -f
+
+# Pictures of a layout, read as DEF, and the GDS merge
+VIEWER := openroad
+draw = QT_QPA_PLATFORM=offscreen $(VIEWER) -threads $(THREADS) -no_splash -exit $(1)
+STREAMER := klayout
+stream = $(STREAMER) -zz -r $(1)
+
+# Steps of the router beyond OpenROAD's commands, which the layout scripts run
+# where the router offers them
+ROUTER_STEPS := tools/router_steps.tcl
+export ROUTER_STEPS
