@@ -23,6 +23,8 @@ KIT_SRAM_LIBS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lib/$(sram)_T
 KIT_SRAM_LEFS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/lef/$(sram).lef)
 SRAM_LIBS := $(foreach sram,$(SRAMS),$(SETUP_DIR)/sram/$(sram)_TT_1p8V_25C.lib)
 SRAM_LEFS := $(foreach sram,$(SRAMS),$(SETUP_DIR)/sram/$(sram).lef)
+SLOW_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+FAST_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Sources and constraints
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
@@ -30,9 +32,9 @@ SDC := constraints/flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 LONG_LIFE := $(SETUP_DIR)/long_life.tcl
 
-export SETUP_DIR FLOW_DIR TECH_LEF CELL_LEF SLOW_LIB SDC
+export SETUP_DIR FLOW_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SLOW_RC FAST_RC SDC
 
-.PHONY: all setup synth floorplan global_place place ci-flow check-floorplan early \
+.PHONY: all setup synth floorplan global_place place cts repair global_route route final gds pictures layout eco ci-flow check-floorplan early \
 	long-life-bad-input check-floorplan-bad-input flow-checks-bad-input clean FORCE
 all: place
 
@@ -96,6 +98,97 @@ $(FLOW_DIR)/place/inputs.sha: FORCE $(FLOW_DIR)/global_place/global_place.odb
 $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place/inputs.sha
 	$(call stage,place,STAGE_DIR=$(@D) $(call route,flow/place.tcl))
 
+# Clock tree, with the gates at the roots of their branches and the SRAMs on the register tree
+cts: $(FLOW_DIR)/cts/cts.odb
+$(FLOW_DIR)/cts/inputs.sha: FORCE $(FLOW_DIR)/place/place.odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FAST_LIB) \
+		flow/settings.tcl flow/setup.tcl flow/clock.tcl flow/clock_network.tcl flow/report.tcl
+$(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/inputs.sha
+	$(call stage,cts,STAGE_DIR=$(@D) $(call route,flow/clock.tcl))
+
+# Setup and hold repair behind the tree, both corners
+repair: $(FLOW_DIR)/repair/repair.odb
+$(FLOW_DIR)/repair/inputs.sha: FORCE $(FLOW_DIR)/cts/cts.odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/cts/cts.odb $(SDC_FILES) \
+		flow/settings.tcl flow/setup.tcl flow/repair.tcl flow/clock_network.tcl flow/report.tcl
+$(FLOW_DIR)/repair/repair.odb: $(FLOW_DIR)/repair/inputs.sha
+	$(call stage,repair,STAGE_DIR=$(@D) $(call route,flow/repair.tcl))
+
+# Global routes, timing on them and antenna diodes
+global_route: $(FLOW_DIR)/global_route/global_route.odb
+$(FLOW_DIR)/global_route/inputs.sha: FORCE $(FLOW_DIR)/repair/repair.odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/repair/repair.odb $(SDC_FILES) \
+		flow/settings.tcl flow/setup.tcl flow/global_route.tcl flow/clock_network.tcl flow/report.tcl $(ROUTER_STEPS)
+$(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/global_route/inputs.sha
+	$(call stage,global_route,STAGE_DIR=$(@D) $(call route,flow/global_route.tcl))
+
+# Detailed routes, only from a global route without overflow
+route: $(FLOW_DIR)/route/route.odb
+$(FLOW_DIR)/route/inputs.sha: FORCE $(FLOW_DIR)/global_route/global_route.odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/global_route/global_route.odb $(FLOW_DIR)/global_route/summary.txt \
+		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/report.tcl
+$(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.sha
+	$(call stage,route,STAGE_DIR=$(@D) $(call route,flow/route.tcl))
+
+# Fill, and the final database, DEF, netlist and parasitics
+final: $(FLOW_DIR)/final/$(TOP).odb
+$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/route/route.odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/route/route.odb $(SDC_FILES) \
+		flow/settings.tcl flow/setup.tcl flow/finish.tcl flow/clock_network.tcl flow/report.tcl
+$(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha
+	$(call stage,final,STAGE_DIR=$(@D) $(call route,flow/finish.tcl))
+
+# GDS: the final DEF with the kit's layouts of the cells and SRAMs
+CELL_GDS := $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS := $(foreach sram,$(SRAMS),$(KIT)/sky130_sram_macros/gds/$(sram).gds)
+LAYER_TECH := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+gds: $(FLOW_DIR)/gds/$(TOP).gds
+$(FLOW_DIR)/gds/inputs.sha: FORCE $(FLOW_DIR)/final/$(TOP).odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/final/$(TOP).def scripts/merge_gds.py \
+		$(LAYER_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
+$(FLOW_DIR)/gds/$(TOP).gds: $(FLOW_DIR)/gds/inputs.sha
+	$(call stage,gds,$(call stream,scripts/merge_gds.py) -rd def_file=$(FLOW_DIR)/final/$(TOP).def -rd out=$@ \
+		-rd tech=$(LAYER_TECH) -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" \
+		-rd layouts="$(CELL_GDS) $(SRAM_GDS)")
+
+# Pictures of the final layout and of the congestion of its global routes
+pictures: $(FLOW_DIR)/pictures/layout.png
+$(FLOW_DIR)/pictures/inputs.sha: FORCE $(FLOW_DIR)/final/$(TOP).odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/global_route/global_route.def \
+		flow/settings.tcl flow/pictures.tcl
+$(FLOW_DIR)/pictures/layout.png: $(FLOW_DIR)/pictures/inputs.sha
+	$(call stage,pictures,STAGE_DIR=$(@D) PICTURE=congestion PICTURE_DEF=$(FLOW_DIR)/global_route/global_route.def \
+		$(call draw,flow/pictures.tcl) && STAGE_DIR=$(@D) PICTURE=layout PICTURE_DEF=$(FLOW_DIR)/final/$(TOP).def \
+		$(call draw,flow/pictures.tcl))
+
+# The whole layout, from synthesis to GDS and pictures
+layout: gds pictures
+
+# Hand-off views: abstract, netlist, parasitics, constraints and GDS, then one
+# timing model a corner, each in a session of its own
+HANDOFF_DIR := $(FLOW_DIR)/handoff
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+handoff: $(HANDOFF_DIR)/$(TOP).lef
+$(HANDOFF_DIR)/inputs.sha: FORCE $(FLOW_DIR)/gds/$(TOP).gds
+	@mkdir -p $(@D)
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/gds/$(TOP).gds $(SDC_FILES) flow/handoff.tcl
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/inputs.sha
+	$(call stage,handoff,STAGE_DIR=$(@D) $(call route,flow/handoff.tcl) && \
+		STAGE_DIR=$(@D) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_LIB=$(SLOW_LIB) HANDOFF_RC=slow $(call route,flow/handoff.tcl) && \
+		STAGE_DIR=$(@D) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_LIB=$(TYPICAL_LIB) HANDOFF_RC=slow $(call route,flow/handoff.tcl) && \
+		STAGE_DIR=$(@D) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_LIB=$(FAST_LIB) HANDOFF_RC=fast $(call route,flow/handoff.tcl) && \
+		STAGE_DIR=$(@D) HANDOFF_MODE=func $(call route,flow/handoff.tcl) && \
+		STAGE_DIR=$(@D) HANDOFF_MODE=shift $(call route,flow/handoff.tcl) && \
+		cp $(FLOW_DIR)/gds/$(TOP).gds $(@D)/$(TOP).gds)
+
+# Mend the last violations on the final layout, by the edits in ECO_EDITS when given
+eco: $(FLOW_DIR)/eco/eco.odb
+$(FLOW_DIR)/eco/inputs.sha: FORCE $(FLOW_DIR)/final/$(TOP).odb
+	@scripts/content_stamp $@ ECO_EDITS=$(ECO_EDITS) -- $(FLOW_DIR)/final/$(TOP).odb $(SDC_FILES) $(ECO_EDITS) \
+		flow/settings.tcl flow/setup.tcl flow/eco.tcl flow/clock_network.tcl flow/report.tcl
+$(FLOW_DIR)/eco/eco.odb: $(FLOW_DIR)/eco/inputs.sha
+	$(call stage,eco,STAGE_DIR=$(@D) ECO_EDITS=$(ECO_EDITS) $(call route,flow/eco.tcl))
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(FLOW_DIR)/global_place/global_place.odb
 	DEF=$(FLOW_DIR)/global_place/global_place.def $(call route,scripts/check_floorplan)
@@ -130,3 +223,155 @@ clean:
 	rm -rf $(FLOW_DIR) $(SETUP_DIR)
 
 FORCE:
+
+# Checks of every landing: model, sign-off function checks, flow to global placement,
+# equivalence and early sign-off
+.PHONY: ci
+ci:
+	THREADS=$(THREADS) scripts/ci
+
+# ---------------------------------------------------------------------------
+# Project checks beside sign-off: scan shift, clock insertion and skew, clock
+# wire rule and the timing summary, each on the latest stage of the flow, and
+# each shown failing once on a doctored input
+
+CHECKS_DIR := $(BUILD)/checks
+REPORTS_DIR := $(BUILD)/reports
+CHECK_STAGES := final route global_route repair cts place
+stage_file = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(1).$(2) $(FLOW_DIR)/$(1)/$(TOP).$(2)))
+CHECK_STAGE := $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(call stage_file,$(stage),odb),$(stage))) place)
+CHECK_DB := $(or $(call stage_file,$(CHECK_STAGE),odb),$(FLOW_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).odb)
+CHECK_DEF := $(or $(call stage_file,$(CHECK_STAGE),def),$(FLOW_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).def)
+SCAN_LISTING := $(FLOW_DIR)/global_place/scan_chains.txt
+SCAN_NETLIST := $(or $(call stage_file,$(CHECK_STAGE),v),$(CHECKS_DIR)/scan_shift/$(CHECK_STAGE).v)
+SRAM_MODELS := $(sort $(wildcard tb/models/*.sv))
+RC_RULES := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+TIMING_MODES := func shift
+TIMING_CORNERS := slow typical fast
+TIMING_LIB_slow := $(SLOW_LIB)
+TIMING_LIB_typical := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+TIMING_LIB_fast := $(FAST_LIB)
+TIMING_RC_slow := $(RC_RULES).max.calibre
+TIMING_RC_typical := $(RC_RULES).nom.calibre
+TIMING_RC_fast := $(RC_RULES).min.calibre
+TIMING_RESULTS := $(CHECKS_DIR)/timing/$(CHECK_STAGE)
+TIMING_REPORT := $(REPORTS_DIR)/timing_summary.rst
+TIMING_SPEF_DIR :=
+
+.PHONY: project-checks scan-shift-check clock-tree-check clock-rule-check timing-summary \
+	scan-shift-check-bad-input clock-tree-check-bad-input clock-rule-check-bad-input timing-summary-bad-input
+project-checks: scan-shift-check clock-tree-check clock-rule-check timing-summary
+
+# Write the stitched netlist of a stage that has none
+$(CHECKS_DIR)/scan_shift/$(CHECK_STAGE).v: $(CHECK_DB)
+	@mkdir -p $(@D)
+	printf 'read_db %s\nwrite_verilog %s\n' $< $@ | $(call route,/dev/stdin)
+
+# Shift a pattern through every chain of the netlist
+scan-shift-check: $(SCAN_NETLIST) $(CHECK_DB)
+	@mkdir -p $(CHECKS_DIR)/scan_shift
+	scripts/scan_shift_check --netlist $(SCAN_NETLIST) --stitch $(SCAN_LISTING) --macro-models $(SRAM_MODELS) \
+		--out $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE) --jobs $(THREADS) | tee $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE).log
+
+# Show the scan check failing on a copy of the netlist with chain 3 cut at its 500th flop
+scan-shift-check-bad-input: $(SCAN_NETLIST) $(CHECK_DB)
+	@mkdir -p $(CHECKS_DIR)/scan_shift/doctored
+	@flop=$$(awk '$$1 == 3' $(SCAN_LISTING) | sed -n 500p | cut -d' ' -f2- | tr -d '\\'); \
+	echo "== scan shift check on a netlist with the scan input of $$flop tied low"; \
+	awk -v flop="$$flop" -v tied="1'b0" 'index($$0, " \\" flop " ") { inside = 1 } \
+		inside && /\.SCD\(/ { sub(/\.SCD\([^)]*\)/, ".SCD(" tied ")"); inside = 0 } { print }' \
+		$(SCAN_NETLIST) > $(CHECKS_DIR)/scan_shift/doctored/cut.v
+	@if scripts/scan_shift_check --netlist $(CHECKS_DIR)/scan_shift/doctored/cut.v --stitch $(SCAN_LISTING) \
+		--macro-models $(SRAM_MODELS) --out $(CHECKS_DIR)/scan_shift/doctored --jobs $(THREADS) \
+		| tee $(CHECKS_DIR)/scan_shift/doctored.log; then \
+		echo "scan-shift-check-bad-input: FAIL, the check passed a cut chain"; exit 1; \
+	elif grep -q 'chain 3 does not reach scan_out' $(CHECKS_DIR)/scan_shift/doctored.log \
+		&& grep -q 'the shift simulation failed' $(CHECKS_DIR)/scan_shift/doctored.log; then \
+		echo "scan-shift-check-bad-input: PASS, the trace and the simulation both failed on chain 3"; \
+	else echo "scan-shift-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+
+# Insertion and skew of clk_core at the slow corner
+clock-tree-check: $(CHECK_DB)
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	STAGE_DB=$(CHECK_DB) SLOW_RC=$(TIMING_RC_slow) $(call route,scripts/clock_tree_check.tcl) \
+		| tee $(CHECKS_DIR)/clock_tree/$(CHECK_STAGE).log
+
+# Show the clock check failing at limits of 1.0 ns insertion and 0.05 ns skew
+clock-tree-check-bad-input: $(CHECK_DB)
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	@echo "== clock tree check with limits of 1.0 ns insertion and 0.05 ns skew"
+	@if STAGE_DB=$(CHECK_DB) SLOW_RC=$(TIMING_RC_slow) INSERTION_LIMIT_NS=1.0 SKEW_LIMIT_NS=0.05 \
+		$(call route,scripts/clock_tree_check.tcl) | tee $(CHECKS_DIR)/clock_tree/doctored.log; then \
+		echo "clock-tree-check-bad-input: FAIL, the check passed"; exit 1; \
+	elif grep -q 'FAIL insertion .* limit 1.00 ns' $(CHECKS_DIR)/clock_tree/doctored.log \
+		&& grep -q 'FAIL skew .* limit 0.05 ns' $(CHECKS_DIR)/clock_tree/doctored.log; then \
+		echo "clock-tree-check-bad-input: PASS, the check failed on both limits"; \
+	else echo "clock-tree-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+
+# Layers, width and rule of every clock net above the leaves
+clock-rule-check: $(CHECK_DB) $(LONG_LIFE)
+	@mkdir -p $(CHECKS_DIR)/clock_rule
+	scripts/clock_rule_check --def $(CHECK_DEF) --long-life $(LONG_LIFE) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
+		| tee $(CHECKS_DIR)/clock_rule/$(CHECK_STAGE).log
+
+# Show the rule check failing on a copy without the root net's rule and with a long trunk wire on met2
+clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
+	@mkdir -p $(CHECKS_DIR)/clock_rule
+	@echo "== clock rule check on a DEF without the rule on clk_core and with a 20 um met3 wire of clknet_0_clk_core on met2"
+	@awk '/^    - clk_core / { inside = 1 } inside { sub(/ \+ NONDEFAULTRULE [^ ;]+/, "") } inside && /;$$/ { inside = 0 } \
+		/^    - clknet_0_clk_core / { trunk = 1 } \
+		trunk && !moved && $$1 == "NEW" && $$2 == "met3" && $$3 == "(" && $$7 == "(" \
+		&& (($$8 != "*" && ($$8 - $$4 > 20000 || $$4 - $$8 > 20000)) || ($$9 != "*" && ($$9 - $$5 > 20000 || $$5 - $$9 > 20000))) \
+		{ sub(/NEW met3/, "NEW met2"); moved = 1 } \
+		trunk && /;$$/ { trunk = 0 } { print }' $(CHECK_DEF) > $(CHECKS_DIR)/clock_rule/doctored.def
+	@if scripts/clock_rule_check --def $(CHECKS_DIR)/clock_rule/doctored.def --long-life $(LONG_LIFE) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) | tee $(CHECKS_DIR)/clock_rule/doctored.log; then \
+		echo "clock-rule-check-bad-input: FAIL, the check passed"; exit 1; \
+	elif grep -q 'FAULT clk_core .*no rule' $(CHECKS_DIR)/clock_rule/doctored.log \
+		&& grep -q 'FAULT clknet_0_clk_core .*met2 wire' $(CHECKS_DIR)/clock_rule/doctored.log; then \
+		echo "clock-rule-check-bad-input: PASS, the check failed on both doctored nets"; \
+	elif grep -q 'is not a routed stage' $(CHECKS_DIR)/clock_rule/doctored.log; then \
+		echo "clock-rule-check-bad-input: PASS, the check failed, on an unrouted stage before the doctored nets"; \
+	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+
+# Measure setup and hold of modes $(1) at corners $(2) into folder $(3), and lay out
+# the table in $(4); $(5) is an optional folder of SPEF files named by corner
+timing_summary = rm -rf $(3); mkdir -p $(3); status=0; \
+	$(foreach mode,$(1),$(foreach corner,$(2), \
+		STAGE_DB=$(CHECK_DB) STAGE_NAME=$(CHECK_STAGE) TIMING_MODE=$(mode) TIMING_SDC=constraints/$(mode).sdc TIMING_CORNER=$(corner) \
+		TIMING_LIB=$(TIMING_LIB_$(corner)) TIMING_RC=$(TIMING_RC_$(corner)) RESULT=$(3)/$(mode)_$(corner).txt \
+		SPEF=$(if $(5),$(5)/$(corner).spef) $(call route,scripts/timing_summary.tcl) > $(3)/$(mode)_$(corner).log 2>&1 \
+		|| status=1; grep '^timing_summary' $(3)/$(mode)_$(corner).log;)) \
+	tclsh scripts/timing_summary.tcl table $(3) $(4) "$(1)" "$(2)" && exit $$status
+
+# Setup and hold in each mode at each corner, and the table of them
+timing-summary: $(CHECK_DB)
+	@$(call timing_summary,$(TIMING_MODES),$(TIMING_CORNERS),$(TIMING_RESULTS),$(TIMING_REPORT),$(TIMING_SPEF_DIR))
+
+# Show the summary failing on a missing SPEF and on a missing mode file
+timing-summary-bad-input: $(CHECK_DB)
+	@mkdir -p $(CHECKS_DIR)/timing_doctored
+	@echo "== timing summary with SPEF files that do not exist"
+	@if ( $(call timing_summary,func,slow,$(CHECKS_DIR)/timing_doctored/spef,$(CHECKS_DIR)/timing_doctored/spef.rst,$(CHECKS_DIR)/timing_doctored/no_spef) ) \
+		| tee $(CHECKS_DIR)/timing_doctored/spef.log; then \
+		echo "timing-summary-bad-input: FAIL, the summary passed without its SPEF"; exit 1; \
+	elif ! grep -q 'FAIL, .*no_spef/slow.spef is missing' $(CHECKS_DIR)/timing_doctored/spef.log; then \
+		echo "timing-summary-bad-input: FAIL, the summary failed for another reason"; exit 1; fi
+	@echo "== timing summary with a capture mode whose constraints do not exist"
+	@if ( $(call timing_summary,func capture,slow,$(CHECKS_DIR)/timing_doctored/mode,$(CHECKS_DIR)/timing_doctored/mode.rst,) ) \
+		| tee $(CHECKS_DIR)/timing_doctored/mode.log; then \
+		echo "timing-summary-bad-input: FAIL, the summary passed without a mode file"; exit 1; \
+	elif ! grep -q 'FAIL, constraints/capture.sdc is missing' $(CHECKS_DIR)/timing_doctored/mode.log; then \
+		echo "timing-summary-bad-input: FAIL, the summary failed for another reason"; exit 1; fi
+	@echo "timing-summary-bad-input: PASS, the summary failed on the missing SPEF and on the missing mode file"
+
+# ---------------------------------------------------------------------------
+# Sign-off: the layout and its hand-off views from the sources, the whole
+# sign-off command, then the project's own checks on the routed design
+.PHONY: signoff handoff check-floorplan-final
+check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
+	DEF=$(FLOW_DIR)/final/$(TOP).def $(call route,scripts/check_floorplan)
+
+signoff: layout handoff
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS)
+	$(MAKE) project-checks reset-x-check check-floorplan-final THREADS=$(THREADS)

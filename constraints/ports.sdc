@@ -51,12 +51,16 @@ set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[7]}]
 set_output_delay {*}$fabric_edge -max $fabric_quarter [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[7]}]
 
-# Scan enable and test mode reach registers of both clocks
-set test_inputs [get_ports {scan_en test_mode}]
+# Scan enable reaches registers of both clocks
+set test_inputs [get_ports scan_en]
 set_input_delay {*}$core_edge -max $core_quarter $test_inputs
 set_input_delay {*}$core_edge -min 0.0 $test_inputs
 set_input_delay {*}$fabric_edge -max $fabric_quarter -add_delay $test_inputs
 set_input_delay {*}$fabric_edge -min 0.0 -add_delay $test_inputs
+
+# Test mode selects only the core reset, so it belongs to the core clock
+set_input_delay {*}$core_edge -max $core_quarter [get_ports test_mode]
+set_input_delay {*}$core_edge -min 0.0 [get_ports test_mode]
 
 # Request, acknowledge and held data cross the clocks as four-phase levels
 # through two-flop synchronizers, so bound their skew to the shorter period,

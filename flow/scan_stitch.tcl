@@ -135,9 +135,23 @@ foreach chain [lsort -integer [array names members]] {
         }
         odb::dbNet_destroy $tied
     }
-    $scan_out connect $previous
+
+    # Gate the chain's end with the scan enable, so that scan_out stays low in functional mode
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate_cell] "scan_out_gate_$chain"]
+    set last [lindex $order end]
+    set box [$last getBBox]
+    $gate setLocation [$box xMin] [$box yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$block findBTerm $scan_enable_port] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+    [$gate findITerm X] connect $gated
+    $scan_out connect $gated
     puts [format "scan chain %d: %5d flops, %d on the falling edge" $chain [llength $order] [llength $falling]]
 }
+
+# Join the new gates to the supplies
+global_connect
 
 # Drop tie cells that drive nothing now
 foreach inst [$block getInsts] {

@@ -72,8 +72,61 @@ set core_clock_port clk_core
 set fabric_clock_port clk_fabric
 set scan_enable_port scan_en
 set synchronizer_pattern {*_sync.stage1*}
+set scan_out_gate_cell sky130_fd_sc_hd__and2_1
+
+# Wire estimates per corner, fitted by scripts/fit_wire_rc to the routed design
+# extracted with the kit's maximum and minimum rules: pF/um and ohm/um on each
+# layer, ohms a via; the technology LEF gives about half this capacitance
+set wire_values(slow) {met1 {2.56e-4 1.64} met2 {1.73e-4 1.68} met3 {2.14e-4 0.154} met4 {1.81e-4 0.186}}
+set wire_values(fast) {met1 {1.98e-4 0.918} met2 {1.35e-4 0.958} met3 {1.68e-4 0.0468} met4 {1.48e-4 0.0788}}
+set wire_vias {mcon via via2 via3}
+set via_resistance(slow) 4.66
+set via_resistance(fast) 4.77
 
 # Placement
 set place_density 0.55
 set utilization_target 45.0
 set utilization_tolerance 3.0
+
+# Clock tree: gates are found by their gated output and registers by Q. The
+# tree builder takes the library's buffers and inverters, leaves of 32 pins,
+# and a clock transition limit of clock_tree_aim, for which it aims about
+# 0.25 ns at the registers. Tree cells are then made larger, or get a copy,
+# where their edge reads over clock_leaf_slew at the registers or over
+# clock_tree_slew above them, in ns at the slow corner on placed wires: routed
+# leaves read up to a tenth slower, and sign-off allows 150 ps at the typical
+# corner, about 0.58 of the slow one; trunks must stay under 0.4 ns routed
+set register_output Q
+set clock_gate_output GCLK
+set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set clock_leaf_sinks 32
+set clock_tree_aim 0.32
+set clock_leaf_slew 0.22
+set clock_tree_slew 0.3
+set clock_rule clock_double
+
+# Timing repair behind the tree, margins in ns; of the 0.15 ns of hold kept on
+# global routes about half is left at sign-off's extraction. Slew and load keep
+# a share in percent on global routes, which read below extraction on some
+# long nets
+set setup_margin 0.1
+set hold_margin 0.15
+set slew_margin 15
+
+# Global route: the same share of every layer kept back from the global router
+set routing_adjustment {met1 0.1 met2 0.1 met3 0.1 met4 0.1}
+set diode_cell sky130_fd_sc_hd__diode_2
+set antenna_margin 30
+
+# Detailed route: start only from a global route with no gcell edge beyond its
+# tracks and with setup at the slow corner no worse than this, in ns
+set route_least_setup -0.1
+set bottom_layer met1
+set top_layer met4
+
+# Finish: fill cells alone, since decap cells placed after routing can break spacing
+set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+
+# Pictures, pixels across
+set picture_width 900

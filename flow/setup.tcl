@@ -11,10 +11,22 @@ foreach abstract [lsort [glob [file join $setup_dir sram *.lef]]] {
     read_lef $abstract
 }
 
-# Slow corner; the SRAMs have only their typical view
-read_liberty $::env(SLOW_LIB)
-foreach view [lsort [glob [file join $setup_dir sram *.lib]]] {
-    read_liberty $view
+# Slow corner up to placement, slow and fast from the clock tree on, as a stage
+# asks by timing_corners; the SRAMs have only their typical view, in every corner
+set sram_views [lsort [glob [file join $setup_dir sram *.lib]]]
+if {[info exists timing_corners]} {
+    define_corners {*}$timing_corners
+    foreach corner $timing_corners {
+        read_liberty -corner $corner $::env([string toupper $corner]_LIB)
+        foreach view $sram_views {
+            read_liberty -corner $corner $view
+        }
+    }
+} else {
+    read_liberty $::env(SLOW_LIB)
+    foreach view $sram_views {
+        read_liberty $view
+    }
 }
 
 set_dont_use $dont_use_cells
@@ -70,10 +82,22 @@ proc read_constraints {sdc} {
     return [llength $::unmatched]
 }
 
-# Estimate wires on the middle layers, clocks on their own layers
+# Estimate wires on the middle layers, clocks on their own layers, with the
+# values that the kit's extraction rules give for each corner
 proc set_wire_models {} {
-    set_wire_rc -signal -layers {met2 met3}
-    set_wire_rc -clock -layers {met3 met4}
+    set corners [expr {[info exists ::timing_corners] ? $::timing_corners : {slow}}]
+    foreach corner $corners {
+        set scope [expr {[info exists ::timing_corners] ? [list -corner $corner] : {}}]
+        dict for {layer values} $::wire_values($corner) {
+            lassign $values capacitance resistance
+            set_layer_rc {*}$scope -layer $layer -capacitance $capacitance -resistance [expr {$resistance / 1000.0}]
+        }
+        foreach via $::wire_vias {
+            set_layer_rc {*}$scope -via $via -resistance [expr {$::via_resistance($corner) / 1000.0}]
+        }
+        set_wire_rc {*}$scope -signal -layers {met2 met3}
+        set_wire_rc {*}$scope -clock -layers {met3 met4}
+    }
 }
 
 # Open a saved stage
@@ -85,10 +109,47 @@ proc open_stage {path} {
     set_wire_models
 }
 
-# Save a stage as database and DEF
+# Keep the nets of the data ports as they are, so that repairs leave the
+# buffers at the ports in place
+proc keep_port_buffers {} {
+    set clocks [list $::core_clock_port $::fabric_clock_port]
+    set nets {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[$bterm getName] ni $clocks && [$bterm getNet] ne "NULL" && [$bterm getSigType] eq "SIGNAL"} {
+            lappend nets [[$bterm getNet] getName]
+        }
+    }
+    set_dont_touch $nets
+}
+
+# Run a router step beyond OpenROAD's commands where the router offers one;
+# OpenROAD itself keeps clock nets to their layers by set_routing_layers alone
+proc router_step {name args} {
+    if {![info exists ::env(ROUTER_STEPS)]} {
+        puts "router step $name: none in this router"
+        return
+    }
+    source $::env(ROUTER_STEPS)
+    puts "router step $name"
+    ::step_$name {*}$args
+}
+
+# Extract routed wires for each corner from the kit's rules: the slow corner
+# takes the maximum and the fast one the minimum resistance and capacitance
+proc extract_corners {} {
+    foreach corner $::timing_corners {
+        set spef [file join $::env(STAGE_DIR) $corner.spef]
+        extract_parasitics -ext_model_file $::env([string toupper $corner]_RC)
+        write_spef $spef
+        read_spef -corner $corner $spef
+    }
+}
+
+# Save a stage as database, DEF and netlist
 proc save_stage {name} {
     set folder $::env(STAGE_DIR)
     write_db [file join $folder $name.odb]
     write_def [file join $folder $name.def]
+    write_verilog [file join $folder $name.v]
     puts "saved [file join $folder $name.odb]"
 }

@@ -1,12 +1,15 @@
 include = "signoff/demod_slice.limits.toml"
 design = "design.json"
 
+# A large block: give every tool three times its usual time
+patience = 3
+
 # Timing and layout
 
 [files]
 synth = "build/demod_slice/synth/demod_slice.v"
 def = "build/demod_slice/final/demod_slice.def"
-gds = "build/demod_slice/final/demod_slice.gds"
+gds = "build/demod_slice/gds/demod_slice.gds"
 
 [[mode]]
 name = "func"
@@ -41,3 +44,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Crossings
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "the core reset reaches the core only through its two-flop synchronizer, which releases and asserts it on clk_core edges"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n"]
+modes = ["shift"]
+reason = "in test mode the synchronizer is bypassed, so that the tester drives the core reset directly while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_bridge.request"]
+reason = "four-phase request level from the bridge, held until the acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_file.acknowledge", "u_register_file.core_ready"]
+reason = "four-phase acknowledge level, and the core-ready level that tells the bridge whether the core takes requests"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_bridge.register_write_data", "u_ahb_bridge.register_index", "u_ahb_bridge.register_write"]
+reason = "held stable by the bridge from before it raises the request until the acknowledge returns; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_file.register_read_data", "u_register_file.register_error"]
+reason = "held stable by the core from before it raises the acknowledge until the request falls; the bridge reads them only after its synchronized acknowledge"
+
+# Structure
+
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats SEQ like NONSEQ, since it takes one word a transfer, so only htrans[1] decides whether a transfer is taken"

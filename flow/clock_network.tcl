@@ -1,0 +1,201 @@
+# Clock network queries
+
+# Output pin of an instance, or NULL
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Driving pin of a net, or NULL
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# Input pins on a net
+proc net_loads {net} {
+    lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}
+}
+
+# Walk a clock from its port through buffers, inverters and gates to its sinks
+# and return a dict: sinks (clock pins of registers and macros), gates, buffers,
+# leaf and upper nets, and for each sink and net the gate that it sits behind
+proc clock_network {port} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $port] getNet]
+    set network [dict create sinks {} gates {} buffers {} leaf_nets {} upper_nets {} behind {} net_gate {}]
+    set todo [list [list $root ""]]
+    while {[llength $todo]} {
+        lassign [lindex $todo 0] net gate
+        set todo [lrange $todo 1 end]
+        set leaf 0
+        dict set network net_gate $net $gate
+        foreach iterm [net_loads $net] {
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            set output [output_pin $inst]
+            if {[$master isBlock] || [$inst findITerm $::register_output] ne "NULL"} {
+                dict lappend network sinks $iterm
+                dict set network behind $iterm $gate
+                set leaf 1
+            } elseif {$output eq "NULL"} {
+                continue
+            } elseif {[$inst findITerm $::clock_gate_output] ne "NULL"} {
+                dict lappend network gates $inst
+                lappend todo [list [$output getNet] $inst]
+            } else {
+                dict lappend network buffers $inst
+                lappend todo [list [$output getNet] $gate]
+            }
+        }
+        dict lappend network [expr {$leaf ? "leaf_nets" : "upper_nets"}] $net
+    }
+    return $network
+}
+
+# Full name of an instance pin for the timer
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Late arrival of the rising clock edge at a pin, the worst corner
+proc late_arrival {iterm} {
+    get_property [get_pins [pin_name $iterm]] arrival_max_rise
+}
+
+# Worst transition on a pin
+proc late_slew {iterm} {
+    set pin [get_pins [pin_name $iterm]]
+    expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}
+}
+
+# Insertion, skew and transition of one clock, with the spread behind each gate
+proc clock_figures {port} {
+    set network [clock_network $port]
+    set earliest 1e9
+    set latest -1e9
+    set branches [dict create]
+    foreach sink [dict get $network sinks] {
+        set arrival [late_arrival $sink]
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set first [pin_name $sink]
+        }
+        if {$arrival > $latest} {
+            set latest $arrival
+            set last [pin_name $sink]
+        }
+        set gate [dict get $network behind $sink]
+        set branch [expr {$gate eq "" ? "ungated" : [$gate getName]}]
+        if {![dict exists $branches $branch]} {
+            dict set branches $branch [list $arrival $arrival 0]
+        }
+        lassign [dict get $branches $branch] low high count
+        dict set branches $branch [list [expr {min($low, $arrival)}] [expr {max($high, $arrival)}] [incr count]]
+    }
+
+    # Transition over every pin of the clock nets
+    set slew 0.0
+    foreach net [concat [dict get $network leaf_nets] [dict get $network upper_nets]] {
+        foreach iterm [$net getITerms] {
+            set slew [expr {max($slew, [late_slew $iterm])}]
+        }
+    }
+    dict create sinks [llength [dict get $network sinks]] gates [llength [dict get $network gates]] \
+        buffers [llength [dict get $network buffers]] insertion $latest skew [expr {$latest - $earliest}] \
+        earliest_pin $first latest_pin $last slew $slew branches $branches \
+        upper_nets [llength [dict get $network upper_nets]]
+}
+
+# Halve a list of pins along the longer side of their spread
+proc halve_by_place {pins} {
+    set xs [lmap pin $pins {lindex [$pin getAvgXY] 1}]
+    set ys [lmap pin $pins {lindex [$pin getAvgXY] 2}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$wide >= $tall ? 1 : 2}]
+    set keyed [lmap pin $pins {list [lindex [$pin getAvgXY] $axis] $pin}]
+    set sorted [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 1}]
+    set half [expr {[llength $sorted] / 2}]
+    list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+}
+
+# Next larger size of a cell in its library, or NULL
+proc larger_master {master} {
+    if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
+        return NULL
+    }
+    foreach larger {2 3 4 6 8 12 16 20 24 32} {
+        if {$larger > $size} {
+            set found [[ord::get_db] findMaster $family$larger]
+            if {$found ne "NULL"} {
+                return $found
+            }
+        }
+    }
+    return NULL
+}
+
+# Speed up tree cells whose edge reads slower than a limit on the present wire
+# estimate, one limit for the leaves and one above them: give each the next
+# larger size, or where it has the largest already, a copy beside it that
+# takes half of its loads, the half on one side; return the count
+proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
+    set block [ord::get_db_block]
+    set changed 0
+    foreach port [list $::core_clock_port $::fabric_clock_port] {
+        set network [clock_network $port]
+        set limits [dict create]
+        foreach net [dict get $network leaf_nets] {
+            dict set limits $net $leaf_limit
+        }
+        foreach net [dict get $network upper_nets] {
+            dict set limits $net $upper_limit
+        }
+        dict for {net limit} $limits {
+            set driver [net_driver $net]
+            set loads [net_loads $net]
+            if {$driver eq "NULL" || [llength $loads] < 2} {
+                continue
+            }
+            if {[tcl::mathfunc::max {*}[lmap load $loads {late_slew $load}]] <= $limit} {
+                continue
+            }
+            set inst [$driver getInst]
+            set larger [larger_master [$inst getMaster]]
+            if {$larger ne "NULL"} {
+                $inst swapMaster $larger
+            } else {
+                set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
+                set copy_net [odb::dbNet_create $block [$net getName]_copy]
+                $copy_net setSigType CLOCK
+                if {[$net getNonDefaultRule] ne "NULL"} {
+                    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+                }
+                foreach pin [$inst getITerms] {
+                    if {[$pin getNet] ne "NULL" && ![$pin isOutputSignal] && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+                        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+                    }
+                }
+                [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+                foreach pin [lindex [halve_by_place $loads] 1] {
+                    $pin disconnect
+                    $pin connect $copy_net
+                }
+                lassign [$inst getLocation] x y
+                $copy setLocation $x $y
+                $copy setPlacementStatus PLACED
+            }
+            incr changed
+        }
+    }
+    return $changed
+}
