@@ -6,9 +6,11 @@ set power_net vccd1
 set ground_net vssd1
 set site unithd
 
-# Floorplan: outline, band and macro spacing in um; the outline holds 45% with the present netlist
-set die_width 2640.0
-set die_height 1980.0
+# Floorplan: outline, band and macro spacing in um; the outline is fixed at RTL
+# freeze from the routed area of the first full pass (standard cells, taps and
+# macros 2,458,667 um2 over 45% gives a core of 2,699 by 2,024 um at 4:3)
+set die_width 2720.0
+set die_height 2040.0
 set core_margin_x 10.12
 set core_margin_y 10.88
 set south_band 220.0
@@ -102,7 +104,7 @@ set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_leaf_sinks 32
 set clock_tree_aim 0.32
-set clock_leaf_slew 0.22
+set clock_leaf_slew 0.20
 set clock_tree_slew 0.3
 set clock_rule clock_double
 
