@@ -366,6 +366,37 @@ timing-summary-bad-input: $(CHECK_DB)
 	@echo "timing-summary-bad-input: PASS, the summary failed on the missing SPEF and on the missing mode file"
 
 # ---------------------------------------------------------------------------
+# Netlist checks: equivalence of the placed netlist with the RTL, and the
+# four-state reset check of the RTL and the synthesized netlist
+
+LOGIC_DIR := $(BUILD)/logic
+.PHONY: equiv equiv-bad-input reset-x-check reset-x-check-bad-input
+
+# Prove the netlist of the flow's global placement, with scan, equal to the RTL
+equiv: $(FLOW_DIR)/global_place/global_place.odb
+	$(call equivalence,$(LOGIC_DIR)/equiv/placed,$<)
+
+# Show the proof failing once a gate in front of the bus response register is changed
+equiv-bad-input: $(FLOW_DIR)/global_place/global_place.odb
+	$(call equivalence,$(LOGIC_DIR)/equiv/changed,$<,u_ahb_bridge.hresp)
+
+# Check that no control output is unknown after reset, on the RTL and the synthesized netlist
+reset-x-check: $(FLOW_DIR)/synth/$(TOP).v
+	SIMULATION='$(call four_state_simulation,reset_x_tb)' scripts/reset_x_check --out $(LOGIC_DIR)/reset_x \
+		--rtl --netlist synthesized=$<
+
+# Show the reset check failing on a netlist copy whose dec_first register lost its reset
+reset-x-check-bad-input: $(FLOW_DIR)/synth/$(TOP).v
+	@mkdir -p $(LOGIC_DIR)/reset_x_doctored
+	@awk '/u_decoder[.]u_packer[.]dec_first[$$]/ { sub(/dfrtp_1/, "dfxtp_1"); inside = 1 } \
+		inside && /RESET_B/ { inside = 0; next } \
+		inside && /[)];/ { inside = 0 } { print }' $< > $(LOGIC_DIR)/reset_x_doctored/lost_reset.v
+	@if SIMULATION='$(call four_state_simulation,reset_x_tb)' scripts/reset_x_check --out $(LOGIC_DIR)/reset_x_doctored \
+		--netlist lost_reset=$(LOGIC_DIR)/reset_x_doctored/lost_reset.v --expect-unknown; then \
+		echo "reset-x-check-bad-input: PASS, the check reported the unknown output"; \
+	else echo "reset-x-check-bad-input: FAIL, the check missed a register without reset"; exit 1; fi
+
+# ---------------------------------------------------------------------------
 # Sign-off: the layout and its hand-off views from the sources, the whole
 # sign-off command, then the project's own checks on the routed design
 .PHONY: signoff handoff check-floorplan-final
