@@ -74,7 +74,9 @@ of the plan against the requirements added the cases S1 and S2.
      - serious
      - Branch metrics leave stage 1 in carry-save form; stage 2 adds four
        operands.
-     - Run: slow-corner timing of the first synthesized lane, then placed timing.
+     - Run: slow-corner timing of the first synthesized lane (stage 2 at 9.29 ns
+       of 9.5 aimed), then placed and routed timing (runs 02 and 05, setup met
+       with 0.75 ns to spare after routing).
    * - R10
      - Long unshared clock paths and gated branches left little of the 0.6 ns
        skew limit.
@@ -82,12 +84,15 @@ of the plan against the requirements added the cases S1 and S2.
      - Skew and insertion over every ``clk_core`` sink at the slow corner with
        late derates; tree spread budgeted at 0.3 ns; trunk and gates placed by
        script.
-     - Run: the project's insertion and skew script on the first tree.
+     - Run: the project's insertion and skew script on every tree. Skew meets
+       (0.53 ns); insertion misses (4.39 ns against 3.5 ns) and stays open in
+       the pending list.
    * - R11
      - An outline sized from the first placement reads over 45% at sign-off.
      - minor
      - The outline is fixed at RTL freeze from the routed cell area.
-     - Run: the project's utilization script on the routed design.
+     - Run: the project's floorplan check on the routed design: 45.17% on the
+       outline fixed from the first pass, which had routed at 48.0%.
    * - S1
      - After a three-cycle core reset, the bridge could still see ``core_ready``
        high, raise a write, then see it low and answer ERROR, while the released

@@ -4,7 +4,22 @@ Runs
 One row for each run that decided something. Slack is at the slow corner
 (ss_100C_1v60 with the long-life derates) for setup and at the named corner for
 hold; "ideal" means before the clock tree. Area is standard cells and taps.
-Each run has a record of its own in this folder.
+Each run has a record of its own in this folder. ``runs/signoff.csv`` is
+written by ``signoff run signoff/demod_slice.toml --record`` and holds the main
+figures that the sign-off command's ``record`` check compares with.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit afc8bd6, its last change. The first full pass
+(run 05) routed 678,060 um2 of standard cells, taps aside, beside 1,738,474 um2 of
+SRAMs. With the taps, the flow measured 2,458,667 um2 in all at the end of that pass, and 45%
+utilization at 4:3 gives a core of 2,699 by 2,024 um and the outline of
+2,720 by 2,040 um, which the flow uses from commit eab76eb on. Later RTL changes
+need a reason from a report, a review or a failing test.
+
+Table
+-----
 
 .. list-table::
    :header-rows: 1
@@ -39,3 +54,43 @@ Each run has a record of its own in this folder.
      - n/a
      - 55,858 and 43,062 taps
      - 590,142
+   * - `clock tree and routing <03_clock_tree_and_routing.rst>`_
+     - 1f7e52c
+     - routed, filled, GDS
+     - +0.442 (sign-off)
+     - 0.000
+     - +0.069 (fast)
+     - 0 beyond tracks
+     - 0 router markers
+     - 68,449 and 43,062 taps
+     - 715,731 with fill left out
+   * - `scan output gate <04_scan_output_gate.rst>`_
+     - 1f7e52c
+     - routed, filled, GDS
+     - +0.635 (flow)
+     - 0.000
+     - +0.106 (fast)
+     - 0 beyond tracks
+     - 0 router markers
+     - 68,449
+     - 720,193
+   * - `first whole sign-off <05_first_whole_signoff.rst>`_
+     - 1f7e52c
+     - whole sign-off
+     - +0.748
+     - 0.000
+     - +0.112
+     - 0
+     - 6 (npc.2)
+     - 49,968 synthesized
+     - 678,060
+   * - `frozen outline <06_frozen_outline.rst>`_
+     - eab76eb
+     - sign-off without DRC
+     - +0.771
+     - 0.000
+     - +0.076 (fast)
+     - 0 beyond tracks
+     - not run
+     - 67,104 and taps
+     - 663,169
