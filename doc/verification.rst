@@ -88,3 +88,16 @@ forward token in its last slot            edge that passes the held value on.
 
 The scan chains are checked by the project's own shift simulation, not by the
 testbench.
+
+Unit harnesses
+--------------
+
+The harnesses in ``tb/unit`` compare one unit with the model's per-symbol trace.
+Write a trace with ``python3 model/demod_model.py case tests/cases/NAME.hex
+--trace DIR``, then build the harness in Verilator with the unit's RTL files,
+``rtl/clock_gate.sv`` and the kit's cell models, and run it with
+``+case=tests/cases/NAME.hex +trace=DIR`` (``demodulator_tb``, which also takes
+``+later=ITERATION`` and is built with ``-GLANES=2`` for the two-lane size) or
+``+trace0=DIR`` (``decoder_tb``). ``bridge_tb`` needs no trace; it sweeps the
+two crossing cases of the review table and the register rules. These harnesses
+ran while the units were written; they are not part of CI.
