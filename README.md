@@ -15,8 +15,11 @@ sky130hd at 80 MHz with eight SRAMs.
 ## Status
 
 The block is **not signed off**. The whole sign-off command has run on the
-routed layout; its verdict and the open items are below and in
-`signoff/pending`. RTL freeze is declared at commit `afc8bd6` (the last RTL
+first full pass, and on the frozen outline with every check but the DRC deck;
+both verdicts and the open items are below, in `runs/` and in
+`signoff/pending`. Three targets stay open: the clk_core insertion delay, the
+clock wire rule on 27 nets, and the DRC markers of the first pass, with the deck
+not yet run on the frozen outline. RTL freeze is declared at commit `afc8bd6` (the last RTL
 change), with the outline of 2,720 by 2,040 um fixed from the routed area of the
 first full pass.
 
