@@ -404,5 +404,5 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 	DEF=$(FLOW_DIR)/final/$(TOP).def $(call route,scripts/check_floorplan)
 
 signoff: layout handoff
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS)
+	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks reset-x-check check-floorplan-final THREADS=$(THREADS)
