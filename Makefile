@@ -102,7 +102,7 @@ $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place/inputs.sha
 cts: $(FLOW_DIR)/cts/cts.odb
 $(FLOW_DIR)/cts/inputs.sha: FORCE $(FLOW_DIR)/place/place.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FAST_LIB) \
-		flow/settings.tcl flow/setup.tcl flow/clock.tcl flow/clock_network.tcl flow/report.tcl
+		flow/settings.tcl flow/setup.tcl flow/clock.tcl flow/clock_network.tcl flow/clock_tree.tcl flow/report.tcl
 $(FLOW_DIR)/cts/cts.odb: $(FLOW_DIR)/cts/inputs.sha
 	$(call stage,cts,STAGE_DIR=$(@D) $(call route,flow/clock.tcl))
 
@@ -164,22 +164,77 @@ $(FLOW_DIR)/pictures/layout.png: $(FLOW_DIR)/pictures/inputs.sha
 # The whole layout, from synthesis to GDS and pictures
 layout: gds pictures
 
-# Hand-off views: abstract, netlist, parasitics, constraints and GDS, then one
-# timing model a corner, each in a session of its own
+# Hand-off views: abstract, netlists, parasitics, constraints and GDS, then one
+# timing model a corner, each in a session of its own. The final stage keeps
+# the slow and fast extractions only, so the typical model is timed on an
+# extraction with the kit's nominal rules, which joins the views
 HANDOFF_DIR := $(FLOW_DIR)/handoff
 TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-handoff: $(HANDOFF_DIR)/$(TOP).lef
+TYPICAL_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pg.v _slow.spef _typical.spef _fast.spef \
+	_func.sdc _shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/inputs.sha: FORCE $(FLOW_DIR)/gds/$(TOP).gds
 	@mkdir -p $(@D)
-	@scripts/content_stamp $@ -- $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/gds/$(TOP).gds $(SDC_FILES) flow/handoff.tcl
-$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_DIR)/inputs.sha
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/slow.spef $(FLOW_DIR)/final/fast.spef \
+		$(FLOW_DIR)/gds/$(TOP).gds $(SDC_FILES) $(LONG_LIFE) $(SRAM_LIBS) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(TYPICAL_RC) \
+		flow/settings.tcl flow/handoff.tcl
+$(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha
 	$(call stage,handoff,STAGE_DIR=$(@D) $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_LIB=$(SLOW_LIB) HANDOFF_RC=slow $(call route,flow/handoff.tcl) && \
-		STAGE_DIR=$(@D) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_LIB=$(TYPICAL_LIB) HANDOFF_RC=slow $(call route,flow/handoff.tcl) && \
+		STAGE_DIR=$(@D) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_LIB=$(TYPICAL_LIB) HANDOFF_RC=typical \
+			HANDOFF_RC_RULES=$(TYPICAL_RC) $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_LIB=$(FAST_LIB) HANDOFF_RC=fast $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_MODE=func $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_MODE=shift $(call route,flow/handoff.tcl) && \
 		cp $(FLOW_DIR)/gds/$(TOP).gds $(@D)/$(TOP).gds)
+
+# ---------------------------------------------------------------------------
+# Hand-off check: every view present, the abstract against the final DEF and
+# the GDS, and each corner's timing model against the block's own timing of
+# the same arcs; run it after make handoff
+
+HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
+HANDOFF_REPORT := $(BUILD)/reports/handoff_check.rst
+HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
+.PHONY: handoff-check handoff-check-bad-input
+
+# Check the views in folder $(1), with the block timing in $(2) and the table in $(3); $(4) adds options
+check_handoff = $(HANDOFF_PYTHON) scripts/check_handoff --views $(1) --top $(TOP) \
+	--def $(FLOW_DIR)/final/$(TOP).def --stage-db $(FLOW_DIR)/final/$(TOP).odb \
+	--corner ss_100C_1v60=slow=$(SLOW_LIB) --corner tt_025C_1v80=typical=$(TYPICAL_LIB) \
+	--corner ff_n40C_1v95=fast=$(FAST_LIB) --mode func --mode shift \
+	--timer '$(call route,)' --out $(2) --report $(3) $(4)
+
+handoff-check:
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	$(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_CHECK_DIR),$(HANDOFF_REPORT)) | tee $(HANDOFF_CHECK_DIR).log
+
+# Show the check failing on a copy of the abstract without the pin dec_ready, and
+# on views whose typical model was timed on the slow parasitics
+HANDOFF_DOCTORED := $(HANDOFF_CHECK_DIR)/doctored
+handoff-check-bad-input:
+	@mkdir -p $(HANDOFF_DOCTORED)
+	@echo "== hand-off check with a LEF that lacks the pin dec_ready"
+	@awk '/^  PIN dec_ready$$/ { skip = 1 } !skip { print } /^  END dec_ready$$/ { skip = 0 }' \
+		$(HANDOFF_DIR)/$(TOP).lef > $(HANDOFF_DOCTORED)/lost_pin.lef
+	@if $(call check_handoff,$(HANDOFF_DIR),$(HANDOFF_DOCTORED)/lost_pin,$(HANDOFF_DOCTORED)/lost_pin.rst,\
+		--lef $(HANDOFF_DOCTORED)/lost_pin.lef) | tee $(HANDOFF_DOCTORED)/lost_pin.log; then \
+		echo "handoff-check-bad-input: FAIL, the check passed a LEF without dec_ready"; exit 1; \
+	elif ! grep -q 'pins of the DEF are not in the LEF: dec_ready' $(HANDOFF_DOCTORED)/lost_pin.log; then \
+		echo "handoff-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+	@echo "== hand-off check with the typical model timed on the slow parasitics"
+	@rm -rf $(HANDOFF_DOCTORED)/views && mkdir -p $(HANDOFF_DOCTORED)/views
+	@$(foreach view,$(filter-out %_tt_025C_1v80.lib,$(HANDOFF_VIEWS)),ln -s $(abspath $(view)) $(HANDOFF_DOCTORED)/views/ &&) true
+	@STAGE_DIR=$(HANDOFF_DOCTORED)/views HANDOFF_CORNER=tt_025C_1v80 HANDOFF_LIB=$(TYPICAL_LIB) HANDOFF_RC=slow \
+		$(call route,flow/handoff.tcl) > $(HANDOFF_DOCTORED)/slow_typical_model.log 2>&1
+	@if $(call check_handoff,$(HANDOFF_DOCTORED)/views,$(HANDOFF_DOCTORED)/slow_typical,\
+		$(HANDOFF_DOCTORED)/slow_typical.rst) | tee $(HANDOFF_DOCTORED)/slow_typical.log; then \
+		echo "handoff-check-bad-input: FAIL, the check passed a typical model on slow parasitics"; exit 1; \
+	elif ! grep -q 'FAULT tt_025C_1v80 .*the model is .* from the block' $(HANDOFF_DOCTORED)/slow_typical.log; then \
+		echo "handoff-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+	@echo "handoff-check-bad-input: PASS, the check failed on the lost pin and on the typical model on slow parasitics"
 
 # Mend the last violations on the final layout, by the edits in ECO_EDITS when given
 eco: $(FLOW_DIR)/eco/eco.odb
@@ -312,7 +367,7 @@ clock-tree-check-bad-input: $(CHECK_DB)
 clock-rule-check: $(CHECK_DB) $(LONG_LIFE)
 	@mkdir -p $(CHECKS_DIR)/clock_rule
 	scripts/clock_rule_check --def $(CHECK_DEF) --long-life $(LONG_LIFE) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
-		| tee $(CHECKS_DIR)/clock_rule/$(CHECK_STAGE).log
+		--report $(CLOCK_RULE_REPORT) | tee $(CHECKS_DIR)/clock_rule/$(CHECK_STAGE).log
 
 # Show the rule check failing on a copy without the root net's rule and with a long trunk wire on met2
 clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
@@ -325,7 +380,8 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 		{ sub(/NEW met3/, "NEW met2"); moved = 1 } \
 		trunk && /;$$/ { trunk = 0 } { print }' $(CHECK_DEF) > $(CHECKS_DIR)/clock_rule/doctored.def
 	@if scripts/clock_rule_check --def $(CHECKS_DIR)/clock_rule/doctored.def --long-life $(LONG_LIFE) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) | tee $(CHECKS_DIR)/clock_rule/doctored.log; then \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CHECKS_DIR)/clock_rule/doctored.rst \
+		| tee $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: FAIL, the check passed"; exit 1; \
 	elif grep -q 'FAULT clk_core .*no rule' $(CHECKS_DIR)/clock_rule/doctored.log \
 		&& grep -q 'FAULT clknet_0_clk_core .*met2 wire' $(CHECKS_DIR)/clock_rule/doctored.log; then \
@@ -364,6 +420,26 @@ timing-summary-bad-input: $(CHECK_DB)
 	elif ! grep -q 'FAIL, constraints/capture.sdc is missing' $(CHECKS_DIR)/timing_doctored/mode.log; then \
 		echo "timing-summary-bad-input: FAIL, the summary failed for another reason"; exit 1; fi
 	@echo "timing-summary-bad-input: PASS, the summary failed on the missing SPEF and on the missing mode file"
+
+# ---------------------------------------------------------------------------
+# Report excerpts for the hand-off: the timing summary and the per-net clock
+# rule report, copied into runs/ as the last run of their checks wrote them
+
+EXCERPT_DIR := runs
+CLOCK_RULE_REPORT := $(REPORTS_DIR)/clock_rule.rst
+.PHONY: timing-excerpt clock-rule-excerpt
+
+# Copy report $(1), written by target $(2) from $(3), once it is known to cover $(3) and to be newer
+excerpt = if [ ! -f $(1) ]; then echo "$@: FAIL, $(1) is missing: run make $(2) first"; exit 1; \
+	elif ! grep -qF '$(3)' $(1); then echo "$@: FAIL, $(1) does not cover $(3): run make $(2) again"; exit 1; \
+	elif [ $(1) -ot $(3) ]; then echo "$@: FAIL, $(1) is older than $(3): run make $(2) again"; exit 1; fi; \
+	mkdir -p $(EXCERPT_DIR) && cp $(1) $(EXCERPT_DIR)/$(notdir $(1)) && echo "$@: copied $(1) to $(EXCERPT_DIR)/$(notdir $(1))"
+
+timing-excerpt:
+	@$(call excerpt,$(TIMING_REPORT),timing-summary,$(CHECK_DB))
+
+clock-rule-excerpt:
+	@$(call excerpt,$(CLOCK_RULE_REPORT),clock-rule-check,$(CHECK_DEF))
 
 # ---------------------------------------------------------------------------
 # Netlist checks: equivalence of the placed netlist with the RTL, and the
@@ -406,3 +482,48 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 signoff: layout handoff
 	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks reset-x-check check-floorplan-final THREADS=$(THREADS)
+
+# ---------------------------------------------------------------------------
+# Cell census: the cells that each layout stage adds to the synthesized
+# netlist, by kind, read from every stage's database
+
+CENSUS_STAGES := synth floorplan global_place place cts repair global_route route final
+CENSUS_REPORT := $(REPORTS_DIR)/cell_census.rst
+CENSUS_DIR := $(CHECKS_DIR)/cell_census
+CENSUS_HOLD_RENAME := s/\bhold\([0-9]\)/delay\1/g
+.PHONY: cell-census cell-census-bad-input
+
+# Count the cells of the stages in folder $(1) into table $(2)
+census = scripts/cell_census --flow $(1) --top $(TOP) --lef $(CELL_LEF) $(SRAM_LEFS) \
+	--settings flow/settings.tcl $(LONG_LIFE) --out $(2)
+
+# Lay out folder $(1) with links to every stage, and a copy of stage $(2) whose DEF passes through sed script $(3)
+census_copy = rm -rf $(1) && mkdir -p $(1) && \
+	for stage in $(filter-out $(2),$(CENSUS_STAGES)); do ln -s $(abspath $(FLOW_DIR))/$$stage $(1)/$$stage; done && \
+	$(if $(3),cp -rs $(abspath $(FLOW_DIR))/$(2) $(1)/$(2) && rm $(1)/$(2)/$(2).def && \
+		sed -e '$(3)' $(FLOW_DIR)/$(2)/$(2).def > $(1)/$(2)/$(2).def,true)
+
+cell-census:
+	@mkdir -p $(REPORTS_DIR)
+	$(call census,$(FLOW_DIR),$(CENSUS_REPORT))
+
+# Run the census on folder $(1) and expect it to fail with message $(2)
+census_fails = if $(call census,$(1),$(1).rst) | tee $(1).log; then \
+		echo "cell-census-bad-input: FAIL, the census passed on $(1)"; exit 1; \
+	elif ! grep -q '$(2)' $(1).log; then \
+		echo "cell-census-bad-input: FAIL, the census failed on $(1) for another reason"; exit 1; fi
+
+# Show the census failing without the clock tree stage, on taps renamed in the
+# floorplan and on hold buffers renamed in the repair stage
+cell-census-bad-input:
+	@mkdir -p $(CENSUS_DIR)
+	@echo "== cell census without the clock tree stage"
+	@$(call census_copy,$(CENSUS_DIR)/no_cts,cts,)
+	@$(call census_fails,$(CENSUS_DIR)/no_cts,stage cts has no database)
+	@echo "== cell census with the floorplan's taps renamed"
+	@$(call census_copy,$(CENSUS_DIR)/renamed_taps,floorplan,s/TAP_TAPCELL_ROW_/WELL_TAP_ROW_/)
+	@$(call census_fails,$(CENSUS_DIR)/renamed_taps,expected names matched nothing: TAP_TAPCELL_ROW_)
+	@echo "== cell census with the repair stage's hold buffers renamed"
+	@$(call census_copy,$(CENSUS_DIR)/renamed_holds,repair,$(CENSUS_HOLD_RENAME))
+	@$(call census_fails,$(CENSUS_DIR)/renamed_holds,cells match no kind)
+	@echo "cell-census-bad-input: PASS, the census failed on the missing stage and on both renamed kinds"
