@@ -26,7 +26,7 @@ set_dont_use {
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
     sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dlygate* sky130_fd_sc_hd__dlymetal*
     sky130_fd_sc_hd__clkdlybuf* sky130_fd_sc_hd__clkbuf_* sky130_fd_sc_hd__clkinv* sky130_fd_sc_hd__dlclkp_*
-    sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn_*
+    sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn_* sky130_fd_sc_hd__and2_0
 }
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO}
 
