@@ -372,9 +372,9 @@ clock-rule-check: $(CHECK_DB) $(LONG_LIFE)
 # Show the rule check failing on a copy without the root net's rule and with a long trunk wire on met2
 clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 	@mkdir -p $(CHECKS_DIR)/clock_rule
-	@echo "== clock rule check on a DEF without the rule on clk_core and with a 20 um met3 wire of clknet_0_clk_core on met2"
+	@echo "== clock rule check on a DEF without the rule on clk_core and with a 20 um met3 wire of clk_core_root_clock on met2"
 	@awk '/^    - clk_core / { inside = 1 } inside { sub(/ \+ NONDEFAULTRULE [^ ;]+/, "") } inside && /;$$/ { inside = 0 } \
-		/^    - clknet_0_clk_core / { trunk = 1 } \
+		/^    - clk_core_root_clock / { trunk = 1 } \
 		trunk && !moved && $$1 == "NEW" && $$2 == "met3" && $$3 == "(" && $$7 == "(" \
 		&& (($$8 != "*" && ($$8 - $$4 > 20000 || $$4 - $$8 > 20000)) || ($$9 != "*" && ($$9 - $$5 > 20000 || $$5 - $$9 > 20000))) \
 		{ sub(/NEW met3/, "NEW met2"); moved = 1 } \
@@ -384,7 +384,7 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 		| tee $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: FAIL, the check passed"; exit 1; \
 	elif grep -q 'FAULT clk_core .*no rule' $(CHECKS_DIR)/clock_rule/doctored.log \
-		&& grep -q 'FAULT clknet_0_clk_core .*met2 wire' $(CHECKS_DIR)/clock_rule/doctored.log; then \
+		&& grep -q 'FAULT clk_core_root_clock .*met2 wire' $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: PASS, the check failed on both doctored nets"; \
 	elif grep -q 'is not a routed stage' $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: PASS, the check failed, on an unrouted stage before the doctored nets"; \

@@ -543,6 +543,57 @@ The tree's own spread is budgeted at 0.3 ns. Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
 
+The tree is built by script in six levels, so that every register and SRAM clock
+pin sits behind the same number of cells:
+
+================ =============================================== ========= ==========
+Level            Cells and placement                             Fan-out   Budget (ns)
+================ =============================================== ========= ==========
+Root             ``clkbuf_16`` at the pin, driving the trunk     copies    0.65
+                 north through the channel between the south
+                 metric banks
+Centre           ``clkbuf_16`` at the mean of the branch cells   8 or less 0.60
+Upper            ``clkbuf_16``, drawn 40% of the way from the    8 or less 0.55
+                 middle of its branch cells towards the centre
+Branch head      the clock gate or one of its copies; for        1         0.50
+                 ungated registers and SRAMs a buffer or a
+                 delay cell chosen to balance the branch
+Branch buffer    ``clkbuf_16`` beside the head                   11 leaves 0.45
+Leaf             ``clkbuf_8`` or ``clkbuf_16`` in the middle of   24 or     0.45
+                 its registers; a gate of 64 registers or fewer  fewer
+                 (the register file) is copied to the leaves
+                 and drives 10 registers or fewer itself
+Total                                                                      3.20
+================ =============================================== ========= ==========
+
+The remaining 0.3 ns of the 3.5 ns limit is left to routing, which read up to
+0.3 ns slower than the placement estimate in the trials. The budget is the
+routed delay of each level at ss, 1.60 V, 100 C with the 6% aging derate on top
+of 5% OCV, including the wire that the level drives.
+
+The leaf size follows from the clock-pin slew. Sign-off allows 150 ps at the
+typical corner on register clock pins, which is about 0.26 ns at the slow
+corner, and routed leaves read up to a tenth slower than placed ones, so the
+leaves are aimed at 0.20 ns on the placement estimate. A ``clkbuf_16`` meets
+that with 24 registers within a 150 um box. Above the leaves every net is
+aimed at 0.20 ns on the placement estimate, which routed read as up to
+0.38 ns, under the 0.40 ns clock limit. A single ``clkbuf_16`` drives about
+1 mm of double-width met3 or met4 at that slew, so a driver whose edge reads
+slower is copied, and each copy takes the half of the loads on one side.
+
+Large clock gates are copied, one copy for every group of at most 256 of
+their registers within a 600 um box, and each copy sits at the middle of its
+group, so that no gated branch needs more than one level of leaves. Every copy
+takes the enable and test enable of the original gate, so the registers see the
+same enable; the enable nets are buffered and timed by the repair stage as any
+other net.
+
+Branches that arrive early are slowed at their head, branch buffer or leaves:
+each takes the slowest of the kit's delay cells and clock buffers that keeps it
+within 0.1 to 0.2 ns of the latest branch and its edge within limit. Gated
+branches cannot be slowed at their head, so the ungated branches are built
+fast and balanced to them.
+
 Power
 -----
 

@@ -104,14 +104,19 @@ proc clock_figures {port} {
 
     # Transition over every pin of the clock nets
     set slew 0.0
+    set slow_pin ""
     foreach net [concat [dict get $network leaf_nets] [dict get $network upper_nets]] {
         foreach iterm [$net getITerms] {
-            set slew [expr {max($slew, [late_slew $iterm])}]
+            set pin_slew [late_slew $iterm]
+            if {$pin_slew > $slew} {
+                set slew $pin_slew
+                set slow_pin [pin_name $iterm]
+            }
         }
     }
     dict create sinks [llength [dict get $network sinks]] gates [llength [dict get $network gates]] \
         buffers [llength [dict get $network buffers]] insertion $latest skew [expr {$latest - $earliest}] \
-        earliest_pin $first latest_pin $last slew $slew branches $branches \
+        earliest_pin $first latest_pin $last slew $slew slow_pin $slow_pin branches $branches \
         upper_nets [llength [dict get $network upper_nets]]
 }
 
@@ -150,6 +155,9 @@ proc larger_master {master} {
 # takes half of its loads, the half on one side; return the count
 proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
     set block [ord::get_db_block]
+    if {![info exists ::clock_halves]} {
+        set ::clock_halves 0
+    }
     set changed 0
     foreach port [list $::core_clock_port $::fabric_clock_port] {
         set network [clock_network $port]
@@ -171,11 +179,18 @@ proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
             }
             set inst [$driver getInst]
             set larger [larger_master [$inst getMaster]]
+            if {$::clock_speed_up_verbose} {
+                puts [format "clock tree: %s (%s) reads %.3f ns over %d loads" [$inst getName] [[$inst getMaster] getName] \
+                    [tcl::mathfunc::max {*}[lmap load $loads {late_slew $load}]] [llength $loads]]
+            }
             if {$larger ne "NULL"} {
                 $inst swapMaster $larger
+            } elseif {[$inst findITerm $::clock_gate_output] ne "NULL"} {
+                continue
             } else {
-                set copy [odb::dbInst_create $block [$inst getMaster] [$inst getName]_copy]
-                set copy_net [odb::dbNet_create $block [$net getName]_copy]
+                set copy_name [$inst getName]_half[incr ::clock_halves]
+                set copy [odb::dbInst_create $block [$inst getMaster] $copy_name]
+                set copy_net [odb::dbNet_create $block ${copy_name}_clock]
                 $copy_net setSigType CLOCK
                 if {[$net getNonDefaultRule] ne "NULL"} {
                     $copy_net setNonDefaultRule [$net getNonDefaultRule]
@@ -193,6 +208,22 @@ proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
                 lassign [$inst getLocation] x y
                 $copy setLocation $x $y
                 $copy setPlacementStatus PLACED
+
+                # Move both halves of a leaf to the middle of their registers,
+                # so that each drives the shorter wire
+                if {[lsearch -exact [dict get $network leaf_nets] $net] >= 0} {
+                    foreach cell [list $inst $copy] {
+                        set x 0
+                        set y 0
+                        set loads [net_loads [[output_pin $cell] getNet]]
+                        foreach load $loads {
+                            lassign [$load getAvgXY] - load_x load_y
+                            incr x $load_x
+                            incr y $load_y
+                        }
+                        $cell setLocation [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+                    }
+                }
             }
             incr changed
         }

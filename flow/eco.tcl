@@ -32,6 +32,11 @@ keep_port_buffers
 
 # Hold the cells that stand, so that only new and resized cells move
 remove_fillers
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $decap_cells} {
+        odb::dbInst_destroy $inst
+    }
+}
 set before [net_pins]
 set standing {}
 foreach inst [$block getInsts] {
@@ -77,6 +82,7 @@ detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer
 # Fill the rows again; the tie cells' padding guarded new logic only, and is
 # dropped first, as in the finish stage
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+filler_placement $decap_cells
 filler_placement $fill_cells
 global_connect
 check_placement

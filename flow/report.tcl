@@ -75,7 +75,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
             [format "%s_insertion_ns %.3f" $port [dict get $clock insertion]] \
             [format "%s_skew_ns %.3f" $port [dict get $clock skew]] \
             [format "%s_transition_ns %.3f" $port [dict get $clock slew]]
-        lappend branch_lines "$port: earliest [dict get $clock earliest_pin], latest [dict get $clock latest_pin]"
+        lappend branch_lines "$port: earliest [dict get $clock earliest_pin], latest [dict get $clock latest_pin], slowest edge at [dict get $clock slow_pin]"
         dict for {branch figures} [dict get $clock branches] {
             lassign $figures low high count
             lappend branch_lines [format "  %-48s %5d sinks, late arrival %.3f to %.3f ns" $branch $count $low $high]

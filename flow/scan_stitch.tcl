@@ -2,11 +2,13 @@
 
 set block [ord::get_db_block]
 
-# Follow a clock net back through gates, buffers and inverters to its port
-proc clock_port {net} {
+# Follow a clock net back through gates, buffers and inverters to its port,
+# and note the first clock gate on the way
+proc clock_source {net} {
+    set gate ""
     for {set depth 0} {$depth < 32} {incr depth} {
         foreach bterm [$net getBTerms] {
-            return [$bterm getName]
+            return [list [$bterm getName] $gate]
         }
         set driver NULL
         foreach iterm [$net getITerms] {
@@ -18,6 +20,9 @@ proc clock_port {net} {
             return ""
         }
         set inst [$driver getInst]
+        if {$gate eq "" && [[$driver getMTerm] getName] eq $::clock_gate_output} {
+            set gate [$inst getName]
+        }
         set entry NULL
         foreach pin {CLK A} {
             set entry [$inst findITerm $pin]
@@ -51,11 +56,12 @@ foreach inst [$block getInsts] {
         set clock_pin [$inst findITerm CLK_N]
         set falling 1
     }
-    set port [clock_port [$clock_pin getNet]]
+    lassign [clock_source [$clock_pin getNet]] port gate
+    set group [expr {$gate eq "" ? $port : $gate}]
     if {$port eq $core_clock_port} {
-        lappend flops(core) [list $inst $falling]
+        lappend flops(core) [list $inst $falling $group]
     } elseif {$port eq $fabric_clock_port} {
-        lappend flops(fabric) [list $inst $falling]
+        lappend flops(fabric) [list $inst $falling $group]
     } else {
         stop_flow "scan flop [$inst getName] has no clock from a port"
     }
@@ -77,30 +83,81 @@ proc by_path {a b} {
     expr {$along_a < $along_b ? -1 : ($along_a > $along_b)}
 }
 
-# Cut the core flops into balanced chains, and give the fabric flops the last one
-set ordered [lsort -command by_path $flops(core)]
-set count [llength $ordered]
-for {set chain 0} {$chain < $core_chains} {incr chain} {
-    set first [expr {$chain * $count / $core_chains}]
-    set last [expr {($chain + 1) * $count / $core_chains - 1}]
-    set members($chain) [lrange $ordered $first $last]
+# Gather the flops behind each clock gate, or behind the port where ungated,
+# keeping their order by place, and take the groups in order of their mean
+# place. Neighbours behind different gates see different clock arrivals, and
+# each such link needs hold buffers on its shift path
+proc by_gate {ordered} {
+    set groups [dict create]
+    set places [dict create]
+    set place 0
+    foreach entry $ordered {
+        dict lappend groups [lindex $entry 2] $entry
+        dict incr places [lindex $entry 2] [incr place]
+    }
+    set means [lmap {group members} $groups {list $group [expr {double([dict get $places $group]) / [llength $members]}]}]
+    concat {*}[lmap mean [lsort -real -index 1 $means] {dict get $groups [lindex $mean 0]}]
 }
-set members($fabric_chain) [lsort -command by_path $flops(fabric)]
 
-# Stitch each chain, falling-edge flops first, and end none on a synchronizer's first stage
-set report {}
-foreach chain [lsort -integer [array names members]] {
-    set falling [lmap entry $members($chain) {expr {[lindex $entry 1] ? [lindex $entry 0] : [continue]}}]
-    set rising [lmap entry $members($chain) {expr {[lindex $entry 1] ? [continue] : [lindex $entry 0]}}]
+# Put falling-edge flops first, and end on a flop that is no synchronizer's first stage
+proc chain_order {members} {
+    set falling [lmap entry $members {expr {[lindex $entry 1] ? $entry : [continue]}}]
+    set rising [lmap entry $members {expr {[lindex $entry 1] ? [continue] : $entry}}]
     set order [concat $falling $rising]
-    set end [expr {[llength $order] - 1}]
-    while {$end > 0 && [string match $synchronizer_pattern [[lindex $order end] getName]]} {
-        set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
-        incr end -1
+    set last [llength $order]
+    while {[incr last -1] >= 0 && [string match $::synchronizer_pattern [[lindex $order $last 0] getName]]} {}
+    if {$last < 0} {
+        stop_flow "a scan chain can only end on a synchronizer's first stage"
     }
-    if {[string match $synchronizer_pattern [[lindex $order end] getName]]} {
-        stop_flow "scan chain $chain can only end on a synchronizer's first stage"
+    concat [lreplace $order $last $last] [list [lindex $order $last]]
+}
+
+# Cut flops into count chains of near-equal length
+proc cut_chains {ordered count} {
+    set chains {}
+    for {set chain 0} {$chain < $count} {incr chain} {
+        set first [expr {$chain * [llength $ordered] / $count}]
+        set last [expr {($chain + 1) * [llength $ordered] / $count - 1}]
+        lappend chains [chain_order [lrange $ordered $first $last]]
     }
+    return $chains
+}
+
+proc group_changes {chains} {
+    set changes 0
+    foreach order $chains {
+        foreach previous [lrange $order 0 end-1] entry [lrange $order 1 end] {
+            incr changes [expr {[lindex $previous 2] ne [lindex $entry 2]}]
+        }
+    }
+    return $changes
+}
+
+# Cut the core flops into balanced chains, and give the fabric flops the last one
+set by_place(core) [lsort -command by_path $flops(core)]
+set by_place(fabric) [lsort -command by_path $flops(fabric)]
+set chain 0
+foreach order [cut_chains [by_gate $by_place(core)] $core_chains] {
+    set orders($chain) $order
+    incr chain
+}
+set orders($fabric_chain) [lindex [cut_chains [by_gate $by_place(fabric)] 1] 0]
+
+# Count the links that change clock group, against the same cut by place alone
+foreach clock {core fabric} {
+    set groups [llength [lsort -unique [lmap entry $flops($clock) {lindex $entry 2}]]]
+    puts [format "scan stitch: %s flops %d, clock groups %d" $clock [llength $flops($clock)] $groups]
+}
+set changes_by_place [expr {[group_changes [cut_chains $by_place(core) $core_chains]] \
+    + [group_changes [cut_chains $by_place(fabric) 1]]}]
+set changes_by_gate [group_changes [lmap chain [array names orders] {set orders($chain)}]]
+puts "scan stitch: $changes_by_gate links change clock group, against $changes_by_place in the order by place alone"
+
+# Stitch each chain and list it
+set report {}
+foreach chain [lsort -integer [array names orders]] {
+    set order [lmap entry $orders($chain) {lindex $entry 0}]
+    set falling [lmap entry $orders($chain) {expr {[lindex $entry 1] ? $entry : [continue]}}]
 
     set scan_in [$block findBTerm "scan_in\[$chain\]"]
     set previous [$scan_in getNet]

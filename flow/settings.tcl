@@ -65,6 +65,7 @@ set dont_use_cells {
     sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__macro_sparecell
     sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edfxtp_* sky130_fd_sc_hd__edfxbp_*
     sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__einv* sky130_fd_sc_hd__ebufn_*
+    sky130_fd_sc_hd__and2_0
 }
 
 # Scan: seven balanced core chains, one fabric chain
@@ -91,21 +92,40 @@ set utilization_target 45.0
 set utilization_tolerance 3.0
 
 # Clock tree: gates are found by their gated output and registers by Q. The
-# tree builder takes the library's buffers and inverters, leaves of 32 pins,
-# and a clock transition limit of clock_tree_aim, for which it aims about
-# 0.25 ns at the registers. Tree cells are then made larger, or get a copy,
-# where their edge reads over clock_leaf_slew at the registers or over
-# clock_tree_slew above them, in ns at the slow corner on placed wires: routed
-# leaves read up to a tenth slower, and sign-off allows 150 ps at the typical
-# corner, about 0.58 of the slow one; trunks must stay under 0.4 ns routed
+# tree is built by script from the budget in the clocking section of the
+# specification: a root buffer at the port, a centre buffer, upper levels of at
+# most clock_upper_fanout loads, branch cells (clock gates, one copy of a gate
+# for each group of at most clock_branch_sinks registers, and branch buffers)
+# and leaf buffers of at most clock_leaf_sinks registers. Tree cells are then
+# made larger, or get a copy, where their edge reads over clock_leaf_slew at
+# the registers or over clock_tree_slew above them, in ns at the slow corner on
+# placed wires: routed leaves read up to a tenth slower, and sign-off allows
+# 150 ps at the typical corner, about 0.58 of the slow one
 set register_output Q
 set clock_gate_output GCLK
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
+set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_head_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
+set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
-set clock_leaf_sinks 32
-set clock_tree_aim 0.32
+set clock_upper_fanout 8
+set clock_upper_pull 0.4
+set clock_balance_margin 0.1
+set clock_balance_slew 0.3
+set clock_slowing_cells {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
+    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+}
+set clock_branch_sinks 256
+set clock_branch_span 600.0
+set clock_leaf_sinks 24
+set clock_gate_leaf_sinks 10
+set clock_leaf_gate_most 64
+set clock_leaf_span 150.0
 set clock_leaf_slew 0.20
-set clock_tree_slew 0.3
+set clock_tree_slew 0.20
 set clock_rule clock_double
 
 # Timing repair behind the tree, margins in ns; of the 0.15 ns of hold kept on
@@ -127,7 +147,15 @@ set route_least_setup -0.1
 set bottom_layer met1
 set top_layer met4
 
-# Finish: fill cells alone, since decap cells placed after routing can break spacing
+# Decap in every gap of three sites or more before detailed routing, fill cells
+# in the rest at the finish; the gate area of each decap cell is the sum of
+# W x L of its two devices in the kit's netlist, in um2
+set decap_cells {sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3}
+set decap_gate_area {
+    sky130_fd_sc_hd__decap_12 6.717 sky130_fd_sc_hd__decap_8 4.104 sky130_fd_sc_hd__decap_6 2.797
+    sky130_fd_sc_hd__decap_4 1.491 sky130_fd_sc_hd__decap_3 0.838
+}
+set decap_gap_cells {sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 
 # Pictures, pixels across

@@ -130,17 +130,28 @@ if {$count == 0} {
 }
 puts "clock_tree_check: $count sinks of $clock_port, $macro_sinks of them SRAM clock pins"
 
-# Look for a tree: a buffer or inverter drives every sink
+# Look for a tree: a buffer or inverter drives every sink, or a clock gate
+# that a buffer or inverter drives in turn
+proc tree_driver {pin} {
+    set drivers [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {![llength $drivers]} {
+        return [list "" ""]
+    }
+    set cell [get_cells -of_objects [lindex $drivers 0]]
+    list [get_property $cell ref_name] $cell
+}
+set repeater {__(clkbuf|clkinv|buf|inv|clkdlybuf4s)[a-z0-9]*_[0-9]+$}
 set unbuffered 0
 foreach entry $sinks {
-    set net [get_nets -of_objects [lindex $entry 2]]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    set driver_cell [expr {[llength $drivers] ? [get_property [get_cells -of_objects [lindex $drivers 0]] ref_name] : ""}]
-    if {![regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf4s)[a-z0-9]*_[0-9]+$} $driver_cell]} {
+    lassign [tree_driver [lindex $entry 2]] driver_cell driver
+    if {[regexp {__s?dlclkp_[0-9]+$} $driver_cell]} {
+        lassign [tree_driver [get_pins -of_objects $driver -filter "lib_pin_name==CLK"]] driver_cell
+    }
+    if {![regexp $repeater $driver_cell]} {
         incr unbuffered
     }
 }
-verdict [expr {$unbuffered == 0}] "clock tree: $unbuffered of $count sinks hang on the port or a gate without a tree buffer"
+verdict [expr {$unbuffered == 0}] "clock tree: $unbuffered of $count sinks hang on the port or on a gate without a tree buffer above it"
 
 # Insertion and skew from the arrivals at the sinks
 set ordered [lsort -real -index 1 $sinks]

@@ -1,0 +1,306 @@
+# Clock tree construction
+
+# Point of an instance pin: x and y in database units, then the pin
+proc pin_point {iterm} {
+    lassign [$iterm getAvgXY] - x y
+    list $x $y $iterm
+}
+
+proc mean_point {points} {
+    set x 0
+    set y 0
+    foreach point $points {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+    }
+    list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+}
+
+# Half perimeter of the box around points, in microns
+proc point_span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+# Cut points into count groups of near-equal size, halving along the longer
+# side of their box each time
+proc cut_points {points count} {
+    if {$count <= 1 || [llength $points] <= 1} {
+        return [list $points]
+    }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$wide >= $tall ? 0 : 1}] $points]
+    set first [expr {$count / 2}]
+    set cut [expr {([llength $points] * $first + $count / 2) / $count}]
+    set cut [expr {min(max($cut, 1), [llength $points] - 1)}]
+    concat [cut_points [lrange $sorted 0 [expr {$cut - 1}]] $first] \
+        [cut_points [lrange $sorted $cut end] [expr {$count - $first}]]
+}
+
+# Groups of at most most points, each no wider than span
+proc group_points {points most span} {
+    set count [expr {max(1, int(ceil([llength $points] / double($most))))}]
+    set groups {}
+    foreach group [cut_points $points $count] {
+        if {[llength $group] > 1 && [point_span $group] > $span} {
+            foreach half [cut_points $group 2] {
+                lappend groups {*}[group_points $half $most $span]
+            }
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+# Add a clock buffer at a point, fed from a net; return its output net
+proc add_clock_buffer {master name point input_net} {
+    set block [ord::get_db_block]
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input_net
+    [$inst findITerm X] connect $net
+    place_at $inst {*}[lrange $point 0 1]
+    lappend ::clock_tree_cells $inst
+    return $net
+}
+
+proc move_loads {points net} {
+    foreach point $points {
+        set iterm [lindex $point 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+proc is_clock_gate {iterm} {
+    expr {[[$iterm getInst] findITerm $::clock_gate_output] ne "NULL"}
+}
+
+# Drive the clock pins of registers from leaf buffers of at most
+# clock_leaf_sinks pins each; gates at the leaves stay on the branch net
+proc build_leaves {net points name} {
+    set sinks {}
+    foreach point $points {
+        if {[is_clock_gate [lindex $point 2]]} {
+            move_loads [list $point] $net
+        } else {
+            lappend sinks $point
+        }
+    }
+    if {![llength $sinks]} {
+        return
+    }
+    set index 0
+    foreach cluster [group_points $sinks $::clock_leaf_sinks $::clock_leaf_span] {
+        move_loads $cluster [add_clock_buffer $::clock_leaf_buffer ${name}_leaf[incr index] [mean_point $cluster] $net]
+        lappend ::clock_leaves [lindex $::clock_tree_cells end]
+    }
+}
+
+# Copy a clock gate: same inputs, a new output net
+proc copy_clock_gate {gate name} {
+    set block [ord::get_db_block]
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$iterm isOutputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+        }
+    }
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$copy findITerm $::clock_gate_output] connect $net
+    return $copy
+}
+
+# Drive the branch cells from upper buffers of at most clock_upper_fanout
+# loads, each drawn from the middle of the branch cells that it drives towards
+# the centre by the share clock_upper_pull, so that the centre's long wires
+# and the upper buffers' short ones share the distance
+proc build_upper {net points name centre} {
+    set groups [cut_points $points [expr {int(ceil([llength $points] / double($::clock_upper_fanout)))}]]
+    set index 0
+    foreach group $groups {
+        lassign [mean_point $group] x y
+        set point [list [expr {round($x + $::clock_upper_pull * ([lindex $centre 0] - $x))}] \
+            [expr {round($y + $::clock_upper_pull * ([lindex $centre 1] - $y))}]]
+        move_loads $group [add_clock_buffer $::clock_trunk_buffer ${name}_[incr index] $point $net]
+    }
+    return [llength $groups]
+}
+
+# Build the tree of one clock from its port: a root buffer at the port, a
+# centre buffer in the middle of the branch cells, upper levels, branch cells
+# (clock gates and their copies, branch buffers of ungated registers, one
+# buffer for each SRAM) and leaf buffers
+proc build_clock_tree {port name} {
+    set block [ord::get_db_block]
+    set root_net [[$block findBTerm $port] getNet]
+    set network [clock_network $port]
+    if {[llength [dict get $network buffers]]} {
+        stop_flow "$port already has buffers on its tree"
+    }
+    set branch_inputs {}
+
+    # Drive a small clock without gates or macros from a root buffer at the
+    # port straight into its leaves
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set port_point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set sinks [dict get $network sinks]
+    if {![llength [dict get $network gates]] && [llength $sinks] <= $::clock_branch_sinks
+        && ![llength [lmap sink $sinks {expr {[[[$sink getInst] getMaster] isBlock] ? $sink : [continue]}}]]} {
+        set trunk [add_clock_buffer $::clock_trunk_buffer ${name}_root $port_point $root_net]
+        build_leaves $trunk [lmap sink $sinks {pin_point $sink}] ${name}_root
+        puts "clock tree: $port drives [llength $sinks] registers from its root"
+        return
+    }
+
+    # Make each clock gate a branch cell, with a copy for each further group of
+    # its registers; a gate of one leaf or less drives its registers as a leaf
+    # buffer does, with a copy for each cluster of them, in the branches of the
+    # ungated registers
+    set leaf_gates {}
+    foreach gate [dict get $network gates] {
+        set output [output_pin $gate]
+        set loads [lmap iterm [net_loads [$output getNet]] {pin_point $iterm}]
+        $gate swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
+        if {[llength $loads] <= $::clock_leaf_gate_most} {
+            set clusters [group_points $loads $::clock_gate_leaf_sinks $::clock_leaf_span]
+            set index 0
+            foreach cluster $clusters {
+                if {[incr index] == 1} {
+                    set cell $gate
+                } else {
+                    set cell [copy_clock_gate $gate [$gate getName]_copy$index]
+                    [$cell findITerm CLK] connect $root_net
+                    move_loads $cluster [[output_pin $cell] getNet]
+                }
+                place_at $cell {*}[mean_point $cluster]
+                lappend leaf_gates [pin_point [$cell findITerm CLK]]
+            }
+            puts [format "clock tree: %-40s %5d registers in %d copies at the leaves" [$gate getName] [llength $loads] [llength $clusters]]
+            continue
+        }
+        set groups [group_points $loads $::clock_branch_sinks $::clock_branch_span]
+        set index 0
+        foreach group $groups {
+            if {[incr index] == 1} {
+                set cell $gate
+            } else {
+                set cell [copy_clock_gate $gate [$gate getName]_copy$index]
+                [$cell findITerm CLK] connect $root_net
+                move_loads $group [[output_pin $cell] getNet]
+            }
+            place_at $cell {*}[mean_point $group]
+            lappend branch_inputs [pin_point [$cell findITerm CLK]]
+            set branch [add_clock_buffer $::clock_branch_buffer [$cell getName]_branch [mean_point $group] [[output_pin $cell] getNet]]
+            lappend ::clock_branches [lindex $::clock_tree_cells end]
+            build_leaves $branch $group [$cell getName]
+        }
+        puts [format "clock tree: %-40s %5d registers in %d copies" [$gate getName] [llength $loads] [llength $groups]]
+    }
+
+    # Give each SRAM clock pin a head, a branch and a leaf buffer of its own
+    set ungated {}
+    set macros [dict create]
+    foreach iterm [net_loads $root_net] {
+        if {[$iterm getInst] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
+            dict lappend macros [$iterm getInst] [pin_point $iterm]
+        } elseif {[is_clock_gate $iterm]} {
+            continue
+        } else {
+            lappend ungated [pin_point $iterm]
+        }
+    }
+    dict for {macro pins} $macros {
+        set macro_name [lindex [split [$macro getName] .] 0]
+        foreach pin $pins {
+            set pin_name ${macro_name}_[[[lindex $pin 2] getMTerm] getName]
+            set head [add_clock_buffer $::clock_head_buffer ${pin_name}_head $pin $root_net]
+            lappend ::clock_heads [lindex $::clock_tree_cells end]
+            lappend branch_inputs [pin_point [[lindex $::clock_tree_cells end] findITerm A]]
+            set branch [add_clock_buffer $::clock_branch_buffer ${pin_name}_branch $pin $head]
+            move_loads [list $pin] [add_clock_buffer $::sram_clock_buffer ${pin_name}_buffer $pin $branch]
+        }
+    }
+
+    # Ungated registers and the gates at the leaves, in branches
+    set index 0
+    foreach group [group_points [concat $ungated $leaf_gates] $::clock_branch_sinks $::clock_branch_span] {
+        set branch_name ${name}_branch[incr index]
+        set head [add_clock_buffer $::clock_head_buffer ${branch_name}_head [mean_point $group] $root_net]
+        lappend ::clock_heads [lindex $::clock_tree_cells end]
+        lappend branch_inputs [pin_point [[lindex $::clock_tree_cells end] findITerm A]]
+        set branch [add_clock_buffer $::clock_branch_buffer $branch_name [mean_point $group] $head]
+        lappend ::clock_branches [lindex $::clock_tree_cells end]
+        build_leaves $branch $group $branch_name
+    }
+
+    # Root at the port, centre among the branch cells, then the upper levels
+    set trunk [add_clock_buffer $::clock_trunk_buffer ${name}_root $port_point $root_net]
+    set centre_point [mean_point $branch_inputs]
+    set centre [add_clock_buffer $::clock_trunk_buffer ${name}_centre $centre_point $trunk]
+    set uppers [build_upper $centre $branch_inputs ${name}_upper $centre_point]
+    puts "clock tree: $port drives [llength $branch_inputs] branch cells through $uppers upper buffers"
+}
+
+# Sinks below a cell of the tree
+proc sinks_below {inst} {
+    set sinks {}
+    set todo [list [[output_pin $inst] getNet]]
+    while {[llength $todo]} {
+        set net [lindex $todo 0]
+        set todo [lrange $todo 1 end]
+        foreach iterm [net_loads $net] {
+            set output [output_pin [$iterm getInst]]
+            if {[[[$iterm getInst] getMaster] isBlock] || [[$iterm getInst] findITerm $::register_output] ne "NULL" || $output eq "NULL"} {
+                lappend sinks $iterm
+            } else {
+                lappend todo [$output getNet]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Slow the cells of branches that arrive early: give each the slowest of
+# clock_slowing_cells that keeps its latest register no later than
+# clock_balance_margin before the latest of the whole clock, and its edge
+# within limit; return the count of cells changed
+proc balance_clock_cells {port cells limit} {
+    set latest 0.0
+    foreach sink [dict get [clock_network $port] sinks] {
+        set latest [expr {max($latest, [late_arrival $sink])}]
+    }
+    set target [expr {$latest - $::clock_balance_margin}]
+    set changed 0
+    foreach cell $cells {
+        set sinks [sinks_below $cell]
+        set loads [net_loads [[output_pin $cell] getNet]]
+        if {[tcl::mathfunc::max {*}[lmap sink $sinks {late_arrival $sink}]] > $target - $::clock_balance_margin} {
+            continue
+        }
+        set original [$cell getMaster]
+        foreach name $::clock_slowing_cells {
+            set master [[ord::get_db] findMaster $name]
+            $cell swapMaster $master
+            if {$master eq $original} {
+                break
+            }
+            if {[tcl::mathfunc::max {*}[lmap sink $sinks {late_arrival $sink}]] <= $target
+                && [tcl::mathfunc::max {*}[lmap load $loads {late_slew $load}]] <= $limit} {
+                incr changed
+                break
+            }
+        }
+    }
+    return $changed
+}
