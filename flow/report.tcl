@@ -14,17 +14,22 @@ report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 10 -digits 3 > [file join $folder hold_paths.txt]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > [file join $folder electrical.txt]
 
-# Sum cells, taps and macros over the core
+# Sum cells, taps and macros over the core; fill and decap fill the rest
 set block [ord::get_db_block]
 set cell_area 0
 set macro_area 0
 set cells 0
 set taps 0
 set fillers 0
+set decaps 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "CORE_SPACER"} {
         incr fillers
+        continue
+    }
+    if {[$master getName] in $decap_cells} {
+        incr decaps
         continue
     }
     set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
@@ -121,6 +126,7 @@ lappend summary \
     "cells $cells" \
     "taps $taps" \
     "fillers $fillers" \
+    "decaps $decaps" \
     [format "cell_and_tap_area_um2 %.0f" $cell_area] \
     [format "macro_area_um2 %.0f" $macro_area] \
     [format "die_um %.2f x %.2f" [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]]] \
