@@ -82,11 +82,13 @@ of the plan against the requirements added the cases S1 and S2.
        skew limit.
      - serious
      - Skew and insertion over every ``clk_core`` sink at the slow corner with
-       late derates; tree spread budgeted at 0.3 ns; trunk and gates placed by
-       script.
-     - Run: the project's insertion and skew script on every tree. Skew meets
-       (0.53 ns); insertion misses (4.39 ns against 3.5 ns) and stays open in
-       the pending list.
+       late derates; tree spread budgeted at 0.3 ns; the whole tree, trunk,
+       gate copies, branches and leaves, built and balanced by script from a
+       budget of six levels (specification, Clocking).
+     - Run: the project's insertion and skew script on every tree, and on two
+       placements in run record 09. The release run (run 12) meets both:
+       3.19 ns insertion and 0.51 ns skew, against 4.39 and 0.53 ns with the
+       builder's tree.
    * - R11
      - An outline sized from the first placement reads over 45% at sign-off.
      - minor

@@ -1,53 +1,409 @@
-Integration notes
-=================
+Albizia-DEMOD integration notes
+===============================
 
-``demod_slice`` is delivered as a hardened block for the return-link chip,
-which places four copies. This page tells you what the chip level must provide
-and what the block's views contain. The ports and registers are described in the
-interface description, and the arithmetic in the specification.
+``demod_slice`` is a hardened block of 2,720 by 2,040 um in sky130hd, and the
+return-link chip places four copies. It takes samples from the channelizer on
+its west edge, sends decoded bits to the frame assembler from its east edge,
+and is programmed over AHB-Lite on its south edge. The ports and registers are
+described in the interface description, and the arithmetic in the
+specification. This page tells you what the chip level must provide and what
+the hand-off views contain.
+
+Unless a figure names another source, it comes from the layout of run 12, the
+release run (``build/demod_slice``), whose flow files are those of commit
+eea5428. A few figures still come from run 06 (commit eab76eb), an older
+layout, and name it. Those marked *release* will be replaced from the sign-off
+of run 12.
 
 Views
 -----
 
-``make handoff`` builds the views from the routed database into
-``build/demod_slice/handoff/``:
+``make handoff`` writes the views from the final database into
+``build/demod_slice/handoff/``. Each timing model and each mode's constraints
+are written in a session of their own.
 
-================ ==========================================================
-View             Contents
-================ ==========================================================
-GDS              The block merged with the kit's cells and the SRAM layouts
-LEF              Abstract with pins on met2 and met3, obstructions on met1
-                 to met4, and the power pins on met5
-Liberty          One timing model a corner (ss_100C_1v60, tt_025C_1v80,
-                 ff_n40C_1v95), each written in a session of its own
-Netlist          The routed netlist, with scan
-SPEF             Parasitics at the slow and fast corners
-SDC              The functional and shift constraints of the block
-================ ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
 
-The Liberty models are written from constraints without the driving-cell lines,
-so that a chip-level timer does not count the port driver twice.
+   * - File
+     - Contents
+   * - ``demod_slice.gds``
+     - Copy of the merged GDS: the routed block with the kit's cell and SRAM
+       layouts, and the pin shapes on metal
+   * - ``demod_slice.lef``
+     - Abstract: signal pins on met2 and met3, the two supply pins on met5, and
+       obstructions on nwell, pwell, li1 and met1 to met5 over the whole outline
+   * - ``demod_slice_ss_100C_1v60.lib``, ``demod_slice_tt_025C_1v80.lib``,
+       ``demod_slice_ff_n40C_1v95.lib``
+     - Timing models, one a corner, in functional mode
+   * - ``demod_slice.v``
+     - Routed netlist with scan, without supplies
+   * - ``demod_slice_pg.v``
+     - The same netlist with ``vccd1`` and ``vssd1`` on every cell, for LVS
+   * - ``demod_slice_slow.spef``
+     - Parasitics from the kit's maximum RC rules
+   * - ``demod_slice_typical.spef``
+     - Parasitics from the kit's nominal RC rules
+   * - ``demod_slice_fast.spef``
+     - Parasitics from the kit's minimum RC rules
+   * - ``demod_slice_func.sdc``, ``demod_slice_shift.sdc``
+     - Functional and shift-mode constraints, flattened, so that they need none
+       of the block's own files
 
-Clocks and resets
------------------
+The final stage extracts only the maximum and minimum RC corners, so the
+hand-off extracts the typical corner with the nominal rules, and the typical
+model is timed on that extraction. A typical model timed on the slow
+parasitics, as earlier hand-offs were, reads the clk_core to ``smp_ready`` arc
+0.135 ns late and the clk_core clock tree up to 0.085 ns late (``make
+handoff-check-bad-input`` on the views of run 12).
 
-``clk_core`` enters at the south centre of the block. Its insertion delay inside
-the block is at most 3.5 ns at the slow corner, with the aging derate, so that the
-chip's tree can balance the block with the channelizer and the frame assembler.
-Give the block a clean clock with a transition of at most 0.40 ns at the pin.
+``make handoff-check`` holds the views to the layout. It fails if a view is
+missing, if the LEF's size or pins differ from the final DEF, if the GDS top
+cell's box or pin labels differ from the LEF, if a netlist or model has other
+ports than the LEF, or if a model arc differs from the block's own timing by
+more than 20 ps. It writes its tables to ``build/reports/handoff_check.rst``.
 
-``clk_fabric`` is the AHB clock. It has no phase relation to ``clk_core``.
+Outline and pins
+----------------
 
-``rst_core_n`` can be asserted at any time; keep ``clk_core`` running for at least
-three cycles while it is low. ``rst_fabric_n`` must be released on a
-``clk_fabric`` edge, as AHB requires.
+The outline is a rectangle of 2,720 by 2,040 um with its origin at the lower
+left corner. The block has 180 signal pins and two supply pins. Signal pins on
+the north and south edges are met2 shapes of 0.14 by 0.48 um, and those on the
+east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
+``clk_core`` has a wider met2 shape of 0.28 by 2.0 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 8 10 8 28
+
+   * - Group
+     - Pins
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``smp_valid``, ``smp_ready``, ``smp_first``, ``smp_last``
+     - 4
+     - west
+     - met3
+     - y 839.46 to 855.78
+   * - ``smp_data[31:0]``
+     - 32
+     - west
+     - met3
+     - y 1,097.86 to 1,149.54
+   * - ``dec_valid``, ``dec_ready``, ``dec_first``, ``dec_last``,
+       ``dec_data[31:0]``
+     - 36
+     - east
+     - met3
+     - y 840.82 to 980.90
+   * - ``clk_core``
+     - 1
+     - south
+     - met2
+     - x 1,359.99, the edge's centre
+   * - ``rst_core_n``
+     - 1
+     - south
+     - met2
+     - x 1,558.71
+   * - ``clk_fabric``
+     - 1
+     - south
+     - met2
+     - x 1,377.47
+   * - ``rst_fabric_n``
+     - 1
+     - south
+     - met2
+     - x 1,344.35
+   * - AHB: ``hsel``, ``hwrite``, ``hready``, ``haddr[11:0]``, ``htrans[1]``,
+       ``hsize[2:0]``, ``hwdata[31:0]``, ``hrdata[31:0]``, ``hreadyout``,
+       ``hresp``
+     - 85
+     - south
+     - met2
+     - x 1,245.91 to 1,432.67, on both sides of ``clk_core``
+   * - ``htrans[0]``
+     - 1
+     - south
+     - met2
+     - x 20.47, not connected inside
+   * - ``scan_in[7:0]``
+     - 8
+     - north
+     - met2
+     - x 714.15 to 882.51
+   * - ``test_mode``
+     - 1
+     - north
+     - met2
+     - x 1,559.63
+   * - ``scan_en``
+     - 1
+     - north
+     - met2
+     - x 1,560.55
+   * - ``scan_out[7:0]``
+     - 8
+     - north
+     - met2
+     - x 2,069.31 to 2,076.67
+   * - ``vccd1``, ``vssd1``
+     - 2
+     - west to east
+     - met5
+     - 25 straps each, see Power
+
+The bus, ``clk_fabric`` and ``rst_fabric_n`` are placed around ``clk_core`` in
+the middle of the south edge. No pin lies within 20 um of a corner, and the
+south edge holds no other pin within 10 um of ``clk_core`` (the nearest,
+``hwdata[8]`` and ``hwdata[10]``, are 10.12 um away). The slave reads only
+``htrans[1]``, so ``htrans[0]`` has no load and was placed at the west end of
+the south edge. The exact shapes are in the LEF and in
+``build/demod_slice/final/demod_slice.def``, and ``make handoff-check`` found
+the two in agreement on the outline and all 182 pins.
+
+Clocks
+------
+
+``clk_core`` runs at 80 MHz (12.5 ns) and ``clk_fabric`` at 50 MHz (20 ns).
+They are asynchronous to each other. In scan shift both run at 25 MHz (40 ns),
+and they can then come from one source. Give each clock a transition of at
+most 0.40 ns at its pin, which is the long-life clock limit.
+
+The timing models of run 12 (``build/demod_slice/handoff/*.lib``) state these
+pin figures. Pulse widths are given at a sharp clock edge.
+
+=========================== ============== ============== ==============
+Figure                      ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
+=========================== ============== ============== ==============
+``clk_core`` capacitance    36.3 fF        36.0 fF        36.1 fF
+``clk_core`` minimum period 11.96 ns       6.32 ns        4.17 ns
+``clk_core`` high, low      1.48, 1.31 ns  1.21, 1.16 ns  1.12, 1.11 ns
+``clk_fabric`` capacitance  9.5 fF         9.4 fF         9.4 fF
+``clk_fabric`` high, low    0.67, 0.94 ns  0.35, 0.44 ns  0.21, 0.28 ns
+=========================== ============== ============== ==============
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The ``clk_core`` tree is built by script in six levels, as the specification
+describes in section Clocking, so every register and SRAM clock pin sits behind
+the same number of cells. Run 12 gives these figures. The first five are at
+the slow corner with the long-life late derates, on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 14 28
+
+   * - Figure
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
+     - Source
+   * - Insertion delay, latest sink
+     - 3.194 ns
+     -
+     -
+     - ``build/demod_slice/final/summary.txt``
+   * - Skew
+     - 0.511 ns
+     -
+     -
+     - ``final/summary.txt``
+   * - Worst clock transition
+     - 0.349 ns
+     -
+     -
+     - ``final/summary.txt``
+   * - Late arrivals, earliest to latest, and their mean
+     - 2.683 to 3.194 ns, mean 2.950 ns
+     -
+     -
+     - ``make clock-tree-check``, ``final/clock_branches.txt``
+   * - Late arrivals at the ten SRAM clock pins
+     - 2.683 to 2.905 ns
+     -
+     -
+     - ``make clock-tree-check``
+   * - Early to late latency, derated
+     - 2.11 to 2.97 ns
+     - 1.15 to 1.62 ns
+     - 0.77 to 1.07 ns
+     - ``make handoff-check``
+   * - Clock tree path of the models, min to max
+     - 2.22 to 2.68 ns
+     - 1.21 to 1.46 ns
+     - 0.81 to 0.97 ns
+     - Timing models
+
+The limit is 3.5 ns at the slow corner, and run 12 meets it with 0.31 ns to
+spare. Its 7,017 sinks are driven through 695 tree buffers. The latest are the
+demodulator's state registers behind the lane clock gate, and the earliest are
+the SRAM clock pins of the lower metric banks and the register file's
+registers, from 2.72 ns. Skew is within its 0.6 ns limit and the transition
+within the 0.40 ns clock limit.
+
+The port budgets are counted from the mean clock arrival at the block's
+registers, 2.95 ns at the slow corner. Balance the chip's tree so that the
+channelizer's registers on ``smp_*`` and the frame assembler's registers on
+``dec_*`` see the ``clk_core`` edge 2.95 ns after the block's ``clk_core`` pin
+does. Time the chip's own tree for that balance as the block is timed, at the
+slow corner with the long-life derates. The block's sinks then spread 0.27 ns
+before to 0.24 ns after the neighbours' edge.
+
+The models' clock tree paths carry no derate, so a chip-level tree builder that
+reads them sees 2.22 to 2.68 ns at the slow corner, where the block's derated
+timing has 2.11 to 2.97 ns. Give the builder the 2.95 ns above as the
+insertion delay of the ``clk_core`` pin instead.
+
+``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
+buffer at the pin straight into the leaves. Its 86 registers see 0.713 to
+0.729 ns at the slow corner (skew 0.016 ns, ``final/summary.txt`` and
+``final/clock_branches.txt`` of run 12), so balance the AHB master's clock to
+about 0.72 ns after the block's ``clk_fabric`` pin.
+
+Resets
+------
+
+``rst_core_n`` enters a two-flop synchronizer on ``clk_core``, so the core
+enters and leaves reset on clock edges. You can assert it at any time, and
+``clk_core`` must run for at least three cycles while it is low. Its wire is
+bounded to one core period (12.5 ns, clock latency ignored) and has no hold
+relation, so you can drive it from any reset source. In ``test_mode`` the
+synchronizer is bypassed and ``rst_core_n`` drives the core reset directly.
+
+``rst_fabric_n`` resets the bridge and its synchronizers directly. You must
+release it on a ``clk_fabric`` edge, as AHB requires. The block takes a quarter
+of the fabric period for it, and the models give it setup and hold checks
+against ``clk_fabric``.
+
+Clock domain crossings
+----------------------
+
+The AHB bridge and the register file exchange a four-phase request and
+acknowledge, each through a two-flop synchronizer, and the core reports
+``core_ready`` to the bridge through a third. The held address, write flag and
+data stay stable while the request is high. The synchronizers assume that:
+
+- the clocks have no phase or frequency relation, which the handshake tolerates
+  at any ratio;
+- every held bit reaches the capturing domain within 12.5 ns, the shorter
+  period, which is less than the two cycles that a synchronizer takes;
+- no held bit has a hold relation to the other clock.
+
+The block's constraints state the last two as a ``set_max_delay 12.5
+-ignore_clock_latency`` and a ``set_false_path -hold`` in each direction
+between the two clocks. Chip timing must treat ``clk_core`` and ``clk_fabric``
+as asynchronous. With the timing models that is enough, because the crossings
+are inside the block. When you time the chip flat, with the netlist and SPEF,
+restate both exceptions between the chip clocks that drive ``clk_core`` and
+``clk_fabric``. Do not use ``set_clock_groups -asynchronous`` for that pair
+there, because it would drop the 12.5 ns bound along with the timing.
+
+Timing models
+-------------
+
+The models are written from ``constraints/func.sdc`` with propagated clocks,
+without the ``set_driving_cell`` lines, so that a chip-level timer does not
+count the port driver twice. They contain setup and hold checks at the inputs,
+clock-to-output arcs and the clock tree paths. They leave out the clock
+uncertainty, so apply the chip's own (0.4 ns setup and 50 ps hold at the
+block's sign-off).
+
+The setup checks carry the long-life derates, while the clock-to-output arcs
+and the clock tree paths are written without them. Apply the long-life cell
+and net derates to the models at chip level as to every cell, which brings
+their delay arcs to the block's derated figures, and apply no check derate to
+them.
+
+The models are functional. ``scan_en`` and ``test_mode`` are held low in that
+mode, so they and ``scan_out`` have no arcs, while ``scan_in`` keeps its checks
+against the chain's clock. Time the scan shift at chip level flat, with the
+netlist, the SPEF and ``demod_slice_shift.sdc``.
+
+``make handoff-check`` times the same arcs in the block, on the same final
+database and parasitics, with no clock uncertainty, no transition at the pins
+and the constraints' 10 fF output load. Each cell gives the model, then the
+block, in ns, for the views of run 12. Clock to output and setup are the worse
+edge.
+
+======================== =================== ========= ============= ============= =============
+Arc                      Kind                Block     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
+======================== =================== ========= ============= ============= =============
+clk_core to dec_valid    clock to output     no derate 3.958 / 3.958 2.130 / 2.130 1.397 / 1.396
+clk_core to smp_ready    clock to output     no derate 4.674 / 4.674 2.528 / 2.528 1.654 / 1.653
+clk_fabric to hrdata[0]  clock to output     no derate 1.675 / 1.675 0.888 / 0.888 0.582 / 0.582
+smp_valid to clk_core    setup               derated   2.264 / 2.264 1.131 / 1.131 0.689 / 0.689
+dec_ready to clk_core    setup               derated   2.464 / 2.464 1.178 / 1.178 0.572 / 0.572
+hwdata[0] to clk_fabric  setup               derated   0.908 / 0.908 0.374 / 0.374 0.203 / 0.203
+clk_core                 clock tree path min no derate 2.220 / 2.220 1.213 / 1.213 0.807 / 0.807
+clk_core                 clock tree path max no derate 2.682 / 2.682 1.461 / 1.461 0.967 / 0.967
+clk_fabric               clock tree path min no derate 0.573 / 0.573 0.328 / 0.328 0.226 / 0.226
+clk_fabric               clock tree path max no derate 0.588 / 0.588 0.340 / 0.340 0.235 / 0.235
+======================== =================== ========= ============= ============= =============
+
+With the derates, the block reads 4.389 ns for clk_core to ``dec_valid``,
+5.179 ns for clk_core to ``smp_ready`` and 1.859 ns for clk_fabric to
+``hrdata[0]`` at the slow corner, about 11% above the models, which is the late
+cell derate.
+
+Exceptions left out of the models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model writer warns that it leaves out every exception with ``-through`` or
+``-to``. A maximum delay that ignores clock latency cannot be written as a
+check either, so the models keep only the false path of ``rst_core_n``. The
+constraints hold these exceptions:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 26 30
+
+   * - Exception
+     - File
+     - In the models
+     - At chip level
+   * - ``set_max_delay 12.5 -ignore_clock_latency`` between the clocks, both
+       ways
+     - ports.sdc
+     - Left out
+     - Declare the clocks asynchronous. Restate both ways when timing flat
+   * - ``set_false_path -hold`` between the clocks, both ways
+     - ports.sdc
+     - Left out
+     - As above
+   * - ``set_max_delay 12.5 -ignore_clock_latency -from rst_core_n``
+     - func.sdc
+     - Left out. The model holds the block's plain setup check of
+       ``rst_core_n`` against ``clk_core`` (-0.07 ns at the slow corner, run 12)
+     - Bound the chip's reset wire to 12.5 ns with latency ignored, and time
+       it against no clock unless the chip launches it on ``clk_core``
+   * - ``set_false_path -hold -from rst_core_n``
+     - func.sdc
+     - Kept, so ``rst_core_n`` has no hold check
+     - Nothing more
+   * - ``set_false_path -from clk_core -through scan_en -to scan_out[7]``
+     - flow.sdc
+     - Not handed off, since the flow's constraints serve the layout only
+     - Nothing
+
+Every input of the models is checked against one clock only, and every output
+has arcs from one clock only. The crossing exceptions therefore remove no arc
+from the models and make none of them tighter. What the chip loses is the
+block's statement about its internal crossings and its reset wire. Add the
+asynchronous relation of the two clocks for the chip's own paths into the
+block's ports and the bound on the reset wire. For flat timing, add the two
+crossing exceptions and the ``rst_core_n`` pair as the block states them.
 
 Port budgets
-------------
+~~~~~~~~~~~~
 
-Each budget is the share of the clock period that the block takes at its ports,
-counted from the mean clock arrival at the block's registers. The chip level
-must fit the rest of each path into the remaining time.
+Each budget is the share of the clock period that the block takes at its
+ports, counted from the mean clock arrival at the block's registers. The chip
+level must fit the rest of each path into the remaining time.
 
 =============================== ====================== ==================
 Ports                           Clock                  Block's share
@@ -64,16 +420,138 @@ Inputs are budgeted with a ``sky130_fd_sc_hd__buf_4`` driver and outputs with a
 Power
 -----
 
-The block's power pins are its met5 straps (``vccd1`` and ``vssd1``). Join every
-strap to the chip grid. The block's own static drop is held to 3% of the supply
-with every strap fed, taking 3 mW for each SRAM; the chip's drop to the straps
-comes on top of it, so share the chip's budget between the levels.
+The supply pins are ``vccd1`` and ``vssd1`` at 1.80 V nominal. Each is a set of
+25 horizontal met5 straps of 3.2 um, 80 um apart, across the whole width of the
+block. The ``vssd1`` straps start at y = 49.28 um and the ``vccd1`` straps at
+y = 89.28 um, so the rails alternate every 40 um. Inside, met4 straps of 1.6 um
+run north and south every 80 um between the SRAMs, and met1 rails follow the
+rows. The SRAM supply rings are fed from the met5 straps that cross them.
+
+The abstract obstructs met5 over the block, so the chip grid can reach the
+straps only at the block's west and east edges. Continue every strap into the
+chip's met5 at both edges, at the same height and width.
+
+Static drop
+~~~~~~~~~~~
+
+The sign-off of run 06 (``build/signoff_runs/full2``) measured the block's own
+static drop with every met5 strap taken as an ideal supply along its length,
+at 112.1 mW on the workload at the typical corner. The SRAMs' share rests on
+their typical Liberty views, so the figures are estimates.
+
+=============================================== ============ ============ =============================
+Share of the 3% drop budget                     ``vccd1``    ``vssd1``    Source
+=============================================== ============ ============ =============================
+Block, straps ideal                             0.056%       0.042%       Run 06 sign-off, *release*
+Block's met5 straps, fed from both ends         0.42%        0.42%        Estimate below, *release*
+Chip grid up to the block's edge                2.5%         2.5%         The rest, rounded down
+=============================================== ============ ============ =============================
+
+The estimate takes run 06's 112.1 mW as 62 mA on each rail, spread evenly over
+25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
+strap has 24 ohm end to end. Fed from both ends, a strap then drops 7.5 mV at
+its middle. Fed from one end only, it would drop 30 mV (1.7%), so feed both
+ends. The chip level should confirm the split with the block's grid in its own
+drop analysis.
+
+Decap
+-----
+
+The route stage fills every gap of three sites or more in the rows with decap
+cells before detailed routing, so that the router works around them, and the
+gaps of one or two sites with fill cells. Run 12 holds 234,158 decap cells with
+1,181,323 um2 of gate (the line ``decap:`` in
+``build/demod_slice/route/log.txt``). The split by master is counted in
+``build/demod_slice/final/demod_slice.def``:
+
+================================ ========= ================ ================
+Master                           Cells     Gate area (um2)  Capacitance (nF)
+================================ ========= ================ ================
+``sky130_fd_sc_hd__decap_12``    142,744   958,811          7.98
+``sky130_fd_sc_hd__decap_8``     38,425    157,696          1.31
+``sky130_fd_sc_hd__decap_6``     7,182     20,088           0.17
+``sky130_fd_sc_hd__decap_4``     9,710     14,478           0.12
+``sky130_fd_sc_hd__decap_3``     36,097    30,249           0.25
+Total                            234,158   1,181,323        9.83
+================================ ========= ================ ================
+
+The gate area of each master is the sum of W x L of its two devices in the
+kit's netlist (``decap_gate_area`` in ``flow/settings.tcl``). The capacitance
+takes the oxide of the kit's thin-oxide 1.8 V devices, 4.148 nm (``toxe`` in
+the typical model of ``sky130_fd_pr__nfet_01v8``), so that Cox is 3.9 x
+8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.8 nF is 1.80 nF per
+mm2 of the core, which is 2,699.74 by 2,018.24 um (5.449 mm2) in the DEF.
+
+This is the upper bound that the gate oxide gives. The cells' real capacitance
+is lower, because depletion of the gate and the channel adds to the oxide and
+the pfet's oxide is slightly thicker (4.23 nm in the model of
+``sky130_fd_pr__pfet_01v8_hvt``). Every decap cell sits between ``vccd1`` and
+``vssd1``, so the 9.8 nF is shared by the two rails, not given to each.
+
+Halos and keep-outs
+-------------------
+
+The abstract obstructs nwell, pwell, li1 and met1 to met5 over the whole
+outline, so no chip wire can cross the block. Reach the signal pins from
+outside their edge, and leave routing room along the west, east and south
+edges, where the buses are. Place chip cells outside the block with the halo
+that the chip uses for its macros.
+
+Inside the block, the rows start 10.12 um in from the west edge, 10.14 um from
+the east edge and 10.88 um from the south and north edges. Each SRAM keeps a
+halo of 10 um clear of cells and sits at least 10 um inside the core, and the
+channels between SRAMs of one row are soft placement blockages.
 
 Test
 ----
 
-The block has eight scan chains. Chains 0 to 6 hold the ``clk_core`` flops and are
-balanced; chain 7 holds the ``clk_fabric`` flops. Hold ``test_mode`` high and
-``scan_en`` high to shift at 25 MHz. ``test_mode`` also bypasses the core reset
-synchronizer, so ``rst_core_n`` then drives the core reset directly. In
-functional use, tie ``scan_en`` and ``test_mode`` low.
+Full scan uses eight chains, stitched after global placement, and every scan
+flop captures on the rising edge. The flops are grouped by the clock gate that
+they sit behind and ordered by location within each group, as the
+specification describes in section Test, so that neighbours on a chain share a
+clock branch. In run 12 the ``clk_core`` flops form 21 groups, and 20 links of
+the chains pass from one group to another, against 1,015 in an order by
+location alone (``build/demod_slice/global_place/log.txt``).
+
+Shift with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. Each
+``scan_out`` is gated by ``scan_en``, so it stays low in functional use, where
+you must tie ``scan_en`` and ``test_mode`` low. The chains are listed flop by
+flop in ``build/demod_slice/global_place/scan_chains.txt``.
+
+====== ============== ===== ============================== ================================
+Chain  Clock          Flops Input                          Output
+====== ============== ===== ============================== ================================
+0 to 6 ``clk_core``   1,001 ``scan_in[0]`` to              ``scan_out[0]`` to
+                      each  ``scan_in[6]``                 ``scan_out[6]``
+7      ``clk_fabric`` 86    ``scan_in[7]``                 ``scan_out[7]``
+====== ============== ===== ============================== ================================
+
+These lengths are those of run 12. ``make scan-shift-check`` shifted a random
+pattern through every chain of run 12's final netlist at 40 ns, and each chain
+returned it after its length.
+
+Rebuilding the layout and the views
+-----------------------------------
+
+The checkout builds the routed database and the GDS with the installed tools.
+``tools/README.rst`` names them, and ``$PDK_ROOT`` and ``$FLOW_HOME`` must
+point to the kit and the flow's platform files. Make ``build`` a link to a
+folder outside the checkout if you want the results to survive a fresh clone.
+
+=========================== ======================================================
+Command                     Result
+=========================== ======================================================
+``make layout``             Long-life set-up, synthesis, floorplan, placement,
+                            clock tree, repair, routing, the final database in
+                            ``build/demod_slice/final``, the GDS in
+                            ``build/demod_slice/gds`` and pictures
+``make handoff``            The views above, from the final database and GDS
+``make handoff-check``      The view check and its tables
+``make signoff``            All of the layout and views, the sign-off command and
+                            the project's own checks
+=========================== ======================================================
+
+A stage is rebuilt when the content of its inputs changes. Run 12's
+``make layout`` took about 4.5 minutes on 8 threads (the sum of the stages'
+``runtime.txt``), and its ``make handoff`` took 22 s. On that final database,
+``make handoff-check`` took 16 s on 4 threads.

@@ -34,7 +34,13 @@ Trellis step                16 / ``LANES`` cycles
 Demodulator window          48 steps
 Decoder window              64 steps
 Latency budget              44,000 core cycles for N = 1,024 and four iterations
+Size                        about 50,000 cells from synthesis (50,101), and about
+                            67,800 placed without taps, fill and decap
 =========================== ======================================================
+
+The first plan put the block at about 38,000 cells. Synthesis of the full RTL
+at four lanes gives 50,101 cells, of which 7,093 are registers, and that figure
+replaces the estimate; two lanes (35,178 cells) miss the latency budget.
 
 Number formats
 --------------
@@ -604,9 +610,12 @@ SRAM.
 Test
 ----
 
-Full scan uses eight chains, stitched by location after global placement.
-Chains 0 to 6 hold the ``clk_core`` flops and are balanced, and chain 7 holds the
-``clk_fabric`` flops. No chain ends on a synchronizer's first stage. ``scan_en``
+Full scan uses eight chains, stitched after global placement. The flops are
+grouped by the clock gate that they sit behind (the ungated flops form one
+group), each group is ordered by location, and the groups follow each other in
+the order of their mean location, so that chain neighbours share a clock branch
+and need few hold buffers. Chains 0 to 6 hold the ``clk_core`` flops and are
+balanced, and chain 7 holds the ``clk_fabric`` flops. No chain ends on a synchronizer's first stage. ``scan_en``
 enables every clock gate, and ``test_mode`` bypasses the core reset synchronizer.
 
 Long-life set-up
