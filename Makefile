@@ -480,8 +480,10 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 	DEF=$(FLOW_DIR)/final/$(TOP).def $(call route,scripts/check_floorplan)
 
 signoff: layout handoff
-	signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) project-checks reset-x-check check-floorplan-final THREADS=$(THREADS)
+	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
+	checks=0; $(MAKE) -k project-checks reset-x-check check-floorplan-final handoff-check THREADS=$(THREADS) || checks=$$?; \
+	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
+	exit $$(( verdict || checks ))
 
 # ---------------------------------------------------------------------------
 # Cell census: the cells that each layout stage adds to the synthesized

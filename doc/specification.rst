@@ -580,12 +580,15 @@ of 5% OCV, including the wire that the level drives.
 The leaf size follows from the clock-pin slew. Sign-off allows 150 ps at the
 typical corner on register clock pins, which is about 0.26 ns at the slow
 corner, and routed leaves read up to a tenth slower than placed ones, so the
-leaves are aimed at 0.20 ns on the placement estimate. A ``clkbuf_16`` meets
-that with 24 registers within a 150 um box. Above the leaves every net is
-aimed at 0.20 ns on the placement estimate, which routed read as up to
-0.38 ns, under the 0.40 ns clock limit. A single ``clkbuf_16`` drives about
-1 mm of double-width met3 or met4 at that slew, so a driver whose edge reads
-slower is copied, and each copy takes the half of the loads on one side.
+leaves are aimed at 0.18 ns on the placement estimate. A ``clkbuf_16`` meets
+that with 24 registers within a 150 um box. A register-file gate at the leaves
+that reads slower is copied again, each copy taking the registers on one side.
+Above the leaves every net is aimed at 0.20 ns on the placement estimate, which
+read as up to 0.39 ns at global route and 0.35 ns routed in the trials, under
+the 0.40 ns clock limit. The double-width trunks halve the wire resistance but
+not the capacitance that a driver sees, so a driver whose edge reads slower
+than the aim is copied, and each copy takes the half of the loads on one
+side.
 
 Large clock gates are copied, one copy for every group of at most 256 of
 their registers within a 600 um box, and each copy sits at the middle of its

@@ -152,7 +152,8 @@ proc larger_master {master} {
 # Speed up tree cells whose edge reads slower than a limit on the present wire
 # estimate, one limit for the leaves and one above them: give each the next
 # larger size, or where it has the largest already, a copy beside it that
-# takes half of its loads, the half on one side; return the count
+# takes half of its loads, the half on one side; a clock gate above the leaves
+# is not copied, since the tree's copies of it are planned; return the count
 proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
     set block [ord::get_db_block]
     if {![info exists ::clock_halves]} {
@@ -185,7 +186,7 @@ proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
             }
             if {$larger ne "NULL"} {
                 $inst swapMaster $larger
-            } elseif {[$inst findITerm $::clock_gate_output] ne "NULL"} {
+            } elseif {[$inst findITerm $::clock_gate_output] ne "NULL" && [lsearch -exact [dict get $network leaf_nets] $net] < 0} {
                 continue
             } else {
                 set copy_name [$inst getName]_half[incr ::clock_halves]

@@ -93,14 +93,18 @@ set utilization_tolerance 3.0
 
 # Clock tree: gates are found by their gated output and registers by Q. The
 # tree is built by script from the budget in the clocking section of the
-# specification: a root buffer at the port, a centre buffer, upper levels of at
-# most clock_upper_fanout loads, branch cells (clock gates, one copy of a gate
-# for each group of at most clock_branch_sinks registers, and branch buffers)
-# and leaf buffers of at most clock_leaf_sinks registers. Tree cells are then
-# made larger, or get a copy, where their edge reads over clock_leaf_slew at
-# the registers or over clock_tree_slew above them, in ns at the slow corner on
-# placed wires: routed leaves read up to a tenth slower, and sign-off allows
-# 150 ps at the typical corner, about 0.58 of the slow one
+# specification: a root buffer at the port, a centre buffer, upper buffers of
+# at most clock_upper_fanout loads drawn clock_upper_pull of the way to the
+# centre, branch heads (clock gates and their copies, one for each group of at
+# most clock_branch_sinks registers, or a head buffer), branch buffers, and
+# leaves of at most clock_leaf_sinks registers. Gates of at most
+# clock_leaf_gate_most registers are copied into the leaves instead. Tree
+# cells are then made larger, or get a copy, where their edge reads over
+# clock_leaf_slew at the registers or over clock_tree_slew above them, in ns at
+# the slow corner on placed wires: routed leaves read up to a tenth slower, and
+# sign-off allows 150 ps at the typical corner, about 0.58 of the slow one.
+# Early branches are then slowed by the slowing cells, down to
+# clock_balance_margin before the latest branch
 set register_output Q
 set clock_gate_output GCLK
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -124,7 +128,7 @@ set clock_leaf_sinks 24
 set clock_gate_leaf_sinks 10
 set clock_leaf_gate_most 64
 set clock_leaf_span 150.0
-set clock_leaf_slew 0.20
+set clock_leaf_slew 0.18
 set clock_tree_slew 0.20
 set clock_rule clock_double
 
