@@ -401,18 +401,19 @@ crossing exceptions and the ``rst_core_n`` pair as the block states them.
 Port budgets
 ~~~~~~~~~~~~
 
-Each budget is the share of the clock period that the block takes at its
-ports, counted from the mean clock arrival at the block's registers. The chip
-level must fit the rest of each path into the remaining time.
+Each budget is the time outside the block that the constraints give a port
+path, as its input or output delay, counted from the mean clock arrival at the
+block's registers. The chip level must fit its part of each path into that
+time, and the block meets the rest of the period.
 
-=============================== ====================== ==================
-Ports                           Clock                  Block's share
-=============================== ====================== ==================
+=============================== ====================== ========================
+Ports                           Clock                  Time outside the block
+=============================== ====================== ========================
 ``smp_*`` (channelizer)         ``clk_core``           5.0 ns each way
 ``dec_*`` (frame assembler)     ``clk_core``           6.0 ns each way
 AHB (``h*``)                    ``clk_fabric``         9.0 ns each way
 Resets, scan and test           their clock            25% of the period
-=============================== ====================== ==================
+=============================== ====================== ========================
 
 Inputs are budgeted with a ``sky130_fd_sc_hd__buf_4`` driver and outputs with a
 10 fF load.

@@ -552,25 +552,42 @@ output packer. ``clk_fabric`` clocks only the AHB bridge.
 The tree is built by script in six levels, so that every register and SRAM clock
 pin sits behind the same number of cells:
 
-================ =============================================== ========= ==========
-Level            Cells and placement                             Fan-out   Budget (ns)
-================ =============================================== ========= ==========
-Root             ``clkbuf_16`` at the pin, driving the trunk     copies    0.65
-                 north through the channel between the south
-                 metric banks
-Centre           ``clkbuf_16`` at the mean of the branch cells   8 or less 0.60
-Upper            ``clkbuf_16``, drawn 40% of the way from the    8 or less 0.55
-                 middle of its branch cells towards the centre
-Branch head      the clock gate or one of its copies; for        1         0.50
-                 ungated registers and SRAMs a buffer or a
-                 delay cell chosen to balance the branch
-Branch buffer    ``clkbuf_16`` beside the head                   11 leaves 0.45
-Leaf             ``clkbuf_8`` or ``clkbuf_16`` in the middle of   24 or     0.45
-                 its registers; a gate of 64 registers or fewer  fewer
-                 (the register file) is copied to the leaves
-                 and drives 10 registers or fewer itself
-Total                                                                      3.20
-================ =============================================== ========= ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 14 16
+
+   * - Level
+     - Cells and placement
+     - Fan-out
+     - Budget (ns)
+   * - Root
+     - ``clkbuf_16`` at the pin, driving the trunk north through the channel between the south metric banks
+     - copies
+     - 0.65
+   * - Centre
+     - ``clkbuf_16`` at the mean of the branch cells
+     - 8 or less
+     - 0.60
+   * - Upper
+     - ``clkbuf_16``, drawn 40% of the way from the middle of its branch cells towards the centre
+     - 8 or less
+     - 0.55
+   * - Branch head
+     - the clock gate or one of its copies; for ungated registers and SRAMs a buffer or a delay cell chosen to balance the branch
+     - 1
+     - 0.50
+   * - Branch buffer
+     - ``clkbuf_16`` beside the head
+     - 11 leaves
+     - 0.45
+   * - Leaf
+     - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers; a gate of 64 registers or fewer (the register file) is copied into the leaves and drives 10 registers or fewer itself
+     - 24 or fewer
+     - 0.45
+   * - Total
+     -
+     -
+     - 3.20
 
 The remaining 0.3 ns of the 3.5 ns limit is left to routing, which read up to
 0.3 ns slower than the placement estimate in the trials. The budget is the

@@ -77,6 +77,14 @@ file: its 512 registers are spread over the south band, so its gate copies
 drive small leaves that arrive early, and delay cells at their heads can slow
 them only as far as the 0.3 ns edge limit allows.
 
+The first whole sign-off of this tree (the release candidate, run record 12)
+failed the typical clock-pin slew on 96 register-file pins (191 ps against
+150 ps): a gate at the leaves had no larger size and was not copied. With such
+gates copied by the slew pass and the leaves aimed at 0.18 ns, ``build/p2``
+routed at 3.061 ns insertion and 0.378 ns skew, with the worst register clock
+pin at 132 ps at tt on the maximum RC extraction, which the timer of the flow
+measured with the typical library.
+
 Not settled here
 ----------------
 

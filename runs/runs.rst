@@ -94,3 +94,43 @@ Table
      - not run
      - 67,104 and taps
      - 663,169
+   * - `closure baseline <07_closure_baseline.rst>`_
+     - 1620c9d
+     - whole sign-off, clean checkout
+     - +0.771
+     - 0.000
+     - +0.076 (fast)
+     - 0 beyond tracks
+     - 3 (npc.2)
+     - 50,000 synthesized (49,968)
+     - 663,169
+   * - `NPC spacing <08_npc_spacing.rst>`_
+     - 1620c9d
+     - diagnosis of the DRC markers
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 6 and 3 traced to and2_0
+     - n/a
+     - n/a
+   * - `scripted clock tree <09_clock_tree.rst>`_
+     - eea5428
+     - routed, two placements
+     - +0.635 and +0.666
+     - 0.000
+     - +0.137 and +0.112 (fast)
+     - 0 beyond tracks
+     - 0 router markers
+     - 50,101 synthesized
+     - n/a
+   * - `clock wire rule <11_clock_wire_rule.rst>`_
+     - eea5428
+     - routed, four attempts
+     - +0.34 to +0.64
+     - 0.000
+     - +0.11 to +0.14 (fast)
+     - 0 beyond tracks
+     - 0 router markers
+     - 50,101 synthesized
+     - n/a
