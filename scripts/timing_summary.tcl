@@ -330,7 +330,7 @@ foreach port {clk_core clk_fabric} {
             if {[repeater $inst] || [string match *dlclkp* [[$inst getMaster] getName]]} {
                 foreach output [$inst getITerms] {
                     if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend todo [list [$output getNet] [repeater $inst]]
+                        lappend todo [list [$output getNet] [expr {[repeater $inst] || $buffered}]]
                     }
                 }
             } elseif {!$buffered && [llength [lmap output [$inst getITerms] {expr {[$output isOutputSignal] ? $output : [continue]}}]]} {
