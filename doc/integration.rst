@@ -11,9 +11,7 @@ the hand-off views contain.
 
 Unless a figure names another source, it comes from the layout of run 12, the
 release run (``build/demod_slice``), whose flow files are those of commit
-eea5428. A few figures still come from run 06 (commit eab76eb), an older
-layout, and name it. Those marked *release* will be replaced from the sign-off
-of run 12.
+d8c6911, and from its sign-off.
 
 Views
 -----
@@ -55,7 +53,7 @@ The final stage extracts only the maximum and minimum RC corners, so the
 hand-off extracts the typical corner with the nominal rules, and the typical
 model is timed on that extraction. A typical model timed on the slow
 parasitics, as earlier hand-offs were, reads the clk_core to ``smp_ready`` arc
-0.135 ns late and the clk_core clock tree up to 0.085 ns late (``make
+0.140 ns late and the clk_core clock tree up to 0.087 ns late (``make
 handoff-check-bad-input`` on the views of run 12).
 
 ``make handoff-check`` holds the views to the layout. It fails if a view is
@@ -180,9 +178,9 @@ pin figures. Pulse widths are given at a sharp clock edge.
 Figure                      ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =========================== ============== ============== ==============
 ``clk_core`` capacitance    36.3 fF        36.0 fF        36.1 fF
-``clk_core`` minimum period 11.96 ns       6.32 ns        4.17 ns
-``clk_core`` high, low      1.48, 1.31 ns  1.21, 1.16 ns  1.12, 1.11 ns
-``clk_fabric`` capacitance  9.5 fF         9.4 fF         9.4 fF
+``clk_core`` minimum period 12.03 ns       6.36 ns        4.22 ns
+``clk_core`` high, low      1.42, 1.31 ns  1.22, 1.16 ns  1.12, 1.11 ns
+``clk_fabric`` capacitance  9.6 fF         9.4 fF         9.4 fF
 ``clk_fabric`` high, low    0.67, 0.94 ns  0.35, 0.44 ns  0.21, 0.28 ns
 =========================== ============== ============== ==============
 
@@ -204,64 +202,63 @@ the slow corner with the long-life late derates, on extracted parasitics.
      - ff_n40C_1v95
      - Source
    * - Insertion delay, latest sink
-     - 3.194 ns
+     - 3.230 ns
      -
      -
      - ``build/demod_slice/final/summary.txt``
    * - Skew
-     - 0.511 ns
+     - 0.510 ns
      -
      -
      - ``final/summary.txt``
    * - Worst clock transition
-     - 0.349 ns
+     - 0.359 ns
      -
      -
      - ``final/summary.txt``
    * - Late arrivals, earliest to latest, and their mean
-     - 2.683 to 3.194 ns, mean 2.950 ns
+     - 2.720 to 3.230 ns, mean 2.964 ns
      -
      -
      - ``make clock-tree-check``, ``final/clock_branches.txt``
    * - Late arrivals at the ten SRAM clock pins
-     - 2.683 to 2.905 ns
+     - 2.720 to 2.938 ns
      -
      -
      - ``make clock-tree-check``
    * - Early to late latency, derated
-     - 2.11 to 2.97 ns
-     - 1.15 to 1.62 ns
-     - 0.77 to 1.07 ns
+     - 2.14 to 3.01 ns
+     - 1.17 to 1.64 ns
+     - 0.78 to 1.08 ns
      - ``make handoff-check``
    * - Clock tree path of the models, min to max
-     - 2.22 to 2.68 ns
-     - 1.21 to 1.46 ns
-     - 0.81 to 0.97 ns
+     - 2.25 to 2.72 ns
+     - 1.23 to 1.48 ns
+     - 0.82 to 0.98 ns
      - Timing models
 
-The limit is 3.5 ns at the slow corner, and run 12 meets it with 0.31 ns to
-spare. Its 7,017 sinks are driven through 695 tree buffers. The latest are the
+The limit is 3.5 ns at the slow corner, and run 12 meets it with 0.27 ns to
+spare. Its 7,017 sinks are driven through 699 tree buffers. The latest are the
 demodulator's state registers behind the lane clock gate, and the earliest are
-the SRAM clock pins of the lower metric banks and the register file's
-registers, from 2.72 ns. Skew is within its 0.6 ns limit and the transition
-within the 0.40 ns clock limit.
+the SRAM clock pins of the lower metric banks, from 2.72 ns. Skew is within its
+0.6 ns limit and the transition within the 0.40 ns clock limit.
 
 The port budgets are counted from the mean clock arrival at the block's
-registers, 2.95 ns at the slow corner. Balance the chip's tree so that the
+registers, 2.96 ns at the slow corner. Balance the chip's tree so that the
 channelizer's registers on ``smp_*`` and the frame assembler's registers on
-``dec_*`` see the ``clk_core`` edge 2.95 ns after the block's ``clk_core`` pin
+``dec_*`` see the ``clk_core`` edge 2.96 ns after the block's ``clk_core`` pin
 does. Time the chip's own tree for that balance as the block is timed, at the
-slow corner with the long-life derates. The block's sinks then spread 0.27 ns
-before to 0.24 ns after the neighbours' edge.
+slow corner with the long-life derates. The block's sinks then spread 0.24 ns
+before to 0.27 ns after the neighbours' edge.
 
 The models' clock tree paths carry no derate, so a chip-level tree builder that
-reads them sees 2.22 to 2.68 ns at the slow corner, where the block's derated
-timing has 2.11 to 2.97 ns. Give the builder the 2.95 ns above as the
+reads them sees 2.25 to 2.72 ns at the slow corner, where the block's derated
+timing has 2.14 to 3.01 ns. Give the builder the 2.96 ns above as the
 insertion delay of the ``clk_core`` pin instead.
 
 ``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
-buffer at the pin straight into the leaves. Its 86 registers see 0.713 to
-0.729 ns at the slow corner (skew 0.016 ns, ``final/summary.txt`` and
+buffer at the pin straight into the leaves. Its 86 registers see 0.710 to
+0.728 ns at the slow corner (skew 0.017 ns, ``final/summary.txt`` and
 ``final/clock_branches.txt`` of run 12), so balance the AHB master's clock to
 about 0.72 ns after the block's ``clk_fabric`` pin.
 
@@ -333,20 +330,20 @@ edge.
 ======================== =================== ========= ============= ============= =============
 Arc                      Kind                Block     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================== =================== ========= ============= ============= =============
-clk_core to dec_valid    clock to output     no derate 3.958 / 3.958 2.130 / 2.130 1.397 / 1.396
-clk_core to smp_ready    clock to output     no derate 4.674 / 4.674 2.528 / 2.528 1.654 / 1.653
-clk_fabric to hrdata[0]  clock to output     no derate 1.675 / 1.675 0.888 / 0.888 0.582 / 0.582
-smp_valid to clk_core    setup               derated   2.264 / 2.264 1.131 / 1.131 0.689 / 0.689
-dec_ready to clk_core    setup               derated   2.464 / 2.464 1.178 / 1.178 0.572 / 0.572
-hwdata[0] to clk_fabric  setup               derated   0.908 / 0.908 0.374 / 0.374 0.203 / 0.203
-clk_core                 clock tree path min no derate 2.220 / 2.220 1.213 / 1.213 0.807 / 0.807
-clk_core                 clock tree path max no derate 2.682 / 2.682 1.461 / 1.461 0.967 / 0.967
-clk_fabric               clock tree path min no derate 0.573 / 0.573 0.328 / 0.328 0.226 / 0.226
-clk_fabric               clock tree path max no derate 0.588 / 0.588 0.340 / 0.340 0.235 / 0.235
+clk_core to dec_valid    clock to output     no derate 3.967 / 3.966 2.133 / 2.133 1.400 / 1.399
+clk_core to smp_ready    clock to output     no derate 4.772 / 4.769 2.562 / 2.561 1.675 / 1.674
+clk_fabric to hrdata[0]  clock to output     no derate 1.671 / 1.671 0.887 / 0.886 0.582 / 0.581
+smp_valid to clk_core    setup               derated   2.911 / 2.911 1.419 / 1.419 0.801 / 0.801
+dec_ready to clk_core    setup               derated   2.374 / 2.374 1.072 / 1.072 0.548 / 0.548
+hwdata[0] to clk_fabric  setup               derated   0.907 / 0.907 0.372 / 0.372 0.201 / 0.201
+clk_core                 clock tree path min no derate 2.254 / 2.254 1.235 / 1.235 0.823 / 0.823
+clk_core                 clock tree path max no derate 2.715 / 2.715 1.480 / 1.480 0.978 / 0.978
+clk_fabric               clock tree path min no derate 0.571 / 0.571 0.327 / 0.327 0.225 / 0.226
+clk_fabric               clock tree path max no derate 0.587 / 0.587 0.339 / 0.339 0.235 / 0.235
 ======================== =================== ========= ============= ============= =============
 
-With the derates, the block reads 4.389 ns for clk_core to ``dec_valid``,
-5.179 ns for clk_core to ``smp_ready`` and 1.859 ns for clk_fabric to
+With the derates, the block reads 4.398 ns for clk_core to ``dec_valid``,
+5.285 ns for clk_core to ``smp_ready`` and 1.855 ns for clk_fabric to
 ``hrdata[0]`` at the slow corner, about 11% above the models, which is the late
 cell derate.
 
@@ -378,7 +375,7 @@ constraints hold these exceptions:
    * - ``set_max_delay 12.5 -ignore_clock_latency -from rst_core_n``
      - func.sdc
      - Left out. The model holds the block's plain setup check of
-       ``rst_core_n`` against ``clk_core`` (-0.07 ns at the slow corner, run 12)
+       ``rst_core_n`` against ``clk_core`` (-0.09 ns at the slow corner, run 12)
      - Bound the chip's reset wire to 12.5 ns with latency ignored, and time
        it against no clock unless the chip launches it on ``clk_core``
    * - ``set_false_path -hold -from rst_core_n``
@@ -435,23 +432,23 @@ chip's met5 at both edges, at the same height and width.
 Static drop
 ~~~~~~~~~~~
 
-The sign-off of run 06 (``build/signoff_runs/full2``) measured the block's own
-static drop with every met5 strap taken as an ideal supply along its length,
-at 112.1 mW on the workload at the typical corner. The SRAMs' share rests on
-their typical Liberty views, so the figures are estimates.
+The sign-off of run 12 measured the block's own static drop with every met5
+strap taken as an ideal supply along its length, at 115.7 mW on the workload at
+the typical corner. The SRAMs' share rests on their typical Liberty views, so
+the figures are estimates.
 
 =============================================== ============ ============ =============================
 Share of the 3% drop budget                     ``vccd1``    ``vssd1``    Source
 =============================================== ============ ============ =============================
-Block, straps ideal                             0.056%       0.042%       Run 06 sign-off, *release*
-Block's met5 straps, fed from both ends         0.42%        0.42%        Estimate below, *release*
+Block, straps ideal                             0.056%       0.042%       Run 12 sign-off (``ir``)
+Block's met5 straps, fed from both ends         0.43%        0.43%        Estimate below
 Chip grid up to the block's edge                2.5%         2.5%         The rest, rounded down
 =============================================== ============ ============ =============================
 
-The estimate takes run 06's 112.1 mW as 62 mA on each rail, spread evenly over
+The estimate takes run 12's 115.7 mW as 64 mA on each rail, spread evenly over
 25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
-strap has 24 ohm end to end. Fed from both ends, a strap then drops 7.5 mV at
-its middle. Fed from one end only, it would drop 30 mV (1.7%), so feed both
+strap has 24 ohm end to end. Fed from both ends, a strap then drops 7.7 mV at
+its middle. Fed from one end only, it would drop 31 mV (1.7%), so feed both
 ends. The chip level should confirm the split with the block's grid in its own
 drop analysis.
 
@@ -460,27 +457,27 @@ Decap
 
 The route stage fills every gap of three sites or more in the rows with decap
 cells before detailed routing, so that the router works around them, and the
-gaps of one or two sites with fill cells. Run 12 holds 234,158 decap cells with
-1,181,323 um2 of gate (the line ``decap:`` in
+gaps of one or two sites with fill cells. Run 12 holds 235,416 decap cells with
+1,183,256 um2 of gate (the line ``decap:`` in
 ``build/demod_slice/route/log.txt``). The split by master is counted in
 ``build/demod_slice/final/demod_slice.def``:
 
 ================================ ========= ================ ================
 Master                           Cells     Gate area (um2)  Capacitance (nF)
 ================================ ========= ================ ================
-``sky130_fd_sc_hd__decap_12``    142,744   958,811          7.98
-``sky130_fd_sc_hd__decap_8``     38,425    157,696          1.31
-``sky130_fd_sc_hd__decap_6``     7,182     20,088           0.17
-``sky130_fd_sc_hd__decap_4``     9,710     14,478           0.12
-``sky130_fd_sc_hd__decap_3``     36,097    30,249           0.25
-Total                            234,158   1,181,323        9.83
+``sky130_fd_sc_hd__decap_12``    142,759   958,912          7.98
+``sky130_fd_sc_hd__decap_8``     38,392    157,561          1.31
+``sky130_fd_sc_hd__decap_6``     7,444     20,821           0.17
+``sky130_fd_sc_hd__decap_4``     10,300    15,357           0.13
+``sky130_fd_sc_hd__decap_3``     36,521    30,605           0.25
+Total                            235,416   1,183,256        9.84
 ================================ ========= ================ ================
 
 The gate area of each master is the sum of W x L of its two devices in the
 kit's netlist (``decap_gate_area`` in ``flow/settings.tcl``). The capacitance
 takes the oxide of the kit's thin-oxide 1.8 V devices, 4.148 nm (``toxe`` in
 the typical model of ``sky130_fd_pr__nfet_01v8``), so that Cox is 3.9 x
-8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.8 nF is 1.80 nF per
+8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.8 nF is 1.81 nF per
 mm2 of the core, which is 2,699.74 by 2,018.24 um (5.449 mm2) in the DEF.
 
 This is the upper bound that the gate oxide gives. The cells' real capacitance
@@ -553,6 +550,6 @@ Command                     Result
 =========================== ======================================================
 
 A stage is rebuilt when the content of its inputs changes. Run 12's
-``make layout`` took about 4.5 minutes on 8 threads (the sum of the stages'
-``runtime.txt``), and its ``make handoff`` took 22 s. On that final database,
-``make handoff-check`` took 16 s on 4 threads.
+``make layout`` took about 3.9 minutes on 8 threads (the sum of the stages'
+``runtime.txt``), and its ``make handoff`` took 23 s. On that final database,
+``make handoff-check`` took 18 s on 4 threads.

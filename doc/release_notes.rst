@@ -9,17 +9,29 @@ afc8bd6, the layout on the frozen outline of 2,720 by 2,040 um, and the hand-off
 views that ``make handoff`` builds from the routed database (GDS, LEF, Liberty
 at ss, tt and ff, netlists with and without supplies, SPEF at three corners and
 the SDC of both modes). Its figures come from the release run, run 12, a
-``make signoff`` on a clean checkout of the release commit named in the README.
+``make signoff`` on a clean checkout of commit d8c6911.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-RELEASE_VERDICT
+The sign-off command passed every check on run 12 (``SIGNOFF PASS demod_slice:
+29 passed``): the testbench, coverage and mutants, equivalence, crossings,
+setup and hold in both modes at ss, tt and ff, the electrical limits and
+clocks, placement, the grid and static drop, antennas, routing, DRC with no
+marker, and LVS. The project's own checks passed on the same layout: scan shift
+through all eight chains, clock insertion (3.230 ns) and skew (0.510 ns), the
+timing summary, the four-state reset check, the floorplan check and the
+hand-off check.
 
 What is not
 ~~~~~~~~~~~
 
-RELEASE_OPEN
+The block is not signed off in full. The clock wire rule of the long-life
+set-up is open: 58 of the 281 clock nets above the leaves carry met1 or met2
+wire more than 5 um from a pin (``make clock-rule-check``, run record 11). Every
+such net carries the double-width rule, and the routed clock meets its
+transition, insertion and skew limits. The SRAMs have typical timing views
+only, so every SRAM path and the power and drop figures are estimates.
 
 Changes since the frozen outline
 --------------------------------

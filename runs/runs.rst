@@ -134,3 +134,13 @@ Table
      - 0 router markers
      - 50,101 synthesized
      - n/a
+   * - `release candidate and release run 12 <12_release.rst>`_
+     - eea5428, d8c6911
+     - whole sign-off, clean checkouts
+     - +0.676, +0.648
+     - 0.000
+     - +0.110, +0.128 (fast)
+     - 0 beyond tracks
+     - 0
+     - 50,093 synthesized, 71,107 placed
+     - 667,689

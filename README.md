@@ -14,38 +14,43 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off command has run on the
-first full pass, and on the frozen outline with every check but the DRC deck;
-both verdicts and the open items are below, in `runs/` and in
-`signoff/pending`. Three targets stay open: the clk_core insertion delay, the
-clock wire rule on 27 nets, and the DRC markers of the first pass, with the deck
-not yet run on the frozen outline. RTL freeze is declared at commit `afc8bd6` (the last RTL
-change), with the outline of 2,720 by 2,040 um fixed from the routed area of the
-first full pass.
+Release 1.0 (see `doc/release_notes.rst`). The release run is run 12: `make
+signoff` on a clean checkout of commit d8c6911, with the DRC deck, on 8 threads
+(`runs/12_release.rst`). The sign-off command gave `SIGNOFF PASS demod_slice:
+29 passed`, and every project check passed but one, so the block is **not signed
+off**: the clock wire rule, a long-life target that the project's own check
+measures, stays open in `signoff/pending`.
 
-Figures from the whole sign-off of the first pass (run 05, commit 1f7e52c) and
-from the sign-off without DRC on the frozen outline (run 06, commit eab76eb), at
-ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also at ff.
+Figures at ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also
+at ff, all from run 12 unless the row names another run.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | eab76eb, run 06, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 | +0.771 ns | eab76eb, run 06 |
-| Hold, both modes, every corner | slack at least 0 | +0.076 ns | eab76eb, run 06 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | eab76eb, run 06 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | eab76eb, run 06 |
-| clk_core insertion delay | at most 3.5 ns | **4.39 ns, missed** | eab76eb, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.53 ns | eab76eb, `make clock-tree-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | **27 of 200 nets with lower-layer jogs** | eab76eb, `make clock-rule-check` |
-| Outline | rectangle at 4:3 | 2,720 x 2,040 um, aspect 1.333 | eab76eb, run 06 |
-| Utilization | 45% | 45.17% routed | eab76eb, `make layout` |
-| Signal and power layers | met1 to met4, met4 and met5 | met | eab76eb, run 06 (routing) |
-| Static IR drop per rail | at most 3% | 0.056% | eab76eb, run 06 |
-| DRC | no marker | **6 markers of npc.2** on the first pass; not run on the frozen outline | 1f7e52c, run 05 |
-| LVS | clean | clean | eab76eb, run 06 |
-| Cells | about 38,000 | 49,968 synthesized, 67,104 placed without taps | eab76eb, run 06 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | eab76eb, run 06 |
-| Coverage of lines and branches | 90% | met | eab76eb, run 06 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | d8c6911, run 12, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 | +0.648 ns | d8c6911, run 12 |
+| Hold, both modes, every corner | slack at least 0 | +0.128 ns (ff) | d8c6911, run 12 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | d8c6911, run 12 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | d8c6911, run 12 |
+| clk_core insertion delay | at most 3.5 ns | 3.230 ns | d8c6911, run 12, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.510 ns | d8c6911, run 12, `make clock-tree-check` |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | **58 of 281 nets with met1 or met2 pieces, open** | d8c6911, run 12, `make clock-rule-check` |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | d8c6911, run 12 |
+| Utilization | 45% | 45.25% routed, fill and decap aside | d8c6911, run 12 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | d8c6911, run 12 (routing) |
+| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.042% (vssd1) | d8c6911, run 12 |
+| DRC | no marker | no marker | d8c6911, run 12 |
+| LVS | clean | clean | d8c6911, run 12 |
+| Cells | about 38,000 planned, now 50,000 (specification) | 50,093 synthesized, 71,107 placed without taps, fill and decap | d8c6911, run 12 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | d8c6911, run 12 |
+| Coverage of lines and branches | 90% | 99.4% and 99.1% | d8c6911, run 12 |
+
+Power on the workload is 115.7 mW at tt, and the route stage's decap adds about
+9.8 nF between the rails (235,416 cells, integration notes). The clock wire rule
+is open: the global router routes a net that reaches a clock gate's clock pin
+as a leaf, on any layer, and the trunks give way to signals where met3 and met4
+are crowded. Four attempts, each with its record in `runs/11_clock_wire_rule.rst`,
+missed, two of them by breaking the skew limit. The timing summary, the per-net
+clock rule report and the cell census of run 12 are in `runs/`.
 
 ## Using the repository
 
@@ -72,9 +77,12 @@ Other targets:
 | --- | --- |
 | `make synth`, `floorplan`, `place` | the flow through placement |
 | `make layout` | clock tree, repair, routing, fill, GDS and pictures |
-| `make handoff` | GDS, LEF, Liberty for three corners, netlist, SPEF, flat SDC |
-| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks |
+| `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes |
+| `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
+| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule, timing summary |
+| `make cell-census` | the cells that each layout stage adds, by kind |
+| `make timing-excerpt`, `make clock-rule-excerpt` | copy the generated timing summary and clock rule report into `runs/` |
 | `make reset-x-check`, `make equiv` | four-state reset check and equivalence |
 | `scripts/run_bench.sh` | the testbench alone |
 
@@ -87,6 +95,7 @@ to a folder outside the checkout if you want results to survive a fresh clone.
 - `doc/interface.rst`: ports, registers, resets and meeting requests
 - `doc/integration.rst`: what chip integration needs, and the hand-off views
 - `doc/design_review.rst`: the review table
+- `doc/release_notes.rst`: what release 1.0 signs off and what it does not
 - `doc/verification.rst`: testbench runs and the mutants that no port shows
 - `runs/runs.rst`: the run table and a record of each run that decided something
 
