@@ -529,3 +529,46 @@ cell-census-bad-input:
 	@$(call census_copy,$(CENSUS_DIR)/renamed_holds,repair,$(CENSUS_HOLD_RENAME))
 	@$(call census_fails,$(CENSUS_DIR)/renamed_holds,cells match no kind)
 	@echo "cell-census-bad-input: PASS, the census failed on the missing stage and on both renamed kinds"
+
+# ---------------------------------------------------------------------------
+# Setup repair trace: the endpoints under the setup margin on global routes
+# before repair, by cause and by start and end, and the setup buffers that the
+# global route stage added, each called by its worst path. TRACE_FLOW and
+# TRACE_SETUP name another build's stages and set-up, TRACE_NAME its report
+
+TRACE_FLOW := $(FLOW_DIR)
+TRACE_SETUP := $(SETUP_DIR)
+TRACE_NAME := $(TOP)
+TRACE_DIR := $(CHECKS_DIR)/setup_repair_trace/$(TRACE_NAME)
+TRACE_REPORT := $(REPORTS_DIR)/setup_repair_trace_$(TRACE_NAME).rst
+.PHONY: setup-repair-trace setup-repair-trace-bad-input
+
+# Run phase $(1) on flow $(2) and set-up $(3), with lists in $(4) and the table in $(5)
+trace_phase = FLOW_DIR=$(2) SETUP_DIR=$(3) TRACE_DIR=$(4) REPORT=$(5) TRACE_PHASE=$(1) \
+	$(call route,scripts/setup_repair_trace.tcl)
+
+setup-repair-trace:
+	@mkdir -p $(TRACE_DIR)
+	$(call trace_phase,routes,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_REPORT)) | tee $(TRACE_DIR)/routes.log
+	$(call trace_phase,buffers,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_REPORT)) | tee $(TRACE_DIR)/buffers.log
+
+# Show the trace failing on a flow folder without the repair stage and on an
+# endpoint list with a line cut short; run make setup-repair-trace first
+TRACE_DOCTORED := $(CHECKS_DIR)/setup_repair_trace/doctored
+setup-repair-trace-bad-input:
+	@rm -rf $(TRACE_DOCTORED) && mkdir -p $(TRACE_DOCTORED)/flow $(TRACE_DOCTORED)/lists
+	@echo "== setup repair trace on a flow folder without the repair stage"
+	@if $(call trace_phase,routes,$(TRACE_DOCTORED)/flow,$(TRACE_SETUP),$(TRACE_DOCTORED)/lists,$(TRACE_DOCTORED)/missing.rst) \
+		| tee $(TRACE_DOCTORED)/missing.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace ran without the repair stage"; exit 1; \
+	elif ! grep -q 'FAIL, .*repair/repair.odb is missing' $(TRACE_DOCTORED)/missing.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
+	@echo "== setup repair trace with an endpoint line cut short"
+	@cp $(TRACE_DIR)/instances.txt $(TRACE_DIR)/figures.txt $(TRACE_DOCTORED)/lists/
+	@sed -e '3s/ [^ ]*$$//' $(TRACE_DIR)/endpoints.txt > $(TRACE_DOCTORED)/lists/endpoints.txt
+	@if $(call trace_phase,buffers,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DOCTORED)/lists,$(TRACE_DOCTORED)/cut.rst) \
+		| tee $(TRACE_DOCTORED)/cut.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace passed a cut line"; exit 1; \
+	elif ! grep -q 'FAIL, .*endpoints.txt line 3 does not parse' $(TRACE_DOCTORED)/cut.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
+	@echo "setup-repair-trace-bad-input: PASS, the trace failed on the missing stage and on the cut line"

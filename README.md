@@ -82,6 +82,7 @@ Other targets:
 | `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule, timing summary |
 | `make cell-census` | the cells that each layout stage adds, by kind |
+| `make setup-repair-trace` | the endpoints under the setup margin on global routes before repair, by cause, and the path that called each setup buffer of the global route stage |
 | `make timing-excerpt`, `make clock-rule-excerpt` | copy the generated timing summary and clock rule report into `runs/` |
 | `make reset-x-check`, `make equiv` | four-state reset check and equivalence |
 | `scripts/run_bench.sh` | the testbench alone |
