@@ -17,7 +17,16 @@ foreach path [list $::env(STAGE_DB) $::env(TIMING_LIB) $::env(SPEF) $mode_sdc] {
     }
 }
 file delete $::env(RESULT)
-puts "handoff_timing: [file tail $::env(STAGE_DB)] at [file rootname [file tail $::env(TIMING_LIB)]] on [file tail $::env(SPEF)]"
+
+# Time the clocks from a sharp edge at the pins, as the models are written, or
+# behind the port drivers that the constraints give, as the clock tree check
+# and sign-off time them
+set drivers [expr {[info exists ::env(PORT_DRIVERS)] ? $::env(PORT_DRIVERS) : "none"}]
+if {$drivers ni {none constraints}} {
+    stop "PORT_DRIVERS is $drivers, not none or constraints"
+}
+puts "handoff_timing: [file tail $::env(STAGE_DB)] at [file rootname [file tail $::env(TIMING_LIB)]] on [file tail $::env(SPEF)],\
+      port drivers: $drivers"
 
 # Read the corner's views and the final database
 read_liberty $::env(TIMING_LIB)
@@ -32,8 +41,10 @@ read_db $::env(STAGE_DB)
 
 # Read the functional mode as the timing models are written: propagated
 # clocks, the long-life derates and no port drivers
-rename ::set_driving_cell ::plain_set_driving_cell
-proc ::set_driving_cell {args} {}
+if {$drivers eq "none"} {
+    rename ::set_driving_cell ::plain_set_driving_cell
+    proc ::set_driving_cell {args} {}
+}
 set ::clock_tree_built 1
 read_sdc $mode_sdc
 if {![info exists long_life(late_cell)]} {
@@ -61,9 +72,59 @@ foreach {name clock_name} $::env(INPUTS) {
     set_input_delay 0 -clock [get_clocks $clock_name] [get_ports $name]
 }
 
-# Measure every arc once with the derates and once without
+# Late and early clock arrival at every register and SRAM clock pin of a
+# clock, from its rising edge at the pin; a falling-edge pin counts from the
+# falling edge
+proc clock_sinks {clock_name} {
+    set period [get_property [get_clocks $clock_name] period]
+    set sinks {}
+    foreach pin [get_pins -hierarchical * -filter "is_register_clock==1"] {
+        if {$clock_name ni [lmap each [get_property $pin clocks] {get_name $each}]} {
+            continue
+        }
+        if {[get_property $pin lib_pin_name] eq "CLK_N"} {
+            set early [expr {[get_property $pin arrival_min_fall] - $period / 2.0}]
+            set late [expr {[get_property $pin arrival_max_fall] - $period / 2.0}]
+        } else {
+            set early [get_property $pin arrival_min_rise]
+            set late [get_property $pin arrival_max_rise]
+        }
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+            stop "[get_full_name $pin] has no arrival of $clock_name"
+        }
+        lappend sinks [list $early $late]
+    }
+    if {![llength $sinks]} {
+        stop "$clock_name reaches no register"
+    }
+    return $sinks
+}
+
+# Earliest early arrival, mean of early and late, mean late and the late range
+proc sink_figures {derates clock_name} {
+    global result
+    set sinks [clock_sinks $clock_name]
+    set count [llength $sinks]
+    set early [lmap sink $sinks {lindex $sink 0}]
+    set late [lmap sink $sinks {lindex $sink 1}]
+    set late_mean [expr {[tcl::mathop::+ {*}$late] / $count}]
+    set both_mean [expr {([tcl::mathop::+ {*}$early] + [tcl::mathop::+ {*}$late]) / (2.0 * $count)}]
+    set figures [list [tcl::mathfunc::min {*}$early] $both_mean $late_mean [tcl::mathfunc::min {*}$late] [tcl::mathfunc::max {*}$late]]
+    lappend result "clock_sinks $derates $clock_name $::drivers $count [join [lmap value $figures {format %.4f $value}]]"
+    puts [format "handoff_timing: %-8s %-12s %d sinks, earliest early %.3f ns, mean of early and late %.3f ns,\
+        mean late %.3f ns, late %.3f to %.3f ns" $derates $clock_name $count {*}$figures]
+}
+
+# Measure every arc once with the derates and once without; behind the port
+# drivers only the clocks count
 proc measure {derates} {
     global result
+    foreach clock_name $::env(CLOCKS) {
+        sink_figures $derates $clock_name
+    }
+    if {$::drivers ne "none"} {
+        return
+    }
 
     # Clock to output: the latest arrival of each edge at the port, with the
     # constraints' load on it
