@@ -61,6 +61,11 @@ if {[info exists ::env(HANDOFF_MODE)]} {
     set mode $::env(HANDOFF_MODE)
     read_views $::env(SLOW_LIB)
     read_db $final
+
+    # Read the slow parasitics before the constraints, which pick the pin that
+    # the port budgets count from at the mean clock arrival. Without wires that
+    # pin sat 0.08 ns before the mean at the slow corner
+    read_spef [file join $final_dir slow.spef]
     set ::clock_tree_built 1
     read_sdc constraints/$mode.sdc
     write_sdc [file join $folder ${design}_$mode.sdc]
