@@ -60,7 +60,17 @@ handoff-check-bad-input`` on the views of run 12).
 missing, if the LEF's size or pins differ from the final DEF, if the GDS top
 cell's box or pin labels differ from the LEF, if a netlist or model has other
 ports than the LEF, or if a model arc differs from the block's own timing by
-more than 20 ps. It writes its tables to ``build/reports/handoff_check.rst``.
+more than 20 ps. It also tabulates the clock arrivals at the registers of both
+clocks at each corner, with and without derates, once from a sharp edge at the
+pin and once behind the constraints' port driver (see Insertion delay). It
+writes its tables to ``build/reports/handoff_check.rst``.
+
+The flattened constraints count the port budgets from one register clock pin
+of each clock, which the constraints pick at the mean clock arrival. ``make
+handoff`` reads the final slow extraction before it writes them, so the pin
+is picked at the slow corner on extracted wires. Run 12's views picked it
+without wires, and that ``clk_core`` pin arrived 0.084 ns before the mean at
+the slow corner.
 
 Outline and pins
 ----------------
@@ -189,78 +199,83 @@ Insertion delay
 
 The ``clk_core`` tree is built by script in six levels, as the specification
 describes in section Clocking, so every register and SRAM clock pin sits behind
-the same number of cells. Run 12 gives these figures. The first five are at
-the slow corner with the long-life late derates, on extracted parasitics.
+the same number of cells. Its 7,017 sinks are driven through 699 tree buffers.
+The latest are the demodulator's state registers behind the lane clock gate,
+and the earliest are the SRAM clock pins of the lower metric banks.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 14 14 14 28
+The figures below count from a sharp edge at the block's ``clk_core`` pin, as
+the timing models do. Early and late are the arrivals with the long-life early
+and late derates, and the spread is the latest late arrival less the earliest.
+They come from run 12's final database and parasitics (commit d8c6911), timed
+by ``make handoff-check`` of commit 57080a6, which writes them into the table of
+clock arrivals in ``build/reports/handoff_check.rst``. Each release run writes
+that table again, so take the figures from there when this page and the table
+differ.
 
-   * - Figure
-     - ss_100C_1v60
-     - tt_025C_1v80
-     - ff_n40C_1v95
-     - Source
-   * - Insertion delay, latest sink
-     - 3.230 ns
-     -
-     -
-     - ``build/demod_slice/final/summary.txt``
-   * - Skew
-     - 0.510 ns
-     -
-     -
-     - ``final/summary.txt``
-   * - Worst clock transition
-     - 0.359 ns
-     -
-     -
-     - ``final/summary.txt``
-   * - Late arrivals, earliest to latest, and their mean
-     - 2.720 to 3.230 ns, mean 2.964 ns
-     -
-     -
-     - ``make clock-tree-check``, ``final/clock_branches.txt``
-   * - Late arrivals at the ten SRAM clock pins
-     - 2.720 to 2.938 ns
-     -
-     -
-     - ``make clock-tree-check``
-   * - Early to late latency, derated
-     - 2.14 to 3.01 ns
-     - 1.17 to 1.64 ns
-     - 0.78 to 1.08 ns
-     - ``make handoff-check``
-   * - Clock tree path of the models, min to max
-     - 2.25 to 2.72 ns
-     - 1.23 to 1.48 ns
-     - 0.82 to 0.98 ns
-     - Timing models
+=========================== ======= ========= ======= ========= ======= =========
+``clk_core`` (ns)           ss,     ss,       tt,     tt,       ff,     ff,
+                            derated no derate derated no derate derated no derate
+=========================== ======= ========= ======= ========= ======= =========
+Earliest early arrival      2.141   2.254     1.173   1.235     0.781   0.823
+Earliest late arrival       2.499   2.254     1.369   1.235     0.911   0.823
+Mean of early and late      2.547   2.475     1.395   1.356     0.927   0.901
+Mean late arrival           2.743   2.475     1.502   1.356     0.998   0.901
+Latest late arrival         3.010   2.715     1.639   1.480     1.083   0.978
+Spread of the late arrivals 0.510   0.461     0.270   0.245     0.172   0.156
+=========================== ======= ========= ======= ========= ======= =========
 
-The limit is 3.5 ns at the slow corner, and run 12 meets it with 0.27 ns to
-spare. Its 7,017 sinks are driven through 699 tree buffers. The latest are the
-demodulator's state registers behind the lane clock gate, and the earliest are
-the SRAM clock pins of the lower metric banks, from 2.72 ns. Skew is within its
-0.6 ns limit and the transition within the 0.40 ns clock limit.
+These are the figures to use at chip level. The models' clock tree paths are
+the columns without derate, and they grow with the edge that your tree
+delivers to the pin. At ss without derate the latest sink reads 2.715 ns for a
+sharp edge, 2.793 ns for 0.17 ns and 2.890 ns for 0.40 ns, the clock transition
+limit, in the model's table and in the block's own timing alike (the last two
+were compared once on run 12's layout, outside ``make``).
 
-The port budgets are counted from the mean clock arrival at the block's
-registers, 2.96 ns at the slow corner. Balance the chip's tree so that the
-channelizer's registers on ``smp_*`` and the frame assembler's registers on
-``dec_*`` see the ``clk_core`` edge 2.96 ns after the block's ``clk_core`` pin
-does. Time the chip's own tree for that balance as the block is timed, at the
-slow corner with the long-life derates. The block's sinks then spread 0.24 ns
-before to 0.27 ns after the neighbours' edge.
+The specification's limits of 3.5 ns insertion and 0.6 ns skew are checked by
+``make clock-tree-check`` and by the final stage's ``summary.txt``. Like
+sign-off, they time ``clk_core`` behind the ``sky130_fd_sc_hd__buf_4`` that the
+constraints put on every input, clocks included. That driver adds its own delay
+(0.128 ns at ss without derate) and gives the root buffer a 0.17 ns edge in
+place of a sharp one, which adds another 0.078 ns. At ss with the derates they
+read 0.22 ns above the table, 3.230 ns at the latest sink and 2.964 ns as the
+mean late arrival for run 12, with the same 0.510 ns spread. Run 12 meets the
+limit with 0.27 ns to spare, and its worst clock transition, 0.359 ns, is within
+the 0.40 ns clock limit. The hand-off check's table gives both sets, one
+below the other. Do not add those figures to the delay of your own last clock
+buffer, or the driver is counted twice.
 
-The models' clock tree paths carry no derate, so a chip-level tree builder that
-reads them sees 2.25 to 2.72 ns at the slow corner, where the block's derated
-timing has 2.14 to 3.01 ns. Give the builder the 2.96 ns above as the
-insertion delay of the ``clk_core`` pin instead.
+Sign-off reports a ``clk_core`` latency of 2.642 ns for run 12. That is the mean
+of the early and late arrivals with the derates, behind the port driver, on
+sign-off's own extraction. The hand-off check's timing, run once outside
+``make`` on sign-off's parasitics of run 12, gives that figure at every corner:
+2.642, 1.466 and 0.980 ns at ss, tt and ff. Sign-off's extraction reads lower
+than the flow's, so the latest sink at ss is 3.059 ns there against 3.230 ns.
+The figures in the table rest on the flow's extraction, the more pessimistic of
+the two, and the cause of the difference has not been traced.
+
+The port budgets count from the mean clock arrival at the block's registers,
+which the constraints take as the mean of the early and late arrivals with the
+derates. From a sharp edge at the pin that is 2.547 ns at ss. Balance the chip's
+tree so that the channelizer's registers on ``smp_*`` and the frame assembler's
+registers on ``dec_*`` see the ``clk_core`` edge that long after the block's
+``clk_core`` pin does, plus what your edge at the pin adds (0.18 ns at 0.40 ns,
+derated). Time the chip's own tree for that balance as the block is timed, at
+the slow corner with the long-life derates. The block's late arrivals then
+spread from 0.05 ns before to 0.46 ns after the neighbours' edge.
+
+A chip-level tree builder that reads the models sees their clock tree paths,
+without derate. If it balances to one insertion figure for the pin, give it
+the mean of early and late for the edge that you deliver (2.547 ns at ss for a
+sharp edge), not the models' maximum clock tree path and not the figures behind
+the port driver.
 
 ``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
-buffer at the pin straight into the leaves. Its 86 registers see 0.710 to
-0.728 ns at the slow corner (skew 0.017 ns, ``final/summary.txt`` and
-``final/clock_branches.txt`` of run 12), so balance the AHB master's clock to
-about 0.72 ns after the block's ``clk_fabric`` pin.
+buffer at the pin straight into the leaves. From a sharp edge at the pin, its
+86 registers see 0.634 to 0.651 ns late at ss with the derates (spread 0.017
+ns), and the mean of early and late is 0.596 ns (``make handoff-check``, run
+12). Behind the port driver they read 0.710 to 0.728 ns, as in the final
+stage's ``summary.txt``. Balance the AHB master's clock to about 0.60 ns after
+the block's ``clk_fabric`` pin, plus what your edge adds.
 
 Resets
 ------
@@ -400,7 +415,8 @@ Port budgets
 
 Each budget is the time outside the block that the constraints give a port
 path, as its input or output delay, counted from the mean clock arrival at the
-block's registers. The chip level must fit its part of each path into that
+block's registers (the mean of the early and late arrivals with the derates,
+given under Insertion delay). The chip level must fit its part of each path into that
 time, and the block meets the rest of the period.
 
 =============================== ====================== ========================
