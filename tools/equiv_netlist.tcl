@@ -1,8 +1,9 @@
-# Netlists of a placed stage for the equivalence checker
+# Netlists of a layout stage for the equivalence checker
 
 read_db $::env(EQUIV_DB)
 set block [ord::get_db_block]
 set folder $::env(EQUIV_OUT)
+set name $::env(EQUIV_NAME)
 
 proc give_up {message} {
     puts "ERROR: $message"
@@ -68,10 +69,18 @@ if {[info exists ::env(EQUIV_CHANGE_GATE)] && $::env(EQUIV_CHANGE_GATE) ne ""} {
 }
 
 # Write the whole netlist, then a copy without the scan outputs
-write_verilog [file join $folder placed.v]
+write_verilog [file join $folder ${name}_full.v]
 set removed 0
+set cleared 0
 foreach bterm [$block getBTerms] {
     if {[string match "$::env(EQUIV_SCAN_OUT)*" [$bterm getName]]} {
+
+        # Clear the port net's mark first, since the routed stages keep port nets untouched
+        set net [$bterm getNet]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
+            $net setDoNotTouch 0
+            incr cleared
+        }
         odb::dbBTerm_destroy $bterm
         incr removed
     }
@@ -79,5 +88,6 @@ foreach bterm [$block getBTerms] {
 if {$removed == 0} {
     give_up "no port matches $::env(EQUIV_SCAN_OUT)"
 }
-write_verilog [file join $folder netlist.v]
-puts "equiv netlist: [llength [$block getInsts]] cells, $removed scan outputs taken off the copy"
+write_verilog [file join $folder $name.v]
+puts "equiv netlist: $name, [llength [$block getInsts]] cells, $removed scan outputs taken off the copy\
+    ($cleared of their nets kept untouched until then)"
