@@ -442,11 +442,11 @@ clock-rule-excerpt:
 	@$(call excerpt,$(CLOCK_RULE_REPORT),clock-rule-check,$(CHECK_DEF))
 
 # ---------------------------------------------------------------------------
-# Netlist checks: equivalence of the placed netlist with the RTL, and the
-# four-state reset check of the RTL and the synthesized netlist
+# Netlist checks: equivalence of the placed and the final netlist with the RTL,
+# and the four-state reset check of the RTL and the synthesized netlist
 
 LOGIC_DIR := $(BUILD)/logic
-.PHONY: equiv equiv-bad-input reset-x-check reset-x-check-bad-input
+.PHONY: equiv equiv-bad-input equiv-final equiv-final-bad-input reset-x-check reset-x-check-bad-input
 
 # Prove the netlist of the flow's global placement, with scan, equal to the RTL
 equiv: $(FLOW_DIR)/global_place/global_place.odb
@@ -455,6 +455,15 @@ equiv: $(FLOW_DIR)/global_place/global_place.odb
 # Show the proof failing once a gate in front of the bus response register is changed
 equiv-bad-input: $(FLOW_DIR)/global_place/global_place.odb
 	$(call equivalence,$(LOGIC_DIR)/equiv/changed,$<,u_ahb_bridge.hresp)
+
+# Prove the final routed netlist equal to the RTL through the placed netlist, since its
+# clock tree, repairs, hold buffers, diodes and physical cells come after global placement
+equiv-final: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb
+	$(call equivalence,$(LOGIC_DIR)/equiv/final,$<,,$(word 2,$^))
+
+# Show that proof failing once the same gate is changed in the routed netlist
+equiv-final-bad-input: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb
+	$(call equivalence,$(LOGIC_DIR)/equiv/final_changed,$<,u_ahb_bridge.hresp,$(word 2,$^))
 
 # Check that no control output is unknown after reset, on the RTL and the synthesized netlist
 reset-x-check: $(FLOW_DIR)/synth/$(TOP).v
@@ -481,7 +490,7 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 
 signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
-	checks=0; $(MAKE) -k project-checks reset-x-check check-floorplan-final handoff-check THREADS=$(THREADS) || checks=$$?; \
+	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input check-floorplan-final handoff-check THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
 	exit $$(( verdict || checks ))
 
