@@ -390,6 +390,28 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 		echo "clock-rule-check-bad-input: PASS, the check failed, on an unrouted stage before the doctored nets"; \
 	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 
+# Sort the clock nets that break the wire rule by cause, from the latest stage
+# and the global router's guides; before detailed routing, judge the guides alone
+CLOCK_GUIDES := $(FLOW_DIR)/global_route/route.guide
+CLOCK_CAUSES_REPORT := $(REPORTS_DIR)/clock_rule_causes.rst
+.PHONY: clock-rule-causes clock-rule-causes-bad-input
+clock-rule-causes: $(CHECK_DB) $(LONG_LIFE)
+	@mkdir -p $(REPORTS_DIR)
+	scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CLOCK_GUIDES) --long-life $(LONG_LIFE) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CLOCK_CAUSES_REPORT)
+
+# Show the cause table stopping on a guide file with a cut line
+clock-rule-causes-bad-input: $(CHECK_DB) $(LONG_LIFE)
+	@mkdir -p $(CHECKS_DIR)/clock_rule
+	@awk 'NR == 5 { print $$1, $$2; next } { print }' $(CLOCK_GUIDES) > $(CHECKS_DIR)/clock_rule/cut.guide
+	@if scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CHECKS_DIR)/clock_rule/cut.guide --long-life $(LONG_LIFE) \
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CHECKS_DIR)/clock_rule/cut.rst \
+		| tee $(CHECKS_DIR)/clock_rule/cut.log; then \
+		echo "clock-rule-causes-bad-input: FAIL, the table was written"; exit 1; \
+	elif grep -q 'unparsed guide line' $(CHECKS_DIR)/clock_rule/cut.log; then \
+		echo "clock-rule-causes-bad-input: PASS, the table stopped on the cut line"; \
+	else echo "clock-rule-causes-bad-input: FAIL, the table stopped for another reason"; exit 1; fi
+
 # Measure setup and hold of modes $(1) at corners $(2) into folder $(3), and lay out
 # the table in $(4); $(5) is an optional folder of SPEF files named by corner
 timing_summary = rm -rf $(3); mkdir -p $(3); status=0; \
@@ -427,7 +449,7 @@ timing-summary-bad-input: $(CHECK_DB)
 
 EXCERPT_DIR := runs
 CLOCK_RULE_REPORT := $(REPORTS_DIR)/clock_rule.rst
-.PHONY: timing-excerpt clock-rule-excerpt
+.PHONY: timing-excerpt clock-rule-excerpt clock-causes-excerpt
 
 # Copy report $(1), written by target $(2) from $(3), once it is known to cover $(3) and to be newer
 excerpt = if [ ! -f $(1) ]; then echo "$@: FAIL, $(1) is missing: run make $(2) first"; exit 1; \
@@ -440,6 +462,9 @@ timing-excerpt:
 
 clock-rule-excerpt:
 	@$(call excerpt,$(CLOCK_RULE_REPORT),clock-rule-check,$(CHECK_DEF))
+
+clock-causes-excerpt:
+	@$(call excerpt,$(CLOCK_CAUSES_REPORT),clock-rule-causes,$(CHECK_DEF))
 
 # ---------------------------------------------------------------------------
 # Netlist checks: equivalence of the placed and the final netlist with the RTL,
