@@ -38,14 +38,17 @@ Changes since the frozen outline
 
 - The clock tree is built by script from a six-level budget, with the large
   clock gates copied per group of registers. ``clk_core`` insertion fell from
-  4.39 to 3.19 ns and now meets the 3.5 ns limit (run records 09 and 12).
+  4.388 ns (run 07, the baseline at commit 1620c9d) to 3.230 ns (run 12), both
+  from ``make clock-tree-check`` on the routed layout, and now meets the 3.5 ns
+  limit (run records 07, 09 and 12).
 - ``and2_0`` is left out of synthesis and layout, which removes the nitride poly
-  cut spacing markers (run record 08). The synthesized netlist grew from 49,968
-  to 50,101 cells.
+  cut spacing markers (run record 08). Synthesis gave 49,968 cells in run 07 and
+  50,093 in run 12.
 - The route stage fills every row gap of three sites or more with decap before
   detailed routing (integration notes, Decap).
 - The scan chains are stitched by clock gate, which cut the hold buffers on
-  shift paths from 327 to 179 on the same placement.
+  scan data from 269 (run 06) to 190 (run 12), as the cell census of run record
+  10 counts them.
 - ``make handoff`` writes the typical model on its own nominal extraction, both
   netlists and SPEF for three corners, and ``make handoff-check`` holds the views
   to the layout.

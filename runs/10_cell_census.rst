@@ -65,8 +65,10 @@ corners, the transition limits, the clock limits and the antenna rule.
 
 Against the baseline (run 07, the builder's tree and the stitch by location),
 the release run has 3,903 more cells: 2,339 more setup buffers and 301 hold
-buffers instead of 381. The setup buffers grow on global routes (816 in the
-baseline, 3,232 here); which paths called them was not traced.
+buffers instead of 381. The baseline added 816 setup buffers at the repair
+stage and none on global routes, where its buffering was taken back; this
+record first gave the 816 as global-route buffers. Run record 15 traces the
+3,232 that run 12 added on global routes.
 
 Hold margin
 -----------
