@@ -4,3 +4,9 @@
 proc step_keep_layers {nets layers} {
     set_net_routing -layers $layers {*}$nets
 }
+
+# Route the clock alone without timing, so that no repeater is put on a clock
+# net to cure an antenna; the full route that follows cures them
+proc step_route_clock_alone {args} {
+    detailed_route {*}$args -no_timing
+}
