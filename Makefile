@@ -98,7 +98,7 @@ $(FLOW_DIR)/place/inputs.sha: FORCE $(FLOW_DIR)/global_place/global_place.odb
 $(FLOW_DIR)/place/place.odb: $(FLOW_DIR)/place/inputs.sha
 	$(call stage,place,STAGE_DIR=$(@D) $(call route,flow/place.tcl))
 
-# Clock tree, with the gates at the roots of their branches and the SRAMs on the register tree
+# Clock tree, built by script, with a head buffer against every clock gate and the SRAMs on the register tree
 cts: $(FLOW_DIR)/cts/cts.odb
 $(FLOW_DIR)/cts/inputs.sha: FORCE $(FLOW_DIR)/place/place.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/place/place.odb $(SDC_FILES) $(FAST_LIB) \
@@ -118,7 +118,7 @@ $(FLOW_DIR)/repair/repair.odb: $(FLOW_DIR)/repair/inputs.sha
 global_route: $(FLOW_DIR)/global_route/global_route.odb
 $(FLOW_DIR)/global_route/inputs.sha: FORCE $(FLOW_DIR)/repair/repair.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/repair/repair.odb $(SDC_FILES) \
-		flow/settings.tcl flow/setup.tcl flow/global_route.tcl flow/clock_network.tcl flow/report.tcl $(ROUTER_STEPS)
+		flow/settings.tcl flow/setup.tcl flow/global_route.tcl flow/clock_network.tcl flow/clock_tree.tcl flow/report.tcl $(ROUTER_STEPS)
 $(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/global_route/inputs.sha
 	$(call stage,global_route,STAGE_DIR=$(@D) $(call route,flow/global_route.tcl))
 
@@ -126,7 +126,7 @@ $(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/global_route/inputs.sha
 route: $(FLOW_DIR)/route/route.odb
 $(FLOW_DIR)/route/inputs.sha: FORCE $(FLOW_DIR)/global_route/global_route.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/global_route/global_route.odb $(FLOW_DIR)/global_route/summary.txt \
-		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/report.tcl
+		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/report.tcl $(ROUTER_STEPS)
 $(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.sha
 	$(call stage,route,STAGE_DIR=$(@D) $(call route,flow/route.tcl))
 

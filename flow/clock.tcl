@@ -20,13 +20,19 @@ proc place_at {inst x y} {
 # specification budgets them
 set clock_tree_cells {}
 set clock_heads {}
+set clock_gate_heads {}
+set clock_gate_branches {}
+set clock_pre_heads {}
 set clock_branches {}
 set clock_leaves {}
 build_clock_tree $core_clock_port clk_core
 build_clock_tree $fabric_clock_port clk_fabric
 puts "clock tree: [llength $clock_tree_cells] buffers added"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $clock_slowing_cells -left $clock_cell_padding -right $clock_cell_padding
 detailed_placement
+
+place_gate_heads $clock_gate_heads $clock_gate_branches $clock_pre_heads
 
 # Speed up tree cells whose edge reads slower than clock_leaf_slew at the
 # registers or clock_tree_slew above them, since routed wires read slower than
@@ -49,6 +55,8 @@ for {set pass 0} {$pass < 2} {incr pass} {
     puts "clock tree: [balance_clock_cells $core_clock_port $clock_branches $clock_balance_slew] branch buffers slowed"
     puts "clock tree: [balance_clock_cells $core_clock_port $clock_leaves $clock_leaf_slew] leaf buffers slowed"
 }
+
+place_gate_heads $clock_gate_heads $clock_gate_branches $clock_pre_heads
 
 # Give trunks and branches above the leaves double width and spacing on their layers
 set widths {}

@@ -210,6 +210,24 @@ proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
                 $copy setLocation $x $y
                 $copy setPlacementStatus PLACED
 
+                # Give a copied gate a head of its own beside it, copied from
+                # the original's head
+                if {[$copy findITerm $::clock_gate_output] ne "NULL"} {
+                    set clock_pin [$copy findITerm CLK]
+                    set head [[net_driver [$clock_pin getNet]] getInst]
+                    set head_copy [odb::dbInst_create $block [$head getMaster] ${copy_name}_head]
+                    set head_net [odb::dbNet_create $block ${copy_name}_head_clock]
+                    $head_net setSigType CLOCK
+                    [$head_copy findITerm A] connect [[$head findITerm A] getNet]
+                    [$head_copy findITerm X] connect $head_net
+                    $clock_pin disconnect
+                    $clock_pin connect $head_net
+                    $head_copy setLocation {*}[$head getLocation]
+                    $head_copy setPlacementStatus PLACED
+                    lappend ::clock_gate_heads $head_copy $copy
+                    lappend ::clock_leaves $head_copy
+                }
+
                 # Move both halves of a leaf to the middle of their registers,
                 # so that each drives the shorter wire
                 if {[lsearch -exact [dict get $network leaf_nets] $net] >= 0} {

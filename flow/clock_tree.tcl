@@ -84,12 +84,17 @@ proc is_clock_gate {iterm} {
 }
 
 # Drive the clock pins of registers from leaf buffers of at most
-# clock_leaf_sinks pins each; gates at the leaves stay on the branch net
+# clock_leaf_sinks pins each, and each gate at the leaves from a head of its own
 proc build_leaves {net points name} {
     set sinks {}
     foreach point $points {
-        if {[is_clock_gate [lindex $point 2]]} {
-            move_loads [list $point] $net
+        set iterm [lindex $point 2]
+        if {[is_clock_gate $iterm]} {
+            set gate [$iterm getInst]
+            $iterm disconnect
+            $iterm connect [add_clock_buffer $::clock_gate_head_buffer [$gate getName]_head [lrange $point 0 1] $net]
+            lappend ::clock_leaves [lindex $::clock_tree_cells end]
+            lappend ::clock_gate_heads [lindex $::clock_tree_cells end] $gate
         } else {
             lappend sinks $point
         }
@@ -102,6 +107,19 @@ proc build_leaves {net points name} {
         move_loads $cluster [add_clock_buffer $::clock_leaf_buffer ${name}_leaf[incr index] [mean_point $cluster] $net]
         lappend ::clock_leaves [lindex $::clock_tree_cells end]
     }
+}
+
+# Point a distance in microns out from the macro edge nearest to a point, so
+# that the wide clock wires end clear of the macro's pins
+proc away_from_macro {point macro distance} {
+    set box [$macro getBBox]
+    lassign $point x y
+    set step [ord::microns_to_dbu $distance]
+    set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+    lrange [lindex [lsort -integer -index 0 $edges] 0] 1 2
 }
 
 # Copy a clock gate: same inputs, a new output net
@@ -120,10 +138,10 @@ proc copy_clock_gate {gate name} {
     return $copy
 }
 
-# Drive the branch cells from upper buffers of at most clock_upper_fanout
-# loads, each drawn from the middle of the branch cells that it drives towards
-# the centre by the share clock_upper_pull, so that the centre's long wires
-# and the upper buffers' short ones share the distance
+# Drive the heads from upper buffers of at most clock_upper_fanout loads, each
+# drawn from the middle of the heads that it drives towards the centre by the
+# share clock_upper_pull, so that the root's wires stay short of the die's
+# edges and the upper buffers reach out from the middle
 proc build_upper {net points name centre} {
     set groups [cut_points $points [expr {int(ceil([llength $points] / double($::clock_upper_fanout)))}]]
     set index 0
@@ -136,10 +154,9 @@ proc build_upper {net points name centre} {
     return [llength $groups]
 }
 
-# Build the tree of one clock from its port: a root buffer at the port, a
-# centre buffer in the middle of the branch cells, upper levels, branch cells
-# (clock gates and their copies, branch buffers of ungated registers, one
-# buffer for each SRAM) and leaf buffers
+# Build the tree of one clock from its port: a root buffer at the port, upper
+# buffers near the middle, and branches of a head buffer, the clock gate or a
+# copy of it where the branch is gated, a branch buffer and leaf buffers
 proc build_clock_tree {port name} {
     set block [ord::get_db_block]
     set root_net [[$block findBTerm $port] getNet]
@@ -163,53 +180,9 @@ proc build_clock_tree {port name} {
         return
     }
 
-    # Make each clock gate a branch cell, with a copy for each further group of
-    # its registers; a gate of one leaf or less drives its registers as a leaf
-    # buffer does, with a copy for each cluster of them, in the branches of the
-    # ungated registers
-    set leaf_gates {}
-    foreach gate [dict get $network gates] {
-        set output [output_pin $gate]
-        set loads [lmap iterm [net_loads [$output getNet]] {pin_point $iterm}]
-        $gate swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
-        if {[llength $loads] <= $::clock_leaf_gate_most} {
-            set clusters [group_points $loads $::clock_gate_leaf_sinks $::clock_leaf_span]
-            set index 0
-            foreach cluster $clusters {
-                if {[incr index] == 1} {
-                    set cell $gate
-                } else {
-                    set cell [copy_clock_gate $gate [$gate getName]_copy$index]
-                    [$cell findITerm CLK] connect $root_net
-                    move_loads $cluster [[output_pin $cell] getNet]
-                }
-                place_at $cell {*}[mean_point $cluster]
-                lappend leaf_gates [pin_point [$cell findITerm CLK]]
-            }
-            puts [format "clock tree: %-40s %5d registers in %d copies at the leaves" [$gate getName] [llength $loads] [llength $clusters]]
-            continue
-        }
-        set groups [group_points $loads $::clock_branch_sinks $::clock_branch_span]
-        set index 0
-        foreach group $groups {
-            if {[incr index] == 1} {
-                set cell $gate
-            } else {
-                set cell [copy_clock_gate $gate [$gate getName]_copy$index]
-                [$cell findITerm CLK] connect $root_net
-                move_loads $group [[output_pin $cell] getNet]
-            }
-            place_at $cell {*}[mean_point $group]
-            lappend branch_inputs [pin_point [$cell findITerm CLK]]
-            set branch [add_clock_buffer $::clock_branch_buffer [$cell getName]_branch [mean_point $group] [[output_pin $cell] getNet]]
-            lappend ::clock_branches [lindex $::clock_tree_cells end]
-            build_leaves $branch $group [$cell getName]
-        }
-        puts [format "clock tree: %-40s %5d registers in %d copies" [$gate getName] [llength $loads] [llength $groups]]
-    }
-
-    # Give each SRAM clock pin a head, a branch and a leaf buffer of its own
+    # Sort the loads of the port before the heads join it
     set ungated {}
+    set leaf_gates {}
     set macros [dict create]
     foreach iterm [net_loads $root_net] {
         if {[$iterm getInst] ne "NULL" && [[[$iterm getInst] getMaster] isBlock]} {
@@ -220,35 +193,116 @@ proc build_clock_tree {port name} {
             lappend ungated [pin_point $iterm]
         }
     }
+
+    # Give each clock gate a group of its registers, with a copy for each
+    # further group, and a branch buffer and leaves behind it; a gate of few
+    # registers is copied into the leaves instead, a copy for each cluster of
+    # them, in the ungated branches. A head buffer beside each gate feeds its
+    # clock pin, since the global router takes a net into a gate's latch for a
+    # leaf net and routes it on any layer
+    foreach gate [dict get $network gates] {
+        set output [output_pin $gate]
+        set loads [lmap iterm [net_loads [$output getNet]] {pin_point $iterm}]
+        foreach load $loads {
+            if {[is_clock_gate [lindex $load 2]]} {
+                stop_flow "[$gate getName] drives another clock gate"
+            }
+        }
+        $gate swapMaster [[ord::get_db] findMaster $::clock_gate_cell]
+        if {[llength $loads] <= $::clock_leaf_gate_most} {
+            set clusters [group_points $loads $::clock_gate_leaf_sinks $::clock_leaf_span]
+            set index 0
+            foreach cluster $clusters {
+                if {[incr index] == 1} {
+                    set cell $gate
+                } else {
+                    set cell [copy_clock_gate $gate [$gate getName]_copy$index]
+                    move_loads $cluster [[output_pin $cell] getNet]
+                }
+                place_at $cell {*}[mean_point $cluster]
+                lappend leaf_gates [pin_point [$cell findITerm CLK]]
+            }
+            puts [format "clock tree: %-40s %5d registers in %d copies at the leaves" [$gate getName] [llength $loads] [llength $clusters]]
+            continue
+        }
+        set groups [group_points $loads $::clock_gate_sinks $::clock_gate_span]
+        set index 0
+        foreach group $groups {
+            if {[incr index] == 1} {
+                set cell $gate
+            } else {
+                set cell [copy_clock_gate $gate [$gate getName]_copy$index]
+                move_loads $group [[output_pin $cell] getNet]
+            }
+            place_at $cell {*}[mean_point $group]
+            set clock_pin [$cell findITerm CLK]
+            $clock_pin disconnect
+            $clock_pin connect [add_clock_buffer $::clock_gate_head_buffer [$cell getName]_head [mean_point $group] $root_net]
+            lappend ::clock_heads [lindex $::clock_tree_cells end]
+            lappend ::clock_gate_heads [lindex $::clock_tree_cells end] $cell
+            lappend branch_inputs [pin_point [[lindex $::clock_tree_cells end] findITerm A]]
+            set branch [add_clock_buffer $::clock_branch_buffer [$cell getName]_branch [mean_point $group] [[output_pin $cell] getNet]]
+            lappend ::clock_branches [lindex $::clock_tree_cells end]
+            lappend ::clock_gate_branches [lindex $::clock_tree_cells end] $cell
+            build_leaves $branch $group [$cell getName]
+        }
+        puts [format "clock tree: %-40s %5d registers in %d copies" [$gate getName] [llength $loads] [llength $groups]]
+    }
+
+    # Give each SRAM clock pin a head, a second buffer, a branch and a leaf
+    # buffer of its own
     dict for {macro pins} $macros {
         set macro_name [lindex [split [$macro getName] .] 0]
         foreach pin $pins {
             set pin_name ${macro_name}_[[[lindex $pin 2] getMTerm] getName]
-            set head [add_clock_buffer $::clock_head_buffer ${pin_name}_head $pin $root_net]
+            set point [away_from_macro $pin $macro $::sram_clock_offset]
+            set head [add_clock_buffer $::clock_head_buffer ${pin_name}_head $point $root_net]
             lappend ::clock_heads [lindex $::clock_tree_cells end]
             lappend branch_inputs [pin_point [[lindex $::clock_tree_cells end] findITerm A]]
-            set branch [add_clock_buffer $::clock_branch_buffer ${pin_name}_branch $pin $head]
-            move_loads [list $pin] [add_clock_buffer $::sram_clock_buffer ${pin_name}_buffer $pin $branch]
+            set head [add_clock_buffer $::clock_head_buffer ${pin_name}_pre $point $head]
+            lappend ::clock_heads [lindex $::clock_tree_cells end]
+            lappend ::clock_pre_heads [lindex $::clock_tree_cells end] [[net_driver [[[lindex $::clock_tree_cells end] findITerm A] getNet]] getInst]
+            set branch [add_clock_buffer $::clock_branch_buffer ${pin_name}_branch $point $head]
+            lappend ::clock_branches [lindex $::clock_tree_cells end]
+            move_loads [list $pin] [add_clock_buffer $::sram_clock_buffer ${pin_name}_buffer $point $branch]
+            lappend ::clock_leaves [lindex $::clock_tree_cells end]
         }
     }
 
-    # Ungated registers and the gates at the leaves, in branches
+    # Gates at the leaves in branches of their own, whose branch buffer drives
+    # the gates' own heads
     set index 0
-    foreach group [group_points [concat $ungated $leaf_gates] $::clock_branch_sinks $::clock_branch_span] {
+    if {[llength $leaf_gates]} {
+        foreach group [group_points $leaf_gates $::clock_leaf_gate_branch $::clock_branch_span] {
+            set branch_name ${name}_gates[incr index]
+            set head [add_clock_buffer $::clock_head_buffer ${branch_name}_head [mean_point $group] $root_net]
+            lappend ::clock_heads [lindex $::clock_tree_cells end]
+            lappend branch_inputs [pin_point [[lindex $::clock_tree_cells end] findITerm A]]
+            set branch [add_clock_buffer $::clock_branch_buffer ${branch_name}_branch [mean_point $group] $head]
+            lappend ::clock_branches [lindex $::clock_tree_cells end]
+            build_leaves $branch $group $branch_name
+        }
+    }
+
+    # Ungated registers in branches, with a second buffer behind the head where
+    # a gated branch has its gate, so that every branch is as deep
+    set index 0
+    foreach group [group_points $ungated $::clock_branch_sinks $::clock_branch_span] {
         set branch_name ${name}_branch[incr index]
         set head [add_clock_buffer $::clock_head_buffer ${branch_name}_head [mean_point $group] $root_net]
         lappend ::clock_heads [lindex $::clock_tree_cells end]
         lappend branch_inputs [pin_point [[lindex $::clock_tree_cells end] findITerm A]]
+        set head [add_clock_buffer $::clock_head_buffer ${branch_name}_pre [mean_point $group] $head]
+        lappend ::clock_heads [lindex $::clock_tree_cells end]
+        lappend ::clock_pre_heads [lindex $::clock_tree_cells end] [[net_driver [[[lindex $::clock_tree_cells end] findITerm A] getNet]] getInst]
         set branch [add_clock_buffer $::clock_branch_buffer $branch_name [mean_point $group] $head]
         lappend ::clock_branches [lindex $::clock_tree_cells end]
         build_leaves $branch $group $branch_name
     }
 
-    # Root at the port, centre among the branch cells, then the upper levels
+    # Root at the port, then the upper level around the middle of the heads
     set trunk [add_clock_buffer $::clock_trunk_buffer ${name}_root $port_point $root_net]
-    set centre_point [mean_point $branch_inputs]
-    set centre [add_clock_buffer $::clock_trunk_buffer ${name}_centre $centre_point $trunk]
-    set uppers [build_upper $centre $branch_inputs ${name}_upper $centre_point]
+    set uppers [build_upper $trunk $branch_inputs ${name}_upper [mean_point $branch_inputs]]
     puts "clock tree: $port drives [llength $branch_inputs] branch cells through $uppers upper buffers"
 }
 
@@ -303,4 +357,58 @@ proc balance_clock_cells {port cells limit} {
         }
     }
     return $changed
+}
+
+# Put each gate's head against the left of the gate and its branch buffer
+# against the right once the rest is legal, since the net into the gate is
+# routed as a leaf, on any layer, and the gate's own net is short; a second
+# buffer goes against the right of its head
+proc place_gate_heads {heads branches pres} {
+    foreach {head gate} $heads {
+        lassign [$gate getLocation] x y
+        $head setLocation [expr {$x - [[$head getMaster] getWidth]}] $y
+    }
+    foreach {branch gate} $branches {
+        lassign [$gate getLocation] x y
+        $branch setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+    }
+    foreach {pre head} $pres {
+        lassign [$head getLocation] x y
+        $pre setLocation [expr {$x + [[$head getMaster] getWidth]}] $y
+    }
+    detailed_placement
+}
+
+# Cells of the built tree by level, from the names that the builder and the
+# slew pass give them: heads, branch buffers and leaves, the heads and branch
+# buffers of gates paired with their gates, and second buffers with their heads
+proc clock_tree_levels {} {
+    set block [ord::get_db_block]
+    set levels [dict create heads {} gate_heads {} pre_heads {} branches {} gate_branches {} leaves {}]
+    foreach inst [$block getInsts] {
+        set output [output_pin $inst]
+        if {$output eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+            continue
+        }
+        set name [$inst getName]
+        if {[regexp {^(.*)_head$} $name -> owner] && [set gate [$block findInst $owner]] ne "NULL"
+            && [$gate findITerm $::clock_gate_output] ne "NULL"} {
+            dict lappend levels heads $inst
+            dict lappend levels gate_heads $inst $gate
+        } elseif {[regexp {^(.*)_pre$} $name -> owner] && [set head [$block findInst ${owner}_head]] ne "NULL"} {
+            dict lappend levels heads $inst
+            dict lappend levels pre_heads $inst $head
+        } elseif {[regexp {_(head|pre)(_half[0-9]+)*$} $name]} {
+            dict lappend levels heads $inst
+        } elseif {[regexp {^(.*)_branch$} $name -> owner] && [set gate [$block findInst $owner]] ne "NULL"
+            && [$gate findITerm $::clock_gate_output] ne "NULL"} {
+            dict lappend levels branches $inst
+            dict lappend levels gate_branches $inst $gate
+        } elseif {[regexp {_branch[0-9]*(_half[0-9]+)*$} $name]} {
+            dict lappend levels branches $inst
+        } elseif {[regexp {_(leaf[0-9]+|buffer)(_half[0-9]+)*$} $name]} {
+            dict lappend levels leaves $inst
+        }
+    }
+    return $levels
 }

@@ -59,3 +59,9 @@ set_io_pin_constraint -pin_names [ports_like {h* clk_fabric rst_*}] -region bott
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -corner_avoidance $pin_corner_keepout \
     -exclude [span bottom [expr {$centre - $clock_pin_window}] [expr {$centre + $clock_pin_window}]]
+
+# Give the fabric clock pin the core clock pin's length where it landed, so
+# that both clock roots reach their pins with wide wire
+set box [[lindex [[[ord::get_db_block] findBTerm $fabric_clock_port] getBPins] 0] getBBox]
+place_pin -pin_name $fabric_clock_port -layer $pin_layer_vertical \
+    -location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] 0] -pin_size {0.28 2.0} -force_to_die_boundary

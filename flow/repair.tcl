@@ -18,6 +18,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_placement_padding -masters $clock_slowing_cells -left $clock_cell_padding -right $clock_cell_padding
 detailed_placement
 check_placement
 

@@ -24,8 +24,83 @@ set ::clock_tree_built 1
 open_stage [file join $::env(FLOW_DIR) global_route global_route.odb]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Fill the gaps with decap before routing, so that the router works around
-# them, and the gaps of one or two sites with fill cells
+# Route the nets above the leaves alone first, on met3 and met4 only: set the
+# pins of every other signal net aside, route, and put them back. Among the
+# signals the wide wires step down to met1 and met2 to change tracks, and
+# even alone they do so unless the lowest layer is met3
+set block [ord::get_db_block]
+set upper_names [dict create]
+foreach port [list $core_clock_port $fabric_clock_port] {
+    foreach net [dict get [clock_network $port] upper_nets] {
+        dict set upper_names [$net getName] 1
+    }
+}
+set set_aside {}
+foreach net [$block getNets] {
+    if {[dict exists $upper_names [$net getName]] || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} {
+        continue
+    }
+    lappend set_aside $net [$net getITerms] [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+        $iterm disconnect
+    }
+}
+puts "clock first: [dict size $upper_names] nets above the leaves, [expr {[llength $set_aside] / 3}] nets set aside"
+set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violations.rpt] \
+    -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
+if {![router_step route_clock_alone {*}$clock_options]} {
+    detailed_route {*}$clock_options
+}
+
+# Put a diode beside each clock pin that the clock's own wires leave over the
+# antenna ratio and route those nets again, still alone, since the full route
+# cures such a net by moving it onto met1 and met2
+set antenna_file [file join $::env(STAGE_DIR) clock_antennas.rpt]
+if {[check_antennas -report_file $antenna_file]} {
+    set channel [open $antenna_file]
+    set lines [split [read $channel] "\n"]
+    close $channel
+    set diodes {}
+    foreach line $lines {
+        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+            set net [$block findNet $name]
+            odb::dbWire_destroy [$net getWire]
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+            set inst [$block findInst $inst_name]
+            set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] clock_diode[llength $diodes]]
+            [$diode findITerm DIODE] connect $net
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            lappend diodes $diode
+        }
+    }
+    set moved {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend moved $inst
+        }
+    }
+    detailed_placement
+    foreach inst $moved {
+        $inst setPlacementStatus PLACED
+    }
+    global_connect
+    puts "clock first: [llength $diodes] diodes beside clock pins over the antenna ratio"
+    if {![router_step route_clock_alone {*}$clock_options]} {
+        detailed_route {*}$clock_options
+    }
+}
+foreach {net iterms touch} $set_aside {
+    foreach iterm $iterms {
+        $iterm connect $net
+    }
+    $net setDoNotTouch $touch
+}
+
+# Fill the gaps with decap before the signals are routed, so that the router
+# works around them, and the gaps of one or two sites with fill cells
 filler_placement [concat $decap_cells $decap_gap_cells]
 global_connect
 set decap_count 0
@@ -39,9 +114,32 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "decap: %d cells, %.0f um2 of gate" $decap_count $decap_area]
 
-# Route, cure the antennas and save before extraction, which drops the router's patches
+# Hold the clock's wires as special wiring while the rest is routed, since
+# the router otherwise moves them aside onto met2 where signals press, and
+# does so under dont_touch too
+set held {}
+foreach name [dict keys $upper_names] {
+    set net [$block findNet $name]
+    if {![$net isDoNotTouch] && ![$net isSpecial]} {
+        $net setDoNotTouch 1
+        $net setSpecial
+        lappend held $net
+    }
+}
+
+# Route the rest around the clock, cure the antennas and save before
+# extraction, which drops the router's patches
 set violations_file [file join $::env(STAGE_DIR) violations.rpt]
 detailed_route -output_drc $violations_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+foreach net $held {
+    $net setDoNotTouch 0
+    $net clearSpecial
+}
+
+# Cure the antenna faults that the held clock wires keep, with the clock free
+if {[check_antennas]} {
+    detailed_route -output_drc $violations_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+}
 global_connect
 save_stage route
 

@@ -93,30 +93,43 @@ set utilization_tolerance 3.0
 
 # Clock tree: gates are found by their gated output and registers by Q. The
 # tree is built by script from the budget in the clocking section of the
-# specification: a root buffer at the port, a centre buffer, upper buffers of
-# at most clock_upper_fanout loads drawn clock_upper_pull of the way to the
-# centre, branch heads (clock gates and their copies, one for each group of at
-# most clock_branch_sinks registers, or a head buffer), branch buffers, and
-# leaves of at most clock_leaf_sinks registers. Gates of at most
-# clock_leaf_gate_most registers are copied into the leaves instead. Tree
-# cells are then made larger, or get a copy, where their edge reads over
-# clock_leaf_slew at the registers or over clock_tree_slew above them, in ns at
-# the slow corner on placed wires: routed leaves read up to a tenth slower, and
-# sign-off allows 150 ps at the typical corner, about 0.58 of the slow one.
-# Early branches are then slowed by the slowing cells, down to
-# clock_balance_margin before the latest branch
+# specification: a root buffer at the port, upper buffers of at most
+# clock_upper_fanout heads each, drawn clock_upper_pull of the way from their
+# heads to the middle of all heads, then branches of a head buffer, a branch
+# buffer and leaves of at most clock_leaf_sinks registers. A gated branch has
+# the clock gate, or one of its copies for each group of at most
+# clock_gate_sinks of its registers, between head and branch buffer; a gate of
+# at most clock_leaf_gate_most registers is copied into the leaves instead, one
+# copy for each clock_gate_leaf_sinks of them, in branches of at most
+# clock_leaf_gate_branch copies whose branch buffer drives the copies' own
+# heads. Every gate has a head buffer of its own against it, and its branch
+# buffer against its other side. An ungated branch takes at most
+# clock_branch_sinks registers, and each SRAM clock pin has a branch of its
+# own, sram_clock_offset um out from the SRAM's edge; both have a second buffer
+# behind the head where a gated branch has its gate, so that every branch is as
+# deep. Tree cells are then made larger, or get a copy, where their edge reads
+# over clock_leaf_slew at the registers or over clock_tree_slew above them, in
+# ns at the slow corner on placed wires: routed leaves read up to a tenth
+# slower, and sign-off allows 150 ps at the typical corner, about 0.58 of the
+# slow one. Early branches are then slowed by the slowing cells at their heads,
+# branch buffers or leaves, down to clock_balance_margin before the latest
+# branch, at the tree stage and again on global routes. The tree's cells keep
+# clock_cell_padding sites free on each side for the wide wires' pin access
 set register_output Q
 set clock_gate_output GCLK
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
 set clock_trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_head_buffer sky130_fd_sc_hd__clkbuf_8
+set clock_gate_head_buffer sky130_fd_sc_hd__clkbuf_4
 set clock_branch_buffer sky130_fd_sc_hd__clkbuf_16
 set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
+set sram_clock_offset 30.0
 set clock_upper_fanout 8
-set clock_upper_pull 0.4
+set clock_upper_pull 0.8
 set clock_balance_margin 0.1
 set clock_balance_slew 0.3
+set clock_cell_padding 1
 set clock_slowing_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
     sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
@@ -125,8 +138,11 @@ set clock_slowing_cells {
 set clock_branch_sinks 256
 set clock_branch_span 600.0
 set clock_leaf_sinks 24
+set clock_gate_sinks 256
+set clock_gate_span 600.0
 set clock_gate_leaf_sinks 10
 set clock_leaf_gate_most 64
+set clock_leaf_gate_branch 12
 set clock_leaf_span 150.0
 set clock_leaf_slew 0.18
 set clock_tree_slew 0.20
@@ -140,10 +156,13 @@ set setup_margin 0.1
 set hold_margin 0.15
 set slew_margin 15
 
-# Global route: the same share of every layer kept back from the global router
+# Global route: the same share of every layer kept back from the global router,
+# and a larger share of the clock layers along the clock's first routes
 set routing_adjustment {met1 0.1 met2 0.1 met3 0.1 met4 0.1}
+set clock_corridor_layers {met3 met4}
+set clock_corridor_share 0.5
 set diode_cell sky130_fd_sc_hd__diode_2
-set antenna_margin 30
+set antenna_margin 60
 
 # Detailed route: start only from a global route with no gcell edge beyond its
 # tracks and with setup at the slow corner no worse than this, in ns

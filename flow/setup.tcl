@@ -127,11 +127,12 @@ proc keep_port_buffers {} {
 proc router_step {name args} {
     if {![info exists ::env(ROUTER_STEPS)]} {
         puts "router step $name: none in this router"
-        return
+        return 0
     }
     source $::env(ROUTER_STEPS)
     puts "router step $name"
     ::step_$name {*}$args
+    return 1
 }
 
 # Extract routed wires for each corner from the kit's rules: the slow corner
