@@ -390,6 +390,15 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 		echo "clock-rule-check-bad-input: PASS, the check failed, on an unrouted stage before the doctored nets"; \
 	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 
+# Delay of each clock level along the latest path of clk_core, on the flow's extraction
+.PHONY: clock-levels
+clock-levels: $(CHECK_DB)
+	@mkdir -p $(CHECKS_DIR)/clock_levels $(REPORTS_DIR)
+	STAGE_DIR=$(CHECKS_DIR)/clock_levels STAGE_DB=$(CHECK_DB) RESULT=$(REPORTS_DIR)/clock_levels.txt \
+		$(call route,scripts/clock_levels.tcl) > $(CHECKS_DIR)/clock_levels/log.txt 2>&1 \
+		|| { tail -5 $(CHECKS_DIR)/clock_levels/log.txt; exit 1; }
+	@grep '^clock_levels' $(CHECKS_DIR)/clock_levels/log.txt && cat $(REPORTS_DIR)/clock_levels.txt
+
 # Sort the clock nets that break the wire rule by cause, from the latest stage
 # and the global router's guides; before detailed routing, judge the guides alone
 CLOCK_GUIDES := $(FLOW_DIR)/global_route/route.guide

@@ -48,11 +48,11 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 detailed_placement
 
-# Slow the early branches at their heads
+# Slow the early branches at their heads and leaves; branch buffers keep
+# their size, since their many wide loads read slower routed than estimated
 for {set pass 0} {$pass < 2} {incr pass} {
     estimate_parasitics -placement
     puts "clock tree: [balance_clock_cells $core_clock_port $clock_heads $clock_balance_slew] branch heads slowed"
-    puts "clock tree: [balance_clock_cells $core_clock_port $clock_branches $clock_balance_slew] branch buffers slowed"
     puts "clock tree: [balance_clock_cells $core_clock_port $clock_leaves $clock_leaf_slew] leaf buffers slowed"
 }
 

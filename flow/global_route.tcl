@@ -70,14 +70,14 @@ foreach line $guide_lines {
 }
 puts "clock corridors: $corridors guide boxes keep [expr {round(100 * $clock_corridor_share)}]% of their layer back"
 
-# Balance the tree again on routed wires ahead of the repairs, since the
-# placement estimate of the tree stage misjudges the spread of its branches,
-# and time the wires again once the slowed cells are legal
+# Balance the tree again on routed wires ahead of the repairs, at the heads
+# and leaves, since the placement estimate of the tree stage misjudges the
+# spread of its branches, and time the wires again once the slowed cells are
+# legal
 estimate_parasitics -global_routing
 global_route -start_incremental
 set levels [clock_tree_levels]
 puts "clock tree: [balance_clock_cells $core_clock_port [dict get $levels heads] $clock_balance_slew] branch heads slowed"
-puts "clock tree: [balance_clock_cells $core_clock_port [dict get $levels branches] $clock_balance_slew] branch buffers slowed"
 puts "clock tree: [balance_clock_cells $core_clock_port [dict get $levels leaves] $clock_leaf_slew] leaf buffers slowed"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -masters $clock_slowing_cells -left $clock_cell_padding -right $clock_cell_padding

@@ -86,8 +86,9 @@ set wire_vias {mcon via via2 via3}
 set via_resistance(slow) 4.66
 set via_resistance(fast) 4.77
 
-# Placement
-set place_density 0.55
+# Placement: at 0.53 the trial layouts left the clock tree 0.1 ns more of its
+# insertion limit and 0.06 ns more of its skew limit than at 0.55 (run record 14)
+set place_density 0.53
 set utilization_target 45.0
 set utilization_tolerance 3.0
 
@@ -111,10 +112,10 @@ set utilization_tolerance 3.0
 # over clock_leaf_slew at the registers or over clock_tree_slew above them, in
 # ns at the slow corner on placed wires: routed leaves read up to a tenth
 # slower, and sign-off allows 150 ps at the typical corner, about 0.58 of the
-# slow one. Early branches are then slowed by the slowing cells at their heads,
-# branch buffers or leaves, down to clock_balance_margin before the latest
-# branch, at the tree stage and again on global routes. The tree's cells keep
-# clock_cell_padding sites free on each side for the wide wires' pin access
+# slow one. Early branches are then slowed by the slowing cells at their heads
+# or leaves, down to clock_balance_margin before the latest branch, at the tree
+# stage and again on global routes. The tree's cells keep clock_cell_padding
+# sites free on each side for the wide wires' pin access
 set register_output Q
 set clock_gate_output GCLK
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
