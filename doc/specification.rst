@@ -34,13 +34,15 @@ Trellis step                16 / ``LANES`` cycles
 Demodulator window          48 steps
 Decoder window              64 steps
 Latency budget              44,000 core cycles for N = 1,024 and four iterations
-Size                        about 50,000 cells from synthesis (50,101), and about
-                            67,800 placed without taps, fill and decap
+Size                        about 50,000 cells from synthesis (50,093), and about
+                            70,000 placed without taps, fill and decap
 =========================== ======================================================
 
 The first plan put the block at about 38,000 cells. Synthesis of the full RTL
-at four lanes gives 50,101 cells, of which 7,093 are registers, and that figure
-replaces the estimate; two lanes (35,178 cells) miss the latency budget.
+at four lanes gives 50,093 cells (runs 12 and 16), of which 7,093 are
+registers, and that figure replaces the estimate; two lanes (35,178 cells) miss
+the latency budget. The layout of run 16 holds 69,930 cells without taps, fill
+and decap.
 
 Number formats
 --------------
@@ -549,76 +551,99 @@ The tree's own spread is budgeted at 0.3 ns. Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
 
-The tree is built by script in six levels, so that every register and SRAM clock
-pin sits behind the same number of cells:
+The tree is built by script. Every register and SRAM clock pin sits behind a
+root, an upper buffer and one branch, and every branch begins with a head
+buffer of its own:
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 14 16
+   :widths: 16 54 14 16
 
    * - Level
      - Cells and placement
      - Fan-out
-     - Budget (ns)
+     - Routed (ns)
    * - Root
      - ``clkbuf_16`` at the pin, driving the trunk north through the channel between the south metric banks
      - copies
-     - 0.65
-   * - Centre
-     - ``clkbuf_16`` at the mean of the branch cells
-     - 8 or less
-     - 0.60
+     - 0.97
    * - Upper
-     - ``clkbuf_16``, drawn 40% of the way from the middle of its branch cells towards the centre
+     - ``clkbuf_16``, drawn 80% of the way from the middle of its heads towards the middle of all heads
      - 8 or less
-     - 0.55
-   * - Branch head
-     - the clock gate or one of its copies; for ungated registers and SRAMs a buffer or a delay cell chosen to balance the branch
+     - 0.69
+   * - Head
+     - ``clkbuf_4`` against the left of a clock gate; ``clkbuf_8`` for other branches; or a delay cell chosen to balance the branch
      - 1
-     - 0.50
+     - 0.37
+   * - Gate
+     - ``sdlclkp_4`` or one of its copies; in the other branches a second ``clkbuf_8`` against the right of the head
+     - 1
+     - 0.42
    * - Branch buffer
-     - ``clkbuf_16`` beside the head
+     - ``clkbuf_16``, against the right of the gate in a gated branch
      - 11 leaves
-     - 0.45
+     - 0.44
    * - Leaf
-     - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers; a gate of 64 registers or fewer (the register file) is copied into the leaves and drives 10 registers or fewer itself
+     - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers
      - 24 or fewer
-     - 0.45
+     - 0.43
    * - Total
      -
      -
-     - 3.20
+     - 3.34
 
-The remaining 0.3 ns of the 3.5 ns limit is left to routing, which read up to
-0.3 ns slower than the placement estimate in the trials. The budget is the
-routed delay of each level at ss, 1.60 V, 100 C with the 6% aging derate on top
-of 5% OCV, including the wire that the level drives.
+A gated branch has all six levels. An ungated branch and an SRAM branch have
+a second ``clkbuf_8`` behind the head where a gated branch has its gate, so
+that every branch is as deep, and an SRAM branch has a ``clkbuf_4`` at the SRAM
+pin as its leaf. The register-file gates (64 registers or fewer each) are
+copied into the leaves instead, one copy for every 10 registers, and a branch
+buffer drives up to 12 such copies through their own heads.
+
+The tree is aimed at 3.2 ns on the placement estimate, which leaves 0.3 ns of
+the 3.5 ns limit to routing. The last column gives each level's routed delay
+along the latest path of release run 16 (``make clock-levels``), at ss, 1.60 V,
+100 C with the 6% aging derate on top of 5% OCV: from the output of the level
+above, or from the clock edge at the port's driving cell for the root, to the
+output of the level, with the wire between. The root is copied at the port, so
+that each copy drives about ten upper buffers.
+
+Every net into a clock gate is a few micrometres long: a gate's clock pin is the
+clock pin of its latch, so the global router takes the net for a leaf net and
+routes it on any layer. The gate's branch buffer stands against its other side.
+Every other net above the leaves ends on buffers, and runs on met3 and met4 at
+double width and spacing. The SRAM branches stand 30 um out from the SRAM's
+edge, so that the wide wires end clear of its pins, and every tree cell keeps
+one free site on each side.
 
 The leaf size follows from the clock-pin slew. Sign-off allows 150 ps at the
 typical corner on register clock pins, which is about 0.26 ns at the slow
 corner, and routed leaves read up to a tenth slower than placed ones, so the
 leaves are aimed at 0.18 ns on the placement estimate. A ``clkbuf_16`` meets
-that with 24 registers within a 150 um box. A register-file gate at the leaves
-that reads slower is copied again, each copy taking the registers on one side.
-Above the leaves every net is aimed at 0.20 ns on the placement estimate, which
-read as up to 0.39 ns at global route and 0.35 ns routed in the trials, under
-the 0.40 ns clock limit. The double-width trunks halve the wire resistance but
-not the capacitance that a driver sees, so a driver whose edge reads slower
-than the aim is copied, and each copy takes the half of the loads on one
-side.
+that with 24 registers within a 150 um box. Above the leaves every net is
+aimed at 0.20 ns on the placement estimate, under the 0.40 ns clock limit. The
+double-width trunks halve the wire resistance but not the capacitance that a
+driver sees, so a driver whose edge reads slower than the aim is copied, and
+each copy takes the half of the loads on one side; a copied gate takes a head
+of its own.
 
 Large clock gates are copied, one copy for every group of at most 256 of
 their registers within a 600 um box, and each copy sits at the middle of its
-group, so that no gated branch needs more than one level of leaves. Every copy
-takes the enable and test enable of the original gate, so the registers see the
-same enable; the enable nets are buffered and timed by the repair stage as any
-other net.
+group. Every copy takes the enable and test enable of the original gate, so
+the registers see the same enable; the enable nets are buffered and timed by
+the repair stage as any other net.
 
 Branches that arrive early are slowed at their head, branch buffer or leaves:
 each takes the slowest of the kit's delay cells and clock buffers that keeps it
-within 0.1 to 0.2 ns of the latest branch and its edge within limit. Gated
-branches cannot be slowed at their head, so the ungated branches are built
-fast and balanced to them.
+within 0.1 to 0.2 ns of the latest branch and its edge within limit. The tree
+is balanced once on the placement estimate and again on global routes, before
+the timing repairs.
+
+The global router routes the nets above the leaves without their wide rule,
+which would otherwise move them onto met1 and met2 wherever met3 or met4 lacks
+three tracks, and then keeps half of met3 and met4 back along their routes for
+the final global route. The detailed router routes those nets first and alone,
+with met3 as the lowest layer, holds them while it routes the rest, and gives
+a clock pin whose wires exceed the antenna ratio a diode beside it.
 
 Power
 -----

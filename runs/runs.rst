@@ -122,7 +122,7 @@ Table
      - +0.137 and +0.112 (fast)
      - 0 beyond tracks
      - 0 router markers
-     - 50,101 synthesized
+     - 50,101 synthesized in the trial builds
      - n/a
    * - `clock wire rule <11_clock_wire_rule.rst>`_
      - eea5428
@@ -132,7 +132,7 @@ Table
      - +0.11 to +0.14 (fast)
      - 0 beyond tracks
      - 0 router markers
-     - 50,101 synthesized
+     - 50,101 synthesized in the trial builds
      - n/a
    * - `release candidate and release run 12 <12_release.rst>`_
      - eea5428, d8c6911
@@ -144,3 +144,33 @@ Table
      - 0
      - 50,093 synthesized, 71,107 placed
      - 667,689
+   * - `clock rule causes <13_clock_rule_causes.rst>`_
+     - ff21999 on run 12's layout
+     - analysis of the routed layout
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58 of 281 clock nets by cause
+     - n/a
+   * - `clock wire rule closure <14_clock_wire_rule_closure.rst>`_
+     - scratch builds between 0408cb3 and 4a6ca00
+     - routed, seven attempts on two densities
+     - +0.48 to +0.68 (flow)
+     - 0.000
+     - +0.09 to +0.14 (fast, flow)
+     - 0 beyond tracks
+     - 0 router markers
+     - 66,988 to 71,887 at global route
+     - n/a
+   * - `setup buffers on global routes <15_setup_repair_trace.rst>`_
+     - 5513ad4 on runs 07, 12 and 16
+     - analysis of the repair stage
+     - -1.766, -1.597, -1.485 before repair
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0, 3,232 and 0 setup buffers on global routes
+     - n/a
