@@ -165,6 +165,10 @@ set clock_corridor_share 0.5
 set diode_cell sky130_fd_sc_hd__diode_2
 set antenna_margin 60
 
+# Pin ports whose abstract lacks the cell's own contact, kept free of the
+# router's contacts
+set contact_keepout_pins {sky130_fd_sc_hd__sdfstp_* SET_B}
+
 # Detailed route: start only from a global route with no gcell edge beyond its
 # tracks and with setup at the slow corner no worse than this, in ns
 set route_least_setup -0.1
