@@ -86,9 +86,11 @@ of the plan against the requirements added the cases S1 and S2.
        gate copies, branches and leaves, built and balanced by script from a
        budget of six levels (specification, Clocking).
      - Run: the project's insertion and skew script on every tree, and on two
-       placements in run record 09. The release run (run 12) meets both:
-       3.19 ns insertion and 0.51 ns skew, against 4.39 and 0.53 ns with the
-       builder's tree.
+       placements in run records 09 and 14. Release run 12 met both with
+       3.230 ns of insertion and 0.510 ns of skew, against 4.388 and 0.528 ns
+       with the builder's tree (run 07). Release run 17 meets both, 3.331 ns and
+       0.381 ns, with every net above the leaves on met3 and met4 at double
+       width and spacing (``make clock-rule-check``, 600 of 600 nets).
    * - R11
      - An outline sized from the first placement reads over 45% at sign-off.
      - minor

@@ -1,6 +1,62 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.1
+-----------
+
+Release 1.1 hands the same RTL (frozen at commit afc8bd6) on the same outline
+to chip integration, with a new clock tree and clock routing. Its figures come
+from release run 17, a ``make signoff`` on a clean checkout of commit 195f3ac
+(run record 16), unless they name run 16, the release candidate at commit
+4a6ca00, whose layout differs only in the routes to 288 set pins.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The sign-off command passed every check on run 17 (``SIGNOFF PASS demod_slice:
+29 passed``): the testbench, coverage and mutants, equivalence, crossings,
+setup and hold in both modes at ss, tt and ff, the electrical limits and
+clocks, placement, the grid and static drop, antennas, routing, DRC with no
+marker, and LVS. The project's own checks passed on the same layout: scan shift
+through all eight chains, clock insertion (3.331 ns) and skew (0.381 ns), the clock
+wire rule on all 600 nets above the leaves, the timing summary, the four-state
+reset check, the equivalence of the final routed netlist, the floorplan check
+and the hand-off check. ``signoff/pending`` is empty, and the block is signed
+off. The SRAMs have typical timing views only, so every SRAM path and the
+power and drop figures are estimates.
+
+Changes since release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Every clock gate has a head buffer of its own against it and its branch
+  buffer against its other side, so that no long net ends on a gate's latch,
+  which the global router routes as a leaf; ungated and SRAM branches have a
+  second buffer where a gated branch has its gate, the register-file gates are
+  copied into branches of their own, and the centre level is gone (run records
+  13 and 14, specification, Clocking).
+- The global router routes the clock without its wide rule and keeps half of
+  met3 and met4 back along it; the detailed router routes the clock alone on
+  met3 and met4 first and holds it while it routes the signals.
+- The tree is balanced again on global routes; branch buffers keep their size.
+- The placement density is 0.53 (0.55 in release 1.0).
+- The fabric clock pin is 2.0 um deep, as the core clock pin.
+- The route keeps its contacts off the first set port of the ``sdfstp`` scan
+  flops, whose abstract leaves out the cell's own contact there; run 16 failed
+  the contact length rule at four of them.
+- ``clk_core`` insertion is 3.331 ns and skew 0.381 ns (run 17), against 3.230
+  and 0.510 ns (run 12). The head level costs about 0.37 ns on the gated
+  branches.
+- Setup repair on global routes added no buffers in run 16, against 3,232 in
+  run 12 (run record 15); the layout of run 17 holds 69,929 cells without
+  taps, fill and decap, against 71,107 in run 12 (run record 16).
+- The root buffer is copied at the ``clk_core`` pin, which now loads 0.074 pF
+  in the slow model, against 0.036 pF (integration notes, Clocks).
+- ``make equiv-final`` proves the final routed netlist equal to the RTL, and
+  ``make signoff`` runs it.
+- The hand-off check tabulates the clock arrivals from a sharp edge at the pin
+  and behind the constraints' port driver; the integration notes give the
+  insertion that the chip must balance to from a sharp edge.
+
 Release 1.0
 -----------
 

@@ -39,9 +39,9 @@ Size                        about 50,000 cells from synthesis (50,093), and abou
 =========================== ======================================================
 
 The first plan put the block at about 38,000 cells. Synthesis of the full RTL
-at four lanes gives 50,093 cells (runs 12 and 16), of which 7,093 are
+at four lanes gives 50,093 cells (runs 12, 16 and 17), of which 7,093 are
 registers, and that figure replaces the estimate; two lanes (35,178 cells) miss
-the latency budget. The layout of run 16 holds 69,930 cells without taps, fill
+the latency budget. The layout of run 17 holds 69,929 cells without taps, fill
 and decap.
 
 Number formats
@@ -590,7 +590,7 @@ buffer of its own:
    * - Total
      -
      -
-     - 3.34
+     - 3.33
 
 A gated branch has all six levels. An ungated branch and an SRAM branch have
 a second ``clkbuf_8`` behind the head where a gated branch has its gate, so
@@ -601,7 +601,7 @@ buffer drives up to 12 such copies through their own heads.
 
 The tree is aimed at 3.2 ns on the placement estimate, which leaves 0.3 ns of
 the 3.5 ns limit to routing. The last column gives each level's routed delay
-along the latest path of release run 16 (``make clock-levels``), at ss, 1.60 V,
+along the latest path of release run 17 (``make clock-levels``), at ss, 1.60 V,
 100 C with the 6% aging derate on top of 5% OCV: from the output of the level
 above, or from the clock edge at the port's driving cell for the root, to the
 output of the level, with the wire between. The root is copied at the port, so

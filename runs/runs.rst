@@ -174,3 +174,13 @@ Table
      - n/a
      - 0, 3,232 and 0 setup buffers on global routes
      - n/a
+   * - `release 1.1 candidate and release run 17 <16_release_1_1.rst>`_
+     - 4a6ca00, 195f3ac
+     - whole sign-off, clean checkouts
+     - +0.634, +0.634
+     - 0.000
+     - +0.116, +0.116 (fast)
+     - 0 beyond tracks
+     - 8 DRC markers (run 16), 0 DRC markers (run 17)
+     - 50,093 synthesized, 69,930 and 69,929 placed
+     - 700,770 and 700,767

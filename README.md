@@ -14,43 +14,60 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-Release 1.0 (see `doc/release_notes.rst`). The release run is run 12: `make
-signoff` on a clean checkout of commit d8c6911, with the DRC deck, on 8 threads
-(`runs/12_release.rst`). The sign-off command gave `SIGNOFF PASS demod_slice:
-29 passed`, and every project check passed but one, so the block is **not signed
-off**: the clock wire rule, a long-life target that the project's own check
-measures, stays open in `signoff/pending`.
+Release 1.1 (see `doc/release_notes.rst`). The release run is run 17: `make
+signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit
+195f3ac, with the DRC deck (`runs/16_release_1_1.rst`). The release candidate,
+run 16 at commit 4a6ca00, failed only the DRC deck's contact length rule at
+four set pins, which commit 195f3ac cures. On run 17 the sign-off command gave
+`SIGNOFF PASS demod_slice: 29 passed`, and every project check passed, the
+clock wire rule on all 600 clock nets above the leaves and the proof of the
+final routed netlist among them, so the block is **signed off** at the targets
+below, and `signoff/pending` is empty.
 
 Figures at ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also
-at ff, all from run 12 unless the row names another run.
+at ff, all from run 17 unless the row names another run. Release 1.0 (run 12,
+commit d8c6911) is in the run table.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | d8c6911, run 12, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 | +0.648 ns | d8c6911, run 12 |
-| Hold, both modes, every corner | slack at least 0 | +0.128 ns (ff) | d8c6911, run 12 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | d8c6911, run 12 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | d8c6911, run 12 |
-| clk_core insertion delay | at most 3.5 ns | 3.230 ns | d8c6911, run 12, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.510 ns | d8c6911, run 12, `make clock-tree-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | **58 of 281 nets with met1 or met2 pieces, open** | d8c6911, run 12, `make clock-rule-check` |
-| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | d8c6911, run 12 |
-| Utilization | 45% | 45.25% routed, fill and decap aside | d8c6911, run 12 |
-| Signal and power layers | met1 to met4, met4 and met5 | met | d8c6911, run 12 (routing) |
-| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.042% (vssd1) | d8c6911, run 12 |
-| DRC | no marker | no marker | d8c6911, run 12 |
-| LVS | clean | clean | d8c6911, run 12 |
-| Cells | about 38,000 planned, now 50,000 (specification) | 50,093 synthesized, 71,107 placed without taps, fill and decap | d8c6911, run 12 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | d8c6911, run 12 |
-| Coverage of lines and branches | 90% | 99.4% and 99.1% | d8c6911, run 12 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 195f3ac, run 17, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 | +0.634 ns | 195f3ac, run 17 |
+| Hold, both modes, every corner | slack at least 0 | +0.116 ns (ff) | 195f3ac, run 17 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 195f3ac, run 17 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 195f3ac, run 17 |
+| clk_core insertion delay | at most 3.5 ns | 3.331 ns | 195f3ac, run 17, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.381 ns | 195f3ac, run 17, `make clock-tree-check` |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 600 of 600 nets | 195f3ac, run 17, `make clock-rule-check` |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 195f3ac, run 17 |
+| Utilization | 45% | 45.86% routed, fill and decap aside | 195f3ac, run 17 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | 195f3ac, run 17 (routing) |
+| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.068% (vssd1) | 195f3ac, run 17 |
+| DRC | no marker | no marker | 195f3ac, run 17 |
+| LVS | clean | clean | 195f3ac, run 17 |
+| Cells | about 38,000 planned, now 50,000 (specification) | 50,093 synthesized, 69,929 placed without taps, fill and decap | 195f3ac, run 17 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 195f3ac, run 17 |
+| Coverage of lines and branches | 90% | 99.4% and 99.1% | 195f3ac, run 17 |
 
-Power on the workload is 115.7 mW at tt, and the route stage's decap adds about
-9.8 nF between the rails (235,416 cells, integration notes). The clock wire rule
-is open: the global router routes a net that reaches a clock gate's clock pin
-as a leaf, on any layer, and the trunks give way to signals where met3 and met4
-are crowded. Four attempts, each with its record in `runs/11_clock_wire_rule.rst`,
-missed, two of them by breaking the skew limit. The timing summary, the per-net
-clock rule report and the cell census of run 12 are in `runs/`.
+Power on the workload is 121.6 mW at tt, and the route stage's decap adds about
+9.7 nF between the rails (232,728 cells, integration notes). The clock wire
+rule, open in release 1.0, now holds on every net above the leaves: each clock
+gate has a head buffer of its own against it, the global router routes the
+clock without its wide rule and keeps met3 and met4 back along it, and the
+detailed router routes the clock alone on met3 and met4 before the signals
+(run records 13 and 14). The timing summary, the per-net clock rule report and
+the cause table of run 17 are in `runs/`, and the cell census of run 17 beside
+run 12's in run record 16.
+
+Equivalence is proved on two netlists. `make equiv` proves the netlist of
+global placement equal to the RTL, with `scan_en` held low and the scan outputs
+removed, and CI runs it. `make equiv-final`, which `make signoff` runs, proves
+the final routed netlist equal to the RTL in two steps, the RTL against the
+placed netlist and the placed netlist against the routed one, with decap, tap
+and fill cells dropped and the antenna diodes set aside; the equality with the
+RTL rests on the two steps together. The sign-off command's own comparison of
+the final netlist with the RTL is not a full proof: in run 12, 966 of 21,763
+compare points, `u_decoder.u_backward.correction[*]` among them, rested on
+20,000 random cycles, and in run 17 967 of 21,763.
 
 ## Using the repository
 
@@ -81,10 +98,12 @@ Other targets:
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
 | `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule, timing summary |
+| `make clock-rule-causes` | the clock nets that break the wire rule, each stray piece by cause; on a stage before detailed routing, the guides alone |
+| `make clock-levels` | the delay of each clock level along the latest path of `clk_core` |
 | `make cell-census` | the cells that each layout stage adds, by kind |
 | `make setup-repair-trace` | the endpoints under the setup margin on global routes before repair, by cause, and the path that called each setup buffer of the global route stage |
-| `make timing-excerpt`, `make clock-rule-excerpt` | copy the generated timing summary and clock rule report into `runs/` |
-| `make reset-x-check`, `make equiv` | four-state reset check and equivalence |
+| `make timing-excerpt`, `make clock-rule-excerpt`, `make clock-causes-excerpt` | copy the generated timing summary, clock rule report and cause table into `runs/` |
+| `make reset-x-check`, `make equiv`, `make equiv-final` | four-state reset check, and equivalence of the placed and of the final netlist |
 | `scripts/run_bench.sh` | the testbench alone |
 
 A stage is rebuilt when the content of its inputs changes. Make `build` a link
@@ -96,7 +115,7 @@ to a folder outside the checkout if you want results to survive a fresh clone.
 - `doc/interface.rst`: ports, registers, resets and meeting requests
 - `doc/integration.rst`: what chip integration needs, and the hand-off views
 - `doc/design_review.rst`: the review table
-- `doc/release_notes.rst`: what release 1.0 signs off and what it does not
+- `doc/release_notes.rst`: what each release signs off and what it does not
 - `doc/verification.rst`: testbench runs and the mutants that no port shows
 - `runs/runs.rst`: the run table and a record of each run that decided something
 
