@@ -615,3 +615,43 @@ setup-repair-trace-bad-input:
 	elif ! grep -q 'FAIL, .*endpoints.txt line 3 does not parse' $(TRACE_DOCTORED)/cut.log; then \
 		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
 	@echo "setup-repair-trace-bad-input: PASS, the trace failed on the missing stage and on the cut line"
+
+# ---------------------------------------------------------------------------
+# Placement buffer trace: the buffers that global placement added and that
+# survive in a database, by cause, root net and unit. PLACEMENT_FLOW names
+# another build's stages, PLACEMENT_DB another database, PLACEMENT_NAME its report
+
+PLACEMENT_FLOW := $(FLOW_DIR)
+PLACEMENT_DB := $(PLACEMENT_FLOW)/final/$(TOP).odb
+PLACEMENT_NAME := $(TOP)
+PLACEMENT_REPORT := $(REPORTS_DIR)/placement_buffers_$(PLACEMENT_NAME).rst
+PLACEMENT_DOCTORED := $(CHECKS_DIR)/placement_buffer_trace/doctored
+INSTANCE_NAMES := tools/instance_names.txt
+.PHONY: placement-buffer-trace placement-buffer-trace-bad-input
+
+# Trace database $(1) with synthesized netlist $(2) and placed netlist $(3) into table $(4)
+placement_trace = TRACE_DB=$(1) SYNTH_NETLIST=$(2) PLACE_NETLIST=$(3) INSTANCE_NAMES=$(INSTANCE_NAMES) REPORT=$(4) \
+	$(call route,scripts/placement_buffer_trace.tcl)
+
+placement-buffer-trace:
+	@mkdir -p $(REPORTS_DIR)
+	$(call placement_trace,$(PLACEMENT_DB),$(PLACEMENT_FLOW)/synth/$(TOP).v,$(PLACEMENT_FLOW)/global_place/global_place.v,$(PLACEMENT_REPORT))
+
+# Run the trace on netlist $(1) and expect it to fail with message $(2), log in $(3)
+placement_trace_fails = if $(call placement_trace,$(PLACEMENT_DB),$(PLACEMENT_FLOW)/synth/$(TOP).v,$(1),$(3).rst) \
+		| tee $(3).log; then \
+		echo "placement-buffer-trace-bad-input: FAIL, the trace passed on $(1)"; exit 1; \
+	elif ! grep -q '$(2)' $(3).log; then \
+		echo "placement-buffer-trace-bad-input: FAIL, the trace failed on $(1) for another reason"; exit 1; fi
+
+# Show the trace failing without the global place netlist and on one whose
+# repair buffers were renamed
+placement-buffer-trace-bad-input:
+	@rm -rf $(PLACEMENT_DOCTORED) && mkdir -p $(PLACEMENT_DOCTORED)
+	@echo "== placement buffer trace without the global place netlist"
+	@$(call placement_trace_fails,$(PLACEMENT_DOCTORED)/global_place.v,global_place.v is missing,$(PLACEMENT_DOCTORED)/missing)
+	@echo "== placement buffer trace with the repair buffers renamed"
+	@sed -e 's/\brebuffer\([0-9]\)/buffer\1/g' $(PLACEMENT_FLOW)/global_place/global_place.v > $(PLACEMENT_DOCTORED)/renamed.v
+	@$(call placement_trace_fails,$(PLACEMENT_DOCTORED)/renamed.v,no name in .* matches,$(PLACEMENT_DOCTORED)/renamed)
+	@echo "placement-buffer-trace-bad-input: PASS, the trace failed on the missing and on the renamed netlist"
+
