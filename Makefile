@@ -655,3 +655,51 @@ placement-buffer-trace-bad-input:
 	@$(call placement_trace_fails,$(PLACEMENT_DOCTORED)/renamed.v,no name in .* matches,$(PLACEMENT_DOCTORED)/renamed)
 	@echo "placement-buffer-trace-bad-input: PASS, the trace failed on the missing and on the renamed netlist"
 
+# ---------------------------------------------------------------------------
+# Power by group: the sign-off's power of each instance summed by group of
+# cells, held to its total. POWER_FLOW and POWER_SIGNOFF name another build's
+# stages and sign-off folder, POWER_NAME its report, POWER_AGAINST the groups
+# file of a run to compare with
+
+POWER_FLOW := $(FLOW_DIR)
+POWER_SIGNOFF := $(BUILD)/signoff/$(TOP)
+POWER_LIMITS := signoff/$(TOP).limits.toml
+POWER_NAME := $(TOP)
+POWER_AGAINST :=
+POWER_DIR := $(CHECKS_DIR)/power_groups/$(POWER_NAME)
+POWER_REPORT := $(REPORTS_DIR)/power_groups_$(POWER_NAME).rst
+POWER_DOCTORED := $(CHECKS_DIR)/power_groups/doctored
+.PHONY: power-groups power-groups-bad-input
+
+# List the clock network of the final database
+$(POWER_DIR)/clock_instances.txt: $(POWER_FLOW)/final/$(TOP).odb
+	@mkdir -p $(@D)
+	TRACE_DB=$< OUT=$@ $(call route,scripts/clock_instances.tcl)
+
+# Sum power table $(1) into table $(2)
+power_groups = scripts/power_groups --power $(1) --figures $(POWER_SIGNOFF)/report.json --limits $(POWER_LIMITS) \
+	--clock $(POWER_DIR)/clock_instances.txt --names $(INSTANCE_NAMES) --flow $(POWER_FLOW) --top $(TOP) \
+	--name "$(POWER_NAME)" $(if $(POWER_AGAINST),--against $(POWER_AGAINST)) --out $(2)
+
+power-groups: $(POWER_DIR)/clock_instances.txt
+	@mkdir -p $(REPORTS_DIR)
+	$(call power_groups,$(POWER_SIGNOFF)/power/instances.tsv,$(POWER_REPORT))
+
+# Run the sums on power table $(1) and expect them to fail with message $(2)
+power_groups_fails = if $(call power_groups,$(1),$(basename $(1)).rst) | tee $(basename $(1)).log; then \
+		echo "power-groups-bad-input: FAIL, the sums passed on $(1)"; exit 1; \
+	elif ! grep -q '$(2)' $(basename $(1)).log; then \
+		echo "power-groups-bad-input: FAIL, the sums failed on $(1) for another reason"; exit 1; fi
+
+# Show the sums failing on a power table whose largest register draws a tenth
+# of a milliwatt more, and on one with a line cut short
+power-groups-bad-input: $(POWER_DIR)/clock_instances.txt
+	@rm -rf $(POWER_DOCTORED) && mkdir -p $(POWER_DOCTORED)
+	@echo "== power by group with one register's switching power raised by 0.1 mW"
+	@awk -F '\t' -v OFS='\t' 'NR > 1 && !done && $$2 ~ /__s?df/ { $$4 = sprintf("%.17g", $$4 + 1e-4); $$6 = sprintf("%.17g", $$6 + 1e-4); done = 1 } { print }' \
+		$(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DOCTORED)/raised.tsv
+	@$(call power_groups_fails,$(POWER_DOCTORED)/raised.tsv,the groups add up to .* apart)
+	@echo "== power by group with a line cut short"
+	@sed -e '3s/\t[^\t]*$$//' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DOCTORED)/cut.tsv
+	@$(call power_groups_fails,$(POWER_DOCTORED)/cut.tsv,cut.tsv line 3 does not parse)
+	@echo "power-groups-bad-input: PASS, the sums failed on the raised total and on the cut line"
