@@ -184,3 +184,13 @@ Table
      - 8 DRC markers (run 16), 0 DRC markers (run 17)
      - 50,093 synthesized, 69,930 and 69,929 placed
      - 700,770 and 700,767
+   * - `area and power trace <17_area_power_trace.rst>`_
+     - ef25791 on runs 12 and 17
+     - analysis of the final layouts and sign-off power
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 10,366 and 12,946 placement buffers; 115.75 and 121.61 mW by group
+     - n/a

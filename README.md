@@ -102,6 +102,8 @@ Other targets:
 | `make clock-levels` | the delay of each clock level along the latest path of `clk_core` |
 | `make cell-census` | the cells that each layout stage adds, by kind |
 | `make setup-repair-trace` | the endpoints under the setup margin on global routes before repair, by cause, and the path that called each setup buffer of the global route stage |
+| `make placement-buffer-trace` | the buffers that global placement added, by cause, root net and unit, in the final database or `PLACEMENT_DB` |
+| `make power-groups` | the sign-off's power of each instance by group of cells, held to its total |
 | `make timing-excerpt`, `make clock-rule-excerpt`, `make clock-causes-excerpt` | copy the generated timing summary, clock rule report and cause table into `runs/` |
 | `make reset-x-check`, `make equiv`, `make equiv-final` | four-state reset check, and equivalence of the placed and of the final netlist |
 | `scripts/run_bench.sh` | the testbench alone |
