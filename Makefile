@@ -615,3 +615,42 @@ setup-repair-trace-bad-input:
 	elif ! grep -q 'FAIL, .*endpoints.txt line 3 does not parse' $(TRACE_DOCTORED)/cut.log; then \
 		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
 	@echo "setup-repair-trace-bad-input: PASS, the trace failed on the missing stage and on the cut line"
+
+# Clock arrivals and clock nets on the flow's slow extraction against the
+# sign-off's, on a build that holds a sign-off folder
+TIMER := sta
+SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
+FLOW_SPEF := $(FLOW_DIR)/final/slow.spef
+FLOW_NETLIST := $(FLOW_DIR)/final/$(TOP).v
+EXTRACTION_DIR := $(CHECKS_DIR)/clock_extraction
+EXTRACTION_PIN := u_demodulator.u_state_registers.halves[1].states[11].sum_register[0]$$_DFFE_PP_/CLK
+EXTRACTION_REPORT := $(REPORTS_DIR)/clock_extraction.rst
+EXTRACTION_RESULTS := $(foreach spef,flow signoff,$(foreach drivers,constraints none,$(EXTRACTION_DIR)/$(spef)_$(drivers).tsv))
+extraction_spef = $(if $(filter flow,$(1)),$(FLOW_SPEF),$(SIGNOFF_SPEF))
+compare_extractions = scripts/clock_extraction_compare --flow $(EXTRACTION_DIR)/flow_constraints.tsv \
+	--signoff $(EXTRACTION_DIR)/signoff_constraints.tsv --flow-sharp $(EXTRACTION_DIR)/flow_none.tsv \
+	--signoff-sharp $(EXTRACTION_DIR)/signoff_none.tsv --flow-spef $(FLOW_SPEF) --signoff-spef $(1) \
+	--path-pin '$(EXTRACTION_PIN)' --report $(2)
+.PHONY: clock-extraction-compare clock-extraction-compare-bad-input
+$(EXTRACTION_DIR)/%.tsv: $(FLOW_NETLIST) $(FLOW_SPEF) $(SIGNOFF_SPEF) scripts/clock_extraction.tcl
+	@mkdir -p $(@D)
+	NETLIST=$(FLOW_NETLIST) SPEF=$(call extraction_spef,$(firstword $(subst _, ,$*))) SETUP_DIR=$(SETUP_DIR) \
+		LABEL=$(firstword $(subst _, ,$*)) PORT_DRIVERS=$(lastword $(subst _, ,$*)) PATH_PIN='$(EXTRACTION_PIN)' \
+		RESULT=$@.part $(TIMER) -no_splash -exit scripts/clock_extraction.tcl > $(@D)/$*.log 2>&1 \
+		|| { tail -3 $(@D)/$*.log; exit 1; }
+	@grep '^clock_extraction' $(@D)/$*.log && mv $@.part $@
+clock-extraction-compare: $(EXTRACTION_RESULTS)
+	@mkdir -p $(REPORTS_DIR)
+	$(call compare_extractions,$(SIGNOFF_SPEF),$(EXTRACTION_REPORT))
+
+# Show the comparison stopping on a sign-off SPEF cut inside the root net
+clock-extraction-compare-bad-input: $(EXTRACTION_RESULTS)
+	@echo "== clock extraction comparison on a sign-off SPEF cut inside clk_core_root_half111_clock"
+	@awk '$$2 == "clk_core_root_half111_clock" { id = $$1 } /^\*D_NET / { inside = ($$2 == id || $$2 == "clk_core_root_half111_clock") } \
+		inside && /^\*RES/ { exit } { print }' \
+		$(SIGNOFF_SPEF) > $(EXTRACTION_DIR)/cut.spef
+	@if $(call compare_extractions,$(EXTRACTION_DIR)/cut.spef,$(EXTRACTION_DIR)/cut.rst) | tee $(EXTRACTION_DIR)/cut.log; then \
+		echo "clock-extraction-compare-bad-input: FAIL, the comparison was written"; exit 1; \
+	elif grep -q 'without \*END' $(EXTRACTION_DIR)/cut.log; then \
+		echo "clock-extraction-compare-bad-input: PASS, the comparison stopped on the cut net"; \
+	else echo "clock-extraction-compare-bad-input: FAIL, the comparison stopped for another reason"; exit 1; fi
