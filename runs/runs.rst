@@ -184,3 +184,13 @@ Table
      - 8 DRC markers (run 16), 0 DRC markers (run 17)
      - 50,093 synthesized, 69,930 and 69,929 placed
      - 700,770 and 700,767
+   * - `clock extraction, flow against sign-off <18_clock_extraction.rst>`_
+     - 195f3ac and d8c6911 on runs 17 and 12
+     - analysis of the clock arrivals on two extractions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
