@@ -547,7 +547,24 @@ Clocking
 branches above the leaf level run on met3 and met4 at double width and spacing.
 The insertion delay over every ``clk_core`` register and SRAM clock pin is at
 most 3.5 ns and the skew at most 0.6 ns, at the slow corner with the late derates.
-The tree's own spread is budgeted at 0.3 ns. Clock gates with a test enable
+The insertion is the latest late arrival and the skew the latest late arrival
+less the earliest, over those pins and behind the constraints' port driver
+(``make clock-tree-check``). The tree's own spread is budgeted at 0.3 ns. That
+budget counts the spread of the arrivals at the same pins at ss without the OCV
+and aging derates, so it leaves 0.3 ns of the 0.6 ns limit to the derates.
+
+================================================ ========= ================
+Spread of ``clk_core``, release run 17           Measured  Budget or limit
+================================================ ========= ================
+Tree's own spread, no derate                     0.346 ns  0.3 ns budget
+Skew of the clock tree check, late derates       0.381 ns  0.6 ns limit
+Sign-off's skew, mean of early and late,         0.390 ns
+registers alone, on its own extraction
+================================================ ========= ================
+
+The figures are from run record 18, on the flow's extraction unless named. The
+tree's own spread of run 17 exceeds its budget by 0.046 ns, and the skew meets
+its limit. Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
 
