@@ -249,9 +249,9 @@ twice.
 
 Sign-off reports a ``clk_core`` latency of 2.793 ns for run 17. That is the
 mean of the early and late arrivals with the derates, behind the port driver,
-on sign-off's own extraction, which on run 12's layout read lower than the
-flow's (3.059 against 3.230 ns at the latest sink at ss); the cause of that
-difference has not been traced. The figures in the table rest on the flow's
+on sign-off's own extraction. Run record 18 traces the 0.538 ns to the clock
+tree check's 3.331 ns: 0.420 ns is the statistic and 0.118 ns the extraction,
+whose clock nets carry about a fifth less ground capacitance. The figures in the table rest on the flow's
 extraction, the more pessimistic of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,

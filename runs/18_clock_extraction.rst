@@ -117,6 +117,15 @@ at the pin. The port driver adds nothing to it. The sign-off command's skew,
 early and late over the register pins on its own extraction. Run record 16
 gives it as 0.396 ns, which matches no figure in run 17's sign-off folder.
 
+How it was run
+--------------
+
+``make clock-extraction-compare`` ran with ``BUILD`` set to run 17's build
+folder and its results written into this checkout's build, in about 5 minutes
+on four timers side by side, and wrote ``build/reports/clock_extraction.rst``.
+``make clock-extraction-compare-bad-input`` cut the sign-off's SPEF inside
+``clk_core_root_half111_clock``, and the comparison stopped on that net.
+
 What was not checked
 --------------------
 
