@@ -194,3 +194,13 @@ Table
      - n/a
      - 10,366 and 12,946 placement buffers; 115.75 and 121.61 mW by group
      - n/a
+   * - `clock extraction, flow against sign-off <18_clock_extraction.rst>`_
+     - 195f3ac and d8c6911 on runs 17 and 12
+     - analysis of the clock arrivals on two extractions
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
