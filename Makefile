@@ -126,7 +126,8 @@ $(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/global_route/inputs.sha
 route: $(FLOW_DIR)/route/route.odb
 $(FLOW_DIR)/route/inputs.sha: FORCE $(FLOW_DIR)/global_route/global_route.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/global_route/global_route.odb $(FLOW_DIR)/global_route/summary.txt \
-		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/report.tcl $(ROUTER_STEPS)
+		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/clock_first.tcl \
+		flow/report.tcl $(ROUTER_STEPS)
 $(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.sha
 	$(call stage,route,STAGE_DIR=$(@D) $(call route,flow/route.tcl))
 

@@ -3,6 +3,7 @@
 set timing_corners {slow fast}
 source flow/setup.tcl
 source flow/clock_network.tcl
+source flow/clock_first.tcl
 
 # Start only from a global route without overflow and with timing nearly met
 set global_summary [dict create]
@@ -29,75 +30,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # signals the wide wires step down to met1 and met2 to change tracks, and
 # even alone they do so unless the lowest layer is met3
 set block [ord::get_db_block]
-set upper_names [dict create]
-foreach port [list $core_clock_port $fabric_clock_port] {
-    foreach net [dict get [clock_network $port] upper_nets] {
-        dict set upper_names [$net getName] 1
-    }
-}
-set set_aside {}
-foreach net [$block getNets] {
-    if {[dict exists $upper_names [$net getName]] || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} {
-        continue
-    }
-    lappend set_aside $net [$net getITerms] [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-        $iterm disconnect
-    }
-}
+set upper_names [upper_clock_names]
+set set_aside [set_signals_aside $upper_names]
 puts "clock first: [dict size $upper_names] nets above the leaves, [expr {[llength $set_aside] / 3}] nets set aside"
 set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violations.rpt] \
     -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
-if {![router_step route_clock_alone {*}$clock_options]} {
-    detailed_route {*}$clock_options
-}
-
-# Put a diode beside each clock pin that the clock's own wires leave over the
-# antenna ratio and route those nets again, still alone, since the full route
-# cures such a net by moving it onto met1 and met2
-set antenna_file [file join $::env(STAGE_DIR) clock_antennas.rpt]
-if {[check_antennas -report_file $antenna_file]} {
-    set channel [open $antenna_file]
-    set lines [split [read $channel] "\n"]
-    close $channel
-    set diodes {}
-    foreach line $lines {
-        if {[regexp {^Net:\s+(\S+)} $line -> name]} {
-            set net [$block findNet $name]
-            odb::dbWire_destroy [$net getWire]
-        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
-            set inst [$block findInst $inst_name]
-            set diode [odb::dbInst_create $block [[ord::get_db] findMaster $diode_cell] clock_diode[llength $diodes]]
-            [$diode findITerm DIODE] connect $net
-            $diode setLocation {*}[$inst getLocation]
-            $diode setPlacementStatus PLACED
-            lappend diodes $diode
-        }
-    }
-    set moved {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $diodes $inst] < 0} {
-            $inst setPlacementStatus LOCKED
-            lappend moved $inst
-        }
-    }
-    detailed_placement
-    foreach inst $moved {
-        $inst setPlacementStatus PLACED
-    }
-    global_connect
-    puts "clock first: [llength $diodes] diodes beside clock pins over the antenna ratio"
-    if {![router_step route_clock_alone {*}$clock_options]} {
-        detailed_route {*}$clock_options
-    }
-}
-foreach {net iterms touch} $set_aside {
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    $net setDoNotTouch $touch
-}
+route_clock_alone $clock_options
+add_clock_diodes [file join $::env(STAGE_DIR) clock_antennas.rpt] $clock_options
+put_signals_back $set_aside
 
 # Fill the gaps with decap before the signals are routed, so that the router
 # works around them, and the gaps of one or two sites with fill cells
