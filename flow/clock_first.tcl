@@ -56,12 +56,17 @@ proc add_clock_diodes {antenna_file options} {
     set channel [open $antenna_file]
     set lines [split [read $channel] "\n"]
     close $channel
+    # Take only the pins with a layer over the ratio, since the report lists
+    # every pin of a net that has one
     foreach line $lines {
         if {[regexp {^Net:\s+(\S+)} $line -> name]} {
             set net [$block findNet $name]
             odb::dbWire_destroy [$net getWire]
         } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
             set inst [$block findInst $inst_name]
+            set over 0
+        } elseif {[string match {*(VIOLATED)*} $line] && !$over} {
+            set over 1
             set diode [odb::dbInst_create $block [[ord::get_db] findMaster $::diode_cell] clock_diode[llength $diodes]]
             [$diode findITerm DIODE] connect $net
             $diode setLocation {*}[$inst getLocation]
