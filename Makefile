@@ -288,7 +288,8 @@ ci:
 
 # ---------------------------------------------------------------------------
 # Project checks beside sign-off: scan shift, clock insertion and skew, clock
-# wire rule and the timing summary, each on the latest stage of the flow, and
+# wire rule, the route stage's clock diode step and the timing summary, each on
+# the latest stage of the flow (the diode step on the global route stage), and
 # each shown failing once on a doctored input
 
 CHECKS_DIR := $(BUILD)/checks
@@ -314,9 +315,10 @@ TIMING_RESULTS := $(CHECKS_DIR)/timing/$(CHECK_STAGE)
 TIMING_REPORT := $(REPORTS_DIR)/timing_summary.rst
 TIMING_SPEF_DIR :=
 
-.PHONY: project-checks scan-shift-check clock-tree-check clock-rule-check timing-summary \
-	scan-shift-check-bad-input clock-tree-check-bad-input clock-rule-check-bad-input timing-summary-bad-input
-project-checks: scan-shift-check clock-tree-check clock-rule-check timing-summary
+.PHONY: project-checks scan-shift-check clock-tree-check clock-rule-check clock-diode-check timing-summary \
+	scan-shift-check-bad-input clock-tree-check-bad-input clock-rule-check-bad-input clock-diode-check-bad-input \
+	timing-summary-bad-input
+project-checks: scan-shift-check clock-tree-check clock-rule-check clock-diode-check timing-summary
 
 # Write the stitched netlist of a stage that has none
 $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE).v: $(CHECK_DB)
@@ -390,6 +392,30 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 	elif grep -q 'is not a routed stage' $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: PASS, the check failed, on an unrouted stage before the doctored nets"; \
 	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+
+# Diodes beside the clock pins that the clock's own wires leave over the
+# antenna ratio: the global route stage's clock routed alone as the route
+# stage routes it, under ratios for gates without diffusion divided by
+# CLOCK_DIODE_FACTOR, then the route stage's diode step
+CLOCK_DIODE_DIR := $(CHECKS_DIR)/clock_diodes
+CLOCK_DIODE_FACTOR := 10
+clock_diode_check = STAGE_DIR=$(CLOCK_DIODE_DIR)/$(1) ANTENNA_FACTOR=$(CLOCK_DIODE_FACTOR) $(2) \
+	$(call route,scripts/clock_diode_check.tcl) | tee $(CLOCK_DIODE_DIR)/$(1).log
+
+clock-diode-check: $(FLOW_DIR)/global_route/global_route.odb
+	@mkdir -p $(CLOCK_DIODE_DIR)
+	$(call clock_diode_check,step,)
+
+# Show the check failing with the diode step turned into one that does nothing
+clock-diode-check-bad-input: $(FLOW_DIR)/global_route/global_route.odb
+	@mkdir -p $(CLOCK_DIODE_DIR)
+	@echo "== clock diode check with the diode step turned off"
+	@if $(call clock_diode_check,no_step,CLOCK_DIODE_STEP=off); then \
+		echo "clock-diode-check-bad-input: FAIL, the check passed without the step"; exit 1; \
+	elif grep -q 'FAULT .* has no diode within' $(CLOCK_DIODE_DIR)/no_step.log \
+		&& grep -q 'FAULT .* is still over the ratio' $(CLOCK_DIODE_DIR)/no_step.log; then \
+		echo "clock-diode-check-bad-input: PASS, the check found pins without a diode and still over the ratio"; \
+	else echo "clock-diode-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 
 # Delay of each clock level along the latest path of clk_core, on the flow's extraction
 .PHONY: clock-levels

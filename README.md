@@ -97,7 +97,8 @@ Other targets:
 | `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
 | `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check |
-| `make project-checks` | scan shift, clock insertion and skew, clock wire rule, timing summary |
+| `make project-checks` | scan shift, clock insertion and skew, clock wire rule, clock diode step, timing summary |
+| `make clock-diode-check` | the route stage's clock diode step on a case built to need it, the global route stage's clock routed alone under antenna ratios ten times stricter for gates without diffusion |
 | `make clock-rule-causes` | the clock nets that break the wire rule, each stray piece by cause; on a stage before detailed routing, the guides alone |
 | `make clock-levels` | the delay of each clock level along the latest path of `clk_core` |
 | `make cell-census` | the cells that each layout stage adds, by kind |
