@@ -30,3 +30,7 @@ stream = $(STREAMER) -zz -r $(1)
 # where the router offers them
 ROUTER_STEPS := tools/router_steps.tcl
 export ROUTER_STEPS
+
+# Names that the router gives the cells it adds, by kind, for the cell census
+# and the setup repair trace
+INSTANCE_NAMES := tools/instance_names.txt
