@@ -567,7 +567,7 @@ CENSUS_HOLD_RENAME := s/\bhold\([0-9]\)/delay\1/g
 
 # Count the cells of the stages in folder $(1) into table $(2)
 census = scripts/cell_census --flow $(1) --top $(TOP) --lef $(CELL_LEF) $(SRAM_LEFS) \
-	--settings flow/settings.tcl $(LONG_LIFE) --out $(2)
+	--settings flow/settings.tcl $(LONG_LIFE) --names $(or $(3),$(INSTANCE_NAMES)) --out $(2)
 
 # Lay out folder $(1) with links to every stage, and a copy of stage $(2) whose DEF passes through sed script $(3)
 census_copy = rm -rf $(1) && mkdir -p $(1) && \
@@ -579,14 +579,15 @@ cell-census:
 	@mkdir -p $(REPORTS_DIR)
 	$(call census,$(FLOW_DIR),$(CENSUS_REPORT))
 
-# Run the census on folder $(1) and expect it to fail with message $(2)
-census_fails = if $(call census,$(1),$(1).rst) | tee $(1).log; then \
+# Run the census on folder $(1) and expect it to fail with message $(2); $(3) names another names file
+census_fails = if $(call census,$(1),$(1).rst,$(3)) | tee $(1).log; then \
 		echo "cell-census-bad-input: FAIL, the census passed on $(1)"; exit 1; \
 	elif ! grep -q '$(2)' $(1).log; then \
 		echo "cell-census-bad-input: FAIL, the census failed on $(1) for another reason"; exit 1; fi
 
 # Show the census failing without the clock tree stage, on taps renamed in the
-# floorplan and on hold buffers renamed in the repair stage
+# floorplan, on hold buffers renamed in the repair stage, without the router's
+# names file and on a names file with a line cut short
 cell-census-bad-input:
 	@mkdir -p $(CENSUS_DIR)
 	@echo "== cell census without the clock tree stage"
@@ -598,7 +599,14 @@ cell-census-bad-input:
 	@echo "== cell census with the repair stage's hold buffers renamed"
 	@$(call census_copy,$(CENSUS_DIR)/renamed_holds,repair,$(CENSUS_HOLD_RENAME))
 	@$(call census_fails,$(CENSUS_DIR)/renamed_holds,cells match no kind)
-	@echo "cell-census-bad-input: PASS, the census failed on the missing stage and on both renamed kinds"
+	@echo "== cell census without the router's names file"
+	@$(call census_copy,$(CENSUS_DIR)/no_names,,)
+	@$(call census_fails,$(CENSUS_DIR)/no_names,no_names/instance_names.txt is missing,$(CENSUS_DIR)/no_names/instance_names.txt)
+	@echo "== cell census with a names line cut short"
+	@$(call census_copy,$(CENSUS_DIR)/cut_names,,)
+	@sed -e '5s/ .*$$//' $(INSTANCE_NAMES) > $(CENSUS_DIR)/cut_names.txt
+	@$(call census_fails,$(CENSUS_DIR)/cut_names,cut_names.txt line 5 does not parse,$(CENSUS_DIR)/cut_names.txt)
+	@echo "cell-census-bad-input: PASS, the census failed on the missing stage, on both renamed kinds and on both names files"
 
 # ---------------------------------------------------------------------------
 # Setup repair trace: the endpoints under the setup margin on global routes
