@@ -621,18 +621,21 @@ TRACE_DIR := $(CHECKS_DIR)/setup_repair_trace/$(TRACE_NAME)
 TRACE_REPORT := $(REPORTS_DIR)/setup_repair_trace_$(TRACE_NAME).rst
 .PHONY: setup-repair-trace setup-repair-trace-bad-input
 
-# Run phase $(1) on flow $(2) and set-up $(3), with lists in $(4) and the table in $(5)
+# Run phase $(1) on flow $(2) and set-up $(3), with lists in $(4) and the table in $(5); $(6) names another names file
 trace_phase = FLOW_DIR=$(2) SETUP_DIR=$(3) TRACE_DIR=$(4) REPORT=$(5) TRACE_PHASE=$(1) \
-	$(call route,scripts/setup_repair_trace.tcl)
+	INSTANCE_NAMES=$(or $(6),$(INSTANCE_NAMES)) $(call route,scripts/setup_repair_trace.tcl)
 
 setup-repair-trace:
 	@mkdir -p $(TRACE_DIR)
 	$(call trace_phase,routes,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_REPORT)) | tee $(TRACE_DIR)/routes.log
 	$(call trace_phase,buffers,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_REPORT)) | tee $(TRACE_DIR)/buffers.log
 
-# Show the trace failing on a flow folder without the repair stage and on an
-# endpoint list with a line cut short; run make setup-repair-trace first
+# Show the trace failing on a flow folder without the repair stage, on an
+# endpoint list with a line cut short, without the router's names file and on
+# a names file with a line cut short; run make setup-repair-trace first
 TRACE_DOCTORED := $(CHECKS_DIR)/setup_repair_trace/doctored
+TRACE_NO_NAMES := $(TRACE_DOCTORED)/instance_names.txt
+TRACE_CUT_NAMES := $(TRACE_DOCTORED)/cut_names.txt
 setup-repair-trace-bad-input:
 	@rm -rf $(TRACE_DOCTORED) && mkdir -p $(TRACE_DOCTORED)/flow $(TRACE_DOCTORED)/lists
 	@echo "== setup repair trace on a flow folder without the repair stage"
@@ -649,4 +652,17 @@ setup-repair-trace-bad-input:
 		echo "setup-repair-trace-bad-input: FAIL, the trace passed a cut line"; exit 1; \
 	elif ! grep -q 'FAIL, .*endpoints.txt line 3 does not parse' $(TRACE_DOCTORED)/cut.log; then \
 		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
-	@echo "setup-repair-trace-bad-input: PASS, the trace failed on the missing stage and on the cut line"
+	@echo "== setup repair trace without the router's names file"
+	@if $(call trace_phase,routes,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DOCTORED)/lists,$(TRACE_DOCTORED)/no_names.rst,$(TRACE_NO_NAMES)) \
+		| tee $(TRACE_DOCTORED)/no_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace ran without the names file"; exit 1; \
+	elif ! grep -q 'FAIL, .*doctored/instance_names.txt is missing' $(TRACE_DOCTORED)/no_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
+	@echo "== setup repair trace with a names line cut short"
+	@sed -e '5s/ .*$$//' $(INSTANCE_NAMES) > $(TRACE_CUT_NAMES)
+	@if $(call trace_phase,buffers,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_DOCTORED)/cut_names.rst,$(TRACE_CUT_NAMES)) \
+		| tee $(TRACE_DOCTORED)/cut_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace passed a cut names line"; exit 1; \
+	elif ! grep -q 'FAIL, .*cut_names.txt line 5 does not parse' $(TRACE_DOCTORED)/cut_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
+	@echo "setup-repair-trace-bad-input: PASS, the trace failed on the missing stage, on the cut line and on both names files"
