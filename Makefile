@@ -126,7 +126,8 @@ $(FLOW_DIR)/global_route/global_route.odb: $(FLOW_DIR)/global_route/inputs.sha
 route: $(FLOW_DIR)/route/route.odb
 $(FLOW_DIR)/route/inputs.sha: FORCE $(FLOW_DIR)/global_route/global_route.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/global_route/global_route.odb $(FLOW_DIR)/global_route/summary.txt \
-		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/report.tcl $(ROUTER_STEPS)
+		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/clock_first.tcl \
+		flow/report.tcl $(ROUTER_STEPS)
 $(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.sha
 	$(call stage,route,STAGE_DIR=$(@D) $(call route,flow/route.tcl))
 
@@ -287,7 +288,8 @@ ci:
 
 # ---------------------------------------------------------------------------
 # Project checks beside sign-off: scan shift, clock insertion and skew, clock
-# wire rule and the timing summary, each on the latest stage of the flow, and
+# wire rule, the route stage's clock diode step and the timing summary, each on
+# the latest stage of the flow (the diode step on the global route stage), and
 # each shown failing once on a doctored input
 
 CHECKS_DIR := $(BUILD)/checks
@@ -313,9 +315,10 @@ TIMING_RESULTS := $(CHECKS_DIR)/timing/$(CHECK_STAGE)
 TIMING_REPORT := $(REPORTS_DIR)/timing_summary.rst
 TIMING_SPEF_DIR :=
 
-.PHONY: project-checks scan-shift-check clock-tree-check clock-rule-check timing-summary \
-	scan-shift-check-bad-input clock-tree-check-bad-input clock-rule-check-bad-input timing-summary-bad-input
-project-checks: scan-shift-check clock-tree-check clock-rule-check timing-summary
+.PHONY: project-checks scan-shift-check clock-tree-check clock-rule-check clock-diode-check timing-summary \
+	scan-shift-check-bad-input clock-tree-check-bad-input clock-rule-check-bad-input clock-diode-check-bad-input \
+	timing-summary-bad-input
+project-checks: scan-shift-check clock-tree-check clock-rule-check clock-diode-check timing-summary
 
 # Write the stitched netlist of a stage that has none
 $(CHECKS_DIR)/scan_shift/$(CHECK_STAGE).v: $(CHECK_DB)
@@ -389,6 +392,30 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 	elif grep -q 'is not a routed stage' $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: PASS, the check failed, on an unrouted stage before the doctored nets"; \
 	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+
+# Diodes beside the clock pins that the clock's own wires leave over the
+# antenna ratio: the global route stage's clock routed alone as the route
+# stage routes it, under ratios for gates without diffusion divided by
+# CLOCK_DIODE_FACTOR, then the route stage's diode step
+CLOCK_DIODE_DIR := $(CHECKS_DIR)/clock_diodes
+CLOCK_DIODE_FACTOR := 10
+clock_diode_check = STAGE_DIR=$(CLOCK_DIODE_DIR)/$(1) ANTENNA_FACTOR=$(CLOCK_DIODE_FACTOR) $(2) \
+	$(call route,scripts/clock_diode_check.tcl) | tee $(CLOCK_DIODE_DIR)/$(1).log
+
+clock-diode-check: $(FLOW_DIR)/global_route/global_route.odb
+	@mkdir -p $(CLOCK_DIODE_DIR)
+	$(call clock_diode_check,step,)
+
+# Show the check failing with the diode step turned into one that does nothing
+clock-diode-check-bad-input: $(FLOW_DIR)/global_route/global_route.odb
+	@mkdir -p $(CLOCK_DIODE_DIR)
+	@echo "== clock diode check with the diode step turned off"
+	@if $(call clock_diode_check,no_step,CLOCK_DIODE_STEP=off); then \
+		echo "clock-diode-check-bad-input: FAIL, the check passed without the step"; exit 1; \
+	elif grep -q 'FAULT .* has no diode within' $(CLOCK_DIODE_DIR)/no_step.log \
+		&& grep -q 'FAULT .* is still over the ratio' $(CLOCK_DIODE_DIR)/no_step.log; then \
+		echo "clock-diode-check-bad-input: PASS, the check found pins without a diode and still over the ratio"; \
+	else echo "clock-diode-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 
 # Delay of each clock level along the latest path of clk_core, on the flow's extraction
 .PHONY: clock-levels
@@ -540,7 +567,7 @@ CENSUS_HOLD_RENAME := s/\bhold\([0-9]\)/delay\1/g
 
 # Count the cells of the stages in folder $(1) into table $(2)
 census = scripts/cell_census --flow $(1) --top $(TOP) --lef $(CELL_LEF) $(SRAM_LEFS) \
-	--settings flow/settings.tcl $(LONG_LIFE) --out $(2)
+	--settings flow/settings.tcl $(LONG_LIFE) --names $(or $(3),$(INSTANCE_NAMES)) --out $(2)
 
 # Lay out folder $(1) with links to every stage, and a copy of stage $(2) whose DEF passes through sed script $(3)
 census_copy = rm -rf $(1) && mkdir -p $(1) && \
@@ -552,14 +579,15 @@ cell-census:
 	@mkdir -p $(REPORTS_DIR)
 	$(call census,$(FLOW_DIR),$(CENSUS_REPORT))
 
-# Run the census on folder $(1) and expect it to fail with message $(2)
-census_fails = if $(call census,$(1),$(1).rst) | tee $(1).log; then \
+# Run the census on folder $(1) and expect it to fail with message $(2); $(3) names another names file
+census_fails = if $(call census,$(1),$(1).rst,$(3)) | tee $(1).log; then \
 		echo "cell-census-bad-input: FAIL, the census passed on $(1)"; exit 1; \
 	elif ! grep -q '$(2)' $(1).log; then \
 		echo "cell-census-bad-input: FAIL, the census failed on $(1) for another reason"; exit 1; fi
 
 # Show the census failing without the clock tree stage, on taps renamed in the
-# floorplan and on hold buffers renamed in the repair stage
+# floorplan, on hold buffers renamed in the repair stage, without the router's
+# names file and on a names file with a line cut short
 cell-census-bad-input:
 	@mkdir -p $(CENSUS_DIR)
 	@echo "== cell census without the clock tree stage"
@@ -571,7 +599,14 @@ cell-census-bad-input:
 	@echo "== cell census with the repair stage's hold buffers renamed"
 	@$(call census_copy,$(CENSUS_DIR)/renamed_holds,repair,$(CENSUS_HOLD_RENAME))
 	@$(call census_fails,$(CENSUS_DIR)/renamed_holds,cells match no kind)
-	@echo "cell-census-bad-input: PASS, the census failed on the missing stage and on both renamed kinds"
+	@echo "== cell census without the router's names file"
+	@$(call census_copy,$(CENSUS_DIR)/no_names,,)
+	@$(call census_fails,$(CENSUS_DIR)/no_names,no_names/instance_names.txt is missing,$(CENSUS_DIR)/no_names/instance_names.txt)
+	@echo "== cell census with a names line cut short"
+	@$(call census_copy,$(CENSUS_DIR)/cut_names,,)
+	@sed -e '5s/ .*$$//' $(INSTANCE_NAMES) > $(CENSUS_DIR)/cut_names.txt
+	@$(call census_fails,$(CENSUS_DIR)/cut_names,cut_names.txt line 5 does not parse,$(CENSUS_DIR)/cut_names.txt)
+	@echo "cell-census-bad-input: PASS, the census failed on the missing stage, on both renamed kinds and on both names files"
 
 # ---------------------------------------------------------------------------
 # Setup repair trace: the endpoints under the setup margin on global routes
@@ -586,18 +621,21 @@ TRACE_DIR := $(CHECKS_DIR)/setup_repair_trace/$(TRACE_NAME)
 TRACE_REPORT := $(REPORTS_DIR)/setup_repair_trace_$(TRACE_NAME).rst
 .PHONY: setup-repair-trace setup-repair-trace-bad-input
 
-# Run phase $(1) on flow $(2) and set-up $(3), with lists in $(4) and the table in $(5)
+# Run phase $(1) on flow $(2) and set-up $(3), with lists in $(4) and the table in $(5); $(6) names another names file
 trace_phase = FLOW_DIR=$(2) SETUP_DIR=$(3) TRACE_DIR=$(4) REPORT=$(5) TRACE_PHASE=$(1) \
-	$(call route,scripts/setup_repair_trace.tcl)
+	INSTANCE_NAMES=$(or $(6),$(INSTANCE_NAMES)) $(call route,scripts/setup_repair_trace.tcl)
 
 setup-repair-trace:
 	@mkdir -p $(TRACE_DIR)
 	$(call trace_phase,routes,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_REPORT)) | tee $(TRACE_DIR)/routes.log
 	$(call trace_phase,buffers,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_REPORT)) | tee $(TRACE_DIR)/buffers.log
 
-# Show the trace failing on a flow folder without the repair stage and on an
-# endpoint list with a line cut short; run make setup-repair-trace first
+# Show the trace failing on a flow folder without the repair stage, on an
+# endpoint list with a line cut short, without the router's names file and on
+# a names file with a line cut short; run make setup-repair-trace first
 TRACE_DOCTORED := $(CHECKS_DIR)/setup_repair_trace/doctored
+TRACE_NO_NAMES := $(TRACE_DOCTORED)/instance_names.txt
+TRACE_CUT_NAMES := $(TRACE_DOCTORED)/cut_names.txt
 setup-repair-trace-bad-input:
 	@rm -rf $(TRACE_DOCTORED) && mkdir -p $(TRACE_DOCTORED)/flow $(TRACE_DOCTORED)/lists
 	@echo "== setup repair trace on a flow folder without the repair stage"
@@ -614,7 +652,20 @@ setup-repair-trace-bad-input:
 		echo "setup-repair-trace-bad-input: FAIL, the trace passed a cut line"; exit 1; \
 	elif ! grep -q 'FAIL, .*endpoints.txt line 3 does not parse' $(TRACE_DOCTORED)/cut.log; then \
 		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
-	@echo "setup-repair-trace-bad-input: PASS, the trace failed on the missing stage and on the cut line"
+	@echo "== setup repair trace without the router's names file"
+	@if $(call trace_phase,routes,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DOCTORED)/lists,$(TRACE_DOCTORED)/no_names.rst,$(TRACE_NO_NAMES)) \
+		| tee $(TRACE_DOCTORED)/no_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace ran without the names file"; exit 1; \
+	elif ! grep -q 'FAIL, .*doctored/instance_names.txt is missing' $(TRACE_DOCTORED)/no_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
+	@echo "== setup repair trace with a names line cut short"
+	@sed -e '5s/ .*$$//' $(INSTANCE_NAMES) > $(TRACE_CUT_NAMES)
+	@if $(call trace_phase,buffers,$(TRACE_FLOW),$(TRACE_SETUP),$(TRACE_DIR),$(TRACE_DOCTORED)/cut_names.rst,$(TRACE_CUT_NAMES)) \
+		| tee $(TRACE_DOCTORED)/cut_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace passed a cut names line"; exit 1; \
+	elif ! grep -q 'FAIL, .*cut_names.txt line 5 does not parse' $(TRACE_DOCTORED)/cut_names.log; then \
+		echo "setup-repair-trace-bad-input: FAIL, the trace failed for another reason"; exit 1; fi
+	@echo "setup-repair-trace-bad-input: PASS, the trace failed on the missing stage, on the cut line and on both names files"
 
 # ---------------------------------------------------------------------------
 # Placement buffer trace: the buffers that global placement added and that
