@@ -10,3 +10,8 @@ proc step_keep_layers {nets layers} {
 proc step_route_clock_alone {args} {
     detailed_route {*}$args -no_timing
 }
+
+# Let timing repair give the slack beyond its margin back for area and power
+proc step_spend_slack {} {
+    set_opt_config -spend_slack 1
+}
