@@ -149,6 +149,7 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 source flow/power.tcl
 source flow/pins.tcl
 source flow/scan_swap.tcl
+source flow/regions.tcl
 
 global_connect
 save_stage floorplan

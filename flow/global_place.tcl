@@ -9,6 +9,17 @@ global_placement -timing_driven -density $place_density
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
+# Free the units from their regions before legalizing: a buffer that a later
+# repair adds joins its driver's region and stays in its box, which strung the
+# reset and test-mode nets along chains of buffers in run record 19
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # Legalize, so that the floorplan check sees cells on rows
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement

@@ -36,6 +36,25 @@ set macro_plan {
     u_llr_ram0     east   bottom  R0
 }
 
+# Placement regions after the data flow of the specification's Floorplan
+# section, each a region name and the wrappers of its units (a wrapper may
+# name a unit one level down), with each side region's density over its
+# units' cell area grown by region_growth; the middle takes the whole box
+# between the metric banks, widened by middle_reach on each side. The
+# regions hold only through global placement. None is set in this release:
+# every layout with them in run record 19 lost setup or the clock wire rule.
+# Run record 19's attempts set, for example,
+#   west {u_input_buffer u_sample_ram0 u_sample_ram1}
+#   middle {u_demodulator u_sequencer u_metric_ram0 u_metric_ram1 u_metric_ram2 u_metric_ram3}
+#   east {u_decoder u_llr_ram0 u_llr_ram1}
+#   south {u_ahb_bridge u_register_file u_reset_sync}
+set unit_regions {}
+set region_density {west 0.5 east 0.5 south 0.3}
+set region_growth 1.35
+set region_type INCLUSIVE
+set unit_net_pins 16
+set middle_reach 0.0
+
 # Keep macros a halo in from the core edge, since every edge of an SRAM carries pins
 set macro_edge_gap $macro_halo
 
