@@ -78,7 +78,7 @@ $(FLOW_DIR)/synth/$(TOP).v: $(FLOW_DIR)/synth/inputs.sha
 floorplan: $(FLOW_DIR)/floorplan/floorplan.odb
 $(FLOW_DIR)/floorplan/inputs.sha: FORCE $(FLOW_DIR)/synth/$(TOP).v
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/synth/$(TOP).v $(SDC_FILES) $(LONG_LIFE) $(SRAM_LIBS) $(SRAM_LEFS) \
-		flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/power.tcl flow/pins.tcl flow/scan_swap.tcl
+		flow/settings.tcl flow/setup.tcl flow/floorplan.tcl flow/power.tcl flow/pins.tcl flow/scan_swap.tcl flow/regions.tcl
 $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.sha
 	$(call stage,floorplan,STAGE_DIR=$(@D) NETLIST=$(FLOW_DIR)/synth/$(TOP).v $(call route,flow/floorplan.tcl))
 
@@ -754,6 +754,49 @@ power-groups-bad-input: $(POWER_DIR)/clock_instances.txt
 	@sed -e '3s/\t[^\t]*$$//' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_DOCTORED)/cut.tsv
 	@$(call power_groups_fails,$(POWER_DOCTORED)/cut.tsv,cut.tsv line 3 does not parse)
 	@echo "power-groups-bad-input: PASS, the sums failed on the raised total and on the cut line"
+
+# ---------------------------------------------------------------------------
+# Power estimate of a stage at the typical corner, on the workload's activity
+# of a sign-off folder carried over by name to the nets of this layout; the
+# flow's slow wire values, so that stages and layouts compare, not the
+# sign-off's figure. ESTIMATE_STAGE names the stage, ESTIMATE_ACTIVITY the
+# activity, ESTIMATE_NAME the report
+TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+ESTIMATE_STAGE := global_route
+ESTIMATE_DB := $(FLOW_DIR)/$(ESTIMATE_STAGE)/$(ESTIMATE_STAGE).odb
+ESTIMATE_WIRES := $(if $(filter global_route route final,$(ESTIMATE_STAGE)),global_routing,placement)
+ESTIMATE_ACTIVITY := $(BUILD)/signoff/$(TOP)/activity/activity.tcl
+ESTIMATE_NAME := $(TOP)_$(ESTIMATE_STAGE)
+ESTIMATE_DIR := $(CHECKS_DIR)/power_estimate
+.PHONY: power-estimate power-estimate-bad-input
+
+# Estimate database $(1) on activity $(2) into report $(3)
+power_estimate = STAGE_DB=$(1) ACTIVITY=$(2) REPORT=$(3) WIRES=$(ESTIMATE_WIRES) TYPICAL_LIB=$(TYPICAL_LIB) \
+	INSTANCE_NAMES=$(INSTANCE_NAMES) $(call route,scripts/power_estimate.tcl)
+
+power-estimate:
+	@mkdir -p $(ESTIMATE_DIR) $(REPORTS_DIR)
+	$(call power_estimate,$(ESTIMATE_DB),$(ESTIMATE_ACTIVITY),$(REPORTS_DIR)/power_estimate_$(ESTIMATE_NAME).txt) \
+		| tee $(ESTIMATE_DIR)/$(ESTIMATE_NAME).log | grep '^power_estimate'
+
+# Show the estimate failing on an activity file without register pins and on one with a broken line
+power-estimate-bad-input:
+	@mkdir -p $(ESTIMATE_DIR)
+	@echo "== power estimate on activity without any pin of the layout"
+	@grep -v '^set "::so::activity(u_\|^set "::so::activity(_' $(ESTIMATE_ACTIVITY) > $(ESTIMATE_DIR)/ports_only.tcl
+	@if $(call power_estimate,$(ESTIMATE_DB),$(ESTIMATE_DIR)/ports_only.tcl,$(ESTIMATE_DIR)/ports_only.txt) \
+		> $(ESTIMATE_DIR)/ports_only.log 2>&1; then \
+		echo "power-estimate-bad-input: FAIL, the estimate ran on ports alone"; exit 1; \
+	elif ! grep -q 'FAIL, .*nets named in the workload' $(ESTIMATE_DIR)/ports_only.log; then \
+		tail -3 $(ESTIMATE_DIR)/ports_only.log; echo "power-estimate-bad-input: FAIL, the estimate failed for another reason"; exit 1; fi
+	@echo "== power estimate on activity with a broken line"
+	@sed -e '5s/ {.*$$/ {1.0/' $(ESTIMATE_ACTIVITY) > $(ESTIMATE_DIR)/broken.tcl
+	@if $(call power_estimate,$(ESTIMATE_DB),$(ESTIMATE_DIR)/broken.tcl,$(ESTIMATE_DIR)/broken.txt) \
+		> $(ESTIMATE_DIR)/broken.log 2>&1; then \
+		echo "power-estimate-bad-input: FAIL, the estimate passed a broken line"; exit 1; \
+	elif ! grep -q 'FAIL, .*does not parse' $(ESTIMATE_DIR)/broken.log; then \
+		tail -3 $(ESTIMATE_DIR)/broken.log; echo "power-estimate-bad-input: FAIL, the estimate failed for another reason"; exit 1; fi
+	@echo "power-estimate-bad-input: PASS, the estimate failed on both"
 # Clock arrivals and clock nets on the flow's slow extraction against the
 # sign-off's, on a build that holds a sign-off folder
 TIMER := sta
