@@ -204,3 +204,13 @@ Table
      - n/a
      - n/a
      - n/a
+   * - `release 1.2 attempts <19_release_1_2_attempts.rst>`_
+     - 7b48782 with settings of the record
+     - global route (one layout to final)
+     - +0.051 to -2.332 (global routes)
+     - n/a
+     - +0.010 to +0.139 (fast)
+     - 110 to 8,948 edges, 0 to 5 beyond tracks
+     - n/a
+     - 66,213 to 75,710 (global route)
+     - n/a
