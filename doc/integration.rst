@@ -11,7 +11,10 @@ the hand-off views contain.
 
 Unless a figure names another source, it comes from the layout of run 17, the
 release 1.1 run (``build/demod_slice``), whose flow files are those of commit
-195f3ac, and from its sign-off. Figures of run 12 are release 1.0's.
+195f3ac, and from its sign-off. Release 1.2's run 18, on commit c95c277,
+rebuilt that layout with the same DEF, and its hand-off views and sign-off
+figures are the same as run 17's (run record 20), so each figure of run 17
+here holds for release 1.2. Figures of run 12 are release 1.0's.
 
 Views
 -----

@@ -1,6 +1,77 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 hands the same RTL and the same layout as release 1.1 to chip
+integration, and misses both of its own targets. Its figures come from release
+run 18, a ``make signoff`` on a clean checkout of commit c95c277 (run record
+20), which rebuilt run 17's layout byte for byte.
+
+Targets of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ============= ===================================
+Target                                 Limit         Release 1.2
+====================================== ============= ===================================
+Cells after the final stage, taps,     62,000        **missed**: 69,929 (run 18); the
+fill and decap aside                                 fewest in a layout that met setup
+                                                     on global routes, 69,913 (run 17's)
+Power on the workload at tt            116 mW        **missed**: 121.61 mW (run 18)
+Targets of release 1.1, setup at ss    kept, +0.5 ns met: every one, setup +0.634 ns
+====================================== ============= ===================================
+
+Run record 19 gives nine layouts tried for the two targets, each from the
+tables of run record 17: the placement buffers left out, placement regions
+after the Floorplan section in four forms, register-file gates as ordinary
+gated branches, and repair that gives slack back for power. The lowest cell
+count on global routes was 66,213 (attempt C) and the lowest power estimate
+108.49 mW against 111.36 mW for run 17 (attempt E), each with setup missed by
+0.36 ns or more on global routes, and the one routed attempt broke the clock
+wire rule on 3 nets. What limits both targets is setup at ss: the repair on
+global routes that holds the +0.5 ns target is where the cells and power go,
+and the Floorplan section's south band and side regions lengthen the paths
+into the correlator and the clock trunks.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+Every target of the requirements and of release 1.1, as run 18 measured them
+(README): the sign-off command and every project check passed, and
+``signoff/pending`` is empty. The placement does not follow the Floorplan
+section's data flow: the regions are in the flow (``flow/regions.tcl``) but
+set to none.
+
+Changes since release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``make placement-buffer-trace`` and ``make power-groups`` sort the placement
+  buffers by cause and the sign-off's power by group of cells (run record 17).
+- ``make power-estimate`` estimates a stage's power on the workload, to judge
+  layouts at global route.
+- ``make clock-extraction-compare`` traces the sign-off's lower clock latency:
+  0.420 ns of the 0.538 ns in run 17 is what each figure counts, and 0.118 ns
+  the extraction (run record 18). The specification's Clocking section says
+  what the insertion, the skew and the 0.3 ns spread budget count; the tree's
+  own spread is 0.346 ns, over that budget.
+- The route stage's clock diode step runs in ``make clock-diode-check`` on a
+  case built to need it, among the project checks, and puts a diode only
+  beside the pins over the ratio.
+- The cell census and the setup repair trace read the router's cell names
+  from ``tools/``.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The clock diode step cures its one pin at a tenth of the kit's ratio, but
+  under ratios of a twelfth to a twentieth it left about half of the pins over
+  the ratio, since the router may join the diode through met4.
+- ``make clock-extraction-compare`` traces a sink named in the Makefile, run
+  17's latest, which another layout may change.
+- ``make power-estimate`` reads 111.36 mW where the sign-off reads 121.61 mW
+  on the same layout, and its activity is carried over by name.
+
 Release 1.1
 -----------
 
@@ -51,6 +122,12 @@ Changes since release 1.0
   taps, fill and decap, against 71,107 in run 12 (run record 16).
 - The root buffer is copied at the ``clk_core`` pin, which now loads 0.074 pF
   in the slow model, against 0.036 pF (integration notes, Clocks).
+- Power on the workload at tt rose from 115.75 mW (run 12) to 121.61 mW (run
+  17). The clock network draws 3.65 mW more, with 344 more cells (the head and
+  second buffers of every branch and 27 more gate copies), and the logic 2.49
+  mW more, mostly switching, as setup repair on global routes now sizes cells
+  up where release 1.0 added buffers. Placement buffers gained 3.97 mW and the
+  later setup buffers, none in run 17, gave back 4.59 mW (run record 17).
 - ``make equiv-final`` proves the final routed netlist equal to the RTL, and
   ``make signoff`` runs it.
 - The hand-off check tabulates the clock arrivals from a sharp edge at the pin

@@ -540,6 +540,13 @@ AHB, clocks and resets are on the south edge with ``clk_core`` at its centre, an
 the scan ports are on the north edge in the gaps between macros. Signals use met1
 to met4, and power uses met4 and met5.
 
+The flow can hold each unit to a region of its own through global placement
+(``unit_regions`` in the flow settings), sized from the unit's cell area at a
+density of its own. The released layout sets none: the macros, ports and
+channels follow this section, but the standard cells stand in one block
+between the metric banks, since every layout with the regions lost setup at
+the slow corner or the clock wire rule (run record 19).
+
 Clocking
 --------
 

@@ -214,3 +214,13 @@ Table
      - n/a
      - 66,213 to 75,710 (global route)
      - n/a
+   * - `release 1.2 run, run 18 <20_release_1_2.rst>`_
+     - c95c277
+     - sign-off, SIGNOFF PASS, run 17's layout rebuilt
+     - +0.634
+     - 0.000
+     - +0.116 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 50,093 synthesized, 69,929 placed
+     - 700,767

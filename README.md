@@ -14,39 +14,48 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-Release 1.1 (see `doc/release_notes.rst`). The release run is run 17: `make
+Release 1.2 (see `doc/release_notes.rst`). The release run is run 18: `make
 signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit
-195f3ac, with the DRC deck (`runs/16_release_1_1.rst`). The release candidate,
-run 16 at commit 4a6ca00, failed only the DRC deck's contact length rule at
-four set pins, which commit 195f3ac cures. On run 17 the sign-off command gave
-`SIGNOFF PASS demod_slice: 29 passed`, and every project check passed, the
-clock wire rule on all 600 clock nets above the leaves and the proof of the
-final routed netlist among them, so the block is **signed off** at the targets
-below, and `signoff/pending` is empty.
+c95c277, with the DRC deck (`runs/20_release_1_2.rst`). It rebuilt release
+1.1's layout (run 17) byte for byte, and the sign-off command gave `SIGNOFF
+PASS demod_slice: 29 passed` with every project check passing, so the block is
+**signed off** at the requirements' targets below, and `signoff/pending` is
+empty.
+
+**Both targets of release 1.2 are missed.** The block holds 69,929 cells after
+the final stage against at most 62,000, and draws 121.61 mW on the workload
+against at most 116 mW. Nine layouts were tried for them (run record 19),
+founded on the traces of run record 17; none that met setup on global routes
+came closer than run 17's. The placement does not yet follow the data flow of
+the specification's Floorplan section: the regions are in the flow but set to
+none, since every layout with them lost setup or the clock wire rule.
 
 Figures at ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also
-at ff, all from run 17 unless the row names another run. Release 1.0 (run 12,
-commit d8c6911) is in the run table.
+at ff, all from run 18 unless the row names another run. Release 1.0 (run 12,
+commit d8c6911) and release 1.1 (run 17, commit 195f3ac) are in the run table.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 195f3ac, run 17, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 | +0.634 ns | 195f3ac, run 17 |
-| Hold, both modes, every corner | slack at least 0 | +0.116 ns (ff) | 195f3ac, run 17 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 195f3ac, run 17 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 195f3ac, run 17 |
-| clk_core insertion delay | at most 3.5 ns | 3.331 ns | 195f3ac, run 17, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.381 ns | 195f3ac, run 17, `make clock-tree-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 600 of 600 nets | 195f3ac, run 17, `make clock-rule-check` |
-| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 195f3ac, run 17 |
-| Utilization | 45% | 45.86% routed, fill and decap aside | 195f3ac, run 17 |
-| Signal and power layers | met1 to met4, met4 and met5 | met | 195f3ac, run 17 (routing) |
-| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.068% (vssd1) | 195f3ac, run 17 |
-| DRC | no marker | no marker | 195f3ac, run 17 |
-| LVS | clean | clean | 195f3ac, run 17 |
-| Cells | about 38,000 planned, now 50,000 (specification) | 50,093 synthesized, 69,929 placed without taps, fill and decap | 195f3ac, run 17 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 195f3ac, run 17 |
-| Coverage of lines and branches | 90% | 99.4% and 99.1% | 195f3ac, run 17 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | c95c277, run 18, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 | +0.634 ns | c95c277, run 18 |
+| Hold, both modes, every corner | slack at least 0 | +0.116 ns (ff) | c95c277, run 18 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | c95c277, run 18 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | c95c277, run 18 |
+| clk_core insertion delay | at most 3.5 ns | 3.331 ns | c95c277, run 18, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.381 ns | c95c277, run 18, `make clock-tree-check` |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 600 of 600 nets | c95c277, run 18, `make clock-rule-check` |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | c95c277, run 18 |
+| Utilization | 45% | 45.86% routed, fill and decap aside | c95c277, run 18 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | c95c277, run 18 (routing) |
+| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.068% (vssd1) | c95c277, run 18 |
+| DRC | no marker | no marker | c95c277, run 18 |
+| LVS | clean | clean | c95c277, run 18 |
+| Cells | about 38,000 planned, now 50,000 (specification) | 50,093 synthesized, 69,929 placed without taps, fill and decap | c95c277, run 18 |
+| Release 1.2: cells after the final stage, taps, fill and decap aside | at most 62,000 | **missed**: 69,929 | c95c277, run 18 |
+| Release 1.2: power on the workload at tt | at most 116 mW | **missed**: 121.61 mW | c95c277, run 18 |
+| Release 1.2: setup at ss | at least +0.5 ns | +0.634 ns | c95c277, run 18 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | c95c277, run 18 |
+| Coverage of lines and branches | 90% | 99.4% and 99.1% | c95c277, run 18 |
 
 Power on the workload is 121.6 mW at tt, and the route stage's decap adds about
 9.7 nF between the rails (232,728 cells, integration notes). The clock wire
@@ -55,7 +64,7 @@ gate has a head buffer of its own against it, the global router routes the
 clock without its wide rule and keeps met3 and met4 back along it, and the
 detailed router routes the clock alone on met3 and met4 before the signals
 (run records 13 and 14). The timing summary, the per-net clock rule report and
-the cause table of run 17 are in `runs/`, and the cell census of run 17 beside
+the cause table of run 18 are in `runs/`, and the cell census of run 17 beside
 run 12's in run record 16.
 
 Equivalence is proved on two netlists. `make equiv` proves the netlist of
