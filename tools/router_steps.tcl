@@ -11,7 +11,8 @@ proc step_route_clock_alone {args} {
     detailed_route {*}$args -no_timing
 }
 
-# Let timing repair give the slack beyond its margin back for area and power
-proc step_spend_slack {} {
-    set_opt_config -spend_slack 1
+# Let timing repair give the slack beyond its margin back for area and power,
+# or stop it; the setting stays with the saved design
+proc step_spend_slack {{spend 1}} {
+    set_opt_config -spend_slack $spend
 }
