@@ -99,8 +99,9 @@ of the plan against the requirements added the cases S1 and S2.
      - Run: the project's floorplan check on the routed design: 45.17% on the
        outline fixed from the first pass, which had routed at 48.0%. Release
        run 18 keeps run 17's placement (45.86%). The placement after the data
-       flow of the specification's Floorplan section was tried on nine layouts
-       at global route (run record 19), and none is in the released layout.
+       flow of the specification's Floorplan section was tried on ten layouts
+       with regions at global route (run record 19), and none is in the
+       released layout.
    * - S1
      - After a three-cycle core reset, the bridge could still see ``core_ready``
        high, raise a write, then see it low and answer ERROR, while the released

@@ -22,17 +22,19 @@ Power on the workload at tt            116 mW        **missed**: 121.61 mW (run 
 Targets of release 1.1, setup at ss    kept, +0.5 ns met: every one, setup +0.634 ns
 ====================================== ============= ===================================
 
-Run record 19 gives nine layouts tried for the two targets, each from the
-tables of run record 17: the placement buffers left out, placement regions
-after the Floorplan section in four forms, register-file gates as ordinary
-gated branches, and repair that gives slack back for power. The lowest cell
-count on global routes was 66,213 (attempt C) and the lowest power estimate
-108.49 mW against 111.36 mW for run 17 (attempt E), each with setup missed by
-0.36 ns or more on global routes, and the one routed attempt broke the clock
-wire rule on 3 nets. What limits both targets is setup at ss: the repair on
-global routes that holds the +0.5 ns target is where the cells and power go,
-and the Floorplan section's south band and side regions lengthen the paths
-into the correlator and the clock trunks.
+Run record 19 gives eighteen layouts in ten attempts, each from the tables of
+run record 17: the placement buffers left out, placement regions after the
+Floorplan section in several forms, register-file gates as ordinary gated
+branches, and repair that gives slack back for power. The lowest cell count
+and power estimate on global routes, 66,211 cells and 104.08 mW against
+69,913 and 111.36 mW for run 17 (attempt J1), came with setup missed by 0.204
+ns there. The two routed attempts broke the clock wire rule on 3 nets and 1
+net, and the closer of them read +0.323 ns of setup on the flow's extraction,
+where run 17 read +0.523 ns. What limits both targets is setup at ss: the
+repair on global routes that holds the +0.5 ns target is where the cells and
+power go, slack bought back brought the power back with it, and the Floorplan
+section's south band and side regions lengthen the paths into the correlator
+and the clock trunks.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~

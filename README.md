@@ -24,9 +24,11 @@ empty.
 
 **Both targets of release 1.2 are missed.** The block holds 69,929 cells after
 the final stage against at most 62,000, and draws 121.61 mW on the workload
-against at most 116 mW. Nine layouts were tried for them (run record 19),
-founded on the traces of run record 17; none that met setup on global routes
-came closer than run 17's. The placement does not yet follow the data flow of
+against at most 116 mW. Eighteen layouts in ten attempts were tried for them
+(run record 19), founded on the traces of run record 17; none that met setup
+on global routes came closer than run 17's, and the lowest power estimate
+(104.08 mW against run 17's 111.36 mW, attempt J1) missed setup by 0.2 ns
+there. The placement does not yet follow the data flow of
 the specification's Floorplan section: the regions are in the flow but set to
 none, since every layout with them lost setup or the clock wire rule.
 
