@@ -122,7 +122,10 @@ set utilization_tolerance 3.0
 # at most clock_leaf_gate_most registers is copied into the leaves instead, one
 # copy for each clock_gate_leaf_sinks of them, in branches of at most
 # clock_leaf_gate_branch copies whose branch buffer drives the copies' own
-# heads. Every gate has a head buffer of its own against it, and its branch
+# heads; at 0 no gate is copied into the leaves, and the register file's small
+# gates are ordinary gated branches, since their copies, heads and branches
+# drew 2.07 mW in run 17 (run record 17; attempts D, I and L2, run records 19
+# and 21). Every gate has a head buffer of its own against it, and its branch
 # buffer against its other side. An ungated branch takes at most
 # clock_branch_sinks registers, and each SRAM clock pin has a branch of its
 # own, sram_clock_offset um out from the SRAM's edge; both have a second buffer
@@ -161,7 +164,7 @@ set clock_leaf_sinks 24
 set clock_gate_sinks 256
 set clock_gate_span 600.0
 set clock_gate_leaf_sinks 10
-set clock_leaf_gate_most 64
+set clock_leaf_gate_most 0
 set clock_leaf_gate_branch 12
 set clock_leaf_span 150.0
 set clock_leaf_slew 0.18
