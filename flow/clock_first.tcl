@@ -92,3 +92,99 @@ proc add_clock_diodes {antenna_file options} {
     route_clock_alone $options
     return $diodes
 }
+
+# Tapered pieces of a net's wire, those that the router wrote without the
+# net's wide rule, that lie farther than reach um from every pin of the net,
+# as a list of {layer x1 y1 x2 y2} in database units
+proc far_tapered_pieces {net reach} {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+        return {}
+    }
+    set reach [ord::microns_to_dbu $reach]
+    set pins {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set pieces {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set ruled 0
+    set previous {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+            set ruled 0
+            set previous {}
+        } elseif {$op == $odb::dbWireDecoder_RULE} {
+            set ruled 1
+        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {!$ruled && [llength $previous]} {
+                lassign $previous x1 y1
+                lassign $point x2 y2
+                set left [expr {min($x1, $x2)}]
+                set right [expr {max($x1, $x2)}]
+                set bottom [expr {min($y1, $y2)}]
+                set top [expr {max($y1, $y2)}]
+                # Distance from the piece's box to the nearest pin box
+                set nearest Inf
+                foreach pin $pins {
+                    lassign $pin px1 py1 px2 py2
+                    set dx [expr {max(0, max($px1 - $right, $left - $px2))}]
+                    set dy [expr {max(0, max($py1 - $top, $bottom - $py2))}]
+                    set nearest [expr {min($nearest, hypot($dx, $dy))}]
+                }
+                if {$nearest > $reach} {
+                    lappend pieces [list [[$decoder getLayer] getName] $left $bottom $right $top]
+                }
+            }
+            set previous $point
+        }
+    }
+    return $pieces
+}
+
+# Route again, alone, each clock net above the leaves that the clock route
+# left with tapered wire away from its pins, where the router could not keep
+# the wide rule's spacing: the piece's place, grown by margin um, is kept off
+# its layer for that route, so that the net finds another way past; return
+# the nets that still carry such wire
+proc reroute_tapered_clock {upper_names reach margin options} {
+    set block [ord::get_db_block]
+    set tapered [dict create]
+    foreach name [dict keys $upper_names] {
+        set net [$block findNet $name]
+        set pieces [far_tapered_pieces $net $reach]
+        if {[llength $pieces]} {
+            dict set tapered $name $pieces
+        }
+    }
+    puts "clock first: [dict size $tapered] nets above the leaves with tapered wire beyond $reach um of a pin"
+    if {![dict size $tapered]} {
+        return {}
+    }
+    set grow [ord::microns_to_dbu $margin]
+    set keepouts {}
+    dict for {name pieces} $tapered {
+        puts "clock first: routing $name again, away from [llength $pieces] tapered pieces"
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+        foreach piece $pieces {
+            lassign $piece layer x1 y1 x2 y2
+            lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+                [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+        }
+    }
+    route_clock_alone $options
+    foreach keepout $keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
+    set left {}
+    foreach name [dict keys $tapered] {
+        if {[llength [far_tapered_pieces [$block findNet $name] $reach]]} {
+            lappend left $name
+        }
+    }
+    puts "clock first: [llength $left] nets still with tapered wire beyond $reach um of a pin"
+    return $left
+}

@@ -37,6 +37,12 @@ set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violation
     -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
 route_clock_alone $clock_options
 add_clock_diodes [file join $::env(STAGE_DIR) clock_antennas.rpt] $clock_options
+
+# Route again, alone, each net that the clock route left with tapered wire
+# away from its pins (in L2 of run record 21 one register-file branch beside an
+# SRAM, written as taper by the router where the wide rule's spacing was not
+# kept)
+reroute_tapered_clock $upper_names $clock_taper_reach $clock_taper_keepout $clock_options
 put_signals_back $set_aside
 
 # Fill the gaps with decap before the signals are routed, so that the router

@@ -194,6 +194,12 @@ set contact_keepout_pins {sky130_fd_sc_hd__sdfstp_* SET_B}
 # Detailed route: start only from a global route with no gcell edge beyond its
 # tracks and with setup at the slow corner no worse than this, in ns
 set route_least_setup -0.1
+
+# Clock route: tapered wire of the nets above the leaves may lie within this
+# many um of a pin, as the clock wire rule allows; a piece farther out is kept
+# off its layer, grown by the keep-out in um, while its net is routed again
+set clock_taper_reach 5.0
+set clock_taper_keepout 2.0
 set bottom_layer met1
 set top_layer met4
 
