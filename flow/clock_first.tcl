@@ -90,6 +90,60 @@ proc add_clock_diodes {antenna_file options} {
     global_connect
     puts "clock first: [llength $diodes] diodes beside clock pins over the antenna ratio"
     route_clock_alone $options
+
+    # A diode that the router joins to the net only through the top clock
+    # layer leaves the wire below at the gate unprotected: route each net
+    # that is still over the ratio again alone, with that layer kept off its
+    # diodes and the cells over the ratio, so that the diode joins lower down
+    set top_layer [[ord::get_db_tech] findLayer [lindex [split $::clock_layers -] end]]
+    set grow [ord::microns_to_dbu $::clock_diode_keepout]
+    for {set round 1} {$round <= $::clock_diode_rounds} {incr round} {
+        set again_file "[file rootname $antenna_file]_again.rpt"
+        if {![check_antennas -report_file $again_file]} {
+            break
+        }
+        set keepouts {}
+        set channel [open $again_file]
+        set lines [split [read $channel] "\n"]
+        close $channel
+        set nets {}
+        foreach line $lines {
+            if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+                set net [$block findNet $name]
+            } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst_name pin_name]} {
+                set inst [$block findInst $inst_name]
+                set over 0
+            } elseif {[string match {*(VIOLATED)*} $line] && !$over} {
+                set over 1
+                set net_diodes [lmap iterm [$net getITerms] {
+                    expr {[lsearch -exact $diodes [$iterm getInst]] >= 0 ? [$iterm getInst] : [continue]}
+                }]
+                if {![llength $net_diodes]} {
+                    continue
+                }
+                if {[lsearch -exact $nets $net] < 0} {
+                    lappend nets $net
+                }
+                foreach cell [concat [list $inst] $net_diodes] {
+                    set box [$cell getBBox]
+                    lappend keepouts [odb::dbObstruction_create $block $top_layer \
+                        [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+                        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+                }
+            }
+        }
+        if {![llength $nets]} {
+            break
+        }
+        foreach net $nets {
+            puts "clock first: round $round, routing [$net getName] again with [$top_layer getName] kept off its diodes"
+            odb::dbWire_destroy [$net getWire]
+        }
+        route_clock_alone $options
+        foreach keepout $keepouts {
+            odb::dbObstruction_destroy $keepout
+        }
+    }
     return $diodes
 }
 

@@ -200,6 +200,12 @@ set route_least_setup -0.1
 # off its layer, grown by the keep-out in um, while its net is routed again
 set clock_taper_reach 5.0
 set clock_taper_keepout 2.0
+
+# Clock route: a net still over the antenna ratio after its diodes is routed
+# again alone, up to this many rounds, with the top clock layer kept off its
+# diodes and the cells over the ratio, grown by the keep-out in um
+set clock_diode_rounds 2
+set clock_diode_keepout 2.0
 set bottom_layer met1
 set top_layer met4
 
