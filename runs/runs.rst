@@ -11,12 +11,19 @@ figures that the sign-off command's ``record`` check compares with.
 RTL freeze
 ----------
 
-The RTL is frozen at commit afc8bd6, its last change. The first full pass
+The RTL was frozen at commit afc8bd6. The first full pass
 (run 05) routed 678,060 um2 of standard cells, taps aside, beside 1,738,474 um2 of
 SRAMs. With the taps, the flow measured 2,458,667 um2 in all at the end of that pass, and 45%
 utilization at 4:3 gives a core of 2,699 by 2,024 um and the outline of
 2,720 by 2,040 um, which the flow uses from commit eab76eb on. Later RTL changes
 need a reason from a report, a review or a failing test.
+
+The one change since is commit 35e3336, for release 1.2: each correlator lane
+holds its waveform entry in a register of its own, loaded a cycle ahead, in
+place of the control's one-hot select register. Its reason is the setup trace
+of run record 19 (the paths of attempts I and J from that select into the
+correlator), and run record 21 gives the layouts on it. The outline stays as
+it is.
 
 Table
 -----
@@ -224,3 +231,13 @@ Table
      - 0 DRC markers
      - 50,093 synthesized, 69,929 placed
      - 700,767
+   * - `release 1.2 attempts at the cause <21_release_1_2_cause.rst>`_
+     - a758c7e with changes of the record; 35e3336, 903c7d8, 3b0d762
+     - global route; K1, L1 to L3, N1, N2, N4 and N5 to final
+     - +0.111 to -0.145 (global routes)
+     - n/a
+     - +0.113 to +0.137 (fast)
+     - 616 to 1,741 edges, 0 beyond tracks
+     - n/a
+     - 64,558 to 67,586 (global route)
+     - n/a
