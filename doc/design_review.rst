@@ -90,18 +90,20 @@ of the plan against the requirements added the cases S1 and S2.
        3.230 ns of insertion and 0.510 ns of skew, against 4.388 and 0.528 ns
        with the builder's tree (run 07). Release run 17 meets both, 3.331 ns and
        0.381 ns, with every net above the leaves on met3 and met4 at double
-       width and spacing (``make clock-rule-check``, 600 of 600 nets), and
-       release run 18 rebuilt that layout unchanged.
+       width and spacing (``make clock-rule-check``, 600 of 600 nets).
+       Release run 20 meets both, 3.382 ns and 0.348 ns, with the register
+       file's gates as ordinary gated branches and the rule on 459 of 459
+       nets (run record 22).
    * - R11
      - An outline sized from the first placement reads over 45% at sign-off.
      - minor
      - The outline is fixed at RTL freeze from the routed cell area.
      - Run: the project's floorplan check on the routed design: 45.17% on the
        outline fixed from the first pass, which had routed at 48.0%. Release
-       run 18 keeps run 17's placement (45.86%). The placement after the data
-       flow of the specification's Floorplan section was tried on ten layouts
-       with regions at global route (run record 19), and none is in the
-       released layout.
+       run 20 reads 45.08%. The placement after the data flow of the
+       specification's Floorplan section was tried with regions at global
+       route on ten layouts of release 1.1's RTL (run record 19) and on one of
+       release 1.2's (M1, run record 21), and none is in the released layout.
    * - S1
      - After a three-cycle core reset, the bridge could still see ``core_ready``
        high, raise a write, then see it low and answer ERROR, while the released

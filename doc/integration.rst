@@ -9,12 +9,10 @@ described in the interface description, and the arithmetic in the
 specification. This page tells you what the chip level must provide and what
 the hand-off views contain.
 
-Unless a figure names another source, it comes from the layout of run 17, the
-release 1.1 run (``build/demod_slice``), whose flow files are those of commit
-195f3ac, and from its sign-off. Release 1.2's run 18, on commit c95c277,
-rebuilt that layout with the same DEF, and its hand-off views and sign-off
-figures are the same as run 17's (run record 20), so each figure of run 17
-here holds for release 1.2. Figures of run 12 are release 1.0's.
+Unless a figure names another source, it comes from the layout of run 20, the
+release 1.2 run (``build/demod_slice``), whose sources are those of commit
+1e72886, and from its sign-off (run record 22). Figures of run 17 are release
+1.1's, and figures of run 12 release 1.0's.
 
 Views
 -----
@@ -184,17 +182,17 @@ They are asynchronous to each other. In scan shift both run at 25 MHz (40 ns),
 and they can then come from one source. Give each clock a transition of at
 most 0.40 ns at its pin, which is the long-life clock limit.
 
-The timing models of run 17 (``build/demod_slice/handoff/*.lib``) state these
+The timing models of run 20 (``build/demod_slice/handoff/*.lib``) state these
 pin figures. Pulse widths are given at a sharp clock edge.
 
 =========================== ============== ============== ==============
 Figure                      ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =========================== ============== ============== ==============
-``clk_core`` capacitance    74.3 fF        73.4 fF        73.3 fF
-``clk_core`` minimum period 11.98 ns       6.40 ns        4.17 ns
-``clk_core`` high, low      1.54, 1.30 ns  1.28, 1.11 ns  1.16, 1.07 ns
-``clk_fabric`` capacitance  10.1 fF        9.9 fF         9.8 fF
-``clk_fabric`` high, low    0.70, 0.95 ns  0.35, 0.44 ns  0.22, 0.28 ns
+``clk_core`` capacitance    74.9 fF        74.0 fF        73.8 fF
+``clk_core`` minimum period 11.92 ns       6.27 ns        4.00 ns
+``clk_core`` high, low      1.60, 1.34 ns  1.29, 1.18 ns  1.17, 1.12 ns
+``clk_fabric`` capacitance  10.6 fF        10.4 fF        10.3 fF
+``clk_fabric`` high, low    0.69, 0.94 ns  0.35, 0.44 ns  0.22, 0.28 ns
 =========================== ============== ============== ==============
 
 Insertion delay
@@ -202,14 +200,14 @@ Insertion delay
 
 The ``clk_core`` tree is built by script, as the specification describes in
 section Clocking, so every register and SRAM clock pin sits behind the same
-number of cells. Its 7,017 sinks are driven through 1,016 tree buffers. The
-latest are the demodulator's state registers behind a copy of the lane clock
-gate, and the earliest is the register ``u_metric_ram2.captured_data[23]``.
+number of cells. Its 7,141 sinks are driven through 992 tree buffers. The
+latest are the registers of register-file entry 11 behind its own gate, and
+the earliest is the correlator's register ``correlation_imaginary[40]``.
 
 The figures below count from a sharp edge at the block's ``clk_core`` pin, as
 the timing models do. Early and late are the arrivals with the long-life early
 and late derates, and the spread is the latest late arrival less the earliest.
-They come from run 17's final database and parasitics (commit 195f3ac), timed
+They come from run 20's final database and parasitics (commit 1e72886), timed
 by ``make handoff-check``, which writes them into the table of clock arrivals
 in ``build/reports/handoff_check.rst``. Each release run writes that table
 again, so take the figures from there when this page and the table differ.
@@ -218,12 +216,12 @@ again, so take the figures from there when this page and the table differ.
 ``clk_core`` (ns)           ss,     ss,       tt,     tt,       ff,     ff,
                             derated no derate derated no derate derated no derate
 =========================== ======= ========= ======= ========= ======= =========
-Earliest early arrival      2.171   2.285     1.181   1.243     0.776   0.817
-Earliest late arrival       2.534   2.285     1.377   1.243     0.904   0.817
-Mean of early and late      2.519   2.448     1.383   1.344     0.913   0.888
-Mean late arrival           2.713   2.448     1.489   1.344     0.983   0.888
-Latest late arrival         2.915   2.631     1.593   1.437     1.050   0.949
-Spread of the late arrivals 0.381   0.345     0.216   0.195     0.146   0.132
+Earliest early arrival      2.241   2.359     1.206   1.270     0.792   0.834
+Earliest late arrival       2.616   2.359     1.407   1.270     0.924   0.834
+Mean of early and late      2.614   2.539     1.432   1.392     0.944   0.918
+Mean late arrival           2.815   2.539     1.542   1.392     1.016   0.918
+Latest late arrival         2.964   2.674     1.641   1.481     1.077   0.972
+Spread of the late arrivals 0.348   0.315     0.234   0.211     0.152   0.137
 =========================== ======= ========= ======= ========= ======= =========
 
 These are the figures to use at chip level. The models' clock tree paths are
@@ -232,34 +230,36 @@ delivers to the pin. On run 12's layout, at ss without derate, the latest sink
 read 2.715 ns for a sharp edge, 2.793 ns for 0.17 ns and 2.890 ns for 0.40 ns,
 the clock transition limit, in the model's table and in the block's own timing
 alike; that comparison was made once, outside ``make``, and not repeated on
-run 17.
+run 17 or run 20.
 
-The ``clk_core`` pin loads 0.074 pF in the slow model (0.036 pF in release
-1.0), since the root buffer is copied at the pin, each copy driving about ten
-upper buffers. Size your last clock buffer for it.
+The ``clk_core`` pin loads 0.075 pF in the slow model (0.074 pF in release
+1.1, 0.036 pF in release 1.0), since the root buffer is copied at the pin,
+each copy driving about ten upper buffers. Size your last clock buffer for it.
 
 The specification's limits of 3.5 ns insertion and 0.6 ns skew are checked by
 ``make clock-tree-check`` and by the final stage's ``summary.txt``. Like
 sign-off, they time ``clk_core`` behind the ``sky130_fd_sc_hd__buf_4`` that the
 constraints put on every input, clocks included. That driver adds its own delay
 and gives the root copies a slower edge than a sharp one, which together add
-0.416 ns at ss with the derates. Behind it the latest sink reads 3.331
-ns and the mean late arrival 3.129 ns for run 17, with the same
-0.381 ns spread. Run 17 meets the limit with 0.17 ns to spare. The
+0.418 ns at ss with the derates. Behind it the latest sink reads 3.382
+ns and the mean late arrival 3.233 ns for run 20, with the same
+0.348 ns spread. Run 20 meets the limit with 0.118 ns to spare. The
 hand-off check's table gives both sets, one below the other. Do not add those
 figures to the delay of your own last clock buffer, or the driver is counted
 twice.
 
-Sign-off reports a ``clk_core`` latency of 2.793 ns for run 17. That is the
-mean of the early and late arrivals with the derates, behind the port driver,
-on sign-off's own extraction. Run record 18 traces the 0.538 ns to the clock
-tree check's 3.331 ns: 0.420 ns is the statistic and 0.118 ns the extraction,
-whose clock nets carry about a fifth less ground capacitance. The figures in the table rest on the flow's
-extraction, the more pessimistic of the two.
+Sign-off reports a ``clk_core`` latency of 2.880 ns for run 20 (2.793 ns for
+run 17). That is the mean of the early and late arrivals with the derates,
+behind the port driver, on sign-off's own extraction. For run 17, run record
+18 traces the 0.538 ns to the clock tree check's 3.331 ns: 0.420 ns is the
+statistic and 0.118 ns the extraction, whose clock nets carry about a fifth
+less ground capacitance. Run 20's difference, 0.502 ns to 3.382 ns, was not
+traced again. The figures in the table rest on the flow's extraction, the more
+pessimistic of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the constraints take as the mean of the early and late arrivals with the
-derates. From a sharp edge at the pin that is 2.519 ns at ss. Balance the
+derates. From a sharp edge at the pin that is 2.614 ns at ss. Balance the
 chip's tree so that the channelizer's registers on ``smp_*`` and the frame
 assembler's registers on ``dec_*`` see the ``clk_core`` edge that long after the
 block's ``clk_core`` pin does, plus what your edge at the pin adds. Time the
@@ -268,15 +268,15 @@ the long-life derates.
 
 A chip-level tree builder that reads the models sees their clock tree paths,
 without derate. If it balances to one insertion figure for the pin, give it
-the mean of early and late for the edge that you deliver (2.519 ns at ss
+the mean of early and late for the edge that you deliver (2.614 ns at ss
 for a sharp edge), not the models' maximum clock tree path and not the figures
 behind the port driver.
 
 ``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
 buffer at the pin straight into the leaves. From a sharp edge at the pin, its
-86 registers see 0.627 to 0.653 ns late at ss with the derates (spread 0.026
-ns), and the mean of early and late is 0.594 ns (``make handoff-check``,
-run 17). Balance the AHB master's clock to about 0.59 ns after the block's
+86 registers see 0.632 to 0.648 ns late at ss with the derates (spread 0.016
+ns), and the mean of early and late is 0.596 ns (``make handoff-check``,
+run 20). Balance the AHB master's clock to about 0.60 ns after the block's
 ``clk_fabric`` pin, plus what your edge adds.
 
 Resets
@@ -341,26 +341,26 @@ netlist, the SPEF and ``demod_slice_shift.sdc``.
 ``make handoff-check`` times the same arcs in the block, on the same final
 database and parasitics, with no clock uncertainty, no transition at the pins
 and the constraints' 10 fF output load. Each cell gives the model, then the
-block, in ns, for the views of run 17. Clock to output and setup are the worse
+block, in ns, for the views of run 20. Clock to output and setup are the worse
 edge.
 
 ======================== =================== ========= ============= ============= =============
 Arc                      Kind                Block     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================== =================== ========= ============= ============= =============
-clk_core to dec_valid    clock to output     no derate 4.100 / 4.099 2.205 / 2.205 1.448 / 1.447
-clk_core to smp_ready    clock to output     no derate 4.997 / 4.995 2.694 / 2.693 1.746 / 1.745
-clk_fabric to hrdata[0]  clock to output     no derate 1.691 / 1.691 0.896 / 0.895 0.586 / 0.586
-smp_valid to clk_core    setup               derated   2.054 / 2.054 0.989 / 0.989 0.586 / 0.586
-dec_ready to clk_core    setup               derated   2.191 / 2.191 1.038 / 1.038 0.488 / 0.488
-hwdata[0] to clk_fabric  setup               derated   0.944 / 0.944 0.392 / 0.392 0.213 / 0.213
-clk_core                 clock tree path min no derate 2.285 / 2.285 1.243 / 1.243 0.817 / 0.817
-clk_core                 clock tree path max no derate 2.631 / 2.631 1.437 / 1.437 0.949 / 0.949
-clk_fabric               clock tree path min no derate 0.565 / 0.565 0.324 / 0.324 0.224 / 0.224
-clk_fabric               clock tree path max no derate 0.589 / 0.589 0.340 / 0.340 0.235 / 0.235
+clk_core to dec_valid    clock to output     no derate 4.111 / 4.108 2.204 / 2.203 1.449 / 1.447
+clk_core to smp_ready    clock to output     no derate 5.647 / 5.641 3.034 / 3.033 1.950 / 1.949
+clk_fabric to hrdata[0]  clock to output     no derate 1.682 / 1.682 0.892 / 0.892 0.583 / 0.583
+smp_valid to clk_core    setup               derated   2.251 / 2.252 0.969 / 0.969 0.526 / 0.526
+dec_ready to clk_core    setup               derated   2.220 / 2.220 0.981 / 0.981 0.468 / 0.468
+hwdata[0] to clk_fabric  setup               derated   0.932 / 0.932 0.383 / 0.383 0.209 / 0.209
+clk_core                 clock tree path min no derate 2.359 / 2.359 1.270 / 1.270 0.834 / 0.834
+clk_core                 clock tree path max no derate 2.674 / 2.674 1.481 / 1.481 0.972 / 0.972
+clk_fabric               clock tree path min no derate 0.570 / 0.570 0.327 / 0.327 0.226 / 0.226
+clk_fabric               clock tree path max no derate 0.585 / 0.585 0.337 / 0.337 0.232 / 0.232
 ======================== =================== ========= ============= ============= =============
 
-With the derates, the block reads 4.545 ns for clk_core to ``dec_valid``,
-5.535 ns for clk_core to ``smp_ready`` and 1.877 ns for clk_fabric to
+With the derates, the block reads 4.554 ns for clk_core to ``dec_valid``,
+6.249 ns for clk_core to ``smp_ready`` and 1.867 ns for clk_fabric to
 ``hrdata[0]`` at the slow corner, about 11% above the models, which is the late
 cell derate.
 
@@ -450,23 +450,23 @@ chip's met5 at both edges, at the same height and width.
 Static drop
 ~~~~~~~~~~~
 
-The sign-off of run 17 measured the block's own static drop with every met5
-strap taken as an ideal supply along its length, at 121.6 mW on the workload at
+The sign-off of run 20 measured the block's own static drop with every met5
+strap taken as an ideal supply along its length, at 116.1 mW on the workload at
 the typical corner. The SRAMs' share rests on their typical Liberty views, so
 the figures are estimates.
 
 =============================================== ============ ============ =============================
 Share of the 3% drop budget                     ``vccd1``    ``vssd1``    Source
 =============================================== ============ ============ =============================
-Block, straps ideal                             0.056%       0.068%       Run 17 sign-off (``ir``)
-Block's met5 straps, fed from both ends         0.45%        0.45%        Estimate below
+Block, straps ideal                             0.061%       0.077%       Run 20 sign-off (``ir``)
+Block's met5 straps, fed from both ends         0.43%        0.43%        Estimate below
 Chip grid up to the block's edge                2.5%         2.5%         The rest, rounded down
 =============================================== ============ ============ =============================
 
-The estimate takes run 17's 121.6 mW as 68 mA on each rail, spread evenly over
-25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
-strap has 24 ohm end to end. Fed from both ends, a strap then drops 8.1 mV at
-its middle. Fed from one end only, it would drop 32 mV (1.8%), so feed both
+The estimate takes run 20's 116.1 mW as 64.5 mA on each rail, spread evenly
+over 25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
+strap has 24 ohm end to end. Fed from both ends, a strap then drops 7.7 mV at
+its middle. Fed from one end only, it would drop 31 mV (1.7%), so feed both
 ends. The chip level should confirm the split with the block's grid in its own
 drop analysis.
 
@@ -475,34 +475,34 @@ Decap
 
 The route stage fills every gap of three sites or more in the rows with decap
 cells before detailed routing, so that the router works around them, and the
-gaps of one or two sites with fill cells. Run 16 holds 232,728 decap cells with
-1,167,536 um2 of gate (the line ``decap:`` in
+gaps of one or two sites with fill cells. Run 20 holds 235,921 decap cells with
+1,186,644 um2 of gate (the line ``decap:`` in
 ``build/demod_slice/route/log.txt``). The split by master is counted in
 ``build/demod_slice/final/demod_slice.def``:
 
 ================================ ========= ================ ================
 Master                           Cells     Gate area (um2)  Capacitance (nF)
 ================================ ========= ================ ================
-``sky130_fd_sc_hd__decap_12``    140,334   942,623          7.84
-``sky130_fd_sc_hd__decap_8``     38,328    157,298          1.31
-``sky130_fd_sc_hd__decap_6``     7,889     22,066           0.18
-``sky130_fd_sc_hd__decap_4``     10,494    15,647           0.13
-``sky130_fd_sc_hd__decap_3``     35,683    29,902           0.25
-Total                            232,728   1,167,536        9.71
+``sky130_fd_sc_hd__decap_12``    142,933   960,081          7.99
+``sky130_fd_sc_hd__decap_8``     38,705    158,845          1.32
+``sky130_fd_sc_hd__decap_6``     7,884     22,052           0.18
+``sky130_fd_sc_hd__decap_4``     10,389    15,490           0.13
+``sky130_fd_sc_hd__decap_3``     36,010    30,176           0.25
+Total                            235,921   1,186,644        9.87
 ================================ ========= ================ ================
 
 The gate area of each master is the sum of W x L of its two devices in the
 kit's netlist (``decap_gate_area`` in ``flow/settings.tcl``). The capacitance
 takes the oxide of the kit's thin-oxide 1.8 V devices, 4.148 nm (``toxe`` in
 the typical model of ``sky130_fd_pr__nfet_01v8``), so that Cox is 3.9 x
-8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.7 nF is 1.78 nF per
+8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.9 nF is 1.81 nF per
 mm2 of the core, which is 2,699.74 by 2,018.24 um (5.449 mm2) in the DEF.
 
 This is the upper bound that the gate oxide gives. The cells' real capacitance
 is lower, because depletion of the gate and the channel adds to the oxide and
 the pfet's oxide is slightly thicker (4.23 nm in the model of
 ``sky130_fd_pr__pfet_01v8_hvt``). Every decap cell sits between ``vccd1`` and
-``vssd1``, so the 9.7 nF is shared by the two rails, not given to each.
+``vssd1``, so the 9.9 nF is shared by the two rails, not given to each.
 
 Halos and keep-outs
 -------------------
@@ -525,8 +525,8 @@ Full scan uses eight chains, stitched after global placement, and every scan
 flop captures on the rising edge. The flops are grouped by the clock gate that
 they sit behind and ordered by location within each group, as the
 specification describes in section Test, so that neighbours on a chain share a
-clock branch. In run 16 the ``clk_core`` flops form 21 groups, and 20 links of
-the chains pass from one group to another, against 951 in an order by location
+clock branch. In run 20 the ``clk_core`` flops form 21 groups, and 20 links of
+the chains pass from one group to another, against 936 in an order by location
 alone (``build/demod_slice/global_place/log.txt``).
 
 Shift with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. Each
@@ -537,14 +537,16 @@ flop in ``build/demod_slice/global_place/scan_chains.txt``.
 ====== ============== ===== ============================== ================================
 Chain  Clock          Flops Input                          Output
 ====== ============== ===== ============================== ================================
-0 to 6 ``clk_core``   1,001 ``scan_in[0]`` to              ``scan_out[0]`` to
-                      each  ``scan_in[6]``                 ``scan_out[6]``
+0 to 6 ``clk_core``   1,018 ``scan_in[0]`` to              ``scan_out[0]`` to
+                      or    ``scan_in[6]``                 ``scan_out[6]``
+                      1,019
 7      ``clk_fabric`` 86    ``scan_in[7]``                 ``scan_out[7]``
 ====== ============== ===== ============================== ================================
 
-These lengths are those of run 17. ``make scan-shift-check`` shifted a random
-pattern through every chain of run 17's final netlist at 40 ns, and each chain
-returned it after its length.
+These lengths are those of run 20: chains 0 and 3 hold 1,018 flops and the
+others 1,019. ``make scan-shift-check`` shifted a random pattern through every
+chain of run 20's final netlist at 40 ns, and each chain returned it after its
+length.
 
 Rebuilding the layout and the views
 -----------------------------------

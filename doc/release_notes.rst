@@ -4,10 +4,10 @@ Albizia-DEMOD release notes
 Release 1.2
 -----------
 
-Release 1.2 hands the same RTL and the same layout as release 1.1 to chip
-integration, and misses both of its own targets. Its figures come from release
-run 18, a ``make signoff`` on a clean checkout of commit c95c277 (run record
-20), which rebuilt run 17's layout byte for byte.
+Release 1.2 hands chip integration a new layout on the same outline, with one
+RTL change in the correlator, and misses both of its own targets by less than
+release 1.1 did. Its figures come from release run 20, a ``make signoff`` on a
+clean checkout of commit 1e72886 (run record 22).
 
 Targets of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -15,39 +15,54 @@ Targets of release 1.2
 ====================================== ============= ===================================
 Target                                 Limit         Release 1.2
 ====================================== ============= ===================================
-Cells after the final stage, taps,     62,000        **missed**: 69,929 (run 18); the
-fill and decap aside                                 fewest in a layout that met setup
-                                                     on global routes, 69,913 (run 17's)
-Power on the workload at tt            116 mW        **missed**: 121.61 mW (run 18)
-Targets of release 1.1, setup at ss    kept, +0.5 ns met: every one, setup +0.634 ns
+Cells after the final stage, taps,     62,000        **missed**: 65,816 (run 20), against
+fill and decap aside                                 69,929 in release 1.1 (run 17)
+Power on the workload at tt            116 mW        **missed**: 116.11 mW (run 20), against
+                                                     121.61 mW in release 1.1
+Targets of release 1.1, setup at ss    kept, +0.5 ns met: every one, setup +0.666 ns
 ====================================== ============= ===================================
 
-Run record 19 gives eighteen layouts in ten attempts, each from the tables of
-run record 17: the placement buffers left out, placement regions after the
-Floorplan section in several forms, register-file gates as ordinary gated
-branches, and repair that gives slack back for power. The lowest cell count
-and power estimate on global routes, 66,211 cells and 104.08 mW against
-69,913 and 111.36 mW for run 17 (attempt J1), came with setup missed by 0.204
-ns there. The two routed attempts broke the clock wire rule on 3 nets and 1
-net, and the closer of them read +0.323 ns of setup on the flow's extraction,
-where run 17 read +0.523 ns. What limits both targets is setup at ss: the
-repair on global routes that holds the +0.5 ns target is where the cells and
-power go, slack bought back brought the power back with it, and the Floorplan
-section's south band and side regions lengthen the paths into the correlator
-and the clock trunks.
+Run records 19 and 21 give the attempts, each founded on the tables of run
+record 17: placement buffers left out, placement regions after the Floorplan
+section in several forms, register-file gates as ordinary gated branches,
+repair that gives slack back for power, copies of the correlator's select
+register in each lane, and the entry registers that release 1.2 keeps. What
+limits both targets is setup at ss. Repair on global routes, which holds the
++0.5 ns target, puts 13,232 cells on another master and adds 3,211 setup
+buffers, from a miss of 1.6 ns on global routes that the extraction reads
+about 0.5 ns better; giving slack back finds none left beyond the repair's
+margin. The clock network, with the head and second buffers that release
+1.1's clock wire rule needs, draws 17.2 mW, and larger leaves or a slower leaf
+aim cost more in repair than they saved. The Floorplan section's regions still
+cost setup.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-Every target of the requirements and of release 1.1, as run 18 measured them
+Every target of the requirements and of release 1.1, as run 20 measured them
 (README): the sign-off command and every project check passed, and
 ``signoff/pending`` is empty. The placement does not follow the Floorplan
 section's data flow: the regions are in the flow (``flow/regions.tcl``) but
-set to none.
+set to none. Run 19 (commit 3b0d762) gave the same layout and SIGNOFF PASS,
+but the project's clock diode check failed on it, which commit 1e72886 mends.
 
 Changes since release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+- RTL: each correlator lane loads its waveform entry a cycle ahead into a
+  register of its own, in place of the control's one-hot select register,
+  whose 8 bits each reached about 120 of the correlator's loads in the
+  multiply's cycle (run record 19's trace). 128 registers more, 48,909
+  synthesized cells against 50,093; the function is unchanged, since waveform
+  writes are refused while the block is busy.
+- Repair gives the slack beyond its margin back for area and power from the
+  placement stage on.
+- The register file's small clock gates are ordinary gated branches, no longer
+  copied into the leaves: 459 clock nets above the leaves against 600.
+- The route stage routes again, alone, a clock net that the router left with
+  tapered wire farther than 5 um from its pins, with that place kept off its
+  layer; and a net still over the antenna ratio after its diodes, with met4
+  kept off its diodes.
 - ``make placement-buffer-trace`` and ``make power-groups`` sort the placement
   buffers by cause and the sign-off's power by group of cells (run record 17).
 - ``make power-estimate`` estimates a stage's power on the workload, to judge
@@ -56,23 +71,32 @@ Changes since release 1.1
   0.420 ns of the 0.538 ns in run 17 is what each figure counts, and 0.118 ns
   the extraction (run record 18). The specification's Clocking section says
   what the insertion, the skew and the 0.3 ns spread budget count; the tree's
-  own spread is 0.346 ns, over that budget.
+  own spread is 0.315 ns in run 20 (0.346 ns in run 17), over that budget.
 - The route stage's clock diode step runs in ``make clock-diode-check`` on a
-  case built to need it, among the project checks, and puts a diode only
-  beside the pins over the ratio.
+  case built to need it, among the project checks.
 - The cell census and the setup repair trace read the router's cell names
   from ``tools/``.
+- ``clk_core`` insertion is 3.382 ns and skew 0.348 ns (run 20), against 3.331
+  and 0.381 ns (run 17). Power fell by 5.50 mW, of which the clock network
+  1.21 mW (run record 22).
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The clock diode step cures its one pin at a tenth of the kit's ratio, but
-  under ratios of a twelfth to a twentieth it left about half of the pins over
-  the ratio, since the router may join the diode through met4.
+- The route stage's step for tapered clock wire does not cure every such net:
+  on layout N5 of run record 21 it left one, also after three rounds. The clock
+  wire rule check stays the judge.
+- The clock diode step cures its one pin at a tenth of the kit's ratio on run
+  20's global route, and at a twelfth; at a fifteenth it left 3 of 8 pins over
+  the ratio and at a twentieth 6 of 24, since the router may still join a
+  diode through met4 or leave a long met3 piece between diode and gate.
 - ``make clock-extraction-compare`` traces a sink named in the Makefile, run
-  17's latest, which another layout may change.
-- ``make power-estimate`` reads 111.36 mW where the sign-off reads 121.61 mW
-  on the same layout, and its activity is carried over by name.
+  17's latest, which another layout may change; run 20's difference between
+  the sign-off's latency and the clock tree check's insertion, 0.502 ns, was
+  not traced again.
+- ``make power-estimate`` reads 102.36 mW where the sign-off reads 116.11 mW
+  on the same layout, and its activity is carried over by name, so it serves
+  only layouts of the same RTL.
 
 Release 1.1
 -----------

@@ -34,15 +34,17 @@ Trellis step                16 / ``LANES`` cycles
 Demodulator window          48 steps
 Decoder window              64 steps
 Latency budget              44,000 core cycles for N = 1,024 and four iterations
-Size                        about 50,000 cells from synthesis (50,093), and about
-                            70,000 placed without taps, fill and decap
+Size                        about 49,000 cells from synthesis (48,909), and about
+                            66,000 placed without taps, fill and decap
 =========================== ======================================================
 
 The first plan put the block at about 38,000 cells. Synthesis of the full RTL
-at four lanes gives 50,093 cells (runs 12, 16 and 17), of which 7,093 are
-registers, and that figure replaces the estimate; two lanes (35,178 cells) miss
-the latency budget. The layout of run 17 holds 69,929 cells without taps, fill
-and decap.
+at four lanes gave 50,093 cells (runs 12, 16 and 17), of which 7,093 were
+registers, and that figure replaced the estimate; two lanes (35,178 cells) miss
+the latency budget. Release 1.2's RTL, whose correlator lanes hold their
+waveform entries in registers of their own, gives 48,909 cells, of which 7,217
+are registers (run 20). The layout of run 20 holds 65,816 cells without taps,
+fill and decap (run 17: 69,929).
 
 Number formats
 --------------
@@ -545,7 +547,7 @@ The flow can hold each unit to a region of its own through global placement
 density of its own. The released layout sets none: the macros, ports and
 channels follow this section, but the standard cells stand in one block
 between the metric banks, since every layout with the regions lost setup at
-the slow corner or the clock wire rule (run record 19).
+the slow corner or the clock wire rule (run records 19 and 21).
 
 Clocking
 --------
@@ -561,17 +563,19 @@ budget counts the spread of the arrivals at the same pins at ss without the OCV
 and aging derates, so it leaves 0.3 ns of the 0.6 ns limit to the derates.
 
 ================================================ ========= ================
-Spread of ``clk_core``, release run 17           Measured  Budget or limit
+Spread of ``clk_core``, release run 20           Measured  Budget or limit
 ================================================ ========= ================
-Tree's own spread, no derate                     0.346 ns  0.3 ns budget
-Skew of the clock tree check, late derates       0.381 ns  0.6 ns limit
-Sign-off's skew, mean of early and late,         0.390 ns
+Tree's own spread, no derate                     0.315 ns  0.3 ns budget
+Skew of the clock tree check, late derates       0.348 ns  0.6 ns limit
+Sign-off's skew, mean of early and late,         0.333 ns
 registers alone, on its own extraction
 ================================================ ========= ================
 
-The figures are from run record 18, on the flow's extraction unless named. The
-tree's own spread of run 17 exceeds its budget by 0.046 ns, and the skew meets
-its limit. Clock gates with a test enable
+The figures are from release run 20 (run record 22), on the flow's extraction
+unless named: the spread from the hand-off check's table of clock arrivals,
+the skew from ``make clock-tree-check`` and the sign-off's ``clock_skew_ns``.
+The tree's own spread exceeds its budget by 0.015 ns (run 17: 0.346 ns, by
+0.046 ns), and the skew meets its limit. Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
 
@@ -590,45 +594,51 @@ buffer of its own:
    * - Root
      - ``clkbuf_16`` at the pin, driving the trunk north through the channel between the south metric banks
      - copies
-     - 0.97
+     - 0.92
    * - Upper
      - ``clkbuf_16``, drawn 80% of the way from the middle of its heads towards the middle of all heads
      - 8 or less
-     - 0.69
+     - 0.63
    * - Head
      - ``clkbuf_4`` against the left of a clock gate; ``clkbuf_8`` for other branches; or a delay cell chosen to balance the branch
      - 1
-     - 0.37
+     - 0.66
    * - Gate
      - ``sdlclkp_4`` or one of its copies; in the other branches a second ``clkbuf_8`` against the right of the head
      - 1
-     - 0.42
+     - 0.40
    * - Branch buffer
      - ``clkbuf_16``, against the right of the gate in a gated branch
      - 11 leaves
-     - 0.44
+     - 0.37
    * - Leaf
      - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers
      - 24 or fewer
-     - 0.43
+     - 0.41
    * - Total
      -
      -
-     - 3.33
+     - 3.38
 
 A gated branch has all six levels. An ungated branch and an SRAM branch have
 a second ``clkbuf_8`` behind the head where a gated branch has its gate, so
 that every branch is as deep, and an SRAM branch has a ``clkbuf_4`` at the SRAM
 pin as its leaf. The register-file gates (64 registers or fewer each) are
-copied into the leaves instead, one copy for every 10 registers, and a branch
-buffer drives up to 12 such copies through their own heads.
+ordinary gated branches, each with its head, gate, branch buffer and leaves.
+The tree can copy such small gates into the leaves instead, one copy for every
+10 registers under a branch buffer of up to 12 copies, as release 1.1 did;
+release 1.2 does not, since those copies, their heads and branches drew
+2.07 mW in run 17 (run record 17).
 
 The tree is aimed at 3.2 ns on the placement estimate, which leaves 0.3 ns of
 the 3.5 ns limit to routing. The last column gives each level's routed delay
-along the latest path of release run 17 (``make clock-levels``), at ss, 1.60 V,
+along the latest path of release run 20 (``make clock-levels``), at ss, 1.60 V,
 100 C with the 6% aging derate on top of 5% OCV: from the output of the level
 above, or from the clock edge at the port's driving cell for the root, to the
-output of the level, with the wire between. The root is copied at the port, so
+output of the level, with the wire between. That path ends at a register of
+register-file entry 11, an ordinary gated branch whose head is a delay cell
+that balances it, whose branch buffer is a copy with 3 leaves and whose leaf is
+a ``clkbuf_4`` (run 17: 0.97, 0.69, 0.37, 0.42, 0.44 and 0.43 ns, 3.33 ns). The root is copied at the port, so
 that each copy drives about ten upper buffers.
 
 Every net into a clock gate is a few micrometres long: a gate's clock pin is the
@@ -667,7 +677,9 @@ which would otherwise move them onto met1 and met2 wherever met3 or met4 lacks
 three tracks, and then keeps half of met3 and met4 back along their routes for
 the final global route. The detailed router routes those nets first and alone,
 with met3 as the lowest layer, holds them while it routes the rest, and gives
-a clock pin whose wires exceed the antenna ratio a diode beside it.
+a clock pin whose wires exceed the antenna ratio a diode beside it. A net
+that the router leaves with tapered wire, narrower than the rule, farther than
+5 um from its pins is routed again alone, with that place kept off its layer.
 
 Power
 -----

@@ -241,3 +241,13 @@ Table
      - n/a
      - 64,558 to 67,586 (global route)
      - n/a
+   * - `release 1.2 runs 19 and 20 <22_release_1_2_layout.rst>`_
+     - 3b0d762, 1e72886
+     - whole sign-off, clean checkouts; SIGNOFF PASS both, run 19 failed the clock diode check
+     - +0.666, +0.666
+     - 0.000
+     - +0.110, +0.110 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 48,909 synthesized, 65,816 placed
+     - 658,463

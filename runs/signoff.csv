@@ -1,17 +1,17 @@
 name,figure,value
 demod_slice,bench_burst_cycles,39722
 demod_slice,bench_cycles,117354
-demod_slice,cell_area_um2,700767
+demod_slice,cell_area_um2,658463
 demod_slice,core_area_um2,5.44872e+06
 demod_slice,die_area_um2,5.5488e+06
 demod_slice,die_aspect,1.33333
-demod_slice,excepted_endpoints,3132
+demod_slice,excepted_endpoints,2440
 demod_slice,exceptions,10
-demod_slice,hold_slack_ns,0.11622
+demod_slice,hold_slack_ns,0.110472
 demod_slice,max_delays_ns,52.5
 demod_slice,period_ns,12.5
-demod_slice,power_mw,121.607
-demod_slice,setup_slack_ns,0.6341
-demod_slice,synth_cells,50093
-demod_slice,timed_endpoints,32223
-demod_slice,wire_length_um,3.74609e+06
+demod_slice,power_mw,116.112
+demod_slice,setup_slack_ns,0.665541
+demod_slice,synth_cells,48909
+demod_slice,timed_endpoints,32375
+demod_slice,wire_length_um,3.69997e+06

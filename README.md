@@ -14,60 +14,69 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-Release 1.2 (see `doc/release_notes.rst`). The release run is run 18: `make
+Release 1.2 (see `doc/release_notes.rst`). The release run is run 20: `make
 signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit
-c95c277, with the DRC deck (`runs/20_release_1_2.rst`). It rebuilt release
-1.1's layout (run 17) byte for byte, and the sign-off command gave `SIGNOFF
-PASS demod_slice: 29 passed` with every project check passing, so the block is
-**signed off** at the requirements' targets below, and `signoff/pending` is
-empty.
+1e72886, with the DRC deck (`runs/22_release_1_2_layout.rst`). The sign-off
+command gave `SIGNOFF PASS demod_slice: 29 passed` and every project check
+passed, so the block is **signed off** at the requirements' targets below, and
+`signoff/pending` is empty. Run 19, on commit 3b0d762, gave the same layout and
+SIGNOFF PASS, but the project's clock diode check failed on it; commit 1e72886
+mends the route stage's diode step.
 
-**Both targets of release 1.2 are missed.** The block holds 69,929 cells after
-the final stage against at most 62,000, and draws 121.61 mW on the workload
-against at most 116 mW. Eighteen layouts in ten attempts were tried for them
-(run record 19), founded on the traces of run record 17; none that met setup
-on global routes came closer than run 17's, and the lowest power estimate
-(104.08 mW against run 17's 111.36 mW, attempt J1) missed setup by 0.2 ns
-there. The placement does not yet follow the data flow of
-the specification's Floorplan section: the regions are in the flow but set to
-none, since every layout with them lost setup or the clock wire rule.
+**Both targets of release 1.2 are missed**, by less than before. The block
+holds 65,816 cells after the final stage against at most 62,000 (69,929 in
+release 1.1), and draws 116.11 mW on the workload against at most 116 mW
+(121.61 mW in release 1.1). No other routed layout that kept the clock wire
+rule had fewer cells or a lower power estimate; the fewest cells of any
+layout, 64,567 (attempt K1, run record 21), came with setup at +0.473 ns at
+sign-off's slack check, under release 1.2's +0.5 ns, and a broken clock wire
+rule. Release 1.2 changes the RTL at the cause that run record 19 traced (each correlator lane now loads its waveform entry a cycle
+ahead, in place of a select register that fanned out over the correlator),
+lets repair give slack beyond its margin back from placement on, and makes the
+register file's small clock gates ordinary gated branches (run record 21).
+What limits both targets is setup at ss: repair on global routes, which holds
+the +0.5 ns target, sizes cells up and adds buffers, and the clock network that
+release 1.1's clock wire rule needs draws 17.2 mW. The placement does not
+follow the data flow of the specification's Floorplan section: the regions are
+in the flow but set to none, since every layout with them lost setup or the
+clock wire rule (run records 19 and 21).
 
 Figures at ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also
-at ff, all from run 18 unless the row names another run. Release 1.0 (run 12,
+at ff, all from run 20 unless the row names another run. Release 1.0 (run 12,
 commit d8c6911) and release 1.1 (run 17, commit 195f3ac) are in the run table.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | c95c277, run 18, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 | +0.634 ns | c95c277, run 18 |
-| Hold, both modes, every corner | slack at least 0 | +0.116 ns (ff) | c95c277, run 18 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | c95c277, run 18 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | c95c277, run 18 |
-| clk_core insertion delay | at most 3.5 ns | 3.331 ns | c95c277, run 18, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.381 ns | c95c277, run 18, `make clock-tree-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 600 of 600 nets | c95c277, run 18, `make clock-rule-check` |
-| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | c95c277, run 18 |
-| Utilization | 45% | 45.86% routed, fill and decap aside | c95c277, run 18 |
-| Signal and power layers | met1 to met4, met4 and met5 | met | c95c277, run 18 (routing) |
-| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.068% (vssd1) | c95c277, run 18 |
-| DRC | no marker | no marker | c95c277, run 18 |
-| LVS | clean | clean | c95c277, run 18 |
-| Cells | about 38,000 planned, now 50,000 (specification) | 50,093 synthesized, 69,929 placed without taps, fill and decap | c95c277, run 18 |
-| Release 1.2: cells after the final stage, taps, fill and decap aside | at most 62,000 | **missed**: 69,929 | c95c277, run 18 |
-| Release 1.2: power on the workload at tt | at most 116 mW | **missed**: 121.61 mW | c95c277, run 18 |
-| Release 1.2: setup at ss | at least +0.5 ns | +0.634 ns | c95c277, run 18 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | c95c277, run 18 |
-| Coverage of lines and branches | 90% | 99.4% and 99.1% | c95c277, run 18 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 1e72886, run 20, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 | +0.666 ns | 1e72886, run 20 |
+| Hold, both modes, every corner | slack at least 0 | +0.110 ns (ff) | 1e72886, run 20 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 1e72886, run 20 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 1e72886, run 20 |
+| clk_core insertion delay | at most 3.5 ns | 3.382 ns | 1e72886, run 20, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.348 ns | 1e72886, run 20, `make clock-tree-check` |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 459 of 459 nets | 1e72886, run 20, `make clock-rule-check` |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 1e72886, run 20 |
+| Utilization | 45% | 45.08% routed, fill and decap aside | 1e72886, run 20 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | 1e72886, run 20 (routing) |
+| Static IR drop per rail | at most 3% | 0.061% (vccd1), 0.077% (vssd1) | 1e72886, run 20 |
+| DRC | no marker | no marker | 1e72886, run 20 |
+| LVS | clean | clean | 1e72886, run 20 |
+| Cells | about 38,000 planned, now 49,000 (specification) | 48,909 synthesized, 65,816 placed without taps, fill and decap | 1e72886, run 20 |
+| Release 1.2: cells after the final stage, taps, fill and decap aside | at most 62,000 | **missed**: 65,816 | 1e72886, run 20 |
+| Release 1.2: power on the workload at tt | at most 116 mW | **missed**: 116.11 mW | 1e72886, run 20 |
+| Release 1.2: setup at ss | at least +0.5 ns | +0.666 ns | 1e72886, run 20 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 1e72886, run 20 |
+| Coverage of lines and branches | 90% | 99.4% and 99.1% | 1e72886, run 20 |
 
-Power on the workload is 121.6 mW at tt, and the route stage's decap adds about
-9.7 nF between the rails (232,728 cells, integration notes). The clock wire
-rule, open in release 1.0, now holds on every net above the leaves: each clock
-gate has a head buffer of its own against it, the global router routes the
-clock without its wide rule and keeps met3 and met4 back along it, and the
-detailed router routes the clock alone on met3 and met4 before the signals
-(run records 13 and 14). The timing summary, the per-net clock rule report and
-the cause table of run 18 are in `runs/`, and the cell census of run 17 beside
-run 12's in run record 16.
+Power on the workload is 116.1 mW at tt, and the route stage's decap adds about
+9.9 nF between the rails (235,921 cells, integration notes). The clock wire
+rule holds on every net above the leaves: each clock gate has a head buffer of
+its own against it, the global router routes the clock without its wide rule
+and keeps met3 and met4 back along it, and the detailed router routes the clock
+alone on met3 and met4 before the signals, routing again any net that it left
+with tapered wire away from its pins (run records 13, 14 and 21). The timing
+summary, the per-net clock rule report and the cause table of run 20 are in
+`runs/`, and the cell census of run 17 beside run 12's in run record 16.
 
 Equivalence is proved on two netlists. `make equiv` proves the netlist of
 global placement equal to the RTL, with `scan_en` held low and the scan outputs
@@ -78,7 +87,7 @@ and fill cells dropped and the antenna diodes set aside; the equality with the
 RTL rests on the two steps together. The sign-off command's own comparison of
 the final netlist with the RTL is not a full proof: in run 12, 966 of 21,763
 compare points, `u_decoder.u_backward.correction[*]` among them, rested on
-20,000 random cycles, and in run 17 967 of 21,763.
+20,000 random cycles, in run 17 967 of 21,763, and in run 20 960 of 22,135.
 
 ## Using the repository
 
