@@ -6,8 +6,8 @@ paths that bound attempts I and J on global routes start at
 ``u_demodulator.u_control.compute_select``, a register of 8 bits whose
 buffers reach about 120 of the correlator's loads each, and run from the
 register file's waveform table through that select into the multiply, all in
-the multiply's cycle. The release 1.2 task allows copies of such a register as
-an RTL change with the trace as its reason. This record gives the attempts
+the multiply's cycle. Release 1.2 allows copies of such a register as an RTL
+change with the trace as its reason. This record gives the attempts
 that change the RTL there (K and L), the layouts built on L (L1 to L3, M1, N1,
 N2, N5), and the flow step that N4 adds for the clock wire rule. N4 is the
 layout that release run 20 signs off (run record 22).
@@ -63,10 +63,11 @@ Attempts
   over the reserved capacity: the regions still cost setup and cells.
 - N1. **L2 with power recovery after the repair on global routes** (the
   repair on global routes sized 21,293 cells up by its own count, from
-  -1.616 ns on those routes, which the extraction reads about 0.5 ns better). ``repair_timing -recover_power 100``
-  with the flow's setup margin behind the global route stage's repair. The
-  step resized no cell: with spending on, the repair had already given the
-  slack beyond its margin back.
+  -1.616 ns on those routes, which the extraction reads about 0.5 ns
+  better). ``repair_timing -recover_power 100`` with the flow's setup margin
+  behind the global route stage's repair. The step resized no cell: with
+  spending on, the repair had already given the slack beyond its margin
+  back.
 - N2. **L2 with leaves of 32 registers** (the clock network is 17.17 mW of L2's
   116.11 mW and half of it is the leaf buffers, 179 of them ``clkbuf_16``
   under the gate copies). The tree copied more cells to hold the leaves'
@@ -78,7 +79,8 @@ Attempts
   route stage now finds such pieces after the clock-alone route, keeps each
   place, grown by 2 um, off its layer and routes the net again alone (commit
   3b0d762). The step found that net, and no other, and left none; the clock
-  wire rule holds on all 459 nets, and the rest of the layout is L2's.
+  wire rule holds on all 459 nets. Placement and global route are L2's; the
+  final stage differs from L2's in 2 cells and 0.009 ns of setup.
 - N5. **N4 with the leaves aimed at 0.20 ns** (N4's worst clock-pin slew at tt is
   120 ps against the sign-off's 150 ps). The leaves took fewer large
   buffers (clock estimate 20.33 mW against 20.56 mW), but setup repair added
@@ -182,9 +184,9 @@ setup at +0.666 ns. Against run 17 it holds 4,113 fewer cells and draws
 - Setup repair on global routes still puts 13,232 cells on another master
   and adds 3,211 setup buffers in N4 (census), from -1.616 ns on those routes
   before the repair, where the extraction then reads about 0.5 ns better than
-  the global routes. Without that repair no layout holds the
-  +0.5 ns setup target, and the spending that gives slack back (N1) finds
-  none left beyond the repair's 0.1 ns margin.
+  the global routes. That repair is what holds the +0.5 ns setup target
+  (run record 19), and the spending that gives slack back (N1) finds none
+  left beyond the repair's 0.1 ns margin.
 - The clock network is 17.17 mW of N4's 116.11 mW, 2.44 mW over release
   1.0's: the head and second buffers of every branch that release 1.1's clock
   wire rule needs, and the leaf buffers that hold the clock-pin edge. Larger
