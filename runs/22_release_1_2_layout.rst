@@ -20,9 +20,11 @@ Commit 3b0d762. The layout took about 3 minutes and the sign-off command about
 The project check ``make clock-diode-check`` failed: under antenna ratios ten
 times stricter for gates without diffusion, the clock route left one pin over
 the ratio (``clk_core_branch8_head/A``), the route stage's diode step put a
-diode beside it, and the router joined that diode to the net through met4, so
-that the met3 wire at the gate stayed over the ratio (side area 86.76 against
-40). Every other project check passed. Run 19 is not the release run.
+diode beside it, and the met3 wire at the gate stayed over the ratio (side
+area 86.76 against 40): the diode did not join that met3 piece, but the net
+above it, and keeping met4 off the diode (below) cured it, so the join was
+through met4. Every other project check passed. Run 19 is not the release
+run.
 
 Commit 1e72886 changes the step: a net still over the ratio after its diodes
 is routed again alone, up to two rounds, with met4 kept 2 um off its diodes and
