@@ -253,9 +253,11 @@ run 17). That is the mean of the early and late arrivals with the derates,
 behind the port driver, on sign-off's own extraction. For run 17, run record
 18 traces the 0.538 ns to the clock tree check's 3.331 ns: 0.420 ns is the
 statistic and 0.118 ns the extraction, whose clock nets carry about a fifth
-less ground capacitance. Run 20's difference, 0.502 ns to 3.382 ns, was not
-traced again. The figures in the table rest on the flow's extraction, the more
-pessimistic of the two.
+less ground capacitance. For run 20, ``make clock-extraction-compare`` in the
+release checkout splits the 0.502 ns to 3.382 ns the same way: 0.375 ns is the
+statistic (3.383 ns latest late against 3.008 ns mean of early and late on the
+flow's extraction) and 0.128 ns the extraction. The figures in the table rest
+on the flow's extraction, the more pessimistic of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the constraints take as the mean of the early and late arrivals with the

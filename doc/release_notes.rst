@@ -90,10 +90,11 @@ Known weaknesses
   20's global route, and at a twelfth; at a fifteenth it left 3 of 8 pins over
   the ratio and at a twentieth 6 of 24, since the router may still join a
   diode through met4 or leave a long met3 piece between diode and gate.
-- ``make clock-extraction-compare`` traces a sink named in the Makefile, run
-  17's latest, which another layout may change; run 20's difference between
-  the sign-off's latency and the clock tree check's insertion, 0.502 ns, was
-  not traced again.
+- ``make clock-extraction-compare`` traces the path to a sink named in the
+  Makefile, run 17's latest, which is no longer the latest in run 20 and
+  which another layout may remove. On run 20 it split the 0.502 ns between
+  the sign-off's latency and the clock tree check's insertion into 0.375 ns of
+  statistic and 0.128 ns of extraction (integration notes).
 - ``make power-estimate`` reads 102.36 mW where the sign-off reads 116.11 mW
   on the same layout, and its activity is carried over by name, so it serves
   only layouts of the same RTL.
