@@ -52,9 +52,10 @@ Changes since release 1.1
 - RTL: each correlator lane loads its waveform entry a cycle ahead into a
   register of its own, in place of the control's one-hot select register,
   whose 8 bits each reached about 120 of the correlator's loads in the
-  multiply's cycle (run record 19's trace). 128 registers more, 48,909
-  synthesized cells against 50,093; the function is unchanged, since waveform
-  writes are refused while the block is busy.
+  multiply's cycle (run record 19's trace). 128 entry registers, 7,217
+  registers in all against 7,093, and 48,909 synthesized cells against
+  50,093; the function is unchanged, since waveform writes are refused while
+  the block is busy.
 - Repair gives the slack beyond its margin back for area and power from the
   placement stage on.
 - The register file's small clock gates are ordinary gated branches, no longer
