@@ -222,3 +222,24 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 
 # Pictures, pixels across
 set picture_width 900
+
+# ECO: new cells take free sites this far, in um, from where their pins
+# pull them, where each pin has a point whose contact pad on met1 and via
+# pad on met2 (half sizes in dbu) keep this clearance, in um, from wires that stay
+set eco_place_reach 30.0
+set eco_metal_clearance 0.14
+set eco_pad_met1 {145 115}
+set eco_pad_met2 {130 160}
+# ECO: setup slack that repair aims for on the changed paths, in ns, where
+# the new nets are only estimated from the placement, on top of the
+# functional clock's setup uncertainty
+set eco_setup_aim 0.7
+set eco_clock_uncertainty 0.4
+# ECO: rounds of repair on the routed ECO layout, until the changed paths
+# meet these slacks in ns on the flow's extraction, which reads setup about
+# 0.1 ns under the sign-off's on the base; attempts to place a cell whose
+# pin the router can't reach
+set eco_rounds 3
+set eco_setup_goal 0.7
+set eco_hold_goal 0.12
+set eco_attempts 6
