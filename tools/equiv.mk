@@ -6,7 +6,8 @@ EQUIV_STAGES = $(FLOW_DIR)/synth/stages
 EQUIVALENCE_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] for c in json.load(open("design.json"))["clocks"]))')
 
 # Words: output folder, database, for a bad input a register whose driving gate is changed, an
-# earlier database to prove through, and "expect" for a bad input that differs unchanged. scan_en is
+# earlier database to prove through, and for a bad input that differs unchanged, a pattern of the
+# registers that the failed proof must name. scan_en is
 # held low, so the scan flops act as plain flops, and the scan outputs, which the RTL ties low, are
 # taken off both designs. A routed netlist is proved
 # in two jobs, the RTL against the placed netlist with the synthesis stages as hints, then the placed
@@ -17,4 +18,4 @@ equivalence = mkdir -p $(1) && printf '%s\n' $(EQUIV_RTL_FILES) > $(1)/files.txt
 	--out $(1) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--liberty $(lib)) \
 	$(foreach clock,$(EQUIVALENCE_CLOCKS),--clock $(clock)) --hold scan_en=0 --scan-out scan_out \
 	--budget $(EQUIVALENCE_BUDGET) --threads $(THREADS) $(if $(3),--change-gate $(3) --expect-difference) \
-	$(if $(5),--expect-difference)
+	$(if $(5),--expect-unproved '$(5)')
