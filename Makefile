@@ -670,11 +670,12 @@ eco-equiv-final: EQUIV_STAGES = $(BASE_DIR)/synth/stages
 eco-equiv-final: $(ECO_DIR)/logic/placed.odb
 	$(call equivalence,$(ECO_LOGIC_DIR)/equiv/final,$(ECO_DIR)/final/$(TOP).odb,,$<)
 
-# Show the chain's first step failing on the base's unpatched placed netlist
+# Show the chain's first step failing on the base's unpatched placed netlist,
+# with the DROPS registers among the suspects
 eco-equiv-bad-input: EQUIV_RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv-bad-input: EQUIV_STAGES = $(BASE_DIR)/synth/stages
 eco-equiv-bad-input: $(BASE_DIR)/global_place/global_place.odb
-	$(call equivalence,$(ECO_LOGIC_DIR)/equiv/unpatched,$<,,,expect)
+	$(call equivalence,$(ECO_LOGIC_DIR)/equiv/unpatched,$<,,,u_register_file[.]drops)
 
 # The ECO's changes against the base, a line a cell or net, and the spacing of
 # its new wires from the clock wires above the leaves
@@ -964,7 +965,8 @@ SIGNOFF_SPEF := $(BUILD)/signoff/$(TOP)/parasitics/ss_100C_1v60.spef
 FLOW_SPEF := $(FLOW_DIR)/final/slow.spef
 FLOW_NETLIST := $(FLOW_DIR)/final/$(TOP).v
 EXTRACTION_DIR := $(CHECKS_DIR)/clock_extraction
-EXTRACTION_PIN := u_demodulator.u_state_registers.halves[1].states[11].sum_register[0]$$_DFFE_PP_/CLK
+# The latest clk_core sink of the layout that both extractions read, as its final stage's clock report names it
+EXTRACTION_PIN = $(shell sed -n 's/^clk_core: .*, latest \([^,]*\), .*/\1/p' $(FLOW_DIR)/final/clock_branches.txt 2>/dev/null | tr -d '\\')
 EXTRACTION_REPORT := $(REPORTS_DIR)/clock_extraction.rst
 EXTRACTION_RESULTS := $(foreach spef,flow signoff,$(foreach drivers,constraints none,$(EXTRACTION_DIR)/$(spef)_$(drivers).tsv))
 extraction_spef = $(if $(filter flow,$(1)),$(FLOW_SPEF),$(SIGNOFF_SPEF))
@@ -975,6 +977,8 @@ compare_extractions = scripts/clock_extraction_compare --flow $(EXTRACTION_DIR)/
 .PHONY: clock-extraction-compare clock-extraction-compare-bad-input
 $(EXTRACTION_DIR)/%.tsv: $(FLOW_NETLIST) $(FLOW_SPEF) $(SIGNOFF_SPEF) scripts/clock_extraction.tcl
 	@mkdir -p $(@D)
+	@if [ -z '$(EXTRACTION_PIN)' ]; then echo "clock extraction: FAIL, $(FLOW_DIR)/final/clock_branches.txt names no latest clk_core sink"; exit 1; fi
+	@echo 'clock extraction: latest clk_core sink $(EXTRACTION_PIN)'
 	NETLIST=$(FLOW_NETLIST) SPEF=$(call extraction_spef,$(firstword $(subst _, ,$*))) SETUP_DIR=$(SETUP_DIR) \
 		LABEL=$(firstword $(subst _, ,$*)) PORT_DRIVERS=$(lastword $(subst _, ,$*)) PATH_PIN='$(EXTRACTION_PIN)' \
 		RESULT=$@.part $(TIMER) -no_splash -exit scripts/clock_extraction.tcl > $(@D)/$*.log 2>&1 \

@@ -37,12 +37,43 @@ set eco_hold [::tcl::mathfunc::min {*}[lmap pin $data_pins {get_property $pin sl
 report_checks -path_delay max -to $data_pins -group_path_count 3 -digits 3 -fields {slew cap fanout} \
     > [file join $folder eco_setup_paths.txt]
 report_checks -path_delay min -to $data_pins -group_path_count 3 -digits 3 > [file join $folder eco_hold_paths.txt]
+
+# Count the slew, load and fanout violators on the new cells and their nets
+set eco_cells [dict create]
+set channel [open $::env(ECO_CELLS)]
+foreach name [split [string trim [read $channel]] "\n"] {
+    dict set eco_cells $name 1
+}
+close $channel
+sta::with_output_to_variable limits {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set eco_limits {}
+foreach line [split $limits "\n"] {
+    if {![regexp {^\s*(\S+)/(\S+)\s.*\(VIOLATED\)$} $line -> instance pin]} {
+        continue
+    }
+    set inst [$block findInst $instance]
+    set near [dict exists $eco_cells $instance]
+    if {!$near && $inst ne "NULL" && [$inst findITerm $pin] ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+        foreach iterm [[[$inst findITerm $pin] getNet] getITerms] {
+            if {[dict exists $eco_cells [[$iterm getInst] getName]]} {
+                set near 1
+            }
+        }
+    }
+    if {$near} {
+        lappend eco_limits "$instance/$pin"
+    }
+}
 set channel [open [file join $folder summary.txt] a]
+puts $channel "eco_limit_violations [llength [lsort -unique $eco_limits]]"
 puts $channel [format "eco_setup_slack_ns %.3f" $eco_setup]
 puts $channel [format "eco_hold_slack_ns %.3f" $eco_hold]
 puts $channel "router_violations $violations"
 puts $channel "antenna_violations $antennas"
 close $channel
-puts [format "eco_setup_slack_ns %.3f eco_hold_slack_ns %.3f" $eco_setup $eco_hold]
+puts [format "eco_setup_slack_ns %.3f eco_hold_slack_ns %.3f eco_limit_violations %d %s" $eco_setup $eco_hold \
+    [llength [lsort -unique $eco_limits]] [lsort -unique $eco_limits]]
 puts "router_violations $violations"
 puts "antenna_violations $antennas"

@@ -189,7 +189,7 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
-repair_design
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 
 # Aim setup repair further at the changed registers alone, by a larger
 # uncertainty at their clock pins for this session, since the held paths
@@ -226,11 +226,8 @@ foreach name $standing {
 time_changes
 
 # Fill the gaps that new, moved and swept cells leave, and join the supplies
-filler_placement -prefix ECO_FILL_ [concat $decap_cells $fill_cells]
+filler_placement -prefix ECO${round}_FILL_ [concat $decap_cells $fill_cells]
 foreach inst [$block getInsts] {
-    if {[dict exists $cells_before [$inst getName]]} {
-        continue
-    }
     foreach iterm [$inst getITerms] {
         set type [[$iterm getMTerm] getSigType]
         if {$type eq "POWER" && [$iterm getNet] eq "NULL"} {

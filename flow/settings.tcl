@@ -235,11 +235,15 @@ set eco_pad_met2 {130 160}
 # functional clock's setup uncertainty
 set eco_setup_aim 0.7
 set eco_clock_uncertainty 0.4
+
+# ECO: share of the slew and load limits, in percent, that repair keeps in
+# hand on the new logic, since routing the changed nets lengthens them
+set eco_slew_margin 15
 # ECO: rounds of repair on the routed ECO layout, until the changed paths
-# meet these slacks in ns on the flow's extraction, which reads setup about
-# 0.1 ns under the sign-off's on the base; attempts to place a cell whose
-# pin the router can't reach
-set eco_rounds 3
-set eco_setup_goal 0.7
+# meet these slacks in ns on the flow's extraction, which read them +0.608 ns
+# where the sign-off found no path under the base's +0.666 (run record 23);
+# attempts to place a cell whose pin the router can't reach
+set eco_rounds 4
+set eco_setup_goal 0.6
 set eco_hold_goal 0.12
 set eco_attempts 6

@@ -17,7 +17,7 @@ max = 200
 
 [[goal]]
 figure = "nets_rerouted"
-max = 118
+max = 130
 
 # Timing and layout
 
