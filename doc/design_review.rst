@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had no part in it and
 were given only the requirements and the plan. Each finding below came with a
 failing case worked through the plan. The table gives the fix that the
 specification now carries and the test or run that covers it. A second reading
-of the plan against the requirements added the cases S1 and S2.
+of the plan against the requirements added the cases S1 and S2. The cases E1
+to E4 are the failing cases of release 1.3's functional ECO.
 
 .. list-table::
    :header-rows: 1
@@ -104,6 +105,51 @@ of the plan against the requirements added the cases S1 and S2.
        specification's Floorplan section was tried with regions at global
        route on ten layouts of release 1.1's RTL (run record 19) and on one of
        release 1.2's (M1, run record 21), and none is in the released layout.
+   * - E1
+     - Release 1.3's ``DROPS`` saturates. A counter that stops only once it
+       reads 0xFFFF takes 0xFFFE and two drops in one cycle to 0x0000.
+     - serious
+     - The new count is the 17-bit sum of ``DROPS`` and ``drops_counted``, and
+       any carry out sets all 16 bits.
+     - Bench run ``saturation``, which reads ``DROPS`` after two drops from
+       0xFFFE; ``make eco-bench-bad-input`` shows it failing on release 1.2's
+       RTL and on one that saturates only from 0xFFFF.
+   * - E2
+     - The equivalence chain of the base runs through its placed netlist, which
+       the ECO does not reach, so a chain through it proves the patched layout
+       against an RTL that it no longer implements, or leaves the step
+       undecided.
+     - serious
+     - The ECO's cone copy and sweep runs, logic alone, on the base's placed
+       database too, and the chain runs through that patched intermediate.
+     - ``make eco-equiv`` and ``make eco-equiv-final`` (each step decided
+       equal), and ``make eco-equiv-bad-input``, whose proof of the patched RTL
+       against the unpatched placed netlist fails with the ``DROPS``
+       registers as suspects (run record 23).
+   * - E3
+     - A router that holds the clock nets as special wires keeps only the
+       kit's spacing from them, so a new wire can run at 0.3 um beside a clock
+       wire above the leaves, where the clock wire rule asks 0.6 um. The rule
+       check reads each clock net's rule and widths, not its neighbours.
+     - serious
+     - The ECO's route holds each clock net's met3 and met4 wires wider by its
+       rule's extra spacing on each side.
+     - ``make eco-clock-spacing``: the smallest spacing from a new wire to a
+       clock wire above the leaves, in the record of each ECO run;
+       ``make eco-clock-spacing-bad-input`` shows it failing on a wire at the
+       kit's spacing.
+   * - E4
+     - A session that holds other nets as special wires estimates no wire on
+       them, clock nets included, so hold on the new paths from
+       ``drops_counted`` to ``DROPS`` (0.110 ns of margin at ff in the base's
+       worst case) is judged without the clock's wire delay.
+     - serious
+     - The ECO places and repairs in a session of the whole database, with the
+       base's sign-off parasitics read for each corner and only the changed
+       nets estimated, and later rounds on their own full extraction; the
+       scratch routing session times nothing.
+     - The finish stage of each ECO round on a fresh extraction, and the
+       ECO's sign-off, hold at every corner (run records 23 and 24).
    * - S1
      - After a three-cycle core reset, the bridge could still see ``core_ready``
        high, raise a write, then see it low and answer ERROR, while the released

@@ -90,7 +90,7 @@ Address     Name      Access Reset        Fields
 0x004       ITER      RW     0x00000004   bits 3:0 iteration count, 1 to 8
 0x008       STATUS    RO     0x00000000   bit 0 BUSY, bit 1 LOADING, bit 2 HELD
 0x00C       BURSTS    RO     0x00000000   bits 15:0 legal bursts accepted, wrapping
-0x010       DROPS     RO     0x00000000   bits 15:0 drop count, wrapping
+0x010       DROPS     RO     0x00000000   bits 15:0 drop count, saturating
 0x014       FSTATUS   RW1C   0x00000001   bit 0 CORE_RESET: the core was reset (fabric domain)
 0x100-0x13C WAVE0-15  RW     nominal      waveform table entry 4a + b, {wQ1, wI1, wQ0, wI0}
 =========== ========= ====== ============ ================================================
@@ -111,8 +111,13 @@ Address     Name      Access Reset        Fields
   to its end. While the buffer discards the rest of an overlong burst, a beat
   with ``smp_first`` still starts a new burst. Writes to ``CTRL`` are accepted
   while busy.
-- ``BURSTS`` counts a burst when its last beat is accepted. ``DROPS`` counts as the
-  specification's burst framing section says.
+- ``BURSTS`` counts a burst when its last beat is accepted, and wraps from
+  0xFFFF to 0. ``DROPS`` counts as the specification's burst framing section
+  says, up to two drops in one cycle. From release 1.3 it saturates: a cycle
+  whose drops would take it past 0xFFFF leaves it at 0xFFFF, so 0xFFFE and two
+  drops also give 0xFFFF, and it stays there until a core reset. Releases 1.0 to
+  1.2 wrap ``DROPS`` like ``BURSTS``, so software that must tell the releases
+  apart reads 0xFFFF as "at least 65,535 drops" only from release 1.3.
 - The iteration count of a burst is taken from ``ITER`` when its last beat is
   accepted, and the header word reports it.
 - ``FSTATUS`` is answered by the bridge itself, with no crossing, so it can be read

@@ -489,6 +489,13 @@ other case is dropped and counted in the drop counter:
   starts a new burst;
 - a beat outside a burst without ``smp_first``: discarded, one count.
 
+One beat can bring two counts in one cycle: a beat with both flags inside a
+burst drops the burst so far and is itself a one-beat burst. The drop counter
+is the 16-bit register ``DROPS``. From release 1.3 it saturates: a cycle whose
+counts would take it past 0xFFFF leaves it at 0xFFFF until a core reset, so
+0xFFFE and two counts give 0xFFFF. Releases 1.0 to 1.2 wrap it, as the burst
+counter ``BURSTS`` still wraps.
+
 Sequencing and overlap
 ----------------------
 
@@ -575,7 +582,12 @@ The figures are from release run 20 (run record 22), on the flow's extraction
 unless named: the spread from the hand-off check's table of clock arrivals,
 the skew from ``make clock-tree-check`` and the sign-off's ``clock_skew_ns``.
 The tree's own spread exceeds its budget by 0.015 ns (run 17: 0.346 ns, by
-0.046 ns), and the skew meets its limit. Clock gates with a test enable
+0.046 ns), and the skew meets its limit. Small gated branches set both ends of
+it in run 20's final clock report (``clock_branches.txt``): a 13-sink copy of
+the correlator's gate arrives first, and the gates of two waveform entries of
+the register file (16 and 32 sinks) last, while the 1,086 ungated sinks lie
+between. Release 1.3 is an ECO on release 1.2's layout and keeps its tree, so
+the spread stays over its budget. Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
 
