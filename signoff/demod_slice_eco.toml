@@ -17,7 +17,7 @@ max = 200
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 128
 
 # Timing and layout
 
