@@ -680,6 +680,8 @@ eco-equiv-bad-input: $(BASE_DIR)/global_place/global_place.odb
 # The ECO's changes against the base, a line a cell or net, and the spacing of
 # its new wires from the clock wires above the leaves
 ECO_CHANGES := $(ECO_DIR)/changes.txt
+power_net_name := vccd1
+ground_net_name := vssd1
 .PHONY: eco-changes eco-clock-spacing eco-clock-spacing-bad-input eco-project-checks eco-bench-bad-input
 eco-changes:
 	scripts/eco_compare --base $(BASE_DIR)/final/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def --report $(ECO_CHANGES)
@@ -690,6 +692,21 @@ eco-clock-spacing: eco-changes
 	@sed -n 's/^net \(added\|repinned\) //p' $(ECO_CHANGES) > $(BUILD)/checks_eco/clock_spacing/nets.txt
 	$(call eco_clock_spacing,$(ECO_DIR)/final/$(TOP).def,$(BUILD)/checks_eco/clock_spacing/nets.txt) \
 		| tee $(BUILD)/checks_eco/clock_spacing/check.log
+
+# Survey every other net of a layout against the clock wires above the leaves,
+# with each place under the rule's spacing listed; it fails on release 1.2's
+# layout, whose signal wires come within that spacing at 567 places (run
+# record 23), and stays out of make signoff as a listed miss
+SURVEY_DEF ?= $(CHECK_DEF)
+.PHONY: clock-spacing-survey
+clock-spacing-survey:
+	@mkdir -p $(CHECKS_DIR)/clock_spacing $(REPORTS_DIR)
+	@awk '/^NETS / { inside = 1; next } /^END NETS/ { inside = 0 } \
+		inside && /^    - / { if (name != "" && !rule) print name; name = $$2; rule = 0 } \
+		inside && /NONDEFAULTRULE/ { rule = 1 } END { if (name != "" && !rule) print name }' $(SURVEY_DEF) \
+		| grep -v -x -e '$(power_net_name)' -e '$(ground_net_name)' > $(CHECKS_DIR)/clock_spacing/survey_nets.txt
+	SPACING_REPORT=$(REPORTS_DIR)/clock_spacing_survey.txt \
+		$(call eco_clock_spacing,$(SURVEY_DEF),$(CHECKS_DIR)/clock_spacing/survey_nets.txt)
 
 # Show the spacing check failing on the base's net _001931_, which runs at the
 # kit's spacing beside a clock wire above the leaves

@@ -575,3 +575,68 @@ A stage is rebuilt when the content of its inputs changes. Run 12's
 ``make layout`` took about 3.9 minutes on 8 threads (the sum of the stages'
 ``runtime.txt``), and its ``make handoff`` took 23 s. On that final database,
 ``make handoff-check`` took 18 s on 4 threads.
+
+Release 1.3's ECO and the next one
+----------------------------------
+
+Release 1.3 is a functional ECO on release 1.2's routed layout. Release 1.2's
+RTL and scripts stay as they are, so ``make layout`` rebuilds the base, and
+the ECO is built from the base's final database. The views of release 1.3 come
+from the ECO's layout, in ``build/demod_slice_eco/handoff``.
+
+================================== ================================================
+Command                            Result
+================================== ================================================
+``make eco-sources``               ``rtl/`` and ``tb/`` copied to
+                                   ``build/eco/src`` with the patches of ``eco/``
+``make eco-synth``                 The patched RTL synthesized, the netlist that the
+                                   ECO's sign-off compares with its layout
+``make eco-layout``                The ECO in rounds, in
+                                   ``build/demod_slice_eco/round*``, the last one
+                                   linked as ``build/demod_slice_eco/final``
+``make eco-gds``, ``eco-logic``    The ECO's GDS, and the same edit on the base's
+                                   placed netlist for the equivalence chain
+``make eco-project-checks``        Scan shift, clock tree, clock wire rule, timing
+                                   summary, four-state reset check of the patched
+                                   RTL and netlist, floorplan, views and their check,
+                                   on the ECO's layout
+``make eco-changes``               Every cell and net that the ECO changed against
+                                   the base, in ``build/demod_slice_eco/changes.txt``
+``make eco-clock-spacing``         The smallest spacing of a new wire from a clock
+                                   wire above the leaves
+``make eco-equiv-final``           The ECO's routed netlist proved equal to the
+                                   patched RTL through the patched placed netlist
+================================== ================================================
+
+To make the next ECO:
+
+1. Write the RTL change and the testbench change as patches for ``patch -p1``
+   in ``eco/``, since ``rtl/`` and ``tb/`` are locked, and list the files and
+   bench runs in ``eco/design.json``. Add a test that fails on the unpatched
+   RTL, as ``make eco-bench-bad-input`` shows for ``test=saturation``.
+2. Name the changed registers in ``ECO_REGISTERS`` in the Makefile. The edit
+   copies their fan-in cone, up to registers, macros and ports, from the
+   patched netlist into the base's final database, moves their data pins onto
+   it and sweeps what then drives nothing. Cells and nets of the cone take an
+   ``eco_`` prefix. A change that adds or removes registers needs more than
+   this cone copy.
+3. List the cells that the sweep removes under ``except`` of the ``[frozen]``
+   table in ``signoff/demod_slice_eco.toml``, each group with its reason, and
+   set the goal on ``nets_rerouted`` to the nets whose pins the change joins or
+   breaks, which ``make eco-changes`` counts (new, gone and with other pins).
+4. Run ``make signoff``. It signs off the base first, since the ECO's first
+   round times the changed paths on the base's sign-off parasitics, then
+   builds the ECO, signs it off under its own configuration and runs the
+   project checks on both layouts.
+
+The ECO places each new cell on the nearest sites over fill, decap or swept
+cells where every pin can be reached past the held wires, and retries a cell
+whose pin the router still can't reach. It repairs only the new logic, with
+every base cell and unchanged net held. The router runs in a scratch session
+from the DEF in which every other net is a special wire of its own shapes and
+each clock wire above the leaves is held wider by its rule's extra spacing,
+routes the changed nets alone, and their wiring is spliced into the placed
+DEF. A round ends the ECO when the changed paths meet +0.6 ns of setup and
+0.12 ns of hold on the flow's extraction with no slew, load or fanout
+violator; otherwise the next round repairs the routed layout on its own
+extraction (``eco_*`` settings in ``flow/settings.tcl``, run record 23).

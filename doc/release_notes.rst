@@ -1,6 +1,74 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 makes ``DROPS`` saturate at 0xFFFF, as a functional ECO on
+release 1.2's routed layout: no cell of release 1.2 moves, and only the nets
+whose pins the change joins or breaks are routed again. Its figures come from
+release run 21, a ``make signoff`` on a clean checkout of commit 675f6f9 that
+rebuilt release 1.2's layout (the base), signed it off, built the ECO from it
+and signed that off under its own configuration (run record 24).
+
+The change
+~~~~~~~~~~
+
+``DROPS`` counts up to two drops a cycle. It wrapped at 65,536 in releases 1.0
+to 1.2, so software that read it seldom could not tell a return link that
+dropped very many bursts from one that dropped few. From release 1.3 a cycle
+whose drops would take it past 0xFFFF leaves it at 0xFFFF, where it stays until
+a core reset; 0xFFFE and two drops give 0xFFFF as well. ``BURSTS`` still wraps.
+The interface description and the specification's Burst framing section say
+so. Since ``rtl/`` and ``tb/`` are locked, the change is the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in
+``build/eco/src``. The bench gains a twelfth run, ``test=saturation``.
+
+Targets of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+@@TARGETS@@
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+@@SIGNED@@
+
+Changes since release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL and bench: ``DROPS`` saturates (``eco/``); the bench's model of the
+  counters saturates ``DROPS`` too, and every other run and check is as it was.
+- The ECO flow (``flow/eco_*.tcl``, ``scripts/eco_layout``): the cone of the
+  changed registers copied from the patched netlist into the base's final
+  database and the dead gates swept; each new cell placed over fill where the
+  held wires leave its pins reachable; repair of the new logic alone on the
+  base's sign-off parasitics; the changed nets routed alone in a scratch
+  session from the DEF with every other wire held and the clock wires above
+  the leaves held wider by their rule's extra spacing; the routes spliced into
+  the placed DEF and timed on a fresh extraction; and further rounds on the
+  routed layout's own extraction until the changed paths meet their goals.
+- ``signoff/demod_slice_eco.toml`` signs the ECO off with the same limits
+  (``signoff/demod_slice_eco.limits.toml``), a ``[frozen]`` table against the
+  base's final DEF and the ECO's own goals; ``make signoff`` runs both
+  configurations and the project checks on both layouts, and CI runs the
+  ECO's function checks.
+- The ECO's equivalence chain runs through a patched intermediate, the same
+  edit on the base's placed netlist, and is shown failing on the unpatched
+  one; ``make eco-clock-spacing`` measures the smallest spacing of a new wire
+  from a clock wire above the leaves.
+- ``make clock-extraction-compare`` traces the latest ``clk_core`` sink of the
+  layout it reads, as its final stage's clock report names it, in place of run
+  17's sink named in the Makefile.
+- The specification lists the tree's own spread, 0.315 ns against its 0.3 ns
+  budget, as over, with the small gated branches that set it; the ECO keeps
+  the tree.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+@@WEAK@@
+
 Release 1.2
 -----------
 

@@ -108,11 +108,28 @@ Clock spacing
 ``make eco-clock-spacing`` measures, on met3 and met4, each new or changed
 net's wires against the wires of the 459 clock nets above the leaves. On the
 second round's layout of the first full try, the smallest spacing was 0.660
-um (rule 0.600 um). The same measure on every net of release 1.2's layout
-finds wires nearer: the base's net ``_001931_`` runs 0.311 um from
-``clk_core_upper_3_half4_clock`` on met3, and the router's final check of run
-20 warns that metal lies inside a non-default rule's spacing at 520 places
-(``DRT-9801``). The project's clock rule check reads each net's rule and
-widths, and the sign-off's routing check holds nets with a non-default rule
-to the LEF's spacing, so neither judges this. ``make
-eco-clock-spacing-bad-input`` uses ``_001931_`` as its bad input.
+um (rule 0.600 um). The same measure on every other net of release 1.2's layout
+(run 20's final DEF, rebuilt byte for byte, 69,010 nets) finds wires nearer. Other nets' metal lies
+within the rule's 0.6 um of a clock wire above the leaves at 567 places
+(1,398 pairs of shapes, 392 of them side by side and 1,006 corner to
+corner), 333 of them farther than 5 um from every pin of the clock net, where
+the route stage allows no tapered wire; the nearest are at 0.311 um, such as
+the base's net ``_001931_`` beside ``clk_core_upper_3_half4_clock`` on met3.
+The router's final check of run 20 warns of the same (``DRT-9801``, metal
+inside a non-default rule's spacing at 520 places). The project's clock rule
+check reads each net's rule and widths, and the sign-off's routing check holds
+nets with a non-default rule to the LEF's spacing, so neither judged it, and
+release 1.1's and 1.2's claim of double spacing on every net above the leaves
+holds for the rule that each net carries, not for its neighbours' metal. The
+ECO keeps the base's wires, so release 1.3 keeps these places; none of them is
+a new wire. ``make eco-clock-spacing-bad-input`` uses ``_001931_`` as its bad
+input. ``make clock-spacing-survey`` gives the count above and lists every
+place, with its distance from the clock net's nearest pin, in
+``build/reports/clock_spacing_survey.txt``; it fails on run 20's layout, and
+stays out of ``make signoff`` as a listed miss::
+
+    eco_clock_spacing: 69010 nets, 213600 of their shapes on met3 met4, 459 clock nets under the rule
+    eco_clock_spacing: 567 places under the rule's spacing (392 pairs of shapes side by side, 1006 corner
+        to corner), 333 of them farther than 5.0 um from every pin of the clock net
+    eco_clock_spacing: smallest spacing 0.311 um on met3, net _001931_ to clock net
+        clk_core_upper_3_half4_clock near (1336.83, 937.89) um; the rule asks 0.600 um

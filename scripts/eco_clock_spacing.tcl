@@ -98,6 +98,9 @@ if {!$clock_nets || ![llength $clock_boxes]} {
 
 # Measure each new wire against the clock wires on its layer within a grid cell
 set smallest {}
+set under [dict create]
+set side_pairs 0
+set corner_pairs 0
 set measured 0
 foreach name $names {
     set net [$block findNet $name]
@@ -129,12 +132,55 @@ foreach name $names {
             if {![llength $smallest] || $distance < [lindex $smallest 0]} {
                 set smallest [list $distance $name $clock_net $layer $left $bottom]
             }
+            if {$distance < [dict get $rule_spacing $layer]} {
+                if {$dx == 0 || $dy == 0} {
+                    incr side_pairs
+                } else {
+                    incr corner_pairs
+                }
+                set key [list $name $clock_net $layer [expr {($left + $right) / 2}] [expr {($bottom + $top) / 2}]]
+                if {![dict exists $under $key] || $distance < [dict get $under $key]} {
+                    dict set under $key $distance
+                }
+            }
         }
     }
 }
 
+# List each place under the rule's spacing with its distance from the clock
+# net's nearest pin, since the route stage tapers clock wire near pins
+set units [$block getDbUnitsPerMicron]
+set beyond 0
+set lines {}
+dict for {key distance} $under {
+    lassign $key name clock_net layer x y
+    set nearest {}
+    foreach iterm [[$block findNet $clock_net] getITerms] {
+        set box [$iterm getBBox]
+        set dx [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+        set dy [expr {max(0, [$box yMin] - $y, $y - [$box yMax])}]
+        set reach [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+        if {![llength $nearest] || $reach < $nearest} {
+            set nearest $reach
+        }
+    }
+    if {[llength $nearest] && $nearest > $clock_taper_reach * $units} {
+        incr beyond
+    }
+    lappend lines [format "%s %s %s %.3f %.3f %.3f %s" $name $clock_net $layer [expr {double($x) / $units}] \
+        [expr {double($y) / $units}] [expr {$distance / $units}] [expr {[llength $nearest] ? $nearest / $units : "none"}]]
+}
+if {[info exists ::env(SPACING_REPORT)]} {
+    set channel [open $::env(SPACING_REPORT) w]
+    puts $channel "# net clock_net layer x_um y_um spacing_um clock_pin_um"
+    puts $channel [join [lsort $lines] "\n"]
+    close $channel
+}
+
 # Judge the smallest spacing against the rule's
 say "[llength $names] nets, $measured of their shapes on $layers, $clock_nets clock nets under the rule"
+say "[dict size $under] places under the rule's spacing ($side_pairs pairs of shapes side by side, $corner_pairs corner\
+    to corner), $beyond of them farther than $clock_taper_reach um from every pin of the clock net"
 if {!$measured} {
     say "PASS, no new wire runs on $layers, so none comes near a clock wire there"
     exit 0

@@ -103,10 +103,11 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-tests and golden-case check, the sign-off function
-checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the flow through global
-placement with its checks, the equivalence check of the placed netlist against
-the RTL, and `signoff run --early` on the placed design, and closes with a line
-`N passed, N failed`.
+checks (`lock`, `design`, `bench`, `coverage`, `mutants`) of both configurations,
+release 1.2's and release 1.3's ECO with the patches of `eco/` applied, the flow
+through global placement with its checks, the equivalence check of the placed
+netlist against the RTL, and `signoff run --early` on the placed design, and
+closes with a line `N passed, N failed`.
 
 Other targets:
 
@@ -116,7 +117,7 @@ Other targets:
 | `make layout` | clock tree, repair, routing, fill, GDS and pictures |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
-| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check |
+| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check, for the base and then for release 1.3's ECO |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule, clock diode step, timing summary |
 | `make clock-diode-check` | the route stage's clock diode step on a case built to need it, the global route stage's clock routed alone under antenna ratios ten times stricter for gates without diffusion |
 | `make clock-rule-causes` | the clock nets that break the wire rule, each stray piece by cause; on a stage before detailed routing, the guides alone |
@@ -129,6 +130,8 @@ Other targets:
 | `make clock-extraction-compare` | the clock arrivals and clock nets on the flow's slow extraction against the sign-off's |
 | `make timing-excerpt`, `make clock-rule-excerpt`, `make clock-causes-excerpt` | copy the generated timing summary, clock rule report and cause table into `runs/` |
 | `make reset-x-check`, `make equiv`, `make equiv-final` | four-state reset check, and equivalence of the placed and of the final netlist |
+| `make eco-sources`, `eco-synth`, `eco-layout`, `eco-gds` | release 1.3's ECO: the patches of `eco/` applied to a copy of `rtl/` and `tb/`, the patched RTL synthesized, the ECO in rounds on the base's final layout, and its GDS |
+| `make eco-project-checks`, `eco-changes`, `eco-clock-spacing`, `eco-equiv-final` | the project checks on the ECO's layout, its changes against the base, the smallest spacing of a new wire from a clock wire above the leaves, and the ECO's equivalence chain through the patched placed netlist |
 | `scripts/run_bench.sh` | the testbench alone |
 
 A stage is rebuilt when the content of its inputs changes. Make `build` a link
@@ -155,7 +158,8 @@ to a folder outside the checkout if you want results to survive a fresh clone.
 | `constraints/` | constraints by mode and interface |
 | `flow/` | layout scripts by stage |
 | `scripts/` | long-life set-up, the project's own checks, CI |
-| `signoff/` | sign-off configuration, locked limits, pending items |
+| `signoff/` | sign-off configurations of the base and of the ECO, locked limits, pending items |
+| `eco/` | release 1.3's change as patches to the RTL and the testbench, and the ECO's design description |
 | `doc/` | documents and pictures |
 | `runs/` | run table and run records |
 | `tools/` | the tools' names, synthesis script, equivalence job and versions |
