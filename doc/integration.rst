@@ -9,16 +9,22 @@ described in the interface description, and the arithmetic in the
 specification. This page tells you what the chip level must provide and what
 the hand-off views contain.
 
-Unless a figure names another source, it comes from the layout of run 20, the
-release 1.2 run (``build/demod_slice``), whose sources are those of commit
-1e72886, and from its sign-off (run record 22). Figures of run 17 are release
-1.1's, and figures of run 12 release 1.0's.
+Unless a figure names another source, it comes from release 1.3's layout,
+the ECO's layout of run 21 (``build/demod_slice_eco``), whose sources are those
+of commit 675f6f9, and from its sign-off (run record 24). Run 21's base is
+release 1.2's layout of run 20 (``build/demod_slice``), rebuilt byte for byte;
+the ECO keeps every cell and wire of it but those that release 1.3's change
+touches. On the same clock wires, the flow's extraction of the ECO's database,
+which is read from DEF, gives clock arrivals up to 0.012 ns earlier than of the
+base's, while the sign-off's extraction reads both alike. Figures of run 17 are
+release 1.1's, and figures of run 12 release 1.0's.
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/demod_slice/handoff/``. Each timing model and each mode's constraints
+``build/demod_slice/handoff/``, and ``make eco-project-checks`` writes release
+1.3's from the ECO's final database into ``build/demod_slice_eco/handoff/``. Each timing model and each mode's constraints
 are written in a session of their own.
 
 .. list-table::
@@ -182,15 +188,15 @@ They are asynchronous to each other. In scan shift both run at 25 MHz (40 ns),
 and they can then come from one source. Give each clock a transition of at
 most 0.40 ns at its pin, which is the long-life clock limit.
 
-The timing models of run 20 (``build/demod_slice/handoff/*.lib``) state these
+The timing models of run 21 (``build/demod_slice_eco/handoff/*.lib``) state these
 pin figures. Pulse widths are given at a sharp clock edge.
 
 =========================== ============== ============== ==============
 Figure                      ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =========================== ============== ============== ==============
 ``clk_core`` capacitance    74.9 fF        74.0 fF        73.8 fF
-``clk_core`` minimum period 11.92 ns       6.27 ns        4.00 ns
-``clk_core`` high, low      1.60, 1.34 ns  1.29, 1.18 ns  1.17, 1.12 ns
+``clk_core`` minimum period 11.93 ns       6.27 ns        3.98 ns
+``clk_core`` high, low      1.60, 1.33 ns  1.29, 1.18 ns  1.17, 1.12 ns
 ``clk_fabric`` capacitance  10.6 fF        10.4 fF        10.3 fF
 ``clk_fabric`` high, low    0.69, 0.94 ns  0.35, 0.44 ns  0.22, 0.28 ns
 =========================== ============== ============== ==============
@@ -207,21 +213,21 @@ the earliest is the correlator's register ``correlation_imaginary[40]``.
 The figures below count from a sharp edge at the block's ``clk_core`` pin, as
 the timing models do. Early and late are the arrivals with the long-life early
 and late derates, and the spread is the latest late arrival less the earliest.
-They come from run 20's final database and parasitics (commit 1e72886), timed
-by ``make handoff-check``, which writes them into the table of clock arrivals
-in ``build/reports/handoff_check.rst``. Each release run writes that table
+They come from run 21's ECO layout and its parasitics (commit 675f6f9), timed
+by the hand-off check of ``make eco-project-checks``, which writes them into
+the table of clock arrivals in ``build/reports_eco/handoff_check.rst``. Each release run writes that table
 again, so take the figures from there when this page and the table differ.
 
 =========================== ======= ========= ======= ========= ======= =========
 ``clk_core`` (ns)           ss,     ss,       tt,     tt,       ff,     ff,
                             derated no derate derated no derate derated no derate
 =========================== ======= ========= ======= ========= ======= =========
-Earliest early arrival      2.241   2.359     1.206   1.270     0.792   0.834
-Earliest late arrival       2.616   2.359     1.407   1.270     0.924   0.834
-Mean of early and late      2.614   2.539     1.432   1.392     0.944   0.918
-Mean late arrival           2.815   2.539     1.542   1.392     1.016   0.918
-Latest late arrival         2.964   2.674     1.641   1.481     1.077   0.972
-Spread of the late arrivals 0.348   0.315     0.234   0.211     0.152   0.137
+Earliest early arrival      2.230   2.347     1.202   1.266     0.782   0.823
+Earliest late arrival       2.603   2.347     1.403   1.266     0.913   0.823
+Mean of early and late      2.600   2.525     1.428   1.388     0.932   0.906
+Mean late arrival           2.801   2.525     1.538   1.388     1.004   0.906
+Latest late arrival         2.950   2.659     1.637   1.477     1.065   0.961
+Spread of the late arrivals 0.347   0.312     0.234   0.211     0.152   0.137
 =========================== ======= ========= ======= ========= ======= =========
 
 These are the figures to use at chip level. The models' clock tree paths are
@@ -230,7 +236,7 @@ delivers to the pin. On run 12's layout, at ss without derate, the latest sink
 read 2.715 ns for a sharp edge, 2.793 ns for 0.17 ns and 2.890 ns for 0.40 ns,
 the clock transition limit, in the model's table and in the block's own timing
 alike; that comparison was made once, outside ``make``, and not repeated on
-run 17 or run 20.
+runs 17, 20 or 21.
 
 The ``clk_core`` pin loads 0.075 pF in the slow model (0.074 pF in release
 1.1, 0.036 pF in release 1.0), since the root buffer is copied at the pin,
@@ -241,27 +247,31 @@ The specification's limits of 3.5 ns insertion and 0.6 ns skew are checked by
 sign-off, they time ``clk_core`` behind the ``sky130_fd_sc_hd__buf_4`` that the
 constraints put on every input, clocks included. That driver adds its own delay
 and gives the root copies a slower edge than a sharp one, which together add
-0.418 ns at ss with the derates. Behind it the latest sink reads 3.382
-ns and the mean late arrival 3.233 ns for run 20, with the same
-0.348 ns spread. Run 20 meets the limit with 0.118 ns to spare. The
+0.420 ns at ss with the derates. Behind it the latest sink reads 3.370
+ns and the mean late arrival 3.221 ns for run 21's ECO layout, with the same
+0.347 ns spread (3.382 and 3.233 ns for the base on the base's extraction).
+Run 21 meets the limit with 0.130 ns to spare. The
 hand-off check's table gives both sets, one below the other. Do not add those
 figures to the delay of your own last clock buffer, or the driver is counted
 twice.
 
-Sign-off reports a ``clk_core`` latency of 2.880 ns for run 20 (2.793 ns for
-run 17). That is the mean of the early and late arrivals with the derates,
+Sign-off reports a ``clk_core`` latency of 2.880 ns for run 21's ECO layout,
+as for the base and for run 20 (2.793 ns for run 17). That is the mean of the early and late arrivals with the derates,
 behind the port driver, on sign-off's own extraction. For run 17, run record
 18 traces the 0.538 ns to the clock tree check's 3.331 ns: 0.420 ns is the
 statistic and 0.118 ns the extraction, whose clock nets carry about a fifth
 less ground capacitance. For run 20, ``make clock-extraction-compare`` in the
 release checkout splits the 0.502 ns to 3.382 ns the same way: 0.375 ns is the
 statistic (3.383 ns latest late against 3.008 ns mean of early and late on the
-flow's extraction) and 0.128 ns the extraction. The figures in the table rest
+flow's extraction) and 0.128 ns the extraction. On run 21's ECO layout it
+splits the 0.490 ns to 3.370 ns into 0.374 ns of statistic (3.370 against
+2.996 ns) and 0.115 ns of extraction, each time tracing the path to the latest
+sink that the layout's final clock report names. The figures in the table rest
 on the flow's extraction, the more pessimistic of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the constraints take as the mean of the early and late arrivals with the
-derates. From a sharp edge at the pin that is 2.614 ns at ss. Balance the
+derates. From a sharp edge at the pin that is 2.600 ns at ss. Balance the
 chip's tree so that the channelizer's registers on ``smp_*`` and the frame
 assembler's registers on ``dec_*`` see the ``clk_core`` edge that long after the
 block's ``clk_core`` pin does, plus what your edge at the pin adds. Time the
@@ -270,15 +280,15 @@ the long-life derates.
 
 A chip-level tree builder that reads the models sees their clock tree paths,
 without derate. If it balances to one insertion figure for the pin, give it
-the mean of early and late for the edge that you deliver (2.614 ns at ss
+the mean of early and late for the edge that you deliver (2.600 ns at ss
 for a sharp edge), not the models' maximum clock tree path and not the figures
 behind the port driver.
 
 ``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
 buffer at the pin straight into the leaves. From a sharp edge at the pin, its
-86 registers see 0.632 to 0.648 ns late at ss with the derates (spread 0.016
-ns), and the mean of early and late is 0.596 ns (``make handoff-check``,
-run 20). Balance the AHB master's clock to about 0.60 ns after the block's
+86 registers see 0.631 to 0.646 ns late at ss with the derates (spread 0.015
+ns), and the mean of early and late is 0.595 ns (the hand-off check, run
+21). Balance the AHB master's clock to about 0.60 ns after the block's
 ``clk_fabric`` pin, plus what your edge adds.
 
 Resets
@@ -343,26 +353,26 @@ netlist, the SPEF and ``demod_slice_shift.sdc``.
 ``make handoff-check`` times the same arcs in the block, on the same final
 database and parasitics, with no clock uncertainty, no transition at the pins
 and the constraints' 10 fF output load. Each cell gives the model, then the
-block, in ns, for the views of run 20. Clock to output and setup are the worse
+block, in ns, for the views of run 21. Clock to output and setup are the worse
 edge.
 
 ======================== =================== ========= ============= ============= =============
 Arc                      Kind                Block     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================== =================== ========= ============= ============= =============
-clk_core to dec_valid    clock to output     no derate 4.111 / 4.108 2.204 / 2.203 1.449 / 1.447
-clk_core to smp_ready    clock to output     no derate 5.647 / 5.641 3.034 / 3.033 1.950 / 1.949
-clk_fabric to hrdata[0]  clock to output     no derate 1.682 / 1.682 0.892 / 0.892 0.583 / 0.583
-smp_valid to clk_core    setup               derated   2.251 / 2.252 0.969 / 0.969 0.526 / 0.526
-dec_ready to clk_core    setup               derated   2.220 / 2.220 0.981 / 0.981 0.468 / 0.468
-hwdata[0] to clk_fabric  setup               derated   0.932 / 0.932 0.383 / 0.383 0.209 / 0.209
-clk_core                 clock tree path min no derate 2.359 / 2.359 1.270 / 1.270 0.834 / 0.834
-clk_core                 clock tree path max no derate 2.674 / 2.674 1.481 / 1.481 0.972 / 0.972
-clk_fabric               clock tree path min no derate 0.570 / 0.570 0.327 / 0.327 0.226 / 0.226
-clk_fabric               clock tree path max no derate 0.585 / 0.585 0.337 / 0.337 0.232 / 0.232
+clk_core to dec_valid    clock to output     no derate 4.087 / 4.084 2.196 / 2.195 1.429 / 1.428
+clk_core to smp_ready    clock to output     no derate 5.616 / 5.609 3.024 / 3.024 1.925 / 1.924
+clk_fabric to hrdata[0]  clock to output     no derate 1.680 / 1.681 0.892 / 0.891 0.582 / 0.581
+smp_valid to clk_core    setup               derated   2.250 / 2.249 0.968 / 0.968 0.524 / 0.524
+dec_ready to clk_core    setup               derated   2.246 / 2.246 0.988 / 0.988 0.484 / 0.484
+hwdata[0] to clk_fabric  setup               derated   0.936 / 0.936 0.384 / 0.384 0.210 / 0.210
+clk_core                 clock tree path min no derate 2.347 / 2.347 1.266 / 1.266 0.823 / 0.823
+clk_core                 clock tree path max no derate 2.659 / 2.659 1.477 / 1.477 0.960 / 0.961
+clk_fabric               clock tree path min no derate 0.568 / 0.568 0.327 / 0.327 0.224 / 0.224
+clk_fabric               clock tree path max no derate 0.582 / 0.582 0.336 / 0.336 0.230 / 0.230
 ======================== =================== ========= ============= ============= =============
 
-With the derates, the block reads 4.554 ns for clk_core to ``dec_valid``,
-6.249 ns for clk_core to ``smp_ready`` and 1.867 ns for clk_fabric to
+With the derates, the block reads 4.530 ns for clk_core to ``dec_valid``,
+6.218 ns for clk_core to ``smp_ready`` and 1.865 ns for clk_fabric to
 ``hrdata[0]`` at the slow corner, about 11% above the models, which is the late
 cell derate.
 
@@ -452,7 +462,7 @@ chip's met5 at both edges, at the same height and width.
 Static drop
 ~~~~~~~~~~~
 
-The sign-off of run 20 measured the block's own static drop with every met5
+The sign-off of run 21 measured the ECO layout's own static drop with every met5
 strap taken as an ideal supply along its length, at 116.1 mW on the workload at
 the typical corner. The SRAMs' share rests on their typical Liberty views, so
 the figures are estimates.
@@ -460,12 +470,12 @@ the figures are estimates.
 =============================================== ============ ============ =============================
 Share of the 3% drop budget                     ``vccd1``    ``vssd1``    Source
 =============================================== ============ ============ =============================
-Block, straps ideal                             0.061%       0.077%       Run 20 sign-off (``ir``)
+Block, straps ideal                             0.061%       0.077%       Run 21 sign-off (``ir``)
 Block's met5 straps, fed from both ends         0.43%        0.43%        Estimate below
 Chip grid up to the block's edge                2.5%         2.5%         The rest, rounded down
 =============================================== ============ ============ =============================
 
-The estimate takes run 20's 116.1 mW as 64.5 mA on each rail, spread evenly
+The estimate takes run 21's 116.1 mW as 64.5 mA on each rail, spread evenly
 over 25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
 strap has 24 ohm end to end. Fed from both ends, a strap then drops 7.7 mV at
 its middle. Fed from one end only, it would drop 31 mV (1.7%), so feed both
@@ -477,7 +487,7 @@ Decap
 
 The route stage fills every gap of three sites or more in the rows with decap
 cells before detailed routing, so that the router works around them, and the
-gaps of one or two sites with fill cells. Run 20 holds 235,921 decap cells with
+gaps of one or two sites with fill cells. Run 20's base holds 235,921 decap cells with
 1,186,644 um2 of gate (the line ``decap:`` in
 ``build/demod_slice/route/log.txt``). The split by master is counted in
 ``build/demod_slice/final/demod_slice.def``:
@@ -492,6 +502,10 @@ Master                           Cells     Gate area (um2)  Capacitance (nF)
 ``sky130_fd_sc_hd__decap_3``     36,010    30,176           0.25
 Total                            235,921   1,186,644        9.87
 ================================ ========= ================ ================
+
+The table counts run 20's base. Release 1.3's ECO took out decap where its new
+cells stand and filled the gaps again, so its layout holds 235,899 decap cells
+with 1,186,489 um2 of gate (9.87 nF), by the same count of its final DEF.
 
 The gate area of each master is the sum of W x L of its two devices in the
 kit's netlist (``decap_gate_area`` in ``flow/settings.tcl``). The capacitance
@@ -545,9 +559,9 @@ Chain  Clock          Flops Input                          Output
 7      ``clk_fabric`` 86    ``scan_in[7]``                 ``scan_out[7]``
 ====== ============== ===== ============================== ================================
 
-These lengths are those of run 20: chains 0 and 3 hold 1,018 flops and the
+These lengths are those of runs 20 and 21: chains 0 and 3 hold 1,018 flops and the
 others 1,019. ``make scan-shift-check`` shifted a random pattern through every
-chain of run 20's final netlist at 40 ns, and each chain returned it after its
+chain of run 21's base and ECO netlists at 40 ns, and each chain returned it after its
 length.
 
 Rebuilding the layout and the views

@@ -27,12 +27,49 @@ so. Since ``rtl/`` and ``tb/`` are locked, the change is the patches
 Targets of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
 
-@@TARGETS@@
+====================================== ================= ===================================
+Target                                 Limit             Release 1.3 (run 21)
+====================================== ================= ===================================
+Every target of the requirements and   as before,        signed off on the ECO's layout
+of release 1.1, setup at ss            +0.5 ns           under ``demod_slice_eco.toml``:
+                                                         setup +0.666 ns, hold +0.110 ns;
+                                                         **not met**: the clock rule's
+                                                         double spacing, at 567 places
+                                                         kept from the base (below)
+``[frozen]``: placement, clock tree,   no change but     0 changes; 34 cells under
+ports, pins, pin order, outline        removed cells     ``except``
+Cells moved                            0                 0
+Cells added                            at most 200       69
+Nets routed again                      at most those     128 of 128
+                                       whose pins change
+Final netlist against the patched RTL  proved twice      the project's chain and the
+                                                         sign-off's ``equiv``, both proved
+New wires beside clock wires above     at least 0.6 um   0.660 um smallest
+the leaves
+====================================== ================= ===================================
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
-@@SIGNED@@
+Both layouts, as run 21 measured them (README). On the base, release 1.2's
+layout rebuilt byte for byte from the sources, the sign-off command gave
+``SIGNOFF PASS demod_slice: 29 passed``; on the ECO's layout it gave ``SIGNOFF
+PASS demod_slice_eco: 30 passed``, with the ``[frozen]`` check and the ECO's
+goals. Every project check passed on both layouts: scan shift through all eight
+chains, clock insertion and skew (3.377 and 0.347 ns on the ECO's layout), the
+clock wire rule check on 459 of 459 nets, the timing summary, the four-state
+reset check of the patched RTL and its netlist, the equivalence proofs, the
+floorplan check, the hand-off check, the spacing of the new wires from the
+clock wires, and the saturation run's bad inputs. ``signoff/pending`` is
+empty. The hand-off views of release 1.3 come from the ECO's layout
+(``build/demod_slice_eco/handoff``), and so do ``runs/timing_summary.rst`` and
+``runs/clock_rule.rst``.
+
+What the sign-off does not cover: the clock wire rule's double spacing, which
+``make clock-spacing-survey`` finds broken at 567 places of release 1.2's
+layout, all of them kept from the base (Known weaknesses). The SRAMs have
+typical timing views only, so every SRAM path and the power and drop figures
+are estimates.
 
 Changes since release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -67,7 +104,33 @@ Changes since release 1.2
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-@@WEAK@@
+- Release 1.2's layout, which the ECO keeps, has other nets' metal within the
+  clock wire rule's 0.6 um of clock wires above the leaves at 567 places (392
+  pairs of shapes side by side, 1,006 corner to corner), 333 of them farther
+  than 5 um from the clock net's pins, where the route stage tapers no clock
+  wire; the nearest are at 0.311 um (``make clock-spacing-survey``, run record
+  23). The project's clock rule check reads each net's rule and widths, and
+  the sign-off's routing check holds such nets to the LEF's spacing, so
+  releases 1.1 and 1.2 counted every net as meeting the rule. The requirements
+  ask for double spacing on those nets, and it is not held at these places.
+  No new wire of the ECO is among them: the nearest is 0.660 um from a clock
+  wire.
+- The tree's own spread stays 0.315 ns against its 0.3 ns budget; the ECO
+  keeps the tree (specification, Clocking).
+- The equivalence chain's bad input, the patched RTL against the unpatched
+  placed netlist, ends with the checker undecided, not with a counterexample:
+  the difference shows only after 65,535 drops. It passes on a failed proof
+  that names the ``DROPS`` registers as suspects.
+- The ECO's router session leaves about 1,000 violations among the held wires,
+  where clock wires held wider meet other nets at tapered ends, and reports
+  that its layout does not close; the changed nets' own routes are judged by
+  the finish stage's check of the whole spliced layout and by the sign-off.
+- The flow's extraction of the ECO's database, which the finish stage reads
+  from DEF, gives ``clk_core`` arrivals up to 0.012 ns earlier than of the
+  base's database on the same clock wires; the sign-off's extraction reads
+  both layouts alike (run record 24).
+- A change that adds or removes registers needs more than the ECO's cone copy,
+  which only rewires the data pins of registers that stand.
 
 Release 1.2
 -----------

@@ -44,7 +44,9 @@ registers, and that figure replaced the estimate; two lanes (35,178 cells) miss
 the latency budget. Release 1.2's RTL, whose correlator lanes hold their
 waveform entries in registers of their own, gives 48,909 cells, of which 7,217
 are registers (run 20). The layout of run 20 holds 65,816 cells without taps,
-fill and decap (run 17: 69,929).
+fill and decap (run 17: 69,929). Release 1.3's RTL, with ``DROPS`` saturating,
+synthesizes to 49,058 cells, and its ECO on run 20's layout holds 65,851 (run
+21).
 
 Number formats
 --------------

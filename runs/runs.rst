@@ -25,6 +25,13 @@ of run record 19 (the paths of attempts I and J from that select into the
 correlator), and run record 21 gives the layouts on it. The outline stays as
 it is.
 
+Release 1.3's change, ``DROPS`` saturating at 0xFFFF, is a functional ECO on
+release 1.2's layout. ``rtl/`` and ``tb/`` stay frozen at release 1.2 and
+locked; the change is the patches in ``eco/``, which make applies to a copy.
+Its reason is that a gateway that reads ``DROPS`` seldom could not tell a
+link that drops very many bursts from one that drops few (run records 23 and
+24).
+
 Table
 -----
 
@@ -251,3 +258,23 @@ Table
      - 0 DRC markers
      - 48,909 synthesized, 65,816 placed
      - 658,463
+   * - `release 1.3 ECO and trial runs <23_release_1_3_eco.rst>`_
+     - 675f6f9 and its working build
+     - ECO rounds on run 20's layout; trial sign-off T2 of the fourth round
+     - +0.666 (T2; changed paths +0.608 on the flow's extraction)
+     - 0.000
+     - +0.110 (fast)
+     - n/a
+     - 0 DRC markers (T2)
+     - 49,058 synthesized, 65,851 placed
+     - 658,643
+   * - `release 1.3 run 21 <24_release_1_3.rst>`_
+     - 675f6f9
+     - whole sign-off of base and ECO, clean checkout; SIGNOFF PASS both
+     - +0.666, +0.666
+     - 0.000
+     - +0.110, +0.110 (fast)
+     - 0 beyond tracks (base)
+     - 0 DRC markers
+     - 48,909 and 49,058 synthesized, 65,816 and 65,851 placed
+     - 658,463 and 658,643

@@ -14,80 +14,90 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-Release 1.2 (see `doc/release_notes.rst`). The release run is run 20: `make
-signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit
-1e72886, with the DRC deck (`runs/22_release_1_2_layout.rst`). The sign-off
-command gave `SIGNOFF PASS demod_slice: 29 passed` and every project check
-passed, so the block is **signed off** at the requirements' targets below, and
-`signoff/pending` is empty. Run 19, on commit 3b0d762, gave the same layout and
-SIGNOFF PASS, but the project's clock diode check failed on it; commit 1e72886
-mends the route stage's diode step.
+Release 1.3 (see `doc/release_notes.rst`): `DROPS` saturates at 0xFFFF, as a
+functional ECO on release 1.2's routed layout. The release run is run 21:
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit
+675f6f9 with the lock beside it (`runs/24_release_1_3.rst`). It rebuilt
+release 1.2's layout byte for byte (the base), where the sign-off command gave
+`SIGNOFF PASS demod_slice: 29 passed`, built the ECO from it, where it gave
+`SIGNOFF PASS demod_slice_eco: 30 passed`, and every project check passed on
+both layouts. `signoff/pending` is empty. The ECO moved no cell of the base,
+added 69 logic cells (and 120 fill and decap cells), removed the 34 cells of the
+old adder, and routed again only the 128 nets whose pins the change joins or
+breaks, every new wire at least 0.660 um from a clock wire above the leaves.
 
-**Both targets of release 1.2 are missed**, by less than before. The block
-holds 65,816 cells after the final stage against at most 62,000 (69,929 in
-release 1.1), and draws 116.11 mW on the workload against at most 116 mW
-(121.61 mW in release 1.1). No other routed layout that kept the clock wire
-rule had fewer cells or a lower power estimate; the fewest cells of any
-layout, 64,567 (attempt K1, run record 21), came with setup at +0.473 ns at
-sign-off's slack check, under release 1.2's +0.5 ns, and a broken clock wire
-rule. Release 1.2 changes the RTL at the cause that run record 19 traced (each correlator lane now loads its waveform entry a cycle
-ahead, in place of a select register that fanned out over the correlator),
-lets repair give slack beyond its margin back from placement on, and makes the
-register file's small clock gates ordinary gated branches (run record 21).
-What limits both targets is setup at ss: repair on global routes, which holds
-the +0.5 ns target, sizes cells up and adds buffers, and the clock network that
-release 1.1's clock wire rule needs draws 17.2 mW. The placement does not
-follow the data flow of the specification's Floorplan section: the regions are
-in the flow but set to none, since every layout with them lost setup or the
-clock wire rule (run records 19 and 21).
+Release 1.3 found that release 1.2's layout, which the ECO keeps, does not hold
+the clock wire rule's double spacing everywhere: other nets' metal lies within
+the rule's 0.6 um of a clock wire above the leaves at 567 places, 333 of them
+farther than 5 um from the clock net's pins, the nearest at 0.311 um (`make
+clock-spacing-survey`, run record 23). The project's clock rule check reads
+each net's rule and widths, and the sign-off's routing check holds such nets to
+the LEF's spacing, so neither saw it, and the clock rule row below counts the
+rule and widths alone. The survey fails on the layout and is a listed miss.
 
 Figures at ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also
-at ff, all from run 20 unless the row names another run. Release 1.0 (run 12,
-commit d8c6911) and release 1.1 (run 17, commit 195f3ac) are in the run table.
+at ff, from the ECO's layout in run 21 unless the row names another layout or
+run. Release 1.0 (run 12, commit d8c6911), release 1.1 (run 17, commit
+195f3ac) and release 1.2 (run 20, commit 1e72886, the same base layout) are in
+the run table, and release 1.2's own targets, both missed (65,816 cells against
+62,000, 116.11 mW against 116 mW), in its release notes.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 1e72886, run 20, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 | +0.666 ns | 1e72886, run 20 |
-| Hold, both modes, every corner | slack at least 0 | +0.110 ns (ff) | 1e72886, run 20 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 1e72886, run 20 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 1e72886, run 20 |
-| clk_core insertion delay | at most 3.5 ns | 3.382 ns | 1e72886, run 20, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.348 ns | 1e72886, run 20, `make clock-tree-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 459 of 459 nets | 1e72886, run 20, `make clock-rule-check` |
-| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 1e72886, run 20 |
-| Utilization | 45% | 45.08% routed, fill and decap aside | 1e72886, run 20 |
-| Signal and power layers | met1 to met4, met4 and met5 | met | 1e72886, run 20 (routing) |
-| Static IR drop per rail | at most 3% | 0.061% (vccd1), 0.077% (vssd1) | 1e72886, run 20 |
-| DRC | no marker | no marker | 1e72886, run 20 |
-| LVS | clean | clean | 1e72886, run 20 |
-| Cells | about 38,000 planned, now 49,000 (specification) | 48,909 synthesized, 65,816 placed without taps, fill and decap | 1e72886, run 20 |
-| Release 1.2: cells after the final stage, taps, fill and decap aside | at most 62,000 | **missed**: 65,816 | 1e72886, run 20 |
-| Release 1.2: power on the workload at tt | at most 116 mW | **missed**: 116.11 mW | 1e72886, run 20 |
-| Release 1.2: setup at ss | at least +0.5 ns | +0.666 ns | 1e72886, run 20 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 1e72886, run 20 |
-| Coverage of lines and branches | 90% | 99.4% and 99.1% | 1e72886, run 20 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 675f6f9, run 21, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 | +0.666 ns (ECO and base) | 675f6f9, run 21 |
+| Hold, both modes, every corner | slack at least 0 | +0.110 ns (ff; base +0.110) | 675f6f9, run 21 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 675f6f9, run 21 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 675f6f9, run 21 |
+| clk_core insertion delay | at most 3.5 ns | 3.377 ns (base 3.382 ns) | 675f6f9, run 21, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.347 ns (base 0.348 ns) | 675f6f9, run 21, `make clock-tree-check` |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | rule and width on 459 of 459 nets; **spacing not held** at 567 places of the base's wires (see Status) | 675f6f9, run 21, `make clock-rule-check`; 561b0e6, `make clock-spacing-survey` on run 21's base |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 675f6f9, run 21 |
+| Utilization | 45% | 45.09% routed, fill and decap aside (base 45.08%) | 675f6f9, run 21 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | 675f6f9, run 21 (routing) |
+| Static IR drop per rail | at most 3% | 0.061% (vccd1), 0.077% (vssd1) | 675f6f9, run 21 |
+| DRC | no marker | no marker | 675f6f9, run 21 |
+| LVS | clean | clean | 675f6f9, run 21 |
+| Cells | about 38,000 planned, now 49,000 (specification) | 49,058 synthesized from the patched RTL, 65,851 placed without taps, fill and decap (base 48,909 and 65,816) | 675f6f9, run 21 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (ECO and base) | 675f6f9, run 21 |
+| Coverage of lines and branches | 90% | 99.4% and 99.1% | 675f6f9, run 21 |
+| Release 1.3: every target above and of release 1.1, setup at ss | at least +0.5 ns | +0.666 ns; every other target as above | 675f6f9, run 21, `signoff/demod_slice_eco.toml` |
+| Release 1.3: `[frozen]` placement, clock tree, ports, pins, pin order, outline | no change but the cells that the change removes | 0 changes, 34 cells under `except` | 675f6f9, run 21 |
+| Release 1.3: cells moved | 0 | 0 | 675f6f9, run 21 |
+| Release 1.3: cells added | at most 200 | 69 | 675f6f9, run 21 |
+| Release 1.3: nets routed again | no more than the nets whose pins the change joins or breaks (128) | 128 | 675f6f9, run 21, `runs/24_eco_changes.txt` |
+| Release 1.3: final netlist against the patched RTL | proved by the project's chain and by sign-off's `equiv` | both proved; the chain fails on the unpatched netlist | 675f6f9, run 21, `make eco-equiv-final`, `eco-equiv-bad-input` |
+| Release 1.3: new wires beside clock wires above the leaves | at least the rule's 0.6 um | 0.660 um smallest | 675f6f9, run 21, `make eco-clock-spacing` |
 
-Power on the workload is 116.1 mW at tt, and the route stage's decap adds about
-9.9 nF between the rails (235,921 cells, integration notes). The clock wire
-rule holds on every net above the leaves: each clock gate has a head buffer of
-its own against it, the global router routes the clock without its wide rule
-and keeps met3 and met4 back along it, and the detailed router routes the clock
-alone on met3 and met4 before the signals, routing again any net that it left
-with tapered wire away from its pins (run records 13, 14 and 21). The timing
-summary, the per-net clock rule report and the cause table of run 20 are in
-`runs/`, and the cell census of run 17 beside run 12's in run record 16.
+Power on the workload is 116.1 mW at tt on both layouts (116.12 mW on the
+ECO's, 116.11 mW on the base), and the route stage's decap adds about 9.9 nF
+between the rails (integration notes). Every clock net above the leaves
+carries the clock wire rule at its width on met3 and met4: each clock gate has
+a head buffer of its own against it, the global router routes the clock
+without its wide rule and keeps met3 and met4 back along it, and the detailed
+router routes the clock alone on met3 and met4 before the signals, routing
+again any net that it left with tapered wire away from its pins (run records
+13, 14 and 21). The spacing of other nets from those wires is not held
+everywhere (Status). The timing summary and the per-net clock rule report of
+run 21's ECO layout and the cause table of run 20 are in `runs/`, and the cell
+census of run 17 beside run 12's in run record 16.
 
-Equivalence is proved on two netlists. `make equiv` proves the netlist of
-global placement equal to the RTL, with `scan_en` held low and the scan outputs
-removed, and CI runs it. `make equiv-final`, which `make signoff` runs, proves
-the final routed netlist equal to the RTL in two steps, the RTL against the
-placed netlist and the placed netlist against the routed one, with decap, tap
-and fill cells dropped and the antenna diodes set aside; the equality with the
-RTL rests on the two steps together. The sign-off command's own comparison of
-the final netlist with the RTL is not a full proof: in run 12, 966 of 21,763
-compare points, `u_decoder.u_backward.correction[*]` among them, rested on
-20,000 random cycles, in run 17 967 of 21,763, and in run 20 960 of 22,135.
+Equivalence is proved on two netlists of each layout. `make equiv` proves the
+netlist of global placement equal to the RTL, with `scan_en` held low and the
+scan outputs removed, and CI runs it. `make equiv-final`, which `make signoff`
+runs, proves the final routed netlist equal to the RTL in two steps, the RTL
+against the placed netlist and the placed netlist against the routed one, with
+decap, tap and fill cells dropped and the antenna diodes set aside; the
+equality with the RTL rests on the two steps together. The ECO's chain runs
+the same way through a patched intermediate, the ECO's edit made on the base's
+placed netlist: `make eco-equiv-final` proves the patched RTL against it and it
+against the ECO's routed netlist, and `make eco-equiv-bad-input` shows the
+first step failing on the unpatched placed netlist. The sign-off command's own
+comparison of the final netlist with the RTL is not a full proof: in run 12,
+966 of 21,763 compare points, `u_decoder.u_backward.correction[*]` among them,
+rested on 20,000 random cycles, in run 17 967 of 21,763, in run 20 960 of
+22,135, and in run 21 960 of 7,217 registers of the base and 959 of the ECO
+rested on 64 random runs of 20,000 cycles.
 
 ## Using the repository
 
