@@ -58,6 +58,13 @@ fill fix (the table is ``scripts/eco_rounds`` on the round folders)::
     Antenna violations            0      0     0     0
     ============================= ====== ===== ===== =====
 
+Each round's cells added, resized and removed, by name, and the nets it routed
+are in ``runs/24_eco_round1_changes.txt`` to ``runs/24_eco_round4_changes.txt``,
+as the rounds wrote them; a later round may replace fill or buffers of an
+earlier one. The rounds' figures come from the flow's extraction of each
+round's spliced layout; power, the clock rule check and the proofs ran on the
+last round's layout alone, in the sign-off and the project checks below.
+
 The first round copies the cone, sweeps 34 cells of the old adder and places
 the new cells; the later rounds repair the new logic on the routed layout's own
 extraction and route again only what they changed. The fourth round met the
