@@ -7,12 +7,11 @@ EQUIVALENCE_CLOCKS := $(shell python3 -c 'import json; print(" ".join(c["port"] 
 
 # Words: output folder, database, for a bad input a register whose driving gate is changed, an
 # earlier database to prove through, and for a bad input that differs unchanged, a pattern of the
-# registers that the failed proof must name. scan_en is
-# held low, so the scan flops act as plain flops, and the scan outputs, which the RTL ties low, are
-# taken off both designs. A routed netlist is proved
-# in two jobs, the RTL against the placed netlist with the synthesis stages as hints, then the placed
-# netlist against the routed one. One job from the RTL to run 12's routed netlist ran out of its
-# 900 s with 576 correlator register bits, behind copies of their clock gate, undecided.
+# registers that the failed proof must name. scan_en is held low, so the scan flops act as plain
+# flops, and the scan outputs, which the RTL ties low, are taken off both designs. A routed netlist
+# is proved in two jobs, the RTL against the placed netlist with the synthesis stages as hints, then
+# the placed netlist against the routed one. One job from the RTL to run 12's routed netlist ran
+# out of its 900 s with 576 correlator register bits, behind copies of their clock gate, undecided.
 equivalence = mkdir -p $(1) && printf '%s\n' $(EQUIV_RTL_FILES) > $(1)/files.txt && \
 	tools/equiv_run --top $(TOP) --db $(2) $(if $(4),--through $(4)) --files $(1)/files.txt --stages $(EQUIV_STAGES) \
 	--out $(1) $(foreach lib,$(SLOW_LIB) $(SRAM_LIBS),--liberty $(lib)) \
