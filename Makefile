@@ -65,10 +65,6 @@ long-life-bad-input: $(LONG_LIFE)
 		echo "long-life-bad-input: FAIL, the set-up accepted a looser limit"; exit 1; \
 	else echo "long-life-bad-input: PASS, the set-up stopped"; fi
 
-# The flow's stages, which a run of the project checks on the ECO's layout
-# (ECO_CHECKS set) leaves out, so that it reads that layout as it stands
-ifndef ECO_CHECKS
-
 # Synthesis
 synth: $(FLOW_DIR)/synth/$(TOP).v
 $(FLOW_DIR)/synth/inputs.sha: FORCE $(LONG_LIFE)
@@ -169,8 +165,6 @@ $(FLOW_DIR)/pictures/layout.png: $(FLOW_DIR)/pictures/inputs.sha
 # The whole layout, from synthesis to GDS and pictures
 layout: gds pictures
 
-endif
-
 # Hand-off views: abstract, netlists, parasitics, constraints and GDS, then one
 # timing model a corner, each in a session of its own. The final stage keeps
 # the slow and fast extractions only, so the typical model is timed on an
@@ -202,8 +196,8 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha
 # the GDS, and each corner's timing model against the block's own timing of
 # the same arcs; run it after make handoff
 
-HANDOFF_CHECK_DIR = $(CHECKS_DIR)/handoff
-HANDOFF_REPORT = $(REPORTS_DIR)/handoff_check.rst
+HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
+HANDOFF_REPORT := $(BUILD)/reports/handoff_check.rst
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: handoff-check handoff-check-bad-input
 
@@ -242,23 +236,6 @@ handoff-check-bad-input:
 	elif ! grep -q 'FAULT tt_025C_1v80 .*the model is .* from the block' $(HANDOFF_DOCTORED)/slow_typical.log; then \
 		echo "handoff-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 	@echo "handoff-check-bad-input: PASS, the check failed on the lost pin and on the typical model on slow parasitics"
-
-# ---------------------------------------------------------------------------
-# Release 1.3's functional change: the patches in eco/ applied to a copy of
-# the RTL and the testbench, which the ECO's design description names
-
-ECO_SRC := $(BUILD)/eco/src
-ECO_PATCHES := eco/rtl.patch eco/tb.patch
-ECO_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/patched.txt
-$(ECO_SRC)/inputs.sha: FORCE
-	@scripts/content_stamp $@ -- $(sort $(wildcard rtl/*.sv tb/*.sv)) $(ECO_PATCHES)
-$(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha
-	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb && mkdir -p $(ECO_SRC) && cp -r rtl tb $(ECO_SRC)/
-	@$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $(patch) &&) true
-	@$(foreach patch,$(ECO_PATCHES),echo "$(patch) $$(sha256sum < $(patch) | cut -c1-16)" &&) true > $@
-	@echo "eco-sources: $(ECO_SRC) holds rtl/ and tb/ with $(ECO_PATCHES) applied"
 
 # Mend the last violations on the final layout, by the edits in ECO_EDITS when given
 eco: $(FLOW_DIR)/eco/eco.odb
@@ -530,7 +507,6 @@ clock-causes-excerpt:
 # and the four-state reset check of the RTL and the synthesized netlist
 
 LOGIC_DIR := $(BUILD)/logic
-DESIGN_FILE := design.json
 .PHONY: equiv equiv-bad-input equiv-final equiv-final-bad-input reset-x-check reset-x-check-bad-input
 
 # Prove the netlist of the flow's global placement, with scan, equal to the RTL
@@ -553,7 +529,7 @@ equiv-final-bad-input: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/glo
 # Check that no control output is unknown after reset, on the RTL and the synthesized netlist
 reset-x-check: $(FLOW_DIR)/synth/$(TOP).v
 	SIMULATION='$(call four_state_simulation,reset_x_tb)' scripts/reset_x_check --out $(LOGIC_DIR)/reset_x \
-		--design $(DESIGN_FILE) --rtl --netlist synthesized=$<
+		--rtl --netlist synthesized=$<
 
 # Show the reset check failing on a netlist copy whose dec_first register lost its reset
 reset-x-check-bad-input: $(FLOW_DIR)/synth/$(TOP).v
@@ -567,6 +543,17 @@ reset-x-check-bad-input: $(FLOW_DIR)/synth/$(TOP).v
 	else echo "reset-x-check-bad-input: FAIL, the check missed a register without reset"; exit 1; fi
 
 # ---------------------------------------------------------------------------
+# Bench check of the RTL: the saturation run on copies of rtl/ with the
+# patches of tests/faults, which make DROPS wrap or saturate too late
+
+.PHONY: saturation-bench-bad-input
+
+# Show test=saturation failing on release 1.2's DROPS, which wraps, and on one
+# that saturates only from 0xFFFF, and passing on rtl/
+saturation-bench-bad-input:
+	scripts/saturation_bench_bad_input --jobs $(THREADS)
+
+# ---------------------------------------------------------------------------
 # Sign-off: the layout and its hand-off views from the sources, the whole
 # sign-off command, then the project's own checks on the routed design
 .PHONY: signoff handoff check-floorplan-final
@@ -575,123 +562,17 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 
 signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
-	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input check-floorplan-final handoff-check THREADS=$(THREADS) || checks=$$?; \
-	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
-	eco_build=0; $(MAKE) eco-layout eco-gds eco-logic THREADS=$(THREADS) || eco_build=$$?; \
-	eco_verdict=1; [ $$eco_build -eq 0 ] && { eco_verdict=0; signoff run signoff/$(TOP)_eco.toml --out $(BUILD)/signoff/$(TOP)_eco \
-		-j $(THREADS) $(SIGNOFF_FLAGS) || eco_verdict=$$?; }; \
-	eco_checks=1; [ $$eco_build -eq 0 ] && { eco_checks=0; $(MAKE) -k eco-project-checks eco-changes eco-clock-spacing \
-		eco-clock-spacing-bad-input eco-equiv eco-equiv-final eco-equiv-bad-input eco-bench-bad-input THREADS=$(THREADS) \
-		|| eco_checks=$$?; }; \
-	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
-	echo "make signoff: $(TOP)_eco: build exit $$eco_build, sign-off command exit $$eco_verdict, project checks exit $$eco_checks"; \
-	exit $$(( verdict || checks || eco_build || eco_verdict || eco_checks ))
+	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input check-floorplan-final handoff-check \
+		saturation-bench-bad-input THREADS=$(THREADS) || checks=$$?; \
+	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
+	exit $$(( verdict || checks ))
 
 # ---------------------------------------------------------------------------
-# Release 1.3's ECO on release 1.2's final layout: the patched RTL synthesized,
-# the cone of the changed registers copied into the base's final database,
-# placed, repaired and routed alone in rounds (scripts/eco_layout), then GDS.
-# The first round times the changed paths on the base's sign-off parasitics,
-# so the base's sign-off runs first
+# Clock wire spacing: the other nets' metal beside the clock wires above the leaves
 
-ECO_DIR := $(BUILD)/$(TOP)_eco
-BASE_DIR := $(BUILD)/$(TOP)
-BASE_PARASITICS := $(BUILD)/signoff/$(TOP)/parasitics
-ECO_REGISTERS := u_register_file.drops\[*\]$$*
-ECO_LOGIC_DIR := $(BUILD)/logic_eco
-.PHONY: eco-synth eco-layout eco-gds eco-logic eco-equiv eco-equiv-final eco-equiv-bad-input
-
-ifndef ECO_CHECKS
-
-# Synthesis of the patched RTL, which the ECO's sign-off compares with its layout
-eco-synth: $(ECO_DIR)/synth/$(TOP).v
-$(ECO_DIR)/synth/inputs.sha: FORCE $(ECO_SRC)/patched.txt $(LONG_LIFE)
-	@scripts/content_stamp $@ -- $(ECO_RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) tools/tools.mk $(LONG_LIFE) $(SRAM_LIBS) \
-		$(SLOW_LIB) $(TECH_LEF)
-$(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
-	@mkdir -p $(@D)
-	@printf '%s\n' $(ECO_RTL_FILES) > $(@D)/files.txt
-	$(call stage,eco_synth,$(call synthesize,$(@D),$(@D)/files.txt,$(SDC)))
-
-# The fan-in cone of the changed registers in that netlist
-$(ECO_DIR)/cone/inputs.sha: FORCE $(ECO_DIR)/synth/$(TOP).v
-	@scripts/content_stamp $@ ECO_REGISTERS='$(ECO_REGISTERS)' -- $(ECO_DIR)/synth/$(TOP).v flow/eco_cone.tcl \
-		flow/settings.tcl $(LONG_LIFE)
-$(ECO_DIR)/cone/cone.tcl: $(ECO_DIR)/cone/inputs.sha
-	$(call stage,eco_cone,ECO_NETLIST=$(ECO_DIR)/synth/$(TOP).v ECO_REGISTERS='$(ECO_REGISTERS)' ECO_CONE=$@ \
-		$(call route,flow/eco_cone.tcl))
-
-# Rounds of placement, repair and routing of the changed nets on the base's final layout
-ECO_LAYOUT_INPUTS := $(ECO_DIR)/cone/cone.tcl $(BASE_DIR)/final/$(TOP).odb $(BASE_PARASITICS)/ss_100C_1v60.spef \
-	$(BASE_PARASITICS)/ff_n40C_1v95.spef $(SDC_FILES) $(LONG_LIFE) flow/settings.tcl flow/setup.tcl flow/clock_network.tcl \
-	flow/report.tcl flow/eco_edit.tcl flow/eco_legalize.tcl flow/eco_place.tcl flow/eco_route.tcl flow/eco_finish.tcl \
-	scripts/eco_layout scripts/eco_splice scripts/spef_drop_nets $(ACCESS_MISSES)
-eco-layout: $(ECO_DIR)/layout.txt
-$(ECO_DIR)/inputs.sha: FORCE $(ECO_DIR)/cone/cone.tcl $(BASE_DIR)/final/$(TOP).odb
-	@scripts/content_stamp $@ -- $(ECO_LAYOUT_INPUTS)
-$(ECO_DIR)/layout.txt: $(ECO_DIR)/inputs.sha
-	@start=$$(date +%s); BASE_DIR=$(BASE_DIR) BASE_PARASITICS=$(BASE_PARASITICS) ECO_CONE=$(ECO_DIR)/cone/cone.tcl \
-		scripts/eco_layout --router '$(call route,)' --access-misses $(ACCESS_MISSES) --settings flow/settings.tcl \
-		--out $(ECO_DIR) 2>&1 | tee $@.part; status=$$?; \
-	echo "eco_layout $$(( $$(date +%s) - start )) s" | tee -a $@.part; [ $$status -eq 0 ] && mv $@.part $@
-
-# GDS of the ECO's final DEF
-eco-gds: $(ECO_DIR)/gds/$(TOP).gds
-$(ECO_DIR)/gds/inputs.sha: FORCE $(ECO_DIR)/layout.txt
-	@mkdir -p $(@D)
-	@scripts/content_stamp $@ -- $(ECO_DIR)/final/$(TOP).def scripts/merge_gds.py \
-		$(LAYER_TECH) $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) $(CELL_GDS) $(SRAM_GDS)
-$(ECO_DIR)/gds/$(TOP).gds: $(ECO_DIR)/gds/inputs.sha
-	$(call stage,eco_gds,$(call stream,scripts/merge_gds.py) -rd def_file=$(ECO_DIR)/final/$(TOP).def -rd out=$@ \
-		-rd tech=$(LAYER_TECH) -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS))" \
-		-rd layouts="$(CELL_GDS) $(SRAM_GDS)")
-
-# The same edit, logic alone, on the base's placed netlist: the patched
-# intermediate through which the equivalence chain runs
-eco-logic: $(ECO_DIR)/logic/placed.odb
-$(ECO_DIR)/logic/inputs.sha: FORCE $(ECO_DIR)/cone/cone.tcl $(BASE_DIR)/global_place/global_place.odb
-	@scripts/content_stamp $@ -- $(ECO_DIR)/cone/cone.tcl $(BASE_DIR)/global_place/global_place.odb \
-		flow/eco_edit.tcl flow/eco_logic.tcl flow/setup.tcl flow/settings.tcl $(SDC_FILES) $(LONG_LIFE)
-$(ECO_DIR)/logic/placed.odb: $(ECO_DIR)/logic/inputs.sha
-	$(call stage,eco_logic,STAGE_DIR=$(@D) BASE_DIR=$(BASE_DIR) ECO_CONE=$(ECO_DIR)/cone/cone.tcl \
-		$(call route,flow/eco_logic.tcl))
-
-endif
-
-# Prove the patched intermediate equal to the patched RTL, with the base's synthesis as hints
-eco-equiv: EQUIV_RTL_FILES = $(ECO_RTL_FILES)
-eco-equiv: EQUIV_STAGES = $(BASE_DIR)/synth/stages
-eco-equiv: $(ECO_DIR)/logic/placed.odb
-	$(call equivalence,$(ECO_LOGIC_DIR)/equiv/placed,$<)
-
-# Prove the ECO's final netlist equal to the patched RTL through the patched intermediate
-eco-equiv-final: EQUIV_RTL_FILES = $(ECO_RTL_FILES)
-eco-equiv-final: EQUIV_STAGES = $(BASE_DIR)/synth/stages
-eco-equiv-final: $(ECO_DIR)/logic/placed.odb
-	$(call equivalence,$(ECO_LOGIC_DIR)/equiv/final,$(ECO_DIR)/final/$(TOP).odb,,$<)
-
-# Show the chain's first step failing on the base's unpatched placed netlist,
-# with the DROPS registers among the suspects
-eco-equiv-bad-input: EQUIV_RTL_FILES = $(ECO_RTL_FILES)
-eco-equiv-bad-input: EQUIV_STAGES = $(BASE_DIR)/synth/stages
-eco-equiv-bad-input: $(BASE_DIR)/global_place/global_place.odb
-	$(call equivalence,$(ECO_LOGIC_DIR)/equiv/unpatched,$<,,,u_register_file[.]drops)
-
-# The ECO's changes against the base, a line a cell or net, and the spacing of
-# its new wires from the clock wires above the leaves
-ECO_CHANGES := $(ECO_DIR)/changes.txt
 power_net_name := vccd1
 ground_net_name := vssd1
-.PHONY: eco-changes eco-clock-spacing eco-clock-spacing-bad-input eco-project-checks eco-bench-bad-input
-eco-changes:
-	scripts/eco_compare --base $(BASE_DIR)/final/$(TOP).def --eco $(ECO_DIR)/final/$(TOP).def --report $(ECO_CHANGES)
-
 eco_clock_spacing = SPACING_DEF=$(1) SPACING_NETS=$(2) $(call route,scripts/eco_clock_spacing.tcl)
-eco-clock-spacing: eco-changes
-	@mkdir -p $(BUILD)/checks_eco/clock_spacing
-	@sed -n 's/^net \(added\|repinned\) //p' $(ECO_CHANGES) > $(BUILD)/checks_eco/clock_spacing/nets.txt
-	$(call eco_clock_spacing,$(ECO_DIR)/final/$(TOP).def,$(BUILD)/checks_eco/clock_spacing/nets.txt) \
-		| tee $(BUILD)/checks_eco/clock_spacing/check.log
 
 # Survey every other net of a layout against the clock wires above the leaves,
 # with each place under the rule's spacing listed; it fails on release 1.2's
@@ -707,31 +588,6 @@ clock-spacing-survey:
 		| grep -v -x -e '$(power_net_name)' -e '$(ground_net_name)' > $(CHECKS_DIR)/clock_spacing/survey_nets.txt
 	SPACING_REPORT=$(REPORTS_DIR)/clock_spacing_survey.txt \
 		$(call eco_clock_spacing,$(SURVEY_DEF),$(CHECKS_DIR)/clock_spacing/survey_nets.txt)
-
-# Show the spacing check failing on the base's net _001931_, which runs at the
-# kit's spacing beside a clock wire above the leaves
-eco-clock-spacing-bad-input:
-	@mkdir -p $(BUILD)/checks_eco/clock_spacing
-	@echo '_001931_' > $(BUILD)/checks_eco/clock_spacing/kit_spacing.txt
-	@if $(call eco_clock_spacing,$(BASE_DIR)/final/$(TOP).def,$(BUILD)/checks_eco/clock_spacing/kit_spacing.txt) \
-		| tee $(BUILD)/checks_eco/clock_spacing/kit_spacing.log; then \
-		echo "eco-clock-spacing-bad-input: FAIL, the check passed"; exit 1; \
-	elif grep -q "FAIL, net _001931_ runs .* under the rule" $(BUILD)/checks_eco/clock_spacing/kit_spacing.log; then \
-		echo "eco-clock-spacing-bad-input: PASS, the check failed on the wire at the kit's spacing"; \
-	else echo "eco-clock-spacing-bad-input: FAIL, the check failed for another reason"; exit 1; fi
-
-# Show the new bench run failing on the base RTL and on an RTL that saturates only from 0xFFFF
-eco-bench-bad-input: eco-sources
-	scripts/eco_bench_bad_input
-
-# The project checks on the ECO's layout: the same targets with the ECO's
-# folders, its patched RTL and design description, and the base's scan listing
-ECO_CHECK_VARIABLES = ECO_CHECKS=1 FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(BUILD)/checks_eco REPORTS_DIR=$(BUILD)/reports_eco \
-	LOGIC_DIR=$(ECO_LOGIC_DIR) SCAN_LISTING=$(BASE_DIR)/global_place/scan_chains.txt DESIGN_FILE=eco/design.json \
-	RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS)
-eco-project-checks:
-	$(MAKE) -k $(ECO_CHECK_VARIABLES) scan-shift-check clock-tree-check clock-rule-check timing-summary reset-x-check \
-		check-floorplan-final handoff handoff-check
 
 # ---------------------------------------------------------------------------
 # Cell census: the cells that each layout stage adds to the synthesized

@@ -80,7 +80,8 @@
       "+test=core_reset",
       "+test=fabric_reset",
       "+test=crossing",
-      "+test=noise"
+      "+test=noise",
+      "+test=saturation"
     ],
     "timescale": "1ns/1ps"
   },

@@ -6,7 +6,9 @@ were given only the requirements and the plan. Each finding below came with a
 failing case worked through the plan. The table gives the fix that the
 specification now carries and the test or run that covers it. A second reading
 of the plan against the requirements added the cases S1 and S2. The cases E1
-to E4 are the failing cases of release 1.3's functional ECO.
+to E4 are the failing cases of release 1.3's functional ECO. Release 1.4 folds
+that change into the RTL and retires the ECO's flow, so E2 to E4 were covered
+at commit 675f6f9 (release 1.3) and E1 is covered on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +114,8 @@ to E4 are the failing cases of release 1.3's functional ECO.
      - The new count is the 17-bit sum of ``DROPS`` and ``drops_counted``, and
        any carry out sets all 16 bits.
      - Bench run ``saturation``, which reads ``DROPS`` after two drops from
-       0xFFFE; ``make eco-bench-bad-input`` shows it failing on release 1.2's
-       RTL and on one that saturates only from 0xFFFF.
+       0xFFFE; ``make saturation-bench-bad-input`` shows it failing on
+       release 1.2's RTL and on one that saturates only from 0xFFFF.
    * - E2
      - The equivalence chain of the base runs through its placed netlist, which
        the ECO does not reach, so a chain through it proves the patched layout
@@ -122,10 +124,10 @@ to E4 are the failing cases of release 1.3's functional ECO.
      - serious
      - The ECO's cone copy and sweep runs, logic alone, on the base's placed
        database too, and the chain runs through that patched intermediate.
-     - ``make eco-equiv`` and ``make eco-equiv-final`` (each step decided
-       equal), and ``make eco-equiv-bad-input``, whose proof of the patched RTL
-       against the unpatched placed netlist fails with the ``DROPS``
-       registers as suspects (run record 23).
+     - At commit 675f6f9, ``make eco-equiv`` and ``make eco-equiv-final``
+       (each step decided equal), and ``make eco-equiv-bad-input``, whose
+       proof of the patched RTL against the unpatched placed netlist fails
+       with the ``DROPS`` registers as suspects (run record 23).
    * - E3
      - A router that holds the clock nets as special wires keeps only the
        kit's spacing from them, so a new wire can run at 0.3 um beside a clock
@@ -134,10 +136,10 @@ to E4 are the failing cases of release 1.3's functional ECO.
      - serious
      - The ECO's route holds each clock net's met3 and met4 wires wider by its
        rule's extra spacing on each side.
-     - ``make eco-clock-spacing``: the smallest spacing from a new wire to a
-       clock wire above the leaves, in the record of each ECO run;
-       ``make eco-clock-spacing-bad-input`` shows it failing on a wire at the
-       kit's spacing.
+     - At commit 675f6f9, ``make eco-clock-spacing``: the smallest spacing
+       from a new wire to a clock wire above the leaves, in the record of each
+       ECO run; ``make eco-clock-spacing-bad-input`` shows it failing on a wire
+       at the kit's spacing.
    * - E4
      - A session that holds other nets as special wires estimates no wire on
        them, clock nets included, so hold on the new paths from

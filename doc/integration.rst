@@ -17,15 +17,18 @@ the ECO keeps every cell and wire of it but those that release 1.3's change
 touches. On the same clock wires, the flow's extraction of the ECO's database,
 which is read from DEF, gives clock arrivals up to 0.012 ns earlier than of the
 base's, while the sign-off's extraction reads both alike. Figures of run 17 are
-release 1.1's, and figures of run 12 release 1.0's.
+release 1.1's, and figures of run 12 release 1.0's. Release 1.4 folds release
+1.3's change into the RTL, and no layout of that RTL has been signed off yet
+(see Release 1.3's ECO and the next one).
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/demod_slice/handoff/``, and ``make eco-project-checks`` writes release
-1.3's from the ECO's final database into ``build/demod_slice_eco/handoff/``. Each timing model and each mode's constraints
-are written in a session of their own.
+``build/demod_slice/handoff/``. Release 1.3's views were written from the ECO's
+final database into ``build/demod_slice_eco/handoff/`` of release run 21. Each
+timing model and each mode's constraints are written in a session of their
+own.
 
 .. list-table::
    :header-rows: 1
@@ -214,9 +217,10 @@ The figures below count from a sharp edge at the block's ``clk_core`` pin, as
 the timing models do. Early and late are the arrivals with the long-life early
 and late derates, and the spread is the latest late arrival less the earliest.
 They come from run 21's ECO layout and its parasitics (commit 675f6f9), timed
-by the hand-off check of ``make eco-project-checks``, which writes them into
-the table of clock arrivals in ``build/reports_eco/handoff_check.rst``. Each release run writes that table
-again, so take the figures from there when this page and the table differ.
+by the hand-off check on that layout, which wrote them into the table of clock
+arrivals in ``build/reports_eco/handoff_check.rst``. Each release run writes
+that table again (``build/reports/handoff_check.rst`` for the block's own
+layout), so take the figures from there when this page and the table differ.
 
 =========================== ======= ========= ======= ========= ======= =========
 ``clk_core`` (ns)           ss,     ss,       tt,     tt,       ff,     ff,
@@ -593,13 +597,25 @@ A stage is rebuilt when the content of its inputs changes. Run 12's
 Release 1.3's ECO and the next one
 ----------------------------------
 
-Release 1.3 is a functional ECO on release 1.2's routed layout. Release 1.2's
-RTL and scripts stay as they are, so ``make layout`` rebuilds the base, and
-the ECO is built from the base's final database. The views of release 1.3 come
-from the ECO's layout, in ``build/demod_slice_eco/handoff``.
+Release 1.3 was a functional ECO on release 1.2's routed layout. Release 1.2's
+RTL and scripts stayed as they were, so ``make layout`` rebuilt the base, and
+the ECO was built from the base's final database. Release 1.4 folds the change
+into ``rtl/`` and ``tb/`` and retires the ECO's flow, its sign-off
+configuration and its checks, so this checkout builds the whole block from the
+RTL.
+
+To rebuild release 1.3, run ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on
+a clean checkout of commit 675f6f9, as release run 21 did. Its lock check needs
+the locked files of release 1.3, which hold release 1.2's ``rtl/`` and ``tb/``
+and the ECO's limits file. The final commit of release 1.3 is c4e6934, with
+the run's records and documents.
+
+The ECO flow is in the tree of commit c4e6934: its scripts in ``flow/`` and
+``scripts/``, its sign-off configuration in ``signoff/``, its patches in
+``eco/`` and its targets in the Makefile. That commit's targets are:
 
 ================================== ================================================
-Command                            Result
+Command at commit c4e6934          Result
 ================================== ================================================
 ``make eco-sources``               ``rtl/`` and ``tb/`` copied to
                                    ``build/eco/src`` with the patches of ``eco/``
@@ -622,12 +638,13 @@ Command                            Result
                                    patched RTL through the patched placed netlist
 ================================== ================================================
 
-To make the next ECO:
+To make the next ECO, bring that flow back from commit c4e6934 onto the
+released sources, then:
 
 1. Write the RTL change and the testbench change as patches for ``patch -p1``
    in ``eco/``, since ``rtl/`` and ``tb/`` are locked, and list the files and
    bench runs in ``eco/design.json``. Add a test that fails on the unpatched
-   RTL, as ``make eco-bench-bad-input`` shows for ``test=saturation``.
+   RTL, as ``make saturation-bench-bad-input`` shows for ``test=saturation``.
 2. Name the changed registers in ``ECO_REGISTERS`` in the Makefile. The edit
    copies their fan-in cone, up to registers, macros and ports, from the
    patched netlist into the base's final database, moves their data pins onto
@@ -635,15 +652,15 @@ To make the next ECO:
    ``eco_`` prefix. A change that adds or removes registers needs more than
    this cone copy.
 3. List the cells that the sweep removes under ``except`` of the ``[frozen]``
-   table in ``signoff/demod_slice_eco.toml``, each group with its reason, and
+   table of the ECO's sign-off configuration, each group with its reason, and
    set the goal on ``nets_rerouted`` to the nets whose pins the change joins or
    breaks, which ``make eco-changes`` counts (new, gone and with other pins).
-4. Run ``make signoff``. It signs off the base first, since the ECO's first
-   round times the changed paths on the base's sign-off parasitics, then
-   builds the ECO, signs it off under its own configuration and runs the
-   project checks on both layouts.
+4. Run ``make signoff``. In that flow it signs off the base first, since the
+   ECO's first round times the changed paths on the base's sign-off
+   parasitics, then builds the ECO, signs it off under its own configuration
+   and runs the project checks on both layouts.
 
-The ECO places each new cell on the nearest sites over fill, decap or swept
+That flow places each new cell on the nearest sites over fill, decap or swept
 cells where every pin can be reached past the held wires, and retries a cell
 whose pin the router still can't reach. It repairs only the new logic, with
 every base cell and unchanged net held. The router runs in a scratch session

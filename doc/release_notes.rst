@@ -1,6 +1,25 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 is in progress. The function of release 1.3 is now in the RTL:
+``rtl/`` and ``tb/`` hold release 1.2's files with release 1.3's change folded
+in, so ``DROPS`` saturates at 0xFFFF and the testbench runs
+``test=saturation`` on the RTL as its twelfth run. The functional ECO that
+carried the change is retired with its flow, its sign-off configuration and its
+checks, and ``make layout`` builds the whole block from the RTL.
+``make saturation-bench-bad-input``, which CI and ``make signoff`` run, shows
+the saturation run failing on release 1.2's ``DROPS``, which wraps, and on one
+that saturates only from 0xFFFF.
+
+Release 1.3 is rebuilt by ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on
+a clean checkout of commit 675f6f9, as release run 21 built it. Its lock check
+needs the locked files of release 1.3, which hold release 1.2's ``rtl/`` and
+``tb/`` and the ECO's limits file. The final commit of release 1.3 is
+c4e6934.
+
 Release 1.3
 -----------
 
@@ -20,9 +39,9 @@ dropped very many bursts from one that dropped few. From release 1.3 a cycle
 whose drops would take it past 0xFFFF leaves it at 0xFFFF, where it stays until
 a core reset; 0xFFFE and two drops give 0xFFFF as well. ``BURSTS`` still wraps.
 The interface description and the specification's Burst framing section say
-so. Since ``rtl/`` and ``tb/`` are locked, the change is the patches
-``eco/rtl.patch`` and ``eco/tb.patch``, which make applies to a copy in
-``build/eco/src``. The bench gains a twelfth run, ``test=saturation``.
+so. Since ``rtl/`` and ``tb/`` were locked, the change was the patches
+``eco/rtl.patch`` and ``eco/tb.patch``, which make applied to a copy in
+``build/eco/src``. The bench gained a twelfth run, ``test=saturation``.
 
 Targets of release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -85,14 +104,13 @@ Changes since release 1.2
   the leaves held wider by their rule's extra spacing; the routes spliced into
   the placed DEF and timed on a fresh extraction; and further rounds on the
   routed layout's own extraction until the changed paths meet their goals.
-- ``signoff/demod_slice_eco.toml`` signs the ECO off with the same limits
-  (``signoff/demod_slice_eco.limits.toml``), a ``[frozen]`` table against the
-  base's final DEF and the ECO's own goals; ``make signoff`` runs both
-  configurations and the project checks on both layouts, and CI runs the
-  ECO's function checks.
-- The ECO's equivalence chain runs through a patched intermediate, the same
-  edit on the base's placed netlist, and is shown failing on the unpatched
-  one; ``make eco-clock-spacing`` measures the smallest spacing of a new wire
+- The ECO's own sign-off configuration signed it off with the same limits, a
+  ``[frozen]`` table against the base's final DEF and the ECO's own goals;
+  ``make signoff`` ran both configurations and the project checks on both
+  layouts, and CI ran the ECO's function checks.
+- The ECO's equivalence chain ran through a patched intermediate, the same
+  edit on the base's placed netlist, and was shown failing on the unpatched
+  one; ``make eco-clock-spacing`` measured the smallest spacing of a new wire
   from a clock wire above the leaves.
 - ``make clock-extraction-compare`` traces the latest ``clk_core`` sink of the
   layout it reads, as its final stage's clock report names it, in place of run

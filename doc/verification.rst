@@ -48,22 +48,28 @@ Run                         What it checks
 ``test=crossing``           Three-cycle core resets and one-cycle fabric resets
                             against pending accesses, over clock phases
 ``test=noise``              Noise only, long noise, low SNR, programmed table
-``test=saturation``         Release 1.3's bench only: ``DROPS`` climbed to
-                            0xFFFE by 65,535 beats with ``smp_first``, then two
-                            drops in one cycle, one drop, a legal burst and two
-                            more drops, each read as 0xFFFF; a core reset reads
-                            0, then one drop reads 1; ``BURSTS`` checked at
-                            each read
+``test=saturation``         ``DROPS`` climbed to 0xFFFE by 65,535 beats with
+                            ``smp_first``, then two drops in one cycle, one
+                            drop, a legal burst and two more drops, each read
+                            as 0xFFFF; a core reset reads 0, then one drop
+                            reads 1; ``BURSTS`` checked at each read
 =========================== ===================================================
 
-Release 1.3's bench is release 1.2's with the patch ``eco/tb.patch``, which make
-applies to a copy of ``tb/`` in ``build/eco/src``. It adds the twelfth run above
-and makes the bench's own model of ``DROPS`` saturate, and leaves every other
-run and check as it was. ``make eco-bench-bad-input`` builds the patched bench
-on release 1.2's RTL, which wraps, and on a copy of the patched RTL that
-saturates only from 0xFFFF, and passes only if ``test=saturation`` ends with
-BENCH FAIL on both (at the read after two drops from 0xFFFE) and with BENCH PASS
-on the patched RTL.
+Release 1.3 added the twelfth run and made the bench's own model of ``DROPS``
+saturate, and left every other run and check as it was. Its bench ran from a
+patched copy of ``tb/``, and from release 1.4 it is ``tb/`` itself.
+``make saturation-bench-bad-input`` builds the bench on two copies of ``rtl/``,
+each with a patch of ``tests/faults``: one gives back release 1.2's ``DROPS``,
+which wraps, and the other a ``DROPS`` that saturates only from 0xFFFF. It
+passes only if ``test=saturation`` ends with BENCH FAIL on both, at the read
+after two drops from 0xFFFE, and with BENCH PASS on ``rtl/``. CI and ``make
+signoff`` run it.
+
+Release 1.3's bench and its checks are in commit 675f6f9, and ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of that commit rebuilds
+release 1.3, as release run 21 did. Its lock check needs the locked files of
+release 1.3, which hold release 1.2's ``rtl/`` and ``tb/`` and the ECO's limits
+file.
 
 Every run checks each output word against the model, the stream and AHB
 protocols, that the stream outputs move only on ``clk_core`` edges, and that no

@@ -61,6 +61,7 @@ if [ ${#runs[@]} -eq 0 ]; then
     "+test=fabric_reset"
     "+test=crossing"
     "+test=noise"
+    "+test=saturation"
   )
 fi
 

@@ -14,19 +14,30 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-Release 1.3 (see `doc/release_notes.rst`): `DROPS` saturates at 0xFFFF, as a
-functional ECO on release 1.2's routed layout. The release run is run 21:
-`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit
-675f6f9 with the lock beside it (`runs/24_release_1_3.rst`). It rebuilt
+Release 1.4 is in progress. The function of release 1.3 is now in the RTL:
+`rtl/` and `tb/` hold release 1.2's files with release 1.3's change folded in,
+so `DROPS` saturates at 0xFFFF and the testbench's twelfth run,
+`test=saturation`, runs on the RTL itself. The functional ECO that carried the
+change in release 1.3 is retired with its flow, configuration and checks, and
+`make layout` builds the whole block from `rtl/`. No layout of this RTL has
+been through `make signoff` yet, so the figures below are still release 1.3's.
+
+Release 1.3 made `DROPS` saturate as a functional ECO on release 1.2's routed
+layout. Its release run is run 21: `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` on a clean checkout of commit 675f6f9 (run record 24), and its final
+commit is c4e6934. To rebuild it, run the same command on a clean checkout of
+675f6f9. Its lock check needs the locked files of release 1.3, which hold
+release 1.2's `rtl/` and `tb/` and the ECO's limits file. Run 21 rebuilt
 release 1.2's layout byte for byte (the base), where the sign-off command gave
 `SIGNOFF PASS demod_slice: 29 passed`, built the ECO from it, where it gave
 `SIGNOFF PASS demod_slice_eco: 30 passed`, and every project check passed on
-both layouts. `signoff/pending` is empty. The ECO moved no cell of the base,
-added 69 logic cells (and 120 fill and decap cells), removed the 34 cells of the
-old adder, and routed again only the 128 nets whose pins the change joins or
-breaks, every new wire at least 0.660 um from a clock wire above the leaves.
+both layouts. The ECO moved no cell of the base, added 69 logic cells (and 120
+fill and decap cells), removed the 34 cells of the old adder, and routed again
+only the 128 nets whose pins the change joins or breaks, every new wire at
+least 0.660 um from a clock wire above the leaves. Its own targets and results
+are in the release notes. `signoff/pending` is empty.
 
-Release 1.3 found that release 1.2's layout, which the ECO keeps, does not hold
+Release 1.3 found that release 1.2's layout, which the ECO kept, does not hold
 the clock wire rule's double spacing everywhere: other nets' metal lies within
 the rule's 0.6 um of a clock wire above the leaves at 567 places, 333 of them
 farther than 5 um from the clock net's pins, the nearest at 0.311 um (`make
@@ -61,13 +72,6 @@ the run table, and release 1.2's own targets, both missed (65,816 cells against
 | Cells | about 38,000 planned, now 49,000 (specification) | 49,058 synthesized from the patched RTL, 65,851 placed without taps, fill and decap (base 48,909 and 65,816) | 675f6f9, run 21 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (ECO and base) | 675f6f9, run 21 |
 | Coverage of lines and branches | 90% | 99.4% and 99.1% | 675f6f9, run 21 |
-| Release 1.3: every target above and of release 1.1, setup at ss | at least +0.5 ns | +0.666 ns; every other target as above | 675f6f9, run 21, `signoff/demod_slice_eco.toml` |
-| Release 1.3: `[frozen]` placement, clock tree, ports, pins, pin order, outline | no change but the cells that the change removes | 0 changes, 34 cells under `except` | 675f6f9, run 21 |
-| Release 1.3: cells moved | 0 | 0 | 675f6f9, run 21 |
-| Release 1.3: cells added | at most 200 | 69 | 675f6f9, run 21 |
-| Release 1.3: nets routed again | no more than the nets whose pins the change joins or breaks (128) | 128 | 675f6f9, run 21, `runs/24_eco_changes.txt` |
-| Release 1.3: final netlist against the patched RTL | proved by the project's chain and by sign-off's `equiv` | both proved; the chain fails on the unpatched netlist | 675f6f9, run 21, `make eco-equiv-final`, `eco-equiv-bad-input` |
-| Release 1.3: new wires beside clock wires above the leaves | at least the rule's 0.6 um | 0.660 um smallest | 675f6f9, run 21, `make eco-clock-spacing` |
 
 Power on the workload is 116.1 mW at tt on both layouts (116.12 mW on the
 ECO's, 116.11 mW on the base), and the route stage's decap adds about 9.9 nF
@@ -88,16 +92,14 @@ scan outputs removed, and CI runs it. `make equiv-final`, which `make signoff`
 runs, proves the final routed netlist equal to the RTL in two steps, the RTL
 against the placed netlist and the placed netlist against the routed one, with
 decap, tap and fill cells dropped and the antenna diodes set aside; the
-equality with the RTL rests on the two steps together. The ECO's chain runs
-the same way through a patched intermediate, the ECO's edit made on the base's
-placed netlist: `make eco-equiv-final` proves the patched RTL against it and it
-against the ECO's routed netlist, and `make eco-equiv-bad-input` shows the
-first step failing on the unpatched placed netlist. The sign-off command's own
-comparison of the final netlist with the RTL is not a full proof: in run 12,
-966 of 21,763 compare points, `u_decoder.u_backward.correction[*]` among them,
-rested on 20,000 random cycles, in run 17 967 of 21,763, in run 20 960 of
-22,135, and in run 21 960 of 7,217 registers of the base and 959 of the ECO
-rested on 64 random runs of 20,000 cycles.
+equality with the RTL rests on the two steps together. In release 1.3 the ECO's
+chain ran the same way through a patched intermediate, the ECO's edit made on
+the base's placed netlist, and both of its steps were proved. The sign-off
+command's own comparison of the final netlist with the RTL is not a full proof:
+in run 12, 966 of 21,763 compare points, `u_decoder.u_backward.correction[*]`
+among them, rested on 20,000 random cycles, in run 17 967 of 21,763, in run 20
+960 of 22,135, and in run 21 960 of 7,217 registers of the base and 959 of the
+ECO rested on 64 random runs of 20,000 cycles.
 
 ## Using the repository
 
@@ -113,8 +115,8 @@ The test command, which CI runs:
     make ci
 
 It runs the model's self-tests and golden-case check, the sign-off function
-checks (`lock`, `design`, `bench`, `coverage`, `mutants`) of both configurations,
-release 1.2's and release 1.3's ECO with the patches of `eco/` applied, the flow
+checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the saturation run on
+two copies of the RTL with wrong `DROPS` counters, which must fail, the flow
 through global placement with its checks, the equivalence check of the placed
 netlist against the RTL, and `signoff run --early` on the placed design, and
 closes with a line `N passed, N failed`.
@@ -127,7 +129,7 @@ Other targets:
 | `make layout` | clock tree, repair, routing, fill, GDS and pictures |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
-| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check, for the base and then for release 1.3's ECO |
+| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check and the saturation run's bad inputs |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule, clock diode step, timing summary |
 | `make clock-diode-check` | the route stage's clock diode step on a case built to need it, the global route stage's clock routed alone under antenna ratios ten times stricter for gates without diffusion |
 | `make clock-rule-causes` | the clock nets that break the wire rule, each stray piece by cause; on a stage before detailed routing, the guides alone |
@@ -140,8 +142,7 @@ Other targets:
 | `make clock-extraction-compare` | the clock arrivals and clock nets on the flow's slow extraction against the sign-off's |
 | `make timing-excerpt`, `make clock-rule-excerpt`, `make clock-causes-excerpt` | copy the generated timing summary, clock rule report and cause table into `runs/` |
 | `make reset-x-check`, `make equiv`, `make equiv-final` | four-state reset check, and equivalence of the placed and of the final netlist |
-| `make eco-sources`, `eco-synth`, `eco-layout`, `eco-gds` | release 1.3's ECO: the patches of `eco/` applied to a copy of `rtl/` and `tb/`, the patched RTL synthesized, the ECO in rounds on the base's final layout, and its GDS |
-| `make eco-project-checks`, `eco-changes`, `eco-clock-spacing`, `eco-equiv-final` | the project checks on the ECO's layout, its changes against the base, the smallest spacing of a new wire from a clock wire above the leaves, and the ECO's equivalence chain through the patched placed netlist |
+| `make saturation-bench-bad-input` | the testbench's `test=saturation` on copies of `rtl/` with release 1.2's wrapping `DROPS` and with one that saturates only from 0xFFFF; passes only if both fail at the read after two drops from 0xFFFE and `rtl/` passes |
 | `scripts/run_bench.sh` | the testbench alone |
 
 A stage is rebuilt when the content of its inputs changes. Make `build` a link
@@ -165,11 +166,11 @@ to a folder outside the checkout if you want results to survive a fresh clone.
 | `tb/` | top-level testbench, SRAM models, unit harnesses, check benches |
 | `model/` | bit-exact reference model, golden-case generator, BER sweep |
 | `tests/cases/` | golden cases written by the model |
+| `tests/faults/` | patches that put a known fault into a copy of `rtl/`, for bad-input checks |
 | `constraints/` | constraints by mode and interface |
 | `flow/` | layout scripts by stage |
 | `scripts/` | long-life set-up, the project's own checks, CI |
-| `signoff/` | sign-off configurations of the base and of the ECO, locked limits, pending items |
-| `eco/` | release 1.3's change as patches to the RTL and the testbench, and the ECO's design description |
+| `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | documents and pictures |
 | `runs/` | run table and run records |
 | `tools/` | the tools' names, synthesis script, equivalence job and versions |
