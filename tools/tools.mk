@@ -34,6 +34,3 @@ export ROUTER_STEPS
 # Names that the router gives the cells it adds, by kind, for the cell census
 # and the setup repair trace
 INSTANCE_NAMES := tools/instance_names.txt
-
-# Instances whose pins the router found no access to, read from its log
-ACCESS_MISSES := tools/access_misses
