@@ -31,6 +31,10 @@ stream = $(STREAMER) -zz -r $(1)
 ROUTER_STEPS := tools/router_steps.tcl
 export ROUTER_STEPS
 
+# Warnings of each routing call in a route stage's log, added to its summary;
+# fails on metal inside a non-default rule's spacing
+ROUTER_WARNINGS := tools/router_warnings
+
 # Names that the router gives the cells it adds, by kind, for the cell census
 # and the setup repair trace
 INSTANCE_NAMES := tools/instance_names.txt
