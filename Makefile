@@ -127,9 +127,11 @@ route: $(FLOW_DIR)/route/route.odb
 $(FLOW_DIR)/route/inputs.sha: FORCE $(FLOW_DIR)/global_route/global_route.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/global_route/global_route.odb $(FLOW_DIR)/global_route/summary.txt \
 		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/route.tcl flow/clock_network.tcl flow/clock_first.tcl \
-		flow/report.tcl $(ROUTER_STEPS)
+		flow/clock_metal.tcl flow/report.tcl $(ROUTER_STEPS) $(ROUTER_WARNINGS)
 $(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.sha
 	$(call stage,route,STAGE_DIR=$(@D) $(call route,flow/route.tcl))
+	@$(ROUTER_WARNINGS) $(@D)/log.txt $(@D)/summary.txt | tee $(@D)/router_warnings.txt; \
+		status=$${PIPESTATUS[0]}; if [ $$status -ne 0 ]; then mv $@ $(@D)/route_failed.odb; exit $$status; fi
 
 # Fill, and the final database, DEF, netlist and parasitics
 final: $(FLOW_DIR)/final/$(TOP).odb
@@ -366,13 +368,19 @@ clock-tree-check-bad-input: $(CHECK_DB)
 		echo "clock-tree-check-bad-input: PASS, the check failed on both limits"; \
 	else echo "clock-tree-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 
-# Layers, width and rule of every clock net above the leaves
+# Layers, width, rule and spacing from other metal of every clock net above
+# the leaves, by the shared clock metal measure
+CLOCK_SPACING_LIST := $(REPORTS_DIR)/clock_spacing.txt
+clock_metal_measure = $(call route,scripts/clock_spacing.tcl)
+clock_rule_check = scripts/clock_rule_check --def $(1) --long-life $(LONG_LIFE) --measure '$(clock_metal_measure)' --places $(2)
 clock-rule-check: $(CHECK_DB) $(LONG_LIFE)
-	@mkdir -p $(CHECKS_DIR)/clock_rule
-	scripts/clock_rule_check --def $(CHECK_DEF) --long-life $(LONG_LIFE) --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) \
-		--report $(CLOCK_RULE_REPORT) | tee $(CHECKS_DIR)/clock_rule/$(CHECK_STAGE).log
+	@mkdir -p $(CHECKS_DIR)/clock_rule $(REPORTS_DIR)
+	$(call clock_rule_check,$(CHECK_DEF),$(CLOCK_SPACING_LIST)) --report $(CLOCK_RULE_REPORT) \
+		| tee $(CHECKS_DIR)/clock_rule/$(CHECK_STAGE).log
 
-# Show the rule check failing on a copy without the root net's rule and with a long trunk wire on met2
+# Show the rule check failing on a copy without the root net's rule and with
+# a long trunk wire on met2, and on a copy with a signal wire, a supply strap
+# and an SRAM's metal 0.45 um beside clock wires far from their pins
 clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 	@mkdir -p $(CHECKS_DIR)/clock_rule
 	@echo "== clock rule check on a DEF without the rule on clk_core and with a 20 um met3 wire of clk_core_root_clock on met2"
@@ -382,9 +390,8 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 		&& (($$8 != "*" && ($$8 - $$4 > 20000 || $$4 - $$8 > 20000)) || ($$9 != "*" && ($$9 - $$5 > 20000 || $$5 - $$9 > 20000))) \
 		{ sub(/NEW met3/, "NEW met2"); moved = 1 } \
 		trunk && /;$$/ { trunk = 0 } { print }' $(CHECK_DEF) > $(CHECKS_DIR)/clock_rule/doctored.def
-	@if scripts/clock_rule_check --def $(CHECKS_DIR)/clock_rule/doctored.def --long-life $(LONG_LIFE) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CHECKS_DIR)/clock_rule/doctored.rst \
-		| tee $(CHECKS_DIR)/clock_rule/doctored.log; then \
+	@if $(call clock_rule_check,$(CHECKS_DIR)/clock_rule/doctored.def,$(CHECKS_DIR)/clock_rule/doctored_places.txt) \
+		--report $(CHECKS_DIR)/clock_rule/doctored.rst | tee $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: FAIL, the check passed"; exit 1; \
 	elif grep -q 'FAULT clk_core .*no rule' $(CHECKS_DIR)/clock_rule/doctored.log \
 		&& grep -q 'FAULT clk_core_root_clock .*met2 wire' $(CHECKS_DIR)/clock_rule/doctored.log; then \
@@ -392,6 +399,30 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 	elif grep -q 'is not a routed stage' $(CHECKS_DIR)/clock_rule/doctored.log; then \
 		echo "clock-rule-check-bad-input: PASS, the check failed, on an unrouted stage before the doctored nets"; \
 	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+	@echo "== clock rule check on a DEF with a signal wire, a supply strap and an SRAM's metal 0.45 um beside clock wires"
+	@DOCTOR_DEF=$(CHECK_DEF) DOCTOR_OUT=$(CHECKS_DIR)/clock_rule/spacing.def $(call route,scripts/clock_spacing_doctor.tcl) \
+		| grep '^clock_spacing_doctor' | tee $(CHECKS_DIR)/clock_rule/spacing_doctor.log
+	@if $(call clock_rule_check,$(CHECKS_DIR)/clock_rule/spacing.def,$(CHECKS_DIR)/clock_rule/spacing_places.txt) \
+		| tee $(CHECKS_DIR)/clock_rule/spacing.log; then \
+		echo "clock-rule-check-bad-input: FAIL, the check passed the doctored spacing"; exit 1; \
+	elif scripts/clock_spacing_bad_input $(CHECKS_DIR)/clock_rule/spacing.def.nets $(CHECKS_DIR)/clock_rule/spacing.log \
+		$(CHECKS_DIR)/clock_rule/spacing_places.txt; then \
+		echo "clock-rule-check-bad-input: PASS, the check failed on each doctored place"; \
+	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
+
+# Show the route stage's reading of the router's warnings failing on a copy
+# of its log with metal inside the rule's spacing after the signal route
+.PHONY: router-warnings-bad-input
+router-warnings-bad-input: $(FLOW_DIR)/route/route.odb
+	@mkdir -p $(CHECKS_DIR)/router_warnings
+	@$(ROUTER_WARNINGS) --doctor $(FLOW_DIR)/route/log.txt $(CHECKS_DIR)/router_warnings/log.txt
+	@if $(ROUTER_WARNINGS) $(CHECKS_DIR)/router_warnings/log.txt $(CHECKS_DIR)/router_warnings/summary.txt \
+		| tee $(CHECKS_DIR)/router_warnings/check.log; then \
+		echo "router-warnings-bad-input: FAIL, the reading passed"; exit 1; \
+	elif grep -q "FAIL, the router left metal inside a non-default rule's spacing at 3 places" \
+		$(CHECKS_DIR)/router_warnings/check.log; then \
+		echo "router-warnings-bad-input: PASS, the reading failed on the 3 places after the signal route"; \
+	else echo "router-warnings-bad-input: FAIL, the reading failed for another reason"; exit 1; fi
 
 # Diodes beside the clock pins that the clock's own wires leave over the
 # antenna ratio: the global route stage's clock routed alone as the route
@@ -434,7 +465,8 @@ CLOCK_CAUSES_REPORT := $(REPORTS_DIR)/clock_rule_causes.rst
 clock-rule-causes: $(CHECK_DB) $(LONG_LIFE)
 	@mkdir -p $(REPORTS_DIR)
 	scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CLOCK_GUIDES) --long-life $(LONG_LIFE) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CLOCK_CAUSES_REPORT)
+		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CLOCK_CAUSES_REPORT) \
+		--measure '$(clock_metal_measure)' --places $(CHECKS_DIR)/clock_rule/causes_places.txt
 
 # Show the cause table stopping on a guide file with a cut line
 clock-rule-causes-bad-input: $(CHECK_DB) $(LONG_LIFE)
@@ -442,6 +474,7 @@ clock-rule-causes-bad-input: $(CHECK_DB) $(LONG_LIFE)
 	@awk 'NR == 5 { print $$1, $$2; next } { print }' $(CLOCK_GUIDES) > $(CHECKS_DIR)/clock_rule/cut.guide
 	@if scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CHECKS_DIR)/clock_rule/cut.guide --long-life $(LONG_LIFE) \
 		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CHECKS_DIR)/clock_rule/cut.rst \
+		--measure '$(clock_metal_measure)' --places $(CHECKS_DIR)/clock_rule/cut_places.txt \
 		| tee $(CHECKS_DIR)/clock_rule/cut.log; then \
 		echo "clock-rule-causes-bad-input: FAIL, the table was written"; exit 1; \
 	elif grep -q 'unparsed guide line' $(CHECKS_DIR)/clock_rule/cut.log; then \
@@ -563,31 +596,20 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
 	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input check-floorplan-final handoff-check \
-		saturation-bench-bad-input THREADS=$(THREADS) || checks=$$?; \
+		saturation-bench-bad-input router-warnings-bad-input THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
 	exit $$(( verdict || checks ))
 
 # ---------------------------------------------------------------------------
 # Clock wire spacing: the other nets' metal beside the clock wires above the leaves
 
-power_net_name := vccd1
-ground_net_name := vssd1
-eco_clock_spacing = SPACING_DEF=$(1) SPACING_NETS=$(2) $(call route,scripts/eco_clock_spacing.tcl)
-
-# Survey every other net of a layout against the clock wires above the leaves,
-# with each place under the rule's spacing listed; it fails on release 1.2's
-# layout, whose signal wires come within that spacing at 567 places (run
-# record 23), and stays out of make signoff as a listed miss
+# Survey a layout's other metal within the clock wire rule's spacing, by class
+# and by distance from a clock pin, with the shared clock metal measure
 SURVEY_DEF ?= $(CHECK_DEF)
 .PHONY: clock-spacing-survey
 clock-spacing-survey:
-	@mkdir -p $(CHECKS_DIR)/clock_spacing $(REPORTS_DIR)
-	@awk '/^NETS / { inside = 1; next } /^END NETS/ { inside = 0 } \
-		inside && /^    - / { if (name != "" && !rule) print name; name = $$2; rule = 0 } \
-		inside && /NONDEFAULTRULE/ { rule = 1 } END { if (name != "" && !rule) print name }' $(SURVEY_DEF) \
-		| grep -v -x -e '$(power_net_name)' -e '$(ground_net_name)' > $(CHECKS_DIR)/clock_spacing/survey_nets.txt
-	SPACING_REPORT=$(REPORTS_DIR)/clock_spacing_survey.txt \
-		$(call eco_clock_spacing,$(SURVEY_DEF),$(CHECKS_DIR)/clock_spacing/survey_nets.txt)
+	@mkdir -p $(REPORTS_DIR)
+	SPACING_DEF=$(SURVEY_DEF) SPACING_REPORT=$(REPORTS_DIR)/clock_spacing_survey.txt $(clock_metal_measure)
 
 # ---------------------------------------------------------------------------
 # Cell census: the cells that each layout stage adds to the synthesized

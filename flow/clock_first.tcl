@@ -37,7 +37,8 @@ proc put_signals_back {set_aside} {
     }
 }
 
-proc route_clock_alone {options} {
+proc route_clock_alone {options {call "clock alone"}} {
+    puts "route call: $call"
     if {![router_step route_clock_alone {*}$options]} {
         detailed_route {*}$options
     }
@@ -89,7 +90,7 @@ proc add_clock_diodes {antenna_file options} {
     }
     global_connect
     puts "clock first: [llength $diodes] diodes beside clock pins over the antenna ratio"
-    route_clock_alone $options
+    route_clock_alone $options "clock diodes"
 
     # A diode that the router joins to the net only through the top clock
     # layer leaves the wire below at the gate unprotected: route each net
@@ -139,7 +140,7 @@ proc add_clock_diodes {antenna_file options} {
             puts "clock first: round $round, routing [$net getName] again with [$top_layer getName] kept off its diodes"
             odb::dbWire_destroy [$net getWire]
         }
-        route_clock_alone $options
+        route_clock_alone $options "clock diodes, round $round"
         foreach keepout $keepouts {
             odb::dbObstruction_destroy $keepout
         }
@@ -148,55 +149,22 @@ proc add_clock_diodes {antenna_file options} {
 }
 
 # Tapered pieces of a net's wire, those that the router wrote without the
-# net's wide rule, that lie farther than reach um from every pin of the net,
-# as a list of {layer x1 y1 x2 y2} in database units
+# net's wide rule, that do not lie wholly within reach um of a pin of the
+# net, as a list of {layer x1 y1 x2 y2} in database units
 proc far_tapered_pieces {net reach} {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+    if {[$net getNonDefaultRule] eq "NULL"} {
         return {}
     }
     set reach [ord::microns_to_dbu $reach]
-    set pins {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set box [$term getBBox]
-        lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    set pieces {}
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    set ruled 0
-    set previous {}
-    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-            set ruled 0
-            set previous {}
-        } elseif {$op == $odb::dbWireDecoder_RULE} {
-            set ruled 1
-        } elseif {$op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
-            set point [lrange [$decoder getPoint] 0 1]
-            if {!$ruled && [llength $previous]} {
-                lassign $previous x1 y1
-                lassign $point x2 y2
-                set left [expr {min($x1, $x2)}]
-                set right [expr {max($x1, $x2)}]
-                set bottom [expr {min($y1, $y2)}]
-                set top [expr {max($y1, $y2)}]
-                # Distance from the piece's box to the nearest pin box
-                set nearest Inf
-                foreach pin $pins {
-                    lassign $pin px1 py1 px2 py2
-                    set dx [expr {max(0, max($px1 - $right, $left - $px2))}]
-                    set dy [expr {max(0, max($py1 - $top, $bottom - $py2))}]
-                    set nearest [expr {min($nearest, hypot($dx, $dy))}]
-                }
-                if {$nearest > $reach} {
-                    lappend pieces [list [[$decoder getLayer] getName] $left $bottom $right $top]
-                }
-            }
-            set previous $point
+    set pins [clock_metal::pin_boxes $net]
+    set far {}
+    foreach piece [lindex [clock_metal::pieces $net] 0] {
+        lassign $piece layer ruled x1 y1 x2 y2
+        if {!$ruled && ![clock_metal::near_pin [list $x1 $y1 $x2 $y2] $pins $reach]} {
+            lappend far [list $layer $x1 $y1 $x2 $y2]
         }
     }
-    return $pieces
+    return $far
 }
 
 # Route again, alone, each clock net above the leaves that the clock route
@@ -229,7 +197,7 @@ proc reroute_tapered_clock {upper_names reach margin options} {
                 [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
         }
     }
-    route_clock_alone $options
+    route_clock_alone $options "clock taper"
     foreach keepout $keepouts {
         odb::dbObstruction_destroy $keepout
     }

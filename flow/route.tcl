@@ -4,6 +4,7 @@ set timing_corners {slow fast}
 source flow/setup.tcl
 source flow/clock_network.tcl
 source flow/clock_first.tcl
+source flow/clock_metal.tcl
 
 # Start only from a global route without overflow and with timing nearly met
 set global_summary [dict create]
@@ -35,6 +36,17 @@ set set_aside [set_signals_aside $upper_names]
 puts "clock first: [dict size $upper_names] nets above the leaves, [expr {[llength $set_aside] / 3}] nets set aside"
 set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violations.rpt] \
     -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
+
+# Keep the clock wires the rule's spacing from the supply wiring and from
+# the SRAMs' and cells' metal on the rule's layers near the clock pins, where
+# the router tapers the wide wire and keeps only the kit's spacing; away from
+# the pins it keeps the rule's spacing from them itself
+set rule_layers $long_life(clock_rule_layers)
+set rule_spacing [clock_metal::rule_spacing]
+set upper_nets [dict map {name value} $upper_names {$block findNet $name}]
+set fixed_near [clock_metal::fixed_near_pins $upper_nets $rule_layers [ord::microns_to_dbu $clock_taper_reach]]
+set fixed_keepouts [clock_metal::keepouts $fixed_near $rule_spacing]
+puts "clock first: [llength $fixed_keepouts] keep-outs around supply, SRAM and cell metal on $rule_layers near clock pins"
 route_clock_alone $clock_options
 add_clock_diodes [file join $::env(STAGE_DIR) clock_antennas.rpt] $clock_options
 
@@ -42,7 +54,12 @@ add_clock_diodes [file join $::env(STAGE_DIR) clock_antennas.rpt] $clock_options
 # away from its pins (in L2 of run record 21 one register-file branch beside an
 # SRAM, written as taper by the router where the wide rule's spacing was not
 # kept)
-reroute_tapered_clock $upper_names $clock_taper_reach $clock_taper_keepout $clock_options
+for {set round 1} {$round <= $clock_taper_rounds} {incr round} {
+    if {![llength [reroute_tapered_clock $upper_names $clock_taper_reach $clock_taper_keepout $clock_options]]} {
+        break
+    }
+}
+clock_metal::remove_keepouts $fixed_keepouts
 put_signals_back $set_aside
 
 # Fill the gaps with decap before the signals are routed, so that the router
@@ -116,10 +133,17 @@ foreach name [dict keys $upper_names] {
     }
 }
 
+# Hold the clock wires wider by the rule's extra spacing, via pads too,
+# since the router keeps special wiring to the kit's spacing only
+set widened [clock_metal::hold_wider $held $rule_layers $rule_spacing]
+puts "clock first: [llength $widened] held clock nets widened on $rule_layers"
+
 # Route the rest around the clock, cure the antennas and save before
 # extraction, which drops the router's patches
 set violations_file [file join $::env(STAGE_DIR) violations.rpt]
+puts "route call: signals"
 detailed_route -output_drc $violations_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+clock_metal::release $widened
 foreach net $held {
     $net setDoNotTouch 0
     $net clearSpecial
@@ -127,6 +151,7 @@ foreach net $held {
 
 # Cure the antenna faults that the held clock wires keep, with the clock free
 if {[check_antennas]} {
+    puts "route call: antennas"
     detailed_route -output_drc $violations_file -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
 }
 foreach keepout $contact_keepouts {
@@ -135,11 +160,22 @@ foreach keepout $contact_keepouts {
 global_connect
 save_stage route
 
-# Count what the router and the antenna check leave
+# Count what the router and the antenna check leave on the whole layout,
+# since the signal route also counts faults among the widened clock wires
+drt::check_drc -output_file $violations_file
 set channel [open $violations_file]
 set violations [regexp -all -line {^violation type:} [read $channel]]
 close $channel
 set antennas [check_antennas -report_file [file join $::env(STAGE_DIR) antennas.rpt]]
+
+# Measure the clock wires' spacing from all other metal on the saved layout
+set every_clock [lindex [clock_metal::clock_nets] 1]
+set places [clock_metal::places $upper_nets $every_clock $rule_layers $rule_spacing]
+lassign [clock_metal::report $places [file join $::env(STAGE_DIR) clock_spacing.txt] route.odb $clock_spacing_pin_reach] \
+    spacing_table spacing_beyond
+foreach line $spacing_table {
+    puts "clock spacing: $line"
+}
 
 extract_corners
 set wire_source extracted
@@ -149,6 +185,17 @@ puts $channel "router_violations $violations"
 puts $channel "antenna_violations $antennas"
 puts $channel "decap_cells $decap_count"
 puts $channel [format "decap_gate_area_um2 %.0f" $decap_area]
+puts $channel "clock_spacing_places [llength $places]"
+puts $channel "clock_spacing_places_beyond_pin_reach [llength $spacing_beyond]"
 close $channel
 puts "router_violations $violations"
 puts "antenna_violations $antennas"
+puts "clock_spacing_places [llength $places], [llength $spacing_beyond] farther than $clock_spacing_pin_reach um from a clock pin"
+
+# Fail on other metal within the rule's spacing of a clock wire beyond the
+# allowed reach of its pins, keeping the database for a look
+if {[llength $spacing_beyond]} {
+    file rename -force [file join $::env(STAGE_DIR) route.odb] [file join $::env(STAGE_DIR) route_failed.odb]
+    stop_flow "[llength $spacing_beyond] places of other metal lie within the clock wire rule's spacing, listed in\
+        [file join $::env(STAGE_DIR) clock_spacing.txt]"
+}

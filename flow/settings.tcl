@@ -197,9 +197,16 @@ set route_least_setup -0.1
 
 # Clock route: tapered wire of the nets above the leaves may lie within this
 # many um of a pin, as the clock wire rule allows; a piece farther out is kept
-# off its layer, grown by the keep-out in um, while its net is routed again
+# off its layer, grown by the keep-out in um, while its net is routed again,
+# for up to the given rounds, since each route can push a neighbour into taper
 set clock_taper_reach 5.0
 set clock_taper_keepout 2.0
+set clock_taper_rounds 3
+
+# Clock wire rule: other metal may come within the rule's spacing of a clock
+# net above the leaves only where the gap lies wholly within this many um of a
+# pin of that net
+set clock_spacing_pin_reach 0.0
 
 # Clock route: a net still over the antenna ratio after its diodes is routed
 # again alone, up to this many rounds, with the top clock layer kept off its
@@ -222,28 +229,3 @@ set fill_cells {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd_
 
 # Pictures, pixels across
 set picture_width 900
-
-# ECO: new cells take free sites this far, in um, from where their pins
-# pull them, where each pin has a point whose contact pad on met1 and via
-# pad on met2 (half sizes in dbu) keep this clearance, in um, from wires that stay
-set eco_place_reach 30.0
-set eco_metal_clearance 0.14
-set eco_pad_met1 {145 115}
-set eco_pad_met2 {130 160}
-# ECO: setup slack that repair aims for on the changed paths, in ns, where
-# the new nets are only estimated from the placement, on top of the
-# functional clock's setup uncertainty
-set eco_setup_aim 0.7
-set eco_clock_uncertainty 0.4
-
-# ECO: share of the slew and load limits, in percent, that repair keeps in
-# hand on the new logic, since routing the changed nets lengthens them
-set eco_slew_margin 15
-# ECO: rounds of repair on the routed ECO layout, until the changed paths
-# meet these slacks in ns on the flow's extraction, which read them +0.608 ns
-# where the sign-off found no path under the base's +0.666 (run record 23);
-# attempts to place a cell whose pin the router can't reach
-set eco_rounds 4
-set eco_setup_goal 0.6
-set eco_hold_goal 0.12
-set eco_attempts 6
