@@ -596,7 +596,7 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
 	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input check-floorplan-final handoff-check \
-		saturation-bench-bad-input router-warnings-bad-input THREADS=$(THREADS) || checks=$$?; \
+		saturation-bench-bad-input router-warnings-bad-input clock-rule-check-bad-input THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
 	exit $$(( verdict || checks ))
 
