@@ -8,7 +8,8 @@ specification now carries and the test or run that covers it. A second reading
 of the plan against the requirements added the cases S1 and S2. The cases E1
 to E4 are the failing cases of release 1.3's functional ECO. Release 1.4 folds
 that change into the RTL and retires the ECO's flow, so E2 to E4 were covered
-at commit 675f6f9 (release 1.3) and E1 is covered on the RTL.
+at commit 675f6f9 (release 1.3) and E1 is covered on the RTL. The cases C1 to
+C5 are release 1.4's findings on the clock wire rule's spacing (run record 25).
 
 .. list-table::
    :header-rows: 1
@@ -169,3 +170,61 @@ at commit 675f6f9 (release 1.3) and E1 is covered on the RTL.
        until it sees the acknowledge low; the transfer waits with ``hreadyout``
        low.
      - Bench run ``crossing``; bridge unit harness case 2.
+   * - C1
+     - The clock wire rule asks 0.6 um between a clock wire above the leaves
+       and other metal, but the clock rule check read each net's rule and
+       widths only, the sign-off's routing check holds such nets to the
+       technology LEF's spacing, and the flow did not read the router's own
+       warning of metal inside a non-default rule's spacing (521 places in
+       run 20). Release 1.2's layout has other metal within 0.6 um at 1,027
+       pairs of shapes, nearest 0.311 um.
+     - serious
+     - The route stage keeps supply, cell and SRAM metal near the clock pins
+       out of the rule's spacing during the clock route, holds the clock
+       wires and via pads wider while the rest is routed, measures its layout
+       and stops on any place under 0.6 um, and reads every routing call's
+       warnings into its summary, stopping on metal inside a rule's spacing.
+     - ``make clock-rule-check`` in ``make signoff``: nearest metal per net and
+       places by class, none on the release layout (run record 26);
+       ``make router-warnings-bad-input`` shows the route stage's reading of
+       the warnings failing on a log with three such places.
+   * - C2
+     - A signal wire 0.45 um beside a clock wire above the leaves, far from
+       its pins, passes a check that reads rules and widths.
+     - serious
+     - The clock rule check measures every other net's wiring against the
+       clock wires and fails on any place under the rule's spacing.
+     - ``make clock-rule-check-bad-input``: a signal wire added 0.45 um beside
+       ``clk_core_root_clock`` on met3; the check fails on that net and lists
+       the place.
+   * - C3
+     - A supply strap or via stack 0.45 um beside a clock wire is special
+       wiring, which neither a per-net check of regular wiring nor the
+       router's spacing from special wiring judges by the rule.
+     - serious
+     - The measure reads supply straps and via stacks as other metal, and the
+       clock route keeps them out of the rule's spacing near the clock pins.
+     - ``make clock-rule-check-bad-input``: a ``vssd1`` strap added 0.45 um
+       beside ``clk_core_root_half1_clock`` on met4; the check fails on that
+       net and lists the place.
+   * - C4
+     - A clock wire 0.45 um from an SRAM's metal is macro geometry from the
+       SRAM's abstract, in no net's wiring.
+     - serious
+     - The measure places each SRAM's pins and obstructions from its LEF with
+       its orientation and reads them as other metal.
+     - ``make clock-rule-check-bad-input``: a met4 wire of a clock net added
+       0.45 um from the right edge of ``u_llr_ram0.u_sram``'s met4 metal; the
+       check fails on that net and lists the place.
+   * - C5
+     - Three scripts measured a clock wire's distance from a pin three ways
+       (the route stage's taper step from the pin's box, the clock rule check
+       from the cell's box along the axes, the ECO's spacing check from a
+       shape's centre), so a piece could pass one and fail another.
+     - minor
+     - One measure, ``flow/clock_metal.tcl``, serves the route stage, the
+       taper step, the clock rule check, its cause table and the survey: edge
+       to edge, corner to corner by straight line, and a piece lies near a
+       pin when it lies wholly within 5 um of one pin shape of its net.
+     - The clock rule check's bad inputs above, and the route stage's taper
+       step and check on the release layout (run records 25 and 26).

@@ -4,15 +4,92 @@ Albizia-DEMOD release notes
 Release 1.4
 -----------
 
-Release 1.4 is in progress. The function of release 1.3 is now in the RTL:
-``rtl/`` and ``tb/`` hold release 1.2's files with release 1.3's change folded
-in, so ``DROPS`` saturates at 0xFFFF and the testbench runs
-``test=saturation`` on the RTL as its twelfth run. The functional ECO that
-carried the change is retired with its flow, its sign-off configuration and its
-checks, and ``make layout`` builds the whole block from the RTL.
-``make saturation-bench-bad-input``, which CI and ``make signoff`` run, shows
-the saturation run failing on release 1.2's ``DROPS``, which wraps, and on one
-that saturates only from 0xFFFF.
+Release 1.4 is a new layout of the block from the RTL. ``rtl/`` and ``tb/``
+hold release 1.2's files with release 1.3's change folded in, so ``DROPS``
+saturates at 0xFFFF and the testbench runs ``test=saturation`` on the RTL as
+its twelfth run. The new layout holds the clock wire rule's double spacing,
+which the layout of releases 1.1 to 1.3 did not. Its figures come from release
+run 22, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+commit 07b93ad (run record 26); run record 25 gives how the spacing came to be
+held.
+
+Targets of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~
+
+====================================== ====================== ===========================================================
+Target                                 Limit                  Release 1.4 (run 22)
+====================================== ====================== ===========================================================
+Every target and project check         SIGNOFF PASS, all pass ``SIGNOFF PASS demod_slice: 29 passed``, every check passed
+Setup at ss with the aging derate      at least +0.5 ns       +0.544 ns
+Hold, every corner                     at least 0             +0.110 ns (ff)
+Placed cells without taps, fill, decap at most 67,000         66,483
+Power on the workload at tt            at most 118 mW         115.49 mW
+clk_core insertion and skew            3.5 ns and 0.6 ns      3.411 ns and 0.415 ns
+Tree's own spread, no derate           0.3 ns budget          **0.375 ns, over** (Known weaknesses)
+Other metal under the clock rule       none under 0.6 um      none; 473 of 473 nets pass
+Outline, routed utilization            same outline, 45%      2,720 x 2,040 um, 44.95%
+====================================== ====================== ===========================================================
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The layout of run 22, as the README's table gives it. The sign-off command
+gave ``SIGNOFF PASS demod_slice: 29 passed``, and every project check passed:
+scan shift through all eight chains, clock insertion and skew, the clock wire
+rule with its spacing from all other metal on met3 and met4 on 473 of 473
+nets, the clock diode step, the timing summary, the four-state reset check,
+the equivalence of the final netlist through the placed one, the floorplan
+check, the hand-off check, and the bad inputs of the saturation run, the clock
+rule check and the route stage's reading of the router's warnings.
+``signoff/pending`` is empty. The SRAMs have typical timing views only, so
+every SRAM path and the power and drop figures are estimates.
+
+Changes since release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- RTL and bench: release 1.3's change is in ``rtl/`` and ``tb/``. The
+  functional ECO's flow, configuration and checks are retired, and
+  ``make saturation-bench-bad-input``, which CI and ``make signoff`` run, shows
+  the saturation run failing on release 1.2's ``DROPS``, which wraps, and on
+  one that saturates only from 0xFFFF.
+- One measure of clock wire spacing and pin distance, ``flow/clock_metal.tcl``,
+  serves the route stage, its taper step, the clock rule check, its cause
+  table and ``make clock-spacing-survey``. Other metal is every shape on met3
+  or met4 that is not the clock net's own, supply and macro geometry
+  included.
+- The route stage keeps the supply, cell and SRAM metal within 5 um of a clock
+  pin out of the rule's spacing while it routes the clock, repeats the taper
+  step up to three rounds, and holds the clock wires and their via pads 0.3 um
+  wider while it routes the rest. It measures its layout and stops on any
+  place under 0.6 um, and reads the router's warnings of every routing call
+  into its summary, stopping on metal inside a non-default rule's spacing.
+- ``make clock-rule-check`` reads each net's nearest other metal and every
+  place under the rule's spacing, by class; its bad inputs add a signal wire,
+  a supply strap and an SRAM's metal 0.45 um beside clock wires.
+- The global route stage also slows the branch buffers of gated branches that
+  arrive early, which brought three small copies of the correlator's gate from
+  0.36 to 0.48 ns early into the spread.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The tree's own spread is 0.375 ns without derates against its 0.3 ns budget
+  (release 1.2: 0.315 ns). The ungated registers alone spread over 0.305 ns of
+  late arrival, and the balancing slows a whole branch at its head or leaves,
+  and only one that arrives more than 0.2 ns early. The detailed route of the
+  wide clock wires then moved the branches by -0.14 to +0.10 ns from the
+  global-route estimate that the balancing reads. The latest branch is a copy
+  of the lane gate, and the earliest are ungated. The skew with derates, 0.415 ns, meets
+  its 0.6 ns limit.
+- Setup at ss with the aging derate is +0.544 ns, 0.122 ns less than release
+  1.2's +0.666 ns, on a carry chain of full adders in the LLR unit
+  (``maximum_channel_1[0]`` to ``llr_data[0]``).
+- The signal route reports about 500 violations among the widened clock shapes
+  and that its layout does not close. The router's check of the whole layout
+  after them, in the route and finish stages, and the sign-off's DRC read none.
+- The sign-off's own comparison of the final netlist with the RTL rests on
+  random cycles for 970 of 22,135 compare points; the project's equivalence
+  chain proves the final netlist.
 
 Release 1.3 is rebuilt by ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on
 a clean checkout of commit 675f6f9, as release run 21 built it. Its lock check

@@ -34,8 +34,8 @@ Trellis step                16 / ``LANES`` cycles
 Demodulator window          48 steps
 Decoder window              64 steps
 Latency budget              44,000 core cycles for N = 1,024 and four iterations
-Size                        about 49,000 cells from synthesis (48,909), and about
-                            66,000 placed without taps, fill and decap
+Size                        about 49,000 cells from synthesis (49,058), and about
+                            66,500 placed without taps, fill and decap
 =========================== ======================================================
 
 The first plan put the block at about 38,000 cells. Synthesis of the full RTL
@@ -45,8 +45,8 @@ the latency budget. Release 1.2's RTL, whose correlator lanes hold their
 waveform entries in registers of their own, gives 48,909 cells, of which 7,217
 are registers (run 20). The layout of run 20 holds 65,816 cells without taps,
 fill and decap (run 17: 69,929). Release 1.3's RTL, with ``DROPS`` saturating,
-synthesizes to 49,058 cells, and its ECO on run 20's layout holds 65,851 (run
-21).
+synthesizes to 49,058 cells, its ECO on run 20's layout holds 65,851 (run 21),
+and release 1.4's layout of that RTL 66,483 (run 22).
 
 Number formats
 --------------
@@ -572,24 +572,24 @@ budget counts the spread of the arrivals at the same pins at ss without the OCV
 and aging derates, so it leaves 0.3 ns of the 0.6 ns limit to the derates.
 
 ================================================ ========= ================
-Spread of ``clk_core``, release run 20           Measured  Budget or limit
+Spread of ``clk_core``, release run 22           Measured  Budget or limit
 ================================================ ========= ================
-Tree's own spread, no derate                     0.315 ns  0.3 ns budget
-Skew of the clock tree check, late derates       0.348 ns  0.6 ns limit
-Sign-off's skew, mean of early and late,         0.333 ns
+Tree's own spread, no derate                     0.375 ns  0.3 ns budget
+Skew of the clock tree check, late derates       0.415 ns  0.6 ns limit
+Sign-off's skew, mean of early and late,         0.368 ns
 registers alone, on its own extraction
 ================================================ ========= ================
 
-The figures are from release run 20 (run record 22), on the flow's extraction
+The figures are from release run 22 (run record 26), on the flow's extraction
 unless named: the spread from the hand-off check's table of clock arrivals,
 the skew from ``make clock-tree-check`` and the sign-off's ``clock_skew_ns``.
-The tree's own spread exceeds its budget by 0.015 ns (run 17: 0.346 ns, by
-0.046 ns), and the skew meets its limit. Small gated branches set both ends of
-it in run 20's final clock report (``clock_branches.txt``): a 13-sink copy of
-the correlator's gate arrives first, and the gates of two waveform entries of
-the register file (16 and 32 sinks) last, while the 1,086 ungated sinks lie
-between. Release 1.3 is an ECO on release 1.2's layout and keeps its tree, so
-the spread stays over its budget. Clock gates with a test enable
+The tree's own spread exceeds its budget by 0.075 ns (run 20: 0.315 ns), and
+the skew meets its limit. In run 22's final clock report
+(``clock_branches.txt``) a copy of the lane gate (247 sinks) and one waveform
+entry's gate (32 sinks) arrive last, and ungated branches first. The ungated
+registers alone spread over 0.305 ns of late arrival, which the balancing of
+whole branches does not reach (run record 25).
+Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
 
@@ -608,31 +608,31 @@ buffer of its own:
    * - Root
      - ``clkbuf_16`` at the pin, driving the trunk north through the channel between the south metric banks
      - copies
-     - 0.92
+     - 0.98
    * - Upper
      - ``clkbuf_16``, drawn 80% of the way from the middle of its heads towards the middle of all heads
      - 8 or less
-     - 0.63
+     - 0.66
    * - Head
      - ``clkbuf_4`` against the left of a clock gate; ``clkbuf_8`` for other branches; or a delay cell chosen to balance the branch
      - 1
-     - 0.66
+     - 0.38
    * - Gate
      - ``sdlclkp_4`` or one of its copies; in the other branches a second ``clkbuf_8`` against the right of the head
      - 1
-     - 0.40
+     - 0.43
    * - Branch buffer
      - ``clkbuf_16``, against the right of the gate in a gated branch
      - 11 leaves
-     - 0.37
+     - 0.48
    * - Leaf
      - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers
      - 24 or fewer
-     - 0.41
+     - 0.49
    * - Total
      -
      -
-     - 3.38
+     - 3.41
 
 A gated branch has all six levels. An ungated branch and an SRAM branch have
 a second ``clkbuf_8`` behind the head where a gated branch has its gate, so
@@ -646,13 +646,14 @@ release 1.2 does not, since those copies, their heads and branches drew
 
 The tree is aimed at 3.2 ns on the placement estimate, which leaves 0.3 ns of
 the 3.5 ns limit to routing. The last column gives each level's routed delay
-along the latest path of release run 20 (``make clock-levels``), at ss, 1.60 V,
+along the latest path of release run 22 (``make clock-levels``), at ss, 1.60 V,
 100 C with the 6% aging derate on top of 5% OCV: from the output of the level
 above, or from the clock edge at the port's driving cell for the root, to the
 output of the level, with the wire between. That path ends at a register of
-register-file entry 11, an ordinary gated branch whose head is a delay cell
-that balances it, whose branch buffer is a copy with 3 leaves and whose leaf is
-a ``clkbuf_4`` (run 17: 0.97, 0.69, 0.37, 0.42, 0.44 and 0.43 ns, 3.33 ns). The root is copied at the port, so
+lane 3 behind a copy of the lane gate, whose head (a ``clkbuf_1``), branch
+buffer (a ``clkbuf_8`` with 7 leaves) and leaf (a ``clkbuf_4``) the balancing
+slowed on global routes, and which the detailed route then made the latest
+(run 20: 0.92, 0.63, 0.66, 0.40, 0.37 and 0.41 ns, 3.38 ns). The root is copied at the port, so
 that each copy drives about ten upper buffers.
 
 Every net into a clock gate is a few micrometres long: a gate's clock pin is the
@@ -690,10 +691,26 @@ The global router routes the nets above the leaves without their wide rule,
 which would otherwise move them onto met1 and met2 wherever met3 or met4 lacks
 three tracks, and then keeps half of met3 and met4 back along their routes for
 the final global route. The detailed router routes those nets first and alone,
-with met3 as the lowest layer, holds them while it routes the rest, and gives
-a clock pin whose wires exceed the antenna ratio a diode beside it. A net
-that the router leaves with tapered wire, narrower than the rule, farther than
-5 um from its pins is routed again alone, with that place kept off its layer.
+with met3 as the lowest layer, and gives a clock pin whose wires exceed the
+antenna ratio a diode beside it. A net that the router leaves with tapered
+wire, narrower than the rule, away from its pins is routed again alone, with
+that place kept off its layer, for up to three rounds.
+
+No other metal may lie within 0.6 um of the wire of a clock net above the
+leaves on met3 and met4, at any distance from its pins. Other metal is every
+shape on those layers that is not the net's own: the wiring and vias of every
+other net, clock nets included, supply straps and via stacks, the pins and
+obstructions of cells and SRAMs, ports and fill. Distances run between shapes'
+edges, corner to corner by straight line. A piece of the net's wire on another
+layer, or tapered, is allowed only where it lies wholly within 5 um of one pin
+shape of the net. Near the clock pins the router tapers the wide wire and keeps
+only the kit's 0.3 um, so the clock route keeps the supply, cell and SRAM metal
+within 5 um of a clock pin out of the rule's spacing by keep-outs. While the
+rest is routed, the clock wires and their via pads are held 0.3 um wider on
+each side, less where two clock nets face each other closer than 1.2 um, where
+no signal fits. The route stage measures its layout and stops on any place
+under 0.6 um, and on any warning of the router that metal lies inside a
+non-default rule's spacing.
 
 Power
 -----

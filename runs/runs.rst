@@ -30,7 +30,8 @@ release 1.2's layout. ``rtl/`` and ``tb/`` stay frozen at release 1.2 and
 locked; the change is the patches in ``eco/``, which make applies to a copy.
 Its reason is that a gateway that reads ``DROPS`` seldom could not tell a
 link that drops very many bursts from one that drops few (run records 23 and
-24).
+24). Release 1.4 folds the change into ``rtl/`` and ``tb/``, which the lock
+now holds with it, and builds a new layout from them (run records 25 and 26).
 
 Table
 -----
@@ -278,3 +279,23 @@ Table
      - 0 DRC markers
      - 48,909 and 49,058 synthesized, 65,816 and 65,851 placed
      - 658,463 and 658,643
+   * - `release 1.4 clock spacing attempts <25_release_1_4_clock_spacing.rst>`_
+     - 28c457c, a55414c and their working builds
+     - route and finish of attempts 0 to F, T1, T2 and two global-route shares; sign-off slack, electrical and power on T1
+     - +0.544 (T1 sign-off; +0.479 on the flow's extraction)
+     - 0.000
+     - +0.110 (fast, T1 sign-off)
+     - 0 beyond tracks
+     - 0 on the router's check of the whole layout
+     - 49,058 synthesized, 66,483 placed (T1)
+     - 651,185 (T1)
+   * - `release 1.4 run 22 <26_release_1_4.rst>`_
+     - 07b93ad
+     - whole sign-off, clean checkout; SIGNOFF PASS
+     - +0.544
+     - 0.000
+     - +0.110 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 49,058 synthesized, 66,483 placed
+     - 651,185

@@ -14,77 +14,71 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-Release 1.4 is in progress. The function of release 1.3 is now in the RTL:
-`rtl/` and `tb/` hold release 1.2's files with release 1.3's change folded in,
-so `DROPS` saturates at 0xFFFF and the testbench's twelfth run,
-`test=saturation`, runs on the RTL itself. The functional ECO that carried the
-change in release 1.3 is retired with its flow, configuration and checks, and
-`make layout` builds the whole block from `rtl/`. No layout of this RTL has
-been through `make signoff` yet, so the figures below are still release 1.3's.
+Release 1.4 is a new layout of the block from the RTL, with release 1.3's
+function folded in (`DROPS` saturates at 0xFFFF, and the testbench's twelfth
+run, `test=saturation`, runs on the RTL), and it holds the clock wire rule's
+double spacing, which the layout of releases 1.1 to 1.3 did not. Its release
+run is run 22: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean
+checkout of commit 07b93ad, which gave `SIGNOFF PASS demod_slice: 29 passed`,
+and every project check passed (run record 26). `signoff/pending` is empty.
 
-Release 1.3 made `DROPS` saturate as a functional ECO on release 1.2's routed
-layout. Its release run is run 21: `make signoff SIGNOFF_FLAGS=--record
-THREADS=8` on a clean checkout of commit 675f6f9 (run record 24), and its final
-commit is c4e6934. To rebuild it, run the same command on a clean checkout of
-675f6f9. Its lock check needs the locked files of release 1.3, which hold
-release 1.2's `rtl/` and `tb/` and the ECO's limits file. Run 21 rebuilt
-release 1.2's layout byte for byte (the base), where the sign-off command gave
-`SIGNOFF PASS demod_slice: 29 passed`, built the ECO from it, where it gave
-`SIGNOFF PASS demod_slice_eco: 30 passed`, and every project check passed on
-both layouts. The ECO moved no cell of the base, added 69 logic cells (and 120
-fill and decap cells), removed the 34 cells of the old adder, and routed again
-only the 128 nets whose pins the change joins or breaks, every new wire at
-least 0.660 um from a clock wire above the leaves. Its own targets and results
-are in the release notes. `signoff/pending` is empty.
+No other metal lies within 0.6 um of the wire of a clock net above the leaves
+on met3 and met4, at any distance from its pins. One measure,
+`flow/clock_metal.tcl`, reads all other metal on those layers (other nets'
+wiring and vias, supply straps and via stacks, cell and SRAM pins and
+obstructions, ports, fill) and judges it in the route stage, which stops on any
+place, and in `make clock-rule-check`, which `make signoff` runs on the final
+layout. Release 1.2's layout had such metal at 1,027 pairs of shapes, nearest
+0.311 um (run record 25).
 
-Release 1.3 found that release 1.2's layout, which the ECO kept, does not hold
-the clock wire rule's double spacing everywhere: other nets' metal lies within
-the rule's 0.6 um of a clock wire above the leaves at 567 places, 333 of them
-farther than 5 um from the clock net's pins, the nearest at 0.311 um (`make
-clock-spacing-survey`, run record 23). The project's clock rule check reads
-each net's rule and widths, and the sign-off's routing check holds such nets to
-the LEF's spacing, so neither saw it, and the clock rule row below counts the
-rule and widths alone. The survey fails on the layout and is a listed miss.
+The tree's own spread without derates is 0.375 ns against its 0.3 ns budget
+(release 1.2: 0.315 ns); the skew with derates, 0.415 ns, meets its 0.6 ns
+limit. The ungated registers alone spread over 0.305 ns of late arrival: the
+balancing slows a whole branch, and only one that arrives more than 0.2 ns
+early (run record 25).
+
+Release 1.3, the functional ECO on release 1.2's layout, is rebuilt by the same
+command on a clean checkout of commit 675f6f9 (release run 21, run record 24);
+its lock check needs the locked files of release 1.3, which hold release 1.2's
+`rtl/` and `tb/` and the ECO's limits file, and its final commit is c4e6934.
 
 Figures at ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also
-at ff, from the ECO's layout in run 21 unless the row names another layout or
-run. Release 1.0 (run 12, commit d8c6911), release 1.1 (run 17, commit
-195f3ac) and release 1.2 (run 20, commit 1e72886, the same base layout) are in
-the run table, and release 1.2's own targets, both missed (65,816 cells against
-62,000, 116.11 mW against 116 mW), in its release notes.
+at ff, from run 22 at commit 07b93ad unless the row names another source.
+Release 1.0 (run 12, commit d8c6911), release 1.1 (run 17, commit 195f3ac),
+release 1.2 (run 20, commit 1e72886) and release 1.3 (run 21, commit 675f6f9)
+are in the run table.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 675f6f9, run 21, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 | +0.666 ns (ECO and base) | 675f6f9, run 21 |
-| Hold, both modes, every corner | slack at least 0 | +0.110 ns (ff; base +0.110) | 675f6f9, run 21 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 675f6f9, run 21 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 675f6f9, run 21 |
-| clk_core insertion delay | at most 3.5 ns | 3.377 ns (base 3.382 ns) | 675f6f9, run 21, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.347 ns (base 0.348 ns) | 675f6f9, run 21, `make clock-tree-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | rule and width on 459 of 459 nets; **spacing not held** at 567 places of the base's wires (see Status) | 675f6f9, run 21, `make clock-rule-check`; 561b0e6, `make clock-spacing-survey` on run 21's base |
-| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 675f6f9, run 21 |
-| Utilization | 45% | 45.09% routed, fill and decap aside (base 45.08%) | 675f6f9, run 21 |
-| Signal and power layers | met1 to met4, met4 and met5 | met | 675f6f9, run 21 (routing) |
-| Static IR drop per rail | at most 3% | 0.061% (vccd1), 0.077% (vssd1) | 675f6f9, run 21 |
-| DRC | no marker | no marker | 675f6f9, run 21 |
-| LVS | clean | clean | 675f6f9, run 21 |
-| Cells | about 38,000 planned, now 49,000 (specification) | 49,058 synthesized from the patched RTL, 65,851 placed without taps, fill and decap (base 48,909 and 65,816) | 675f6f9, run 21 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 (ECO and base) | 675f6f9, run 21 |
-| Coverage of lines and branches | 90% | 99.4% and 99.1% | 675f6f9, run 21 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 07b93ad, run 22, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 (+0.5 ns kept since release 1.2) | +0.544 ns | 07b93ad, run 22 |
+| Hold, both modes, every corner | slack at least 0 | +0.110 ns (ff) | 07b93ad, run 22 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 07b93ad, run 22 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 07b93ad, run 22 |
+| clk_core insertion delay | at most 3.5 ns | 3.411 ns | 07b93ad, run 22, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.415 ns (tree's own spread 0.375 ns, over its 0.3 ns budget) | 07b93ad, run 22, `make clock-tree-check`, `make handoff-check` |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 473 of 473 nets; no other metal within 0.6 um | 07b93ad, run 22, `make clock-rule-check` |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 07b93ad, run 22 |
+| Utilization | 45% | 44.95% routed, fill and decap aside | 07b93ad, run 22 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | 07b93ad, run 22 (routing) |
+| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.079% (vssd1) | 07b93ad, run 22 |
+| DRC | no marker | no marker | 07b93ad, run 22 |
+| LVS | clean | clean | 07b93ad, run 22 |
+| Cells | about 38,000 planned, now 49,000 (specification); at most 67,000 placed (release 1.4) | 49,058 synthesized, 66,483 placed without taps, fill and decap | 07b93ad, run 22 |
+| Power on the workload, tt | at most 118 mW (release 1.4) | 115.49 mW | 07b93ad, run 22 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 07b93ad, run 22 |
+| Coverage of lines and branches | 90% | 99.4% and 99.1% | 07b93ad, run 22 |
 
-Power on the workload is 116.1 mW at tt on both layouts (116.12 mW on the
-ECO's, 116.11 mW on the base), and the route stage's decap adds about 9.9 nF
-between the rails (integration notes). Every clock net above the leaves
-carries the clock wire rule at its width on met3 and met4: each clock gate has
-a head buffer of its own against it, the global router routes the clock
-without its wide rule and keeps met3 and met4 back along it, and the detailed
-router routes the clock alone on met3 and met4 before the signals, routing
-again any net that it left with tapered wire away from its pins (run records
-13, 14 and 21). The spacing of other nets from those wires is not held
-everywhere (Status). The timing summary and the per-net clock rule report of
-run 21's ECO layout and the cause table of run 20 are in `runs/`, and the cell
-census of run 17 beside run 12's in run record 16.
+The route stage's decap, 236,458 cells with 1.19 mm2 of gate in run 22, sits
+between the rails (integration notes). Every clock net above the leaves carries the clock wire rule at its
+width on met3 and met4: each clock gate has a head buffer of its own against
+it, the global router routes the clock without its wide rule and keeps half of
+met3 and met4 back along it, and the detailed router routes the clock alone on
+met3 and met4 before the signals, routing again any net that it left with
+tapered wire away from its pins (run records 13, 14, 21 and 25). The timing
+summary, the per-net clock rule report with each net's nearest other metal,
+and the cause table of run 22 are in `runs/`, and the cell census of run 17
+beside run 12's in run record 16.
 
 Equivalence is proved on two netlists of each layout. `make equiv` proves the
 netlist of global placement equal to the RTL, with `scan_en` held low and the
@@ -99,7 +93,8 @@ command's own comparison of the final netlist with the RTL is not a full proof:
 in run 12, 966 of 21,763 compare points, `u_decoder.u_backward.correction[*]`
 among them, rested on 20,000 random cycles, in run 17 967 of 21,763, in run 20
 960 of 22,135, and in run 21 960 of 7,217 registers of the base and 959 of the
-ECO rested on 64 random runs of 20,000 cycles.
+ECO rested on 64 random runs of 20,000 cycles, and in run 22 970 of 22,135
+compare points rested on 20,000 random cycles.
 
 ## Using the repository
 
@@ -129,8 +124,11 @@ Other targets:
 | `make layout` | clock tree, repair, routing, fill, GDS and pictures |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
-| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check and the saturation run's bad inputs |
-| `make project-checks` | scan shift, clock insertion and skew, clock wire rule, clock diode step, timing summary |
+| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check and the bad inputs of the saturation run, the clock rule check and the route stage's reading of the router's warnings |
+| `make project-checks` | scan shift, clock insertion and skew, clock wire rule with its spacing from all other metal, clock diode step, timing summary |
+| `make clock-rule-check-bad-input` | the clock rule check on copies of the final DEF without a net's rule, with a trunk wire on met2, and with a signal wire, a supply strap and an SRAM's metal 0.45 um beside clock wires; each must fail |
+| `make router-warnings-bad-input` | the route stage's reading of the router's warnings on a copy of its log with three places inside a rule's spacing; must fail |
+| `make clock-spacing-survey` | every place where other metal lies within the clock wire rule's spacing of a layout's clock nets above the leaves (`SURVEY_DEF`), by class and by distance from a clock pin |
 | `make clock-diode-check` | the route stage's clock diode step on a case built to need it, the global route stage's clock routed alone under antenna ratios ten times stricter for gates without diffusion |
 | `make clock-rule-causes` | the clock nets that break the wire rule, each stray piece by cause; on a stage before detailed routing, the guides alone |
 | `make clock-levels` | the delay of each clock level along the latest path of `clk_core` |
