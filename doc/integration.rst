@@ -9,24 +9,17 @@ described in the interface description, and the arithmetic in the
 specification. This page tells you what the chip level must provide and what
 the hand-off views contain.
 
-Unless a figure names another source, it comes from release 1.3's layout,
-the ECO's layout of run 21 (``build/demod_slice_eco``), whose sources are those
-of commit 675f6f9, and from its sign-off (run record 24). Run 21's base is
-release 1.2's layout of run 20 (``build/demod_slice``), rebuilt byte for byte;
-the ECO keeps every cell and wire of it but those that release 1.3's change
-touches. On the same clock wires, the flow's extraction of the ECO's database,
-which is read from DEF, gives clock arrivals up to 0.012 ns earlier than of the
-base's, while the sign-off's extraction reads both alike. Figures of run 17 are
-release 1.1's, and figures of run 12 release 1.0's. Release 1.4 folds release
-1.3's change into the RTL, and no layout of that RTL has been signed off yet
+Unless a figure names another source, it comes from release 1.4's layout of
+run 22 (``build/demod_slice``), built from the sources of commit 07b93ad, and
+from its sign-off (run records 25 and 26). Release 1.4 folds release 1.3's
+change into the RTL, and its layout is a new layout of that RTL, not an ECO
 (see Release 1.3's ECO and the next one).
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/demod_slice/handoff/``. Release 1.3's views were written from the ECO's
-final database into ``build/demod_slice_eco/handoff/`` of release run 21. Each
+``build/demod_slice/handoff/``, where run 22 wrote release 1.4's views. Each
 timing model and each mode's constraints are written in a session of their
 own.
 
@@ -63,8 +56,8 @@ The final stage extracts only the maximum and minimum RC corners, so the
 hand-off extracts the typical corner with the nominal rules, and the typical
 model is timed on that extraction. A typical model timed on the slow
 parasitics, as earlier hand-offs were, reads the clk_core to ``smp_ready`` arc
-0.140 ns late and the clk_core clock tree up to 0.087 ns late (``make
-handoff-check-bad-input`` on the views of run 12).
+0.123 ns late and the clk_core clock tree up to 0.078 ns late (``make
+handoff-check-bad-input`` in the release checkout, on the views of run 22).
 
 ``make handoff-check`` holds the views to the layout. It fails if a view is
 missing, if the LEF's size or pins differ from the final DEF, if the GDS top
@@ -78,18 +71,17 @@ writes its tables to ``build/reports/handoff_check.rst``.
 The flattened constraints count the port budgets from one register clock pin
 of each clock, which the constraints pick at the mean clock arrival. ``make
 handoff`` reads the final slow extraction before it writes them, so the pin
-is picked at the slow corner on extracted wires. Run 12's views picked it
-without wires, and that ``clk_core`` pin arrived 0.084 ns before the mean at
-the slow corner.
+is picked at the slow corner on extracted wires.
 
 Outline and pins
 ----------------
 
 The outline is a rectangle of 2,720 by 2,040 um with its origin at the lower
 left corner. The block has 180 signal pins and two supply pins. Signal pins on
-the north and south edges are met2 shapes of 0.14 by 0.48 um, and those on the
+the north and south edges are met2 shapes of 0.14 by 0.485 um, and those on the
 east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
-``clk_core`` has a wider met2 shape of 0.28 by 2.0 um.
+``clk_core`` and ``clk_fabric`` have wider met2 shapes of 0.28 by 2.0 um. The
+positions below are the centres of the pin shapes in run 22's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -104,18 +96,18 @@ east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
      - 4
      - west
      - met3
-     - y 839.46 to 855.78
+     - y 938.74 to 959.14
    * - ``smp_data[31:0]``
      - 32
      - west
      - met3
-     - y 1,097.86 to 1,149.54
+     - y 1,097.86 to 1,150.90
    * - ``dec_valid``, ``dec_ready``, ``dec_first``, ``dec_last``,
        ``dec_data[31:0]``
      - 36
      - east
      - met3
-     - y 840.82 to 980.90
+     - y 974.10 to 1,088.34
    * - ``clk_core``
      - 1
      - south
@@ -125,24 +117,24 @@ east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
      - 1
      - south
      - met2
-     - x 1,558.71
+     - x 1,555.03
    * - ``clk_fabric``
      - 1
      - south
      - met2
-     - x 1,377.47
+     - x 1,349.87
    * - ``rst_fabric_n``
      - 1
      - south
      - met2
-     - x 1,344.35
+     - x 1,431.75
    * - AHB: ``hsel``, ``hwrite``, ``hready``, ``haddr[11:0]``, ``htrans[1]``,
        ``hsize[2:0]``, ``hwdata[31:0]``, ``hrdata[31:0]``, ``hreadyout``,
        ``hresp``
      - 85
      - south
      - met2
-     - x 1,245.91 to 1,432.67, on both sides of ``clk_core``
+     - x 1,345.27 to 1,443.71, on both sides of ``clk_core``
    * - ``htrans[0]``
      - 1
      - south
@@ -157,17 +149,17 @@ east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
      - 1
      - north
      - met2
-     - x 1,559.63
+     - x 1,556.87
    * - ``scan_en``
      - 1
      - north
      - met2
-     - x 1,560.55
+     - x 1,541.23
    * - ``scan_out[7:0]``
      - 8
      - north
      - met2
-     - x 2,069.31 to 2,076.67
+     - x 2,073.91 to 2,081.27
    * - ``vccd1``, ``vssd1``
      - 2
      - west to east
@@ -175,13 +167,15 @@ east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
      - 25 straps each, see Power
 
 The bus, ``clk_fabric`` and ``rst_fabric_n`` are placed around ``clk_core`` in
-the middle of the south edge. No pin lies within 20 um of a corner, and the
-south edge holds no other pin within 10 um of ``clk_core`` (the nearest,
-``hwdata[8]`` and ``hwdata[10]``, are 10.12 um away). The slave reads only
+the middle of the south edge. No pin lies within 20 um of a corner (the
+nearest, ``htrans[0]``, is 20.47 um from the south-west corner), and the south
+edge holds no other pin within 10 um of ``clk_core`` (the nearest,
+``clk_fabric`` and ``hwdata[25]``, are 10.12 um away). The slave reads only
 ``htrans[1]``, so ``htrans[0]`` has no load and was placed at the west end of
 the south edge. The exact shapes are in the LEF and in
-``build/demod_slice/final/demod_slice.def``, and ``make handoff-check`` found
-the two in agreement on the outline and all 182 pins.
+``build/demod_slice/final/demod_slice.def``, and in run 22 ``make
+handoff-check`` found the two and the GDS in agreement on the outline and all
+182 pins.
 
 Clocks
 ------
@@ -191,17 +185,17 @@ They are asynchronous to each other. In scan shift both run at 25 MHz (40 ns),
 and they can then come from one source. Give each clock a transition of at
 most 0.40 ns at its pin, which is the long-life clock limit.
 
-The timing models of run 21 (``build/demod_slice_eco/handoff/*.lib``) state these
+The timing models of run 22 (``build/demod_slice/handoff/*.lib``) state these
 pin figures. Pulse widths are given at a sharp clock edge.
 
 =========================== ============== ============== ==============
 Figure                      ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =========================== ============== ============== ==============
-``clk_core`` capacitance    74.9 fF        74.0 fF        73.8 fF
-``clk_core`` minimum period 11.93 ns       6.27 ns        3.98 ns
-``clk_core`` high, low      1.60, 1.33 ns  1.29, 1.18 ns  1.17, 1.12 ns
-``clk_fabric`` capacitance  10.6 fF        10.4 fF        10.3 fF
-``clk_fabric`` high, low    0.69, 0.94 ns  0.35, 0.44 ns  0.22, 0.28 ns
+``clk_core`` capacitance    75.4 fF        74.4 fF        74.2 fF
+``clk_core`` minimum period 12.02 ns       6.24 ns        4.02 ns
+``clk_core`` high, low      1.49, 1.33 ns  1.24, 1.16 ns  1.14, 1.12 ns
+``clk_fabric`` capacitance  9.7 fF         9.6 fF         9.6 fF
+``clk_fabric`` high, low    0.69, 0.94 ns  0.35, 0.44 ns  0.21, 0.28 ns
 =========================== ============== ============== ==============
 
 Insertion delay
@@ -209,73 +203,80 @@ Insertion delay
 
 The ``clk_core`` tree is built by script, as the specification describes in
 section Clocking, so every register and SRAM clock pin sits behind the same
-number of cells. Its 7,141 sinks are driven through 992 tree buffers. The
-latest are the registers of register-file entry 11 behind its own gate, and
-the earliest is the correlator's register ``correlation_imaginary[40]``.
+number of cells. In run 22 its 7,141 sinks are driven through 1,030 tree
+buffers. The latest are registers of lane 3 behind a copy of the lane gate, and
+the earliest are ungated registers such as the register file's ``bursts[0]``
+(the final stage's ``clock_branches.txt``).
+
+Release 1.4 changed the clock route so that no other metal lies within 0.6 um
+of a clock wire above the leaves on met3 and met4, the full spacing of the
+clock wire rule, and ``make clock-rule-check`` found no closer metal on any of
+the 473 nets in run 22. The specification's Clocking section and run record 25
+give the details.
 
 The figures below count from a sharp edge at the block's ``clk_core`` pin, as
 the timing models do. Early and late are the arrivals with the long-life early
 and late derates, and the spread is the latest late arrival less the earliest.
-They come from run 21's ECO layout and its parasitics (commit 675f6f9), timed
-by the hand-off check on that layout, which wrote them into the table of clock
-arrivals in ``build/reports_eco/handoff_check.rst``. Each release run writes
-that table again (``build/reports/handoff_check.rst`` for the block's own
-layout), so take the figures from there when this page and the table differ.
+They come from run 22's final database and parasitics (commit 07b93ad), timed
+by ``make handoff-check``, which writes them into the table of clock arrivals
+in ``build/reports/handoff_check.rst``. Each release run writes that table
+again, so take the figures from there when this page and the table differ.
 
 =========================== ======= ========= ======= ========= ======= =========
 ``clk_core`` (ns)           ss,     ss,       tt,     tt,       ff,     ff,
                             derated no derate derated no derate derated no derate
 =========================== ======= ========= ======= ========= ======= =========
-Earliest early arrival      2.230   2.347     1.202   1.266     0.782   0.823
-Earliest late arrival       2.603   2.347     1.403   1.266     0.913   0.823
-Mean of early and late      2.600   2.525     1.428   1.388     0.932   0.906
-Mean late arrival           2.801   2.525     1.538   1.388     1.004   0.906
-Latest late arrival         2.950   2.659     1.637   1.477     1.065   0.961
-Spread of the late arrivals 0.347   0.312     0.234   0.211     0.152   0.137
+Earliest early arrival      2.206   2.322     1.215   1.279     0.800   0.843
+Earliest late arrival       2.575   2.322     1.417   1.279     0.933   0.843
+Mean of early and late      2.567   2.494     1.405   1.366     0.928   0.902
+Mean late arrival           2.765   2.494     1.513   1.366     0.999   0.902
+Latest late arrival         2.990   2.697     1.601   1.445     1.055   0.954
+Spread of the late arrivals 0.415   0.375     0.184   0.166     0.122   0.111
 =========================== ======= ========= ======= ========= ======= =========
 
 These are the figures to use at chip level. The models' clock tree paths are
 the columns without derate, and they grow with the edge that your tree
-delivers to the pin. On run 12's layout, at ss without derate, the latest sink
-read 2.715 ns for a sharp edge, 2.793 ns for 0.17 ns and 2.890 ns for 0.40 ns,
-the clock transition limit, in the model's table and in the block's own timing
-alike; that comparison was made once, outside ``make``, and not repeated on
-runs 17, 20 or 21.
+delivers to the pin. In run 22's slow model the maximum clock tree path of
+``clk_core`` reads 2.697 ns for a sharp edge, 2.798 ns for 0.224 ns and
+2.968 ns for 0.630 ns, so a timer that interpolates the table reads about
+2.87 ns for 0.40 ns, the clock transition limit. The hand-off check compares
+the models with the block's own timing for a sharp edge only, and the block
+was not timed at slower edges for run 22.
 
-The ``clk_core`` pin loads 0.075 pF in the slow model (0.074 pF in release
-1.1, 0.036 pF in release 1.0), since the root buffer is copied at the pin,
-each copy driving about ten upper buffers. Size your last clock buffer for it.
+The ``clk_core`` pin loads 0.075 pF in run 22's slow model, since the root
+buffer is copied at the pin. The final DEF has eight copies there, each
+driving five to 13 upper buffers. Size your last clock buffer for that load.
 
 The specification's limits of 3.5 ns insertion and 0.6 ns skew are checked by
 ``make clock-tree-check`` and by the final stage's ``summary.txt``. Like
 sign-off, they time ``clk_core`` behind the ``sky130_fd_sc_hd__buf_4`` that the
 constraints put on every input, clocks included. That driver adds its own delay
 and gives the root copies a slower edge than a sharp one, which together add
-0.420 ns at ss with the derates. Behind it the latest sink reads 3.370
-ns and the mean late arrival 3.221 ns for run 21's ECO layout, with the same
-0.347 ns spread (3.382 and 3.233 ns for the base on the base's extraction).
-Run 21 meets the limit with 0.130 ns to spare. The
-hand-off check's table gives both sets, one below the other. Do not add those
+0.421 ns at ss with the derates. Behind it the latest sink reads 3.411 ns and
+the mean late arrival 3.186 ns for run 22, with the same 0.415 ns spread,
+which the clock tree check reports as its skew. Run 22 meets the insertion
+limit with 0.089 ns to spare and the skew limit with 0.185 ns. The hand-off
+check's table gives both sets, one below the other. Do not add those
 figures to the delay of your own last clock buffer, or the driver is counted
 twice.
 
-Sign-off reports a ``clk_core`` latency of 2.880 ns for run 21's ECO layout,
-as for the base and for run 20 (2.793 ns for run 17). That is the mean of the early and late arrivals with the derates,
-behind the port driver, on sign-off's own extraction. For run 17, run record
-18 traces the 0.538 ns to the clock tree check's 3.331 ns: 0.420 ns is the
-statistic and 0.118 ns the extraction, whose clock nets carry about a fifth
-less ground capacitance. For run 20, ``make clock-extraction-compare`` in the
-release checkout splits the 0.502 ns to 3.382 ns the same way: 0.375 ns is the
-statistic (3.383 ns latest late against 3.008 ns mean of early and late on the
-flow's extraction) and 0.128 ns the extraction. On run 21's ECO layout it
-splits the 0.490 ns to 3.370 ns into 0.374 ns of statistic (3.370 against
-2.996 ns) and 0.115 ns of extraction, each time tracing the path to the latest
-sink that the layout's final clock report names. The figures in the table rest
-on the flow's extraction, the more pessimistic of the two.
+Sign-off reports a ``clk_core`` latency of 2.846 ns for run 22
+(``clock_latency_ns`` in its ``report.json``). That is the mean of the early
+and late arrivals with the derates, behind the port driver, on sign-off's own
+extraction. ``make clock-extraction-compare``, run in the release checkout on
+run 22's layout, splits the 0.565 ns between that and the clock tree check's
+3.411 ns into 0.447 ns of statistic (3.411 ns latest late against 2.964 ns mean
+of early and late on the flow's extraction) and 0.118 ns of extraction.
+Sign-off's extraction gives the clock nets about a fifth less ground
+capacitance than the flow's (21.8 against 27.5 pF, total less coupling). The
+comparison traces the path to the latest sink that the final clock report
+names, and writes its tables to ``build/reports/clock_extraction.rst``. The
+figures in the table above rest on the flow's extraction, the more pessimistic
+of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the constraints take as the mean of the early and late arrivals with the
-derates. From a sharp edge at the pin that is 2.600 ns at ss. Balance the
+derates. From a sharp edge at the pin that is 2.567 ns at ss. Balance the
 chip's tree so that the channelizer's registers on ``smp_*`` and the frame
 assembler's registers on ``dec_*`` see the ``clk_core`` edge that long after the
 block's ``clk_core`` pin does, plus what your edge at the pin adds. Time the
@@ -284,15 +285,15 @@ the long-life derates.
 
 A chip-level tree builder that reads the models sees their clock tree paths,
 without derate. If it balances to one insertion figure for the pin, give it
-the mean of early and late for the edge that you deliver (2.600 ns at ss
+the mean of early and late for the edge that you deliver (2.567 ns at ss
 for a sharp edge), not the models' maximum clock tree path and not the figures
 behind the port driver.
 
 ``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
 buffer at the pin straight into the leaves. From a sharp edge at the pin, its
-86 registers see 0.631 to 0.646 ns late at ss with the derates (spread 0.015
-ns), and the mean of early and late is 0.595 ns (the hand-off check, run
-21). Balance the AHB master's clock to about 0.60 ns after the block's
+86 registers see 0.654 to 0.663 ns late at ss with the derates (spread 0.009
+ns), and the mean of early and late is 0.612 ns (the hand-off check, run
+22). Balance the AHB master's clock to about 0.61 ns after the block's
 ``clk_fabric`` pin, plus what your edge adds.
 
 Resets
@@ -357,26 +358,26 @@ netlist, the SPEF and ``demod_slice_shift.sdc``.
 ``make handoff-check`` times the same arcs in the block, on the same final
 database and parasitics, with no clock uncertainty, no transition at the pins
 and the constraints' 10 fF output load. Each cell gives the model, then the
-block, in ns, for the views of run 21. Clock to output and setup are the worse
+block, in ns, for the views of run 22. Clock to output and setup are the worse
 edge.
 
 ======================== =================== ========= ============= ============= =============
 Arc                      Kind                Block     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================== =================== ========= ============= ============= =============
-clk_core to dec_valid    clock to output     no derate 4.087 / 4.084 2.196 / 2.195 1.429 / 1.428
-clk_core to smp_ready    clock to output     no derate 5.616 / 5.609 3.024 / 3.024 1.925 / 1.924
-clk_fabric to hrdata[0]  clock to output     no derate 1.680 / 1.681 0.892 / 0.891 0.582 / 0.581
-smp_valid to clk_core    setup               derated   2.250 / 2.249 0.968 / 0.968 0.524 / 0.524
-dec_ready to clk_core    setup               derated   2.246 / 2.246 0.988 / 0.988 0.484 / 0.484
-hwdata[0] to clk_fabric  setup               derated   0.936 / 0.936 0.384 / 0.384 0.210 / 0.210
-clk_core                 clock tree path min no derate 2.347 / 2.347 1.266 / 1.266 0.823 / 0.823
-clk_core                 clock tree path max no derate 2.659 / 2.659 1.477 / 1.477 0.960 / 0.961
-clk_fabric               clock tree path min no derate 0.568 / 0.568 0.327 / 0.327 0.224 / 0.224
-clk_fabric               clock tree path max no derate 0.582 / 0.582 0.336 / 0.336 0.230 / 0.230
+clk_core to dec_valid    clock to output     no derate 4.051 / 4.050 2.185 / 2.185 1.439 / 1.438
+clk_core to smp_ready    clock to output     no derate 5.213 / 5.208 2.796 / 2.795 1.830 / 1.829
+clk_fabric to hrdata[0]  clock to output     no derate 1.810 / 1.810 0.960 / 0.960 0.629 / 0.628
+smp_valid to clk_core    setup               derated   2.408 / 2.409 1.140 / 1.140 0.649 / 0.649
+dec_ready to clk_core    setup               derated   2.038 / 2.038 0.967 / 0.967 0.443 / 0.443
+hwdata[0] to clk_fabric  setup               derated   1.119 / 1.119 0.445 / 0.445 0.240 / 0.240
+clk_core                 clock tree path min no derate 2.322 / 2.322 1.279 / 1.279 0.843 / 0.843
+clk_core                 clock tree path max no derate 2.697 / 2.697 1.445 / 1.445 0.954 / 0.954
+clk_fabric               clock tree path min no derate 0.590 / 0.590 0.338 / 0.338 0.233 / 0.233
+clk_fabric               clock tree path max no derate 0.598 / 0.598 0.344 / 0.344 0.237 / 0.236
 ======================== =================== ========= ============= ============= =============
 
-With the derates, the block reads 4.530 ns for clk_core to ``dec_valid``,
-6.218 ns for clk_core to ``smp_ready`` and 1.865 ns for clk_fabric to
+With the derates, the block reads 4.489 ns for clk_core to ``dec_valid``,
+5.772 ns for clk_core to ``smp_ready`` and 2.008 ns for clk_fabric to
 ``hrdata[0]`` at the slow corner, about 11% above the models, which is the late
 cell derate.
 
@@ -408,7 +409,8 @@ constraints hold these exceptions:
    * - ``set_max_delay 12.5 -ignore_clock_latency -from rst_core_n``
      - func.sdc
      - Left out. The model holds the block's plain setup check of
-       ``rst_core_n`` against ``clk_core`` (-0.09 ns at the slow corner, run 12)
+       ``rst_core_n`` against ``clk_core`` (-0.17 ns at the slow corner for
+       sharp edges, run 22)
      - Bound the chip's reset wire to 12.5 ns with latency ignored, and time
        it against no clock unless the chip launches it on ``clk_core``
    * - ``set_false_path -hold -from rst_core_n``
@@ -466,22 +468,22 @@ chip's met5 at both edges, at the same height and width.
 Static drop
 ~~~~~~~~~~~
 
-The sign-off of run 21 measured the ECO layout's own static drop with every met5
-strap taken as an ideal supply along its length, at 116.1 mW on the workload at
+The sign-off of run 22 measured the block's own static drop with every met5
+strap taken as an ideal supply along its length, at 115.5 mW on the workload at
 the typical corner. The SRAMs' share rests on their typical Liberty views, so
 the figures are estimates.
 
 =============================================== ============ ============ =============================
 Share of the 3% drop budget                     ``vccd1``    ``vssd1``    Source
 =============================================== ============ ============ =============================
-Block, straps ideal                             0.061%       0.077%       Run 21 sign-off (``ir``)
+Block, straps ideal                             0.056%       0.079%       Run 22 sign-off (``ir``)
 Block's met5 straps, fed from both ends         0.43%        0.43%        Estimate below
-Chip grid up to the block's edge                2.5%         2.5%         The rest, rounded down
+Chip grid up to the block's edge                2.5%         2.4%         The rest, rounded down
 =============================================== ============ ============ =============================
 
-The estimate takes run 21's 116.1 mW as 64.5 mA on each rail, spread evenly
+The estimate takes run 22's 115.5 mW as 64.2 mA on each rail, spread evenly
 over 25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
-strap has 24 ohm end to end. Fed from both ends, a strap then drops 7.7 mV at
+strap has 24.2 ohm end to end. Fed from both ends, a strap then drops 7.8 mV at
 its middle. Fed from one end only, it would drop 31 mV (1.7%), so feed both
 ends. The chip level should confirm the split with the block's grid in its own
 drop analysis.
@@ -491,31 +493,27 @@ Decap
 
 The route stage fills every gap of three sites or more in the rows with decap
 cells before detailed routing, so that the router works around them, and the
-gaps of one or two sites with fill cells. Run 20's base holds 235,921 decap cells with
-1,186,644 um2 of gate (the line ``decap:`` in
+gaps of one or two sites with fill cells. Run 22 holds 236,458 decap cells with
+1,189,415 um2 of gate (the line ``decap:`` in
 ``build/demod_slice/route/log.txt``). The split by master is counted in
 ``build/demod_slice/final/demod_slice.def``:
 
 ================================ ========= ================ ================
 Master                           Cells     Gate area (um2)  Capacitance (nF)
 ================================ ========= ================ ================
-``sky130_fd_sc_hd__decap_12``    142,933   960,081          7.99
-``sky130_fd_sc_hd__decap_8``     38,705    158,845          1.32
-``sky130_fd_sc_hd__decap_6``     7,884     22,052           0.18
-``sky130_fd_sc_hd__decap_4``     10,389    15,490           0.13
-``sky130_fd_sc_hd__decap_3``     36,010    30,176           0.25
-Total                            235,921   1,186,644        9.87
+``sky130_fd_sc_hd__decap_12``    143,456   963,594          8.02
+``sky130_fd_sc_hd__decap_8``     38,565    158,271          1.32
+``sky130_fd_sc_hd__decap_6``     7,710     21,565           0.18
+``sky130_fd_sc_hd__decap_4``     10,456    15,590           0.13
+``sky130_fd_sc_hd__decap_3``     36,271    30,395           0.25
+Total                            236,458   1,189,415        9.90
 ================================ ========= ================ ================
-
-The table counts run 20's base. Release 1.3's ECO took out decap where its new
-cells stand and filled the gaps again, so its layout holds 235,899 decap cells
-with 1,186,489 um2 of gate (9.87 nF), by the same count of its final DEF.
 
 The gate area of each master is the sum of W x L of its two devices in the
 kit's netlist (``decap_gate_area`` in ``flow/settings.tcl``). The capacitance
 takes the oxide of the kit's thin-oxide 1.8 V devices, 4.148 nm (``toxe`` in
 the typical model of ``sky130_fd_pr__nfet_01v8``), so that Cox is 3.9 x
-8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.9 nF is 1.81 nF per
+8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.9 nF is 1.82 nF per
 mm2 of the core, which is 2,699.74 by 2,018.24 um (5.449 mm2) in the DEF.
 
 This is the upper bound that the gate oxide gives. The cells' real capacitance
@@ -545,9 +543,9 @@ Full scan uses eight chains, stitched after global placement, and every scan
 flop captures on the rising edge. The flops are grouped by the clock gate that
 they sit behind and ordered by location within each group, as the
 specification describes in section Test, so that neighbours on a chain share a
-clock branch. In run 20 the ``clk_core`` flops form 21 groups, and 20 links of
-the chains pass from one group to another, against 936 in an order by location
-alone (``build/demod_slice/global_place/log.txt``).
+clock branch. In run 22 the ``clk_core`` flops form 21 groups, and 20 links of
+the chains pass from one group to another, against 1,007 in an order by
+location alone (``build/demod_slice/global_place/log.txt``).
 
 Shift with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. Each
 ``scan_out`` is gated by ``scan_en``, so it stays low in functional use, where
@@ -563,9 +561,9 @@ Chain  Clock          Flops Input                          Output
 7      ``clk_fabric`` 86    ``scan_in[7]``                 ``scan_out[7]``
 ====== ============== ===== ============================== ================================
 
-These lengths are those of runs 20 and 21: chains 0 and 3 hold 1,018 flops and the
+These lengths are those of run 22: chains 0 and 3 hold 1,018 flops and the
 others 1,019. ``make scan-shift-check`` shifted a random pattern through every
-chain of run 21's base and ECO netlists at 40 ns, and each chain returned it after its
+chain of run 22's final netlist at 40 ns, and each chain returned it after its
 length.
 
 Rebuilding the layout and the views
@@ -589,30 +587,32 @@ Command                     Result
                             the project's own checks
 =========================== ======================================================
 
-A stage is rebuilt when the content of its inputs changes. Run 12's
-``make layout`` took about 3.9 minutes on 8 threads (the sum of the stages'
-``runtime.txt``), and its ``make handoff`` took 23 s. On that final database,
-``make handoff-check`` took 18 s on 4 threads.
+A stage is rebuilt when the content of its inputs changes. Run 22's
+``make layout`` took about 2.4 minutes on 8 threads (145 s, the sum of the
+stages' ``runtime.txt``), and its ``make handoff`` took 12 s. The time of
+``make handoff-check`` was not recorded for run 22.
 
 Release 1.3's ECO and the next one
 ----------------------------------
 
 Release 1.3 was a functional ECO on release 1.2's routed layout. Release 1.2's
 RTL and scripts stayed as they were, so ``make layout`` rebuilt the base, and
-the ECO was built from the base's final database. Release 1.4 folds the change
-into ``rtl/`` and ``tb/`` and retires the ECO's flow, its sign-off
+the ECO was built from the base's final database. Release 1.4 folded the change
+into ``rtl/`` and ``tb/`` and retired the ECO's flow, its sign-off
 configuration and its checks, so this checkout builds the whole block from the
 RTL.
 
-To rebuild release 1.3, run ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on
-a clean checkout of commit 675f6f9, as release run 21 did. Its lock check needs
-the locked files of release 1.3, which hold release 1.2's ``rtl/`` and ``tb/``
-and the ECO's limits file. The final commit of release 1.3 is c4e6934, with
-the run's records and documents.
+Release run 21 built and signed off release 1.3 with ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 675f6f9, and
+the same command rebuilds it. Its lock check needs the locked files of release
+1.3, which hold release 1.2's ``rtl/`` and ``tb/`` and the ECO's limits file.
+The final commit of release 1.3 is c4e6934, with the run's records and
+documents.
 
-The ECO flow is in the tree of commit c4e6934: its scripts in ``flow/`` and
-``scripts/``, its sign-off configuration in ``signoff/``, its patches in
-``eco/`` and its targets in the Makefile. That commit's targets are:
+The ECO flow is kept in the tree of commit c4e6934, the last commit that holds
+it: the scripts in ``flow/`` and ``scripts/``, the sign-off configuration in
+``signoff/``, the patches in ``eco/`` and the targets in the Makefile. That
+commit's targets are:
 
 ================================== ================================================
 Command at commit c4e6934          Result
@@ -638,8 +638,11 @@ Command at commit c4e6934          Result
                                    patched RTL through the patched placed netlist
 ================================== ================================================
 
-To make the next ECO, bring that flow back from commit c4e6934 onto the
-released sources, then:
+Release 1.4's layout is a new layout of the folded RTL, not an edit of release
+1.3's, so the next ECO starts from release 1.4's final database
+(``build/demod_slice/final`` of commit 07b93ad). To make it, bring the ECO flow
+back from commit c4e6934 and adapt it to release 1.4's sources and database,
+then:
 
 1. Write the RTL change and the testbench change as patches for ``patch -p1``
    in ``eco/``, since ``rtl/`` and ``tb/`` are locked, and list the files and
@@ -670,4 +673,5 @@ routes the changed nets alone, and their wiring is spliced into the placed
 DEF. A round ends the ECO when the changed paths meet +0.6 ns of setup and
 0.12 ns of hold on the flow's extraction with no slew, load or fanout
 violator; otherwise the next round repairs the routed layout on its own
-extraction (``eco_*`` settings in ``flow/settings.tcl``, run record 23).
+extraction (the ``eco_*`` settings in ``flow/settings.tcl`` of commit c4e6934,
+run record 23).

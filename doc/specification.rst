@@ -653,8 +653,8 @@ output of the level, with the wire between. That path ends at a register of
 lane 3 behind a copy of the lane gate, whose head (a ``clkbuf_1``), branch
 buffer (a ``clkbuf_8`` with 7 leaves) and leaf (a ``clkbuf_4``) the balancing
 slowed on global routes, and which the detailed route then made the latest
-(run 20: 0.92, 0.63, 0.66, 0.40, 0.37 and 0.41 ns, 3.38 ns). The root is copied at the port, so
-that each copy drives about ten upper buffers.
+(run 20: 0.92, 0.63, 0.66, 0.40, 0.37 and 0.41 ns, 3.38 ns). The root is copied at the port, eight
+copies in run 22, each driving 5 to 13 upper buffers.
 
 Every net into a clock gate is a few micrometres long: a gate's clock pin is the
 clock pin of its latch, so the global router takes the net for a leaf net and

@@ -97,5 +97,6 @@ Not run
 
 ``make clock-spacing-survey`` was not run on run 22's layout: the route stage
 and the clock rule check measure the same with the same code. The flow's
-extraction was not compared with the sign-off's (``make
-clock-extraction-compare``) in the run.
+extraction was compared with the sign-off's (``make
+clock-extraction-compare``) after the run, on run 22's layout, for the
+integration notes.
