@@ -662,6 +662,10 @@ then:
    ECO's first round times the changed paths on the base's sign-off
    parasitics, then builds the ECO, signs it off under its own configuration
    and runs the project checks on both layouts.
+5. Judge the ECO's wires against the clock wires with ``make clock-rule-check``
+   on the ECO's final DEF, which measures all other metal, in place of the
+   ECO's own spacing check at commit c4e6934, which measured the new wires
+   only.
 
 That flow places each new cell on the nearest sites over fill, decap or swept
 cells where every pin can be reached past the held wires, and retries a cell
