@@ -250,8 +250,14 @@ on global routes): the balancing slows a whole branch at its head or leaves,
 and only one whose latest register arrives more than 0.2 ns early, so the
 spread inside and between the ungated branches stays. From the global route to
 the final layout, the detailed route of the wide clock wires moved each gated
-branch's latest register by -0.14 to +0.10 ns. The spread stays over its
-budget by 0.075 ns.
+branch's latest register by -0.14 to +0.10 ns. On run 22's layout (the same
+DEF) the 1,086 ungated registers sit in 61 branches, each within 0.17 ns
+inside, many of them of fewer than eight registers: the earliest branch, six
+registers, arrives at 2.996 ns and the latest ungated one at 3.301 ns. On
+global routes the balancing slowed 4 heads, 18 gated branch buffers and 39
+leaves; for most early branches each slowing cell of the list either overshot
+the target or broke the edge limit. The spread stays over its budget by
+0.075 ns.
 
 Spacing before and after
 ------------------------
