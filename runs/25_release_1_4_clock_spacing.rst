@@ -255,8 +255,9 @@ DEF) the 1,086 ungated registers sit in 61 branches, each within 0.17 ns
 inside, many of them of fewer than eight registers: the earliest branch, six
 registers, arrives at 2.996 ns and the latest ungated one at 3.301 ns. On
 global routes the balancing slowed 4 heads, 18 gated branch buffers and 39
-leaves; for most early branches each slowing cell of the list either overshot
-the target or broke the edge limit. The spread stays over its budget by
+leaves. Whether the branches that it left lay within its 0.2 ns allowance on
+global routes, or found no slowing cell that fitted, was not read out. The
+spread stays over its budget by
 0.075 ns.
 
 Spacing before and after
