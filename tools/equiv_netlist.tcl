@@ -68,6 +68,51 @@ if {[info exists ::env(EQUIV_CHANGE_GATE)] && $::env(EQUIV_CHANGE_GATE) ne ""} {
     change_gate $block $::env(EQUIV_CHANGE_GATE) $twins
 }
 
+# Move every load of the net on one register's data pin onto the output of the
+# first spare gate of the spare map, as a metal change joined to the wrong net
+# would; the spare and the net lose their dont_touch mark in this copy only
+proc move_loads {block register map_path} {
+    set flop NULL
+    foreach inst [$block getInsts] {
+        if {[string match "$register\$*" [$inst getName]] || [$inst getName] eq $register} {
+            set flop $inst
+            break
+        }
+    }
+    if {$flop eq "NULL"} {
+        give_up "no register $register"
+    }
+    set spare NULL
+    set channel [open $map_path]
+    foreach line [split [read $channel] "\n"] {
+        set fields [split $line ,]
+        if {[lindex $fields 2] eq "gate"} {
+            set spare [$block findInst [lindex $fields 0]]
+            set output [lindex [split [lindex $fields 12] =] 0]
+            break
+        }
+    }
+    close $channel
+    if {$spare eq "NULL"} {
+        give_up "no spare gate of $map_path in the layout"
+    }
+    set net [[$flop findITerm D] getNet]
+    $net setDoNotTouch 0
+    $spare setDoNotTouch 0
+    set moved [odb::dbNet_create $block "[$spare getName]_moved"]
+    [$spare findITerm $output] connect $moved
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $moved
+    }
+    puts "equiv netlist: [llength $loads] loads of [$net getName] moved onto [$spare getName]/$output"
+}
+
+if {[info exists ::env(EQUIV_MOVE_LOADS)] && $::env(EQUIV_MOVE_LOADS) ne ""} {
+    move_loads $block $::env(EQUIV_MOVE_LOADS) $::env(EQUIV_SPARES)
+}
+
 # Write the whole netlist, then a copy without the scan outputs
 write_verilog [file join $folder ${name}_full.v]
 set removed 0
