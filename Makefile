@@ -86,7 +86,7 @@ $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.sha
 global_place: $(FLOW_DIR)/global_place/global_place.odb
 $(FLOW_DIR)/global_place/inputs.sha: FORCE $(FLOW_DIR)/floorplan/floorplan.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/floorplan/floorplan.odb $(SDC_FILES) \
-		flow/settings.tcl flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+		flow/settings.tcl flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl flow/spare_map.tcl
 $(FLOW_DIR)/global_place/global_place.odb: $(FLOW_DIR)/global_place/inputs.sha
 	$(call stage,global_place,STAGE_DIR=$(@D) $(call route,flow/global_place.tcl))
 
@@ -176,13 +176,13 @@ TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 TYPICAL_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pg.v _slow.spef _typical.spef _fast.spef \
-	_func.sdc _shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+	_func.sdc _shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) _spares.csv)
 handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/inputs.sha: FORCE $(FLOW_DIR)/gds/$(TOP).gds
 	@mkdir -p $(@D)
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/slow.spef $(FLOW_DIR)/final/fast.spef \
 		$(FLOW_DIR)/gds/$(TOP).gds $(SDC_FILES) $(LONG_LIFE) $(SRAM_LIBS) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(TYPICAL_RC) \
-		flow/settings.tcl flow/handoff.tcl
+		flow/settings.tcl flow/handoff.tcl flow/spare_map.tcl
 $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha
 	$(call stage,handoff,STAGE_DIR=$(@D) $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_LIB=$(SLOW_LIB) HANDOFF_RC=slow $(call route,flow/handoff.tcl) && \
@@ -191,6 +191,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha
 		STAGE_DIR=$(@D) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_LIB=$(FAST_LIB) HANDOFF_RC=fast $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_MODE=func $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_MODE=shift $(call route,flow/handoff.tcl) && \
+		SPARE_DB=$(FLOW_DIR)/final/$(TOP).odb SPARE_MAP=$(@D)/$(TOP)_spares.csv $(call route,flow/spare_map.tcl) && \
 		cp $(FLOW_DIR)/gds/$(TOP).gds $(@D)/$(TOP).gds)
 
 # ---------------------------------------------------------------------------
@@ -238,6 +239,50 @@ handoff-check-bad-input:
 	elif ! grep -q 'FAULT tt_025C_1v80 .*the model is .* from the block' $(HANDOFF_DOCTORED)/slow_typical.log; then \
 		echo "handoff-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 	@echo "handoff-check-bad-input: PASS, the check failed on the lost pin and on the typical model on slow parasitics"
+
+# ---------------------------------------------------------------------------
+# Spare map: the hand-off map held to the final layout, and the spares' reach
+# over the synthesized cells, on the final and on the placed layout
+
+SPARE_CHECK_DIR = $(CHECKS_DIR)/spare_map
+SPARE_CELL_REACH := 150
+SPARE_FLOP_REACH := 300
+SPARE_COUNT := 400:600
+SPARE_MAP := $(HANDOFF_DIR)/$(TOP)_spares.csv
+.PHONY: spare-map-check spare-map-check-bad-input spare-reach-check
+
+# Write a layout's own spare map and cells: database, map, cells, log
+spare_layout = mkdir -p $(SPARE_CHECK_DIR) && SPARE_DB=$(1) SPARE_MAP=$(2) SPARE_CELLS=$(3) \
+	$(call route,flow/spare_map.tcl) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+# Check map $(1) with the cells in $(2); $(3) adds options
+spare_map_check = scripts/spare_map_check --map $(1) --cells $(2) --synth $(FLOW_DIR)/synth/$(TOP).v \
+	--cell-reach $(SPARE_CELL_REACH) --flop-reach $(SPARE_FLOP_REACH) --clock clk_core --clock clk_fabric \
+	--count $(SPARE_COUNT) $(3)
+
+spare-map-check: $(SPARE_MAP) $(FLOW_DIR)/final/$(TOP).odb
+	@$(call spare_layout,$(FLOW_DIR)/final/$(TOP).odb,$(SPARE_CHECK_DIR)/final_map.csv,$(SPARE_CHECK_DIR)/final_cells.csv,$(SPARE_CHECK_DIR)/final.log)
+	$(call spare_map_check,$(SPARE_MAP),$(SPARE_CHECK_DIR)/final_cells.csv,--layout-map $(SPARE_CHECK_DIR)/final_map.csv) \
+		| tee $(SPARE_CHECK_DIR)/final_check.log
+
+# Show the check failing on a copy of the map without the first cluster that has spare flops
+spare-map-check-bad-input: $(SPARE_MAP) $(FLOW_DIR)/final/$(TOP).odb
+	@$(call spare_layout,$(FLOW_DIR)/final/$(TOP).odb,$(SPARE_CHECK_DIR)/final_map.csv,$(SPARE_CHECK_DIR)/final_cells.csv,$(SPARE_CHECK_DIR)/final.log)
+	@cluster=$$(awk -F, '$$3 == "flop" { print $$4; exit }' $(SPARE_MAP)); \
+	echo "== spare map check on a map without cluster $$cluster"; \
+	awk -F, -v cluster=$$cluster '$$4 != cluster' $(SPARE_MAP) > $(SPARE_CHECK_DIR)/lost_cluster.csv; \
+	if $(call spare_map_check,$(SPARE_CHECK_DIR)/lost_cluster.csv,$(SPARE_CHECK_DIR)/final_cells.csv,\
+		--layout-map $(SPARE_CHECK_DIR)/final_map.csv) | tee $(SPARE_CHECK_DIR)/lost_cluster.log; then \
+		echo "spare-map-check-bad-input: FAIL, the check passed a map without $$cluster"; exit 1; \
+	elif ! grep -q "FAULT $${cluster}_.*missing from the map" $(SPARE_CHECK_DIR)/lost_cluster.log; then \
+		echo "spare-map-check-bad-input: FAIL, the check failed for another reason"; exit 1; \
+	else echo "spare-map-check-bad-input: PASS, the check named the spares of $$cluster missing from the map"; fi
+
+# Check the global placement stage's map and the reach on the placed design
+spare-reach-check: $(FLOW_DIR)/global_place/global_place.odb
+	@$(call spare_layout,$<,$(SPARE_CHECK_DIR)/placed_map.csv,$(SPARE_CHECK_DIR)/placed_cells.csv,$(SPARE_CHECK_DIR)/placed.log)
+	$(call spare_map_check,$(FLOW_DIR)/global_place/spare_map.csv,$(SPARE_CHECK_DIR)/placed_cells.csv,\
+		--layout-map $(SPARE_CHECK_DIR)/placed_map.csv) | tee $(SPARE_CHECK_DIR)/placed_check.log
 
 # Mend the last violations on the final layout, by the edits in ECO_EDITS when given
 eco: $(FLOW_DIR)/eco/eco.odb
@@ -540,7 +585,8 @@ clock-causes-excerpt:
 # and the four-state reset check of the RTL and the synthesized netlist
 
 LOGIC_DIR := $(BUILD)/logic
-.PHONY: equiv equiv-bad-input equiv-final equiv-final-bad-input reset-x-check reset-x-check-bad-input
+.PHONY: equiv equiv-bad-input equiv-final equiv-final-bad-input reset-x-check reset-x-check-bad-input \
+	equiv-spare-bad-input equiv-final-spare-bad-input
 
 # Prove the netlist of the flow's global placement, with scan, equal to the RTL
 equiv: $(FLOW_DIR)/global_place/global_place.odb
@@ -554,6 +600,15 @@ equiv-bad-input: $(FLOW_DIR)/global_place/global_place.odb
 # clock tree, repairs, hold buffers, diodes and physical cells come after global placement
 equiv-final: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb
 	$(call equivalence,$(LOGIC_DIR)/equiv/final,$<,,$(word 2,$^))
+
+# Show the placed proof failing once the loads of the bus response register's data net are
+# moved onto a spare gate of the placed design's spare map
+equiv-spare-bad-input: $(FLOW_DIR)/global_place/global_place.odb
+	$(call equivalence,$(LOGIC_DIR)/equiv/moved,$<,,,u_ahb_bridge.hresp,$(FLOW_DIR)/global_place/spare_map.csv)
+
+# Show the final proof failing on the same move in the routed netlist, with the hand-off spare map
+equiv-final-spare-bad-input: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb $(SPARE_MAP)
+	$(call equivalence,$(LOGIC_DIR)/equiv/final_moved,$<,,$(word 2,$^),u_ahb_bridge.hresp,$(SPARE_MAP))
 
 # Show that proof failing once the same gate is changed in the routed netlist
 equiv-final-bad-input: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb
@@ -595,7 +650,8 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 
 signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
-	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input check-floorplan-final handoff-check \
+	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input equiv-final-spare-bad-input \
+		check-floorplan-final handoff-check spare-map-check spare-map-check-bad-input \
 		saturation-bench-bad-input router-warnings-bad-input clock-rule-check-bad-input THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
 	exit $$(( verdict || checks ))

@@ -12,9 +12,11 @@ proc upper_clock_names {} {
 }
 
 # Set the pins of every other signal net aside, and return them with each
-# net's dont_touch mark for put_signals_back
+# net's dont_touch mark for put_signals_back; held cells, the spares among
+# them, lose their mark for as long
 proc set_signals_aside {upper_names} {
     set set_aside {}
+    set held {}
     foreach net [[ord::get_db_block] getNets] {
         if {[dict exists $upper_names [$net getName]] || [$net getSigType] in {POWER GROUND} || ![llength [$net getITerms]]} {
             continue
@@ -22,18 +24,27 @@ proc set_signals_aside {upper_names} {
         lappend set_aside $net [$net getITerms] [$net isDoNotTouch]
         $net setDoNotTouch 0
         foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend held $inst
+            }
             $iterm disconnect
         }
     }
-    return $set_aside
+    return [list $set_aside $held]
 }
 
-proc put_signals_back {set_aside} {
+proc put_signals_back {aside} {
+    lassign $aside set_aside held
     foreach {net iterms touch} $set_aside {
         foreach iterm $iterms {
             $iterm connect $net
         }
         $net setDoNotTouch $touch
+    }
+    foreach inst $held {
+        $inst setDoNotTouch 1
     }
 }
 

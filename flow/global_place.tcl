@@ -5,7 +5,9 @@ open_stage [file join $::env(FLOW_DIR) floorplan floorplan.odb]
 
 global_placement -timing_driven -density $place_density
 
-# Stitch the chains by where the flops landed, then let the placer follow
+# Make the spare clusters where the logic landed, then stitch the chains by
+# where the flops landed, spares among them, and let the placer follow
+source flow/spares.tcl
 source flow/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 
@@ -26,3 +28,8 @@ detailed_placement
 
 source flow/checks.tcl
 save_stage global_place
+
+# List the spares as they stand
+set spare_source global_place.odb
+set spare_map_file [file join $::env(STAGE_DIR) spare_map.csv]
+source flow/spare_map.tcl

@@ -33,7 +33,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 set upper_names [upper_clock_names]
 set set_aside [set_signals_aside $upper_names]
-puts "clock first: [dict size $upper_names] nets above the leaves, [expr {[llength $set_aside] / 3}] nets set aside"
+puts "clock first: [dict size $upper_names] nets above the leaves, [expr {[llength [lindex $set_aside 0]] / 3}] nets set aside"
 set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violations.rpt] \
     -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
 

@@ -2,47 +2,6 @@
 
 set block [ord::get_db_block]
 
-# Follow a clock net back through gates, buffers and inverters to its port,
-# and note the first clock gate on the way
-proc clock_source {net} {
-    set gate ""
-    for {set depth 0} {$depth < 32} {incr depth} {
-        foreach bterm [$net getBTerms] {
-            return [list [$bterm getName] $gate]
-        }
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        if {$gate eq "" && [[$driver getMTerm] getName] eq $::clock_gate_output} {
-            set gate [$inst getName]
-        }
-        set entry NULL
-        foreach pin {CLK A} {
-            set entry [$inst findITerm $pin]
-            if {$entry ne "NULL"} {
-                break
-            }
-        }
-        if {$entry eq "NULL" || [$entry getNet] eq "NULL"} {
-            return ""
-        }
-        set net [$entry getNet]
-    }
-    return ""
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 # Sort the scan flops by clock
 set flops(core) {}
 set flops(fabric) {}

@@ -36,6 +36,47 @@ proc stop_flow {message} {
     exit 1
 }
 
+# Follow a clock net back through gates, buffers and inverters to its port,
+# and note the first clock gate on the way
+proc clock_source {net} {
+    set gate ""
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $gate]
+        }
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {$gate eq "" && [[$driver getMTerm] getName] eq $::clock_gate_output} {
+            set gate [$inst getName]
+        }
+        set entry NULL
+        foreach pin {CLK A} {
+            set entry [$inst findITerm $pin]
+            if {$entry ne "NULL"} {
+                break
+            }
+        }
+        if {$entry eq "NULL" || [$entry getNet] eq "NULL"} {
+            return ""
+        }
+        set net [$entry getNet]
+    }
+    return ""
+}
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
 # Read constraints and list every name or pattern that matches nothing
 proc read_constraints {sdc} {
     set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
