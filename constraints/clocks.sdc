@@ -10,8 +10,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Read the derived long-life set-up
+# Read the derived long-life set-up. Take it from SETUP_DIR when make gives
+# one, so that a build folder other than build reads its own set-up
 set long_life_file build/setup/long_life.tcl
+if {[info exists ::env(SETUP_DIR)]} {
+    set long_life_file [file join $::env(SETUP_DIR) long_life.tcl]
+}
 if {![file exists $long_life_file]} {
     error "$long_life_file is missing: run make setup first"
 }
