@@ -6,8 +6,10 @@ SIMULATOR := poppy
 EQUIVALENCE := eqcheck
 
 # Synthesis by script; the constraints read the sign-off helper and the long-life set-up
+# Keep a run record, since without one gatesyn only warns on a failing
+# constraint (SDC-002) and writes a netlist without it
 SYNTH_SCRIPT := tools/synth.tcl
-synthesize = $(SYNTHESIS) $(SYNTH_SCRIPT) top $(TOP) out $(1) files $(2) sdc $(3) \
+synthesize = $(SYNTHESIS) --run-record $(1)/run.json $(SYNTH_SCRIPT) top $(TOP) out $(1) files $(2) sdc $(3) \
 	slow_lib $(SLOW_LIB) macro_libs "$(SRAM_LIBS)" tech_lef $(TECH_LEF) setup_dir $(SETUP_DIR) \
 	threads $(THREADS)
 
