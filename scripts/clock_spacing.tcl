@@ -34,11 +34,87 @@ read_def $::env(SPACING_DEF)
 set units [[ord::get_db_block] getDbUnitsPerMicron]
 set layers $long_life(clock_rule_layers)
 
-# Find the clock nets above the leaves, routed
+# Find the clock nets above the leaves
 lassign [clock_metal::clock_nets] upper every
 if {![dict size $upper]} {
     stop "no clock net above the leaves in $::env(SPACING_DEF)"
 }
+
+# Before detailed routing, give the global router's guides of these nets
+# instead of their wires: each guide box with its reach from the net's pins
+# and its distance from the nearest pin, and stop there
+if {[info exists ::env(SPACING_GUIDES)] && $::env(SPACING_GUIDES) ne ""} {
+    if {![info exists ::env(SPACING_FACTS)] || $::env(SPACING_FACTS) eq ""} {
+        stop "SPACING_FACTS is not set"
+    }
+    set guide_path $::env(SPACING_GUIDES)
+    if {![file exists $guide_path]} {
+        stop "$guide_path is missing"
+    }
+
+    # Read the guide boxes of the nets above the leaves
+    set guides [dict create]
+    set name ""
+    set inside 0
+    set channel [open $guide_path]
+    while {[gets $channel line] >= 0} {
+        set line [string trim $line]
+        if {$line eq "("} {
+            set inside 1
+        } elseif {$line eq ")"} {
+            set inside 0
+        } elseif {$inside} {
+            if {![regexp {^(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(\S+)$} $line -> x1 y1 x2 y2 layer]} {
+                close $channel
+                stop "$guide_path: unparsed guide line '$line'"
+            }
+            if {[dict exists $upper $name]} {
+                dict lappend guides $name [list $layer $x1 $y1 $x2 $y2]
+            }
+        } elseif {$line ne ""} {
+            set name $line
+        }
+    }
+    close $channel
+    dict for {name net} $upper {
+        if {![dict exists $guides $name]} {
+            stop "clock net $name has no guides in $guide_path"
+        }
+    }
+    say "[llength [concat {*}[dict values $guides]]] guide boxes of [dict size $upper] clock nets above the leaves in $guide_path"
+
+    # Write each net and its guide boxes, for the cause table
+    set channel [open $::env(SPACING_FACTS) w]
+    puts $channel "units $units"
+    puts $channel "reach $clock_spacing_pin_reach"
+    puts $channel "stub_reach $clock_taper_reach"
+    puts $channel "places 0"
+    set leaves 0
+    foreach port [list $core_clock_port $fabric_clock_port] {
+        set network [clock_network $port]
+        incr leaves [llength [dict get $network leaf_nets]]
+        foreach net [dict get $network upper_nets] {
+            set name [$net getName]
+            set rule [$net getNonDefaultRule]
+            puts $channel [join [list net $name $port [expr {$rule eq "NULL" ? "-" : [$rule getName]}] 0 - - - -] "\t"]
+            set pins [clock_metal::pin_boxes $net]
+            foreach guide [dict get $guides $name] {
+                lassign $guide layer x1 y1 x2 y2
+                set box [list $x1 $y1 $x2 $y2]
+                puts $channel [join [list guide $name $layer $x1 $y1 $x2 $y2 \
+                    [format %.3f [expr {[clock_metal::pin_reach $box $pins] / $units}]] \
+                    [format %.3f [expr {[clock_metal::pin_distance $box $pins] / $units}]]] "\t"]
+            }
+        }
+    }
+    puts $channel "leaves $leaves"
+    puts $channel "end"
+    close $channel
+    say "wrote $::env(SPACING_FACTS)"
+    exit 0
+}
+
+# Hold the rest to a routed layout
 set routed 0
 dict for {name net} $upper {
     if {[llength [clock_metal::wire_boxes $net $layers]]} {
