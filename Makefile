@@ -506,25 +506,41 @@ clock-levels: $(CHECK_DB)
 # and the global router's guides; before detailed routing, judge the guides alone
 CLOCK_GUIDES := $(FLOW_DIR)/global_route/route.guide
 CLOCK_CAUSES_REPORT := $(REPORTS_DIR)/clock_rule_causes.rst
+clock_rule_causes = scripts/clock_rule_causes --def $(1) --guides $(2) --long-life $(LONG_LIFE) \
+	--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(3) --measure '$(clock_metal_measure)' --places $(4)
 .PHONY: clock-rule-causes clock-rule-causes-bad-input
 clock-rule-causes: $(CHECK_DB) $(LONG_LIFE)
-	@mkdir -p $(REPORTS_DIR)
-	scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CLOCK_GUIDES) --long-life $(LONG_LIFE) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CLOCK_CAUSES_REPORT) \
-		--measure '$(clock_metal_measure)' --places $(CHECKS_DIR)/clock_rule/causes_places.txt
+	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)/clock_rule
+	$(call clock_rule_causes,$(CHECK_DEF),$(CLOCK_GUIDES),$(CLOCK_CAUSES_REPORT),$(CHECKS_DIR)/clock_rule/causes_places.txt)
 
-# Show the cause table stopping on a guide file with a cut line
-clock-rule-causes-bad-input: $(CHECK_DB) $(LONG_LIFE)
+# Show the cause table stopping on a guide file with a cut line, and the
+# table of guides alone, on the global route stage's layout, listing the core
+# clock's port net at the distance of a met1 guide added at a far die corner
+CLOCK_GUIDES_DEF := $(FLOW_DIR)/global_route/global_route.def
+clock-rule-causes-bad-input: $(CHECK_DB) $(FLOW_DIR)/global_route/global_route.odb $(LONG_LIFE)
 	@mkdir -p $(CHECKS_DIR)/clock_rule
+	@echo "== cause table on a guide file with a cut line"
 	@awk 'NR == 5 { print $$1, $$2; next } { print }' $(CLOCK_GUIDES) > $(CHECKS_DIR)/clock_rule/cut.guide
-	@if scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CHECKS_DIR)/clock_rule/cut.guide --long-life $(LONG_LIFE) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CHECKS_DIR)/clock_rule/cut.rst \
-		--measure '$(clock_metal_measure)' --places $(CHECKS_DIR)/clock_rule/cut_places.txt \
+	@if $(call clock_rule_causes,$(CHECK_DEF),$(CHECKS_DIR)/clock_rule/cut.guide,$(CHECKS_DIR)/clock_rule/cut.rst,$(CHECKS_DIR)/clock_rule/cut_places.txt) \
 		| tee $(CHECKS_DIR)/clock_rule/cut.log; then \
 		echo "clock-rule-causes-bad-input: FAIL, the table was written"; exit 1; \
 	elif grep -q 'unparsed guide line' $(CHECKS_DIR)/clock_rule/cut.log; then \
 		echo "clock-rule-causes-bad-input: PASS, the table stopped on the cut line"; \
 	else echo "clock-rule-causes-bad-input: FAIL, the table stopped for another reason"; exit 1; fi
+	@echo "== table of guides alone with a met1 guide at a far corner of the die"
+	@DOCTOR_DEF=$(CLOCK_GUIDES_DEF) DOCTOR_GUIDES=$(CLOCK_GUIDES) DOCTOR_OUT=$(CHECKS_DIR)/clock_rule/far.guide \
+		$(call route,scripts/clock_guides_doctor.tcl) | grep '^clock_guides_doctor' | tee $(CHECKS_DIR)/clock_rule/far_doctor.log
+	@read net distance < $(CHECKS_DIR)/clock_rule/far.guide.net || exit 1; \
+	if ! $(call clock_rule_causes,$(CLOCK_GUIDES_DEF),$(CHECKS_DIR)/clock_rule/far.guide,$(CHECKS_DIR)/clock_rule/far.rst,$(CHECKS_DIR)/clock_rule/far_places.txt) \
+		| tee $(CHECKS_DIR)/clock_rule/far.log; then \
+		echo "clock-rule-causes-bad-input: FAIL, the table of guides alone was not written"; exit 1; \
+	fi; \
+	listed=$$(awk -v net="\`\`$$net\`\`" '$$1 == net { print $$NF }' $(CHECKS_DIR)/clock_rule/far.rst); \
+	if [ -z "$$listed" ]; then \
+		echo "clock-rule-causes-bad-input: FAIL, the table of guides alone does not list $$net"; exit 1; \
+	elif awk -v listed="$$listed" -v distance="$$distance" 'BEGIN { exit !(listed - distance < 0.1 && distance - listed < 0.1) }'; then \
+		echo "clock-rule-causes-bad-input: PASS, the table of guides alone lists $$net with a met1 guide $$listed um from its nearest pin"; \
+	else echo "clock-rule-causes-bad-input: FAIL, the table lists $$net at $$listed um, not at the doctored guide's $$distance um"; exit 1; fi
 
 # Measure setup and hold of modes $(1) at corners $(2) into folder $(3), and lay out
 # the table in $(4); $(5) is an optional folder of SPEF files named by corner
