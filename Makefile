@@ -695,7 +695,7 @@ CENSUS_HOLD_RENAME := s/\bhold\([0-9]\)/delay\1/g
 
 # Count the cells of the stages in folder $(1) into table $(2)
 census = scripts/cell_census --flow $(1) --top $(TOP) --lef $(CELL_LEF) $(SRAM_LEFS) \
-	--settings flow/settings.tcl $(LONG_LIFE) --names $(or $(3),$(INSTANCE_NAMES)) --out $(2)
+	--settings flow/settings.tcl $(LONG_LIFE) --names $(or $(3),$(INSTANCE_NAMES)) --spares $(1)/global_place/spare_map.csv --out $(2)
 
 # Lay out folder $(1) with links to every stage, and a copy of stage $(2) whose DEF passes through sed script $(3)
 census_copy = rm -rf $(1) && mkdir -p $(1) && \

@@ -119,6 +119,21 @@ puts $file [join [lsort $rows] "\n"]
 close $file
 puts "spare map: [llength $rows] spare cells written to $spare_map_file"
 
+# Macros' boxes, for the picture
+if {[info exists ::env(SPARE_MACROS)]} {
+    set file [open $::env(SPARE_MACROS) w]
+    puts $file "instance,left_um,bottom_um,right_um,top_um"
+    set die [$block getDieArea]
+    puts $file [join [list die [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]] ","]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            puts $file [join [list [$inst getName] [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] ","]
+        }
+    }
+    close $file
+}
+
 # Every standard cell's centre, and each register's clock port
 if {[info exists ::env(SPARE_CELLS)]} {
     set file [open $::env(SPARE_CELLS) w]
