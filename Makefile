@@ -472,9 +472,12 @@ router-warnings-bad-input: $(FLOW_DIR)/route/route.odb
 # Diodes beside the clock pins that the clock's own wires leave over the
 # antenna ratio: the global route stage's clock routed alone as the route
 # stage routes it, under ratios for gates without diffusion divided by
-# CLOCK_DIODE_FACTOR, then the route stage's diode step
+# CLOCK_DIODE_FACTOR, then the route stage's diode step. On release 1.5's
+# layout a factor of 10 left no clock pin over the ratio, so the step was not
+# exercised; at 15 three pins are over it and the step cures them, and at 20
+# the step left four pins over it (run record 27)
 CLOCK_DIODE_DIR := $(CHECKS_DIR)/clock_diodes
-CLOCK_DIODE_FACTOR := 10
+CLOCK_DIODE_FACTOR := 15
 clock_diode_check = STAGE_DIR=$(CLOCK_DIODE_DIR)/$(1) ANTENNA_FACTOR=$(CLOCK_DIODE_FACTOR) $(2) \
 	$(call route,scripts/clock_diode_check.tcl) | tee $(CLOCK_DIODE_DIR)/$(1).log
 

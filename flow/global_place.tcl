@@ -3,6 +3,14 @@
 source flow/setup.tcl
 open_stage [file join $::env(FLOW_DIR) floorplan floorplan.odb]
 
+# Note the synthesized cells before the placer's timing repair adds its own
+set synthesized_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE"} {
+        dict set synthesized_cells [$inst getName] 1
+    }
+}
+
 global_placement -timing_driven -density $place_density
 
 # Make the spare clusters where the logic landed, then stitch the chains by

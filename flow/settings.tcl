@@ -96,20 +96,26 @@ set scan_enable_port scan_en
 set synchronizer_pattern {*_sync.stage1*}
 set scan_out_gate_cell sky130_fd_sc_hd__and2_1
 
-# Spares: clusters within spare_cell_reach um of every cell of logic, and a
-# spare flop of each clock within spare_flop_reach um of its registers, both
-# planned spare_reach_margin um short for the moves of later legalizing;
-# spare_window um is how far a cluster's cells may stand from its centre
+# Spares: clusters within spare_cell_reach um of every row, and a spare flop
+# of each clock within spare_flop_reach um of every row where its registers
+# may stand (clk_fabric's within spare_fabric_spread um of where they are),
+# both planned spare_reach_margin um short for the bins of spare_bin um and
+# the cluster's own size; spare_window um is how far a cluster's cells may
+# stand from its centre, and a bin without logic weighs spare_empty_weight
+# cells when a centre is drawn towards its logic
 set spare_cell_reach 150.0
 set spare_flop_reach 300.0
-set spare_reach_margin 15.0
+set spare_reach_margin 12.0
 set spare_bin 10.0
+set spare_fabric_spread 100.0
+set spare_logic_spread 100.0
+set spare_empty_weight 0.1
 set spare_settle_rounds 4
 set spare_window 25.0
 set spare_tie_cell sky130_fd_sc_hd__conb_1
 set spare_gates {
-    sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2
-    sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__mux2_1
+    sky130_fd_sc_hd__nand2_2 sky130_fd_sc_hd__nor2_2 sky130_fd_sc_hd__inv_2 sky130_fd_sc_hd__buf_2
+    sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__mux2_1
 }
 set spare_flop_cell sky130_fd_sc_hd__sdfrtp_1
 set spare_flops_per_cluster 2

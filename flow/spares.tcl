@@ -6,181 +6,6 @@ set bin [ord::microns_to_dbu $spare_bin]
 set cell_reach [ord::microns_to_dbu [expr {$spare_cell_reach - $spare_reach_margin}]]
 set flop_reach [ord::microns_to_dbu [expr {$spare_flop_reach - $spare_reach_margin}]]
 
-# Gather the logic and the registers of each clock into bins
-proc add_to_bin {bins_name x y} {
-    upvar $bins_name bins
-    set key [list [expr {$x / $::bin}] [expr {$y / $::bin}]]
-    if {[dict exists $bins $key]} {
-        lassign [dict get $bins $key] count sum_x sum_y
-        dict set bins $key [list [incr count] [expr {$sum_x + $x}] [expr {$sum_y + $y}]]
-    } else {
-        dict set bins $key [list 1 $x $y]
-    }
-}
-
-set logic [dict create]
-set registers(core) [dict create]
-set registers(fabric) [dict create]
-set logic_cells 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE"} {
-        continue
-    }
-    lassign [centre $inst] x y
-    add_to_bin logic $x $y
-    incr logic_cells
-    if {[$inst findITerm SCD] eq "NULL"} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL"} {
-        set clock_pin [$inst findITerm CLK_N]
-    }
-    set port [lindex [clock_source [$clock_pin getNet]] 0]
-    if {$port eq $core_clock_port} {
-        add_to_bin registers(core) $x $y
-    } elseif {$port eq $fabric_clock_port} {
-        add_to_bin registers(fabric) $x $y
-    }
-}
-
-# Take each bin at the mean of its cells
-proc bin_points {bins} {
-    lmap {key value} $bins {
-        lassign $value count sum_x sum_y
-        list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count
-    }
-}
-set logic_points [bin_points $logic]
-puts [format "spares: %d cells of logic in %d bins of %.0f um" $logic_cells [llength $logic_points] $spare_bin]
-
-proc nearest {centres x y} {
-    set best -1
-    set best_distance Inf
-    set index 0
-    foreach centre $centres {
-        lassign $centre cx cy
-        set distance [expr {hypot($x - $cx, $y - $cy)}]
-        if {$distance < $best_distance} {
-            set best $index
-            set best_distance $distance
-        }
-        incr index
-    }
-    list $best $best_distance
-}
-
-# Start from a hexagonal lattice whose cells lie within the reach of their
-# centre, keeping the centres that have logic nearest to them
-set core [$block getCoreArea]
-set pitch [expr {$cell_reach * sqrt(3.0)}]
-set lattice {}
-set row 0
-for {set y [expr {[$core yMin] + $cell_reach / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch * sqrt(3.0) / 2}]} {
-    set shift [expr {$row % 2 ? $pitch / 2 : 0.0}]
-    for {set x [expr {[$core xMin] + $shift}]} {$x < [$core xMax] + $pitch / 2} {set x [expr {$x + $pitch}]} {
-        lappend lattice [list $x $y]
-    }
-    incr row
-}
-set kept [dict create]
-foreach point $logic_points {
-    dict set kept [lindex [nearest $lattice {*}[lrange $point 0 1]] 0] 1
-}
-set centres [lmap index [lsort -integer [dict keys $kept]] {lindex $lattice $index}]
-
-# Draw each centre towards the middle of its logic, only so far that all of
-# it stays in reach, so that dense logic gets its cluster inside it
-proc settle {centres points reach rounds} {
-    for {set round 0} {$round < $rounds} {incr round} {
-        set members [lmap centre $centres {list}]
-        foreach point $points {
-            set index [lindex [nearest $centres {*}[lrange $point 0 1]] 0]
-            lset members $index [concat [lindex $members $index] [list $point]]
-        }
-        set centres [lmap centre $centres group $members {
-            if {![llength $group]} {
-                set centre
-            } else {
-                set total 0
-                set sum_x 0.0
-                set sum_y 0.0
-                foreach point $group {
-                    lassign $point x y count
-                    incr total $count
-                    set sum_x [expr {$sum_x + $x * $count}]
-                    set sum_y [expr {$sum_y + $y * $count}]
-                }
-                lassign $centre cx cy
-                set mx [expr {$sum_x / $total}]
-                set my [expr {$sum_y / $total}]
-                set step 1.0
-                while {$step > 0.05} {
-                    set nx [expr {$cx + ($mx - $cx) * $step}]
-                    set ny [expr {$cy + ($my - $cy) * $step}]
-                    set worst 0.0
-                    foreach point $group {
-                        set worst [expr {max($worst, hypot([lindex $point 0] - $nx, [lindex $point 1] - $ny))}]
-                    }
-                    if {$worst <= $reach} {
-                        break
-                    }
-                    set step [expr {$step / 2}]
-                }
-                expr {$step > 0.05 ? [list $nx $ny] : $centre}
-            }
-        }]
-    }
-    return $centres
-}
-set centres [settle $centres $logic_points $cell_reach $spare_settle_rounds]
-set worst_distance 0.0
-foreach point $logic_points {
-    set worst_distance [expr {max($worst_distance, [lindex [nearest $centres {*}[lrange $point 0 1]] 1])}]
-}
-if {$worst_distance > $cell_reach} {
-    stop_flow "spare clusters leave logic [ord::dbu_to_microns [expr {round($worst_distance)}]] um from a centre"
-}
-puts [format "spares: %d clusters, logic at most %.1f um from a centre" [llength $centres] [ord::dbu_to_microns [expr {round($worst_distance)}]]]
-
-# Give spare flops of each clock to the fewest clusters that reach its
-# registers, taking first the cluster that reaches most of them
-foreach clock {core fabric} {
-    set points [bin_points $registers($clock)]
-    set flop_clusters($clock) {}
-    while {[llength $points]} {
-        set best -1
-        set best_count 0
-        set index 0
-        foreach centre $centres {
-            lassign $centre cx cy
-            set count 0
-            foreach point $points {
-                lassign $point x y weight
-                if {hypot($x - $cx, $y - $cy) <= $flop_reach} {
-                    incr count $weight
-                }
-            }
-            if {$count > $best_count} {
-                set best $index
-                set best_count $count
-            }
-            incr index
-        }
-        if {$best < 0} {
-            lappend centres [lrange [lindex $points 0] 0 1]
-            set best [expr {[llength $centres] - 1}]
-        }
-        lappend flop_clusters($clock) $best
-        lassign [lindex $centres $best] cx cy
-        set points [lmap point $points {
-            lassign $point x y
-            expr {hypot($x - $cx, $y - $cy) <= $flop_reach ? [continue] : $point}
-        }]
-    }
-    puts [format "spares: %s flops in %d clusters" $clock [llength $flop_clusters($clock)]]
-}
-
 # Note the rows and what stands on them already
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
@@ -205,6 +30,268 @@ foreach blockage [$block getBlockages] {
         set box [$blockage getBBox]
         lappend walls [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
+}
+
+proc in_wall {x y} {
+    foreach wall $::walls {
+        lassign $wall left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Cut the rows into bins. The clusters must reach every bin, not only those
+# that hold logic now: the incremental placement after the scan stitch moved
+# the logic by 31 um (median) and up to 750 um from the first placement
+set area [dict create]
+dict for {y segments} $rows {
+    foreach segment $segments {
+        lassign $segment start end
+        for {set x [expr {$start + $site_width / 2}]} {$x < $end} {incr x $site_width} {
+            set key [list [expr {$x / $bin}] [expr {($y + $row_height / 2) / $bin}]]
+            if {![dict exists $area $key] && ![in_wall $x [expr {$y + $row_height / 2}]]} {
+                dict set area $key 0
+            }
+        }
+    }
+}
+
+# Weigh each bin by the synthesized cells that the first placement put there,
+# and note the bins of each clock's registers
+set registers(core) [dict create]
+set registers(fabric) [dict create]
+set logic_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $synthesized_cells [$inst getName]]} {
+        continue
+    }
+    lassign [centre $inst] x y
+    set key [list [expr {$x / $bin}] [expr {$y / $bin}]]
+    if {[dict exists $area $key]} {
+        dict incr area $key
+    }
+    incr logic_cells
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL"} {
+        set clock_pin [$inst findITerm CLK_N]
+    }
+    set port [lindex [clock_source [$clock_pin getNet]] 0]
+    if {$port eq $core_clock_port} {
+        dict set registers(core) $key 1
+    } elseif {$port eq $fabric_clock_port} {
+        dict set registers(fabric) $key 1
+    }
+}
+# Keep the bins of rows within spare_logic_spread um of logic
+set spread [expr {int(ceil($spare_logic_spread / $spare_bin))}]
+set near_logic [dict create]
+dict for {key count} $area {
+    if {$count < 1} {
+        continue
+    }
+    lassign $key i j
+    for {set di -$spread} {$di <= $spread} {incr di} {
+        for {set dj -$spread} {$dj <= $spread} {incr dj} {
+            set near [list [expr {$i + $di}] [expr {$j + $dj}]]
+            if {$di * $di + $dj * $dj <= $spread * $spread && [dict exists $area $near]} {
+                dict set near_logic $near 1
+            }
+        }
+    }
+}
+set area [dict filter $area script {key count} {dict exists $near_logic $key}]
+
+set covers [dict create]
+set points [lmap {key count} $area {
+    lassign $key i j
+    list [expr {($i + 0.5) * $bin}] [expr {($j + 0.5) * $bin}] [expr {$count + $spare_empty_weight}] $key
+}]
+puts [format "spares: %d synthesized cells over %d bins of %.0f um of rows" $logic_cells [llength $points] $spare_bin]
+
+proc nearest {centres x y} {
+    set best -1
+    set best_distance Inf
+    set index 0
+    foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {hypot($x - $cx, $y - $cy)}]
+        if {$distance < $best_distance} {
+            set best $index
+            set best_distance $distance
+        }
+        incr index
+    }
+    list $best $best_distance
+}
+
+# Start from a hexagonal lattice whose cells lie within the reach of their
+# centre, keeping the centres that rows are nearest to
+set core [$block getCoreArea]
+set pitch [expr {$cell_reach * sqrt(3.0)}]
+set lattice {}
+set row 0
+for {set y [expr {[$core yMin] + $cell_reach / 2}]} {$y < [$core yMax]} {set y [expr {$y + $pitch * sqrt(3.0) / 2}]} {
+    set shift [expr {$row % 2 ? $pitch / 2 : 0.0}]
+    for {set x [expr {[$core xMin] + $shift}]} {$x < [$core xMax] + $pitch / 2} {set x [expr {$x + $pitch}]} {
+        lappend lattice [list $x $y]
+    }
+    incr row
+}
+set kept [dict create]
+foreach point $points {
+    dict set kept [lindex [nearest $lattice {*}[lrange $point 0 1]] 0] 1
+}
+set centres [lmap index [lsort -integer [dict keys $kept]] {lindex $lattice $index}]
+
+# Draw each centre towards the middle of the logic nearest to it, only so far
+# that all its bins stay in reach, so that dense logic gets its cluster inside it
+proc settle {centres points reach rounds} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set members [lmap centre $centres {list}]
+        foreach point $points {
+            set index [lindex [nearest $centres {*}[lrange $point 0 1]] 0]
+            lset members $index [concat [lindex $members $index] [list $point]]
+        }
+        set centres [lmap centre $centres group $members {
+            if {![llength $group]} {
+                set centre
+            } else {
+                set total 0.0
+                set sum_x 0.0
+                set sum_y 0.0
+                foreach point $group {
+                    lassign $point x y weight
+                    set total [expr {$total + $weight}]
+                    set sum_x [expr {$sum_x + $x * $weight}]
+                    set sum_y [expr {$sum_y + $y * $weight}]
+                }
+                lassign $centre cx cy
+                set mx [expr {$sum_x / $total}]
+                set my [expr {$sum_y / $total}]
+                set step 1.0
+                while {$step > 0.05} {
+                    set nx [expr {$cx + ($mx - $cx) * $step}]
+                    set ny [expr {$cy + ($my - $cy) * $step}]
+                    set worst 0.0
+                    foreach point $group {
+                        set worst [expr {max($worst, hypot([lindex $point 0] - $nx, [lindex $point 1] - $ny))}]
+                    }
+                    if {$worst <= $reach} {
+                        break
+                    }
+                    set step [expr {$step / 2}]
+                }
+                expr {$step > 0.05 ? [list $nx $ny] : $centre}
+            }
+        }]
+    }
+    return $centres
+}
+set centres [settle $centres $points $cell_reach $spare_settle_rounds]
+
+# Drop each centre whose bins all lie in reach of another, those with the
+# least logic first
+set reaching [dict create]
+set index 0
+foreach centre $centres {
+    lassign $centre cx cy
+    set weight 0.0
+    set keys {}
+    foreach point $points {
+        lassign $point x y count key
+        if {hypot($x - $cx, $y - $cy) <= $cell_reach} {
+            lappend keys $key
+            dict incr covers $key
+            set weight [expr {$weight + $count}]
+        }
+    }
+    dict set reaching $index [list $weight $keys]
+    incr index
+}
+set dropped {}
+foreach entry [lsort -real -index 1 [lmap {index value} $reaching {list $index [lindex $value 0]}]] {
+    set keys [lindex [dict get $reaching [lindex $entry 0]] 1]
+    if {[llength [lmap key $keys {expr {[dict get $covers $key] > 1 ? [continue] : $key}}]]} {
+        continue
+    }
+    foreach key $keys {
+        dict incr covers $key -1
+    }
+    lappend dropped [lindex $entry 0]
+}
+set centres [lmap centre $centres index [lsort -integer [dict keys $reaching]] {
+    expr {$index in $dropped ? [continue] : [list $centre]}
+}]
+set centres [lmap centre $centres {lindex $centre 0}]
+puts "spares: [llength $dropped] centres dropped, whose rows others reach"
+set worst_distance 0.0
+foreach point $points {
+    set worst_distance [expr {max($worst_distance, [lindex [nearest $centres {*}[lrange $point 0 1]] 1])}]
+}
+if {$worst_distance > $cell_reach} {
+    stop_flow "spare clusters leave rows [ord::dbu_to_microns [expr {round($worst_distance)}]] um from a centre"
+}
+puts [format "spares: %d clusters, every bin of rows at most %.1f um from a centre" [llength $centres] [ord::dbu_to_microns [expr {round($worst_distance)}]]]
+
+# Give spare flops of each clock to the fewest clusters that reach the bins
+# where its registers may stand, taking first the cluster that reaches most:
+# clk_core's registers may stand on any row, clk_fabric's near where they are
+set bins(core) [dict keys $area]
+set spread [expr {int(ceil($spare_fabric_spread / $spare_bin))}]
+set bins(fabric) {}
+foreach key [dict keys $registers(fabric)] {
+    lassign $key i j
+    for {set di -$spread} {$di <= $spread} {incr di} {
+        for {set dj -$spread} {$dj <= $spread} {incr dj} {
+            set near [list [expr {$i + $di}] [expr {$j + $dj}]]
+            if {$di * $di + $dj * $dj <= $spread * $spread && [dict exists $area $near]} {
+                lappend bins(fabric) $near
+            }
+        }
+    }
+}
+foreach clock {core fabric} {
+    set left [dict create]
+    foreach key $bins($clock) {
+        dict set left $key 1
+    }
+    set reached [lmap centre $centres {
+        lassign $centre cx cy
+        lmap key [dict keys $left] {
+            lassign $key i j
+            expr {hypot(($i + 0.5) * $bin - $cx, ($j + 0.5) * $bin - $cy) <= $flop_reach ? $key : [continue]}
+        }
+    }]
+    set flop_clusters($clock) {}
+    while {[dict size $left]} {
+        set best -1
+        set best_count 0
+        set index 0
+        foreach keys $reached {
+            set count 0
+            foreach key $keys {
+                incr count [dict exists $left $key]
+            }
+            if {$count > $best_count} {
+                set best $index
+                set best_count $count
+            }
+            incr index
+        }
+        if {$best < 0} {
+            stop_flow "no spare cluster reaches the registers of $clock"
+        }
+        lappend flop_clusters($clock) $best
+        foreach key [lindex $reached $best] {
+            dict unset left $key
+        }
+    }
+    puts [format "spares: %s flops in %d clusters" $clock [llength $flop_clusters($clock)]]
 }
 
 # Find the free place nearest a point for a cell of some sites, with room on

@@ -90,7 +90,7 @@ if {$strict_rules != [llength $strict_layers]} {
 # Route the nets above the leaves alone, as the route stage does
 set upper_names [upper_clock_names]
 set set_aside [set_signals_aside $upper_names]
-say "[dict size $upper_names] nets above the leaves, [expr {[llength $set_aside] / 3}] nets set aside"
+say "[dict size $upper_names] nets above the leaves, [expr {[llength [lindex $set_aside 0]] / 3}] nets set aside"
 set clock_options [list -output_drc [file join $check_dir clock_violations.rpt] \
     -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
 route_clock_alone $clock_options
