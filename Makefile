@@ -249,10 +249,10 @@ SPARE_CELL_REACH := 150
 SPARE_FLOP_REACH := 300
 SPARE_COUNT := 400:600
 SPARE_MAP := $(HANDOFF_DIR)/$(TOP)_spares.csv
-.PHONY: spare-map-check spare-map-check-bad-input spare-reach-check
+.PHONY: spare-map-check spare-map-check-bad-input spare-reach-check spare-picture
 
 # Write a layout's own spare map and cells: database, map, cells, log
-spare_layout = mkdir -p $(SPARE_CHECK_DIR) && SPARE_DB=$(1) SPARE_MAP=$(2) SPARE_CELLS=$(3) \
+spare_layout = mkdir -p $(SPARE_CHECK_DIR) && SPARE_DB=$(1) SPARE_MAP=$(2) SPARE_CELLS=$(3) $(if $(5),SPARE_MACROS=$(5)) \
 	$(call route,flow/spare_map.tcl) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
 
 # Check map $(1) with the cells in $(2); $(3) adds options
@@ -277,6 +277,15 @@ spare-map-check-bad-input: $(SPARE_MAP) $(FLOW_DIR)/final/$(TOP).odb
 	elif ! grep -q "FAULT $${cluster}_.*missing from the map" $(SPARE_CHECK_DIR)/lost_cluster.log; then \
 		echo "spare-map-check-bad-input: FAIL, the check failed for another reason"; exit 1; \
 	else echo "spare-map-check-bad-input: PASS, the check named the spares of $$cluster missing from the map"; fi
+
+# Draw the clusters over the synthesized cells of the final layout
+spare-picture: $(SPARE_MAP) $(FLOW_DIR)/final/$(TOP).odb
+	@$(call spare_layout,$(FLOW_DIR)/final/$(TOP).odb,$(SPARE_CHECK_DIR)/final_map.csv,$(SPARE_CHECK_DIR)/final_cells.csv,\
+		$(SPARE_CHECK_DIR)/final.log,$(SPARE_CHECK_DIR)/final_macros.csv)
+	@mkdir -p $(FLOW_DIR)/pictures
+	scripts/spare_picture --map $(SPARE_MAP) --cells $(SPARE_CHECK_DIR)/final_cells.csv \
+		--macros $(SPARE_CHECK_DIR)/final_macros.csv --synth $(FLOW_DIR)/synth/$(TOP).v \
+		--reach $(SPARE_CELL_REACH) --out $(FLOW_DIR)/pictures/spares.png
 
 # Check the global placement stage's map and the reach on the placed design
 spare-reach-check: $(FLOW_DIR)/global_place/global_place.odb

@@ -558,6 +558,80 @@ channels follow this section, but the standard cells stand in one block
 between the metric banks, since every layout with the regions lost setup at
 the slow corner or the clock wire rule (run records 19 and 21).
 
+Spare cells
+-----------
+
+The RTL holds no spare logic, and every cell of the synthesized netlist serves
+the function. So that a fault found after the base masks are made can be
+mended in metal alone, the layout flow adds spare cells in the base layers.
+They are placed in the global placement stage, after the first global
+placement and before the scan stitch, so that the incremental placement, the
+clock tree, repair and routing all see them. Every count of cells in this
+document, the README and the run records gives them apart from the function.
+
+Each cluster holds one tie cell and eight gates, chosen for what a change in a
+counter, a decode, a comparison or a status bit needs:
+
+=========================== ============================================================
+Cell                        Use in a change
+=========================== ============================================================
+``nand2_2``, ``nor2_2``     Any two-input term, an AND or OR with the inverter
+``inv_2``, ``buf_2``        Polarity, and a net to drive over up to 150 um
+``xor2_1``                  A comparison or a counter bit
+``a21oi_1``, ``o21ai_1``    A set or clear term, or a decode of three inputs, in one cell
+``mux2_1``                  A hold or select of a status bit with its enable
+``sdfrtp_1`` (two)          A state or counter bit on ``clk_core`` or ``clk_fabric``
+``conb_1``                  The cluster's tie-high and tie-low nets
+=========================== ============================================================
+
+The two-input AND and OR are left out, since a NAND or NOR with the inverter
+gives them, and the larger NAND, NOR, inverter and buffer drive a changed net
+across a cluster's reach. Clusters where the registers of a clock may stand
+also hold two scan flops with reset on that clock.
+
+Every synthesized standard cell lies within 150 um of a cluster's centre, and
+every synthesized flop within 300 um of a spare flop on its own clock, on the
+placed and on the final layout (``make spare-reach-check`` and
+``make spare-map-check``). Port buffers and the cells that the clock tree,
+repair and routing add are left out of these reaches, since they follow ports
+and wires. The incremental placement after the scan stitch moves the logic by
+31 um at the median and up to 750 um from the first placement, so the clusters
+reach every row within 100 um of the first placement's logic rather than the
+cells themselves. The plan starts from a hexagonal lattice of centres 239 um
+apart, whose covering radius is the 150 um reach less 12 um for the 10 um bins
+of the plan and the cluster's own size. It keeps the centres that such rows
+are nearest to, draws each towards the middle of its logic only as far as all
+its rows stay in reach, so that dense logic gets clusters inside it, and drops
+a centre whose rows all lie in reach of others. Spare flops go to the fewest
+clusters that reach, within 288 um, every row within 100 um of the logic for
+``clk_core``, and within 100 um of its registers for ``clk_fabric``. The
+release layout holds 61 clusters: 488 gates, 44 ``clk_core`` flops in 22
+clusters and 2 ``clk_fabric`` flops in one cluster beside the AHB bridge, 534
+cells of function and 61 tie cells.
+
+Each gate has every input on its cluster's tie-low net and its output free,
+and the gates, the tie cell and the tie nets are marked dont_touch, so that
+repair and resizing leave them as they are. The cells stand on legal sites
+and are fixed (FIRM), since an unfixed spare drifts with its tie nets and the
+density. The spare flops are scan flops and are tested on every part: their
+scan enable is on ``scan_en``, the stitch takes their scan data and output
+into chains 0 to 6 (``clk_core``) and chain 7 (``clk_fabric``), and their
+clock pin is on their clock's port net before the tree, so that the tree
+builds their leaves. They carry no dont_touch mark, since the tree builder and
+hold repair must reach them. Their data pin is on the tie-low net, so that
+each captures a known 0 on the first functional edge, and their reset pin on
+the tie-high net, out of reset. A flop held in reset would stop its chain in
+shift mode, and one on the core's synchronized reset would add 44 loads across
+the die to a function net. The scan shift check passes through all eight
+chains with the spares in them, the tree holds the 46 flops as leaves, and the
+sign-off's crossing and structure checks pass with these ties. A change that
+uses a spare flop breaks the reset tie and joins the flop to its domain's
+reset, as the integration notes describe.
+
+The spare map (``demod_slice_spares.csv`` among the hand-off views) lists each
+spare with its master, cluster, place, orientation, the tie net and tie cell of
+each input, and for the flops their clock, reset and chain position.
+
 Clocking
 --------
 
@@ -710,7 +784,9 @@ rest is routed, the clock wires and their via pads are held 0.3 um wider on
 each side, less where two clock nets face each other closer than 1.2 um, where
 no signal fits. The route stage measures its layout and stops on any place
 under 0.6 um, and on any warning of the router that metal lies inside a
-non-default rule's spacing.
+non-default rule's spacing beside fixed wires or after the signal route. In
+the clock routes the router's count of taper places includes the stage's own
+keep-outs, so there the measure alone decides.
 
 Power
 -----
