@@ -9,7 +9,8 @@ of the plan against the requirements added the cases S1 and S2. The cases E1
 to E4 are the failing cases of release 1.3's functional ECO. Release 1.4 folds
 that change into the RTL and retires the ECO's flow, so E2 to E4 were covered
 at commit 675f6f9 (release 1.3) and E1 is covered on the RTL. The cases C1 to
-C5 are release 1.4's findings on the clock wire rule's spacing (run record 25).
+C5 are release 1.4's findings on the clock wire rule's spacing (run record 25),
+and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 28).
 
 .. list-table::
    :header-rows: 1
@@ -228,3 +229,59 @@ C5 are release 1.4's findings on the clock wire rule's spacing (run record 25).
        pin when it lies wholly within 5 um of one pin shape of its net.
      - The clock rule check's bad inputs above, and the route stage's taper
        step and check on the release layout (run records 25 and 26).
+   * - P1
+     - A spare flop given the gates' rules (every input tied, output free,
+       kept off repair) keeps its scan enable on a tie: the floorplan check's
+       scan enable count fails, the flop captures its tied data in shift mode
+       and the chain stops there, and a dont_touch flop blocks the hold
+       buffers that its chain links need at the fast corner.
+     - serious
+     - Spare flops take ``scan_en`` on their scan enable, join the chains by
+       the stitch, keep their clock pin on the port net for the tree, and
+       carry no dont_touch mark; only their tie nets are held.
+     - ``make scan-shift-check`` through all eight chains with the 46 spare
+       flops in them, the floorplan check's scan enable count, hold at the
+       fast corner in shift mode in the sign-off, and the spare map check,
+       which fails on a spare flop with dont_touch (run record 28).
+   * - P2
+     - A change to the AHB bridge that needs one more state bit finds no flop
+       on ``clk_fabric``, and a ``clk_core`` spare there makes an unlisted
+       crossing.
+     - serious
+     - Two ``clk_fabric`` spare flops in chain 7 beside the bridge, and a flop
+       reach held per clock.
+     - The spare map check's flop reach on ``clk_fabric`` (101.0 um at most
+       on the final layout) and the scan shift check's chain 7 of 88 flops
+       (run record 28).
+   * - P3
+     - Spares made before they can be fixed drift in the incremental
+       placement, and port buffers, made a stage later, stand up to 450 um
+       from any logic in the gaps between the north SRAMs.
+     - serious
+     - Clusters are placed on legal sites and fixed (FIRM) as they are made,
+       and the reach set is the synthesized netlist's cells, without port
+       buffers and the cells that the tree, repair and routing add.
+     - ``make spare-reach-check`` on the placed design in CI, and the spare map
+       check on the final layout, which also fails on a spare that is not
+       fixed (run records 27 and 28).
+   * - P4
+     - Gates-only clusters can meet the cell reach for the south band's
+       register file and reset logic while the nearest spare flop is several
+       hundred um away.
+     - serious
+     - Spare flops go to the clusters that reach, within the flop reach, every
+       row where each clock's registers may stand, and the reach is checked
+       for each clock.
+     - The spare map check's flop reach on ``clk_core`` (264.5 um at most on
+       the final layout, the farthest a register-file register) (run record 28).
+   * - P5
+     - A spare's output joined to a function net makes two drivers, which the
+       equivalence checker may refuse before it compares.
+     - minor
+     - The equivalence bad input moves the net's loads onto the spare's output
+       instead, so that each net keeps one driver.
+     - ``make equiv-spare-bad-input`` (placed) and
+       ``make equiv-final-spare-bad-input`` (routed): the loads of the data net
+       of ``u_ahb_bridge.hresp`` moved onto the first spare gate of the spare
+       map; the proof fails with the difference at ``hresp``, as the changed-gate
+       bad inputs do.

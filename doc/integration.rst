@@ -587,6 +587,13 @@ Command                     Result
                             the project's own checks
 =========================== ======================================================
 
+A layout repeats exactly when you build the same commit at the same thread
+count, in ``build`` or in any folder given as ``BUILD``: the constraints read
+the long-life set-up from the build's own set-up folder (``SETUP_DIR``), and
+synthesis stops when a constraint command fails. Up to release 1.4 they read
+``build/setup`` whatever the build folder was, so a build elsewhere lost the
+derates and transition limits in synthesis (46,291 cells against 49,066, both at 4 threads).
+
 A stage is rebuilt when the content of its inputs changes. Run 22's
 ``make layout`` took about 2.4 minutes on 8 threads (145 s, the sum of the
 stages' ``runtime.txt``), and its ``make handoff`` took 12 s. The time of
@@ -679,3 +686,61 @@ DEF. A round ends the ECO when the changed paths meet +0.6 ns of setup and
 violator; otherwise the next round repairs the routed layout on its own
 extraction (the ``eco_*`` settings in ``flow/settings.tcl`` of commit c4e6934,
 run record 23).
+
+Changes in metal alone
+----------------------
+
+From release 1.5 the base layers hold spare cells, so that a fault found after
+the base masks are made can be mended by a change to the metal and via layers
+alone. The specification's section on spare cells gives the mix, the reach
+and the ties. The spare map, ``demod_slice_spares.csv`` among the hand-off
+views, is written by ``flow/spare_map.tcl`` from the final database, and
+``make spare-map-check`` holds it to that database and to the reaches. It has
+one line for each spare:
+
+============================= ========================================================================
+Column                        Content
+============================= ========================================================================
+``instance``, ``master``      The cell's name and its kit cell
+``role``, ``cluster``         ``gate``, ``flop`` or ``tie``, and the cluster it belongs to
+``left_um`` to ``top_um``     Its box on the die
+``orientation``               Its row's orientation
+``status``, ``dont_touch``    ``FIRM``, and whether repair may touch it
+``inputs``                    Each input as pin, tie net and tie cell pin
+``outputs``                   Each output as pin, net and the count of its loads (0)
+``clock``                     For a flop, its clock port
+``chain``, ``chain_position`` For a flop, its scan chain and its place in it, counted from ``scan_in``
+============================= ========================================================================
+
+To use a spare, take the gate or flop of the nearest cluster from the map,
+break the tie of each input that the change needs (the input's wire from its
+tie net, ``spare_NN_tie_low`` or ``spare_NN_tie_high``), join the input to its
+new net, and join the output to the loads that it takes over. A spare flop
+keeps its clock, its scan enable and its place in its chain. Its data pin is on
+the tie-low net and its reset pin on the tie-high net: break both, join the
+data pin to the new logic and the reset pin to its domain's reset (the
+synchronized core reset for ``clk_core``, ``rst_fabric_n`` for
+``clk_fabric``), and list the flop among the registers of the changed RTL. A
+tie cell that then drives nothing can stay.
+
+The technology LEF's layer stack is li1, mcon, met1, via, met2, via2, met3,
+via3, met4, via4 and met5, above the cells' own layers (wells, diffusion,
+tap, poly, the implants, npc and licon). A change in metal alone may alter
+mcon, met1, via, met2, via2, met3, via3 and met4. It must leave li1 and every
+layer below it as they are, since the cells' pins and internal wiring are on
+li1, and it must leave the supply straps on met4 and met5 and their via4 as
+they are. The clock wires above the leaves keep the clock wire rule: no new
+metal within 0.6 um of them, which ``make clock-rule-check`` on the changed
+layout measures.
+
+A change is signed off as an ECO of its own, as the requirements set out for
+ECOs: the frozen design's RTL and scripts stay as they are, so that
+``make layout`` rebuilds release 1.5's database, the change is a script on
+that database, with the RTL and testbench change as patches that make applies
+to a copy, and it has its own sign-off configuration with the same limits, a
+``[frozen]`` table that holds every base cell in place and lists the spares
+that the change uses under ``except``, and its own targets. Release 1.3's ECO
+flow at commit c4e6934 (see above) is the starting point. Its equivalence
+chain proves the changed routed netlist against the patched RTL, and
+``make equiv-final-spare-bad-input`` shows the proof failing when a function
+net's loads are moved onto a spare's output.

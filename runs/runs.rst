@@ -299,3 +299,23 @@ Table
      - 0 DRC markers
      - 49,058 synthesized, 66,483 placed
      - 651,185
+   * - `attempt A, run 23 <27_release_1_5_spares.rst>`_
+     - 99c4e61
+     - whole sign-off of the working build; SIGNOFF FAIL on record (cell area), two project checks failed
+     - +0.558
+     - 0.000
+     - +0.107 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 49,058 synthesized, 66,630 placed and 594 spares
+     - 676,890
+   * - `attempts B to E <27_release_1_5_spares.rst>`_
+     - 0ed32ff and earlier
+     - global route, route, and slack, electrical and power of the sign-off for D and E
+     - +0.589 (D), +0.607 (E)
+     - 0.000
+     - +0.106 (D, fast)
+     - 0 beyond tracks
+     - not run
+     - 49,058 synthesized, 66,512 placed and 595 spares (D)
+     - not run

@@ -146,6 +146,17 @@ Other targets:
 A stage is rebuilt when the content of its inputs changes. Make `build` a link
 to a folder outside the checkout if you want results to survive a fresh clone.
 
+A layout repeats exactly when you build the same commit at the same thread
+count (`THREADS`), in `build` or in any folder given as `BUILD`. The
+constraints read the long-life set-up from the build's own set-up folder,
+which make passes to them as `SETUP_DIR`. Up to release 1.4 they read
+`build/setup` whatever the build folder was, so a build elsewhere was
+synthesized without the aging and variation derates or the transition limits
+(46,291 cells against 49,066, both at 4 threads), and synthesis stops now when a constraint
+command fails. With `THREADS=4`, a build in `build` and one in an absolute
+folder gave byte-identical synthesized netlists and the same floorplan and
+global placement.
+
 ## Documents
 
 - `doc/specification.rst`: the arithmetic, schedules, memory maps, floorplan and clocking
