@@ -34,7 +34,7 @@ LONG_LIFE := $(SETUP_DIR)/long_life.tcl
 
 export SETUP_DIR FLOW_DIR TECH_LEF CELL_LEF SLOW_LIB FAST_LIB SLOW_RC FAST_RC SDC
 
-.PHONY: all setup synth floorplan global_place place cts repair global_route route final gds pictures layout eco ci-flow check-floorplan early \
+.PHONY: all setup synth floorplan global_place place cts repair global_route route balance final gds pictures layout eco ci-flow check-floorplan early \
 	long-life-bad-input check-floorplan-bad-input flow-checks-bad-input clean FORCE
 all: place
 
@@ -133,10 +133,21 @@ $(FLOW_DIR)/route/route.odb: $(FLOW_DIR)/route/inputs.sha
 	@$(ROUTER_WARNINGS) $(@D)/log.txt $(@D)/summary.txt | tee $(@D)/router_warnings.txt; \
 		status=$${PIPESTATUS[0]}; if [ $$status -ne 0 ]; then mv $@ $(@D)/route_failed.odb; exit $$status; fi
 
+# Clock branches balanced on the detailed routes, and their nets routed again
+balance: $(FLOW_DIR)/balance/balance.odb
+$(FLOW_DIR)/balance/inputs.sha: FORCE $(FLOW_DIR)/route/route.odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/route/route.odb $(FLOW_DIR)/route/slow.spef $(FLOW_DIR)/route/fast.spef \
+		$(SDC_FILES) flow/settings.tcl flow/setup.tcl flow/balance.tcl flow/clock_network.tcl flow/clock_first.tcl \
+		flow/clock_metal.tcl flow/report.tcl $(ROUTER_STEPS) $(ROUTER_WARNINGS)
+$(FLOW_DIR)/balance/balance.odb: $(FLOW_DIR)/balance/inputs.sha
+	$(call stage,balance,STAGE_DIR=$(@D) $(call route,flow/balance.tcl))
+	@$(ROUTER_WARNINGS) --without-signal-route $(@D)/log.txt $(@D)/summary.txt | tee $(@D)/router_warnings.txt; \
+		status=$${PIPESTATUS[0]}; if [ $$status -ne 0 ]; then mv $@ $(@D)/balance_failed.odb; exit $$status; fi
+
 # Fill, and the final database, DEF, netlist and parasitics
 final: $(FLOW_DIR)/final/$(TOP).odb
-$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/route/route.odb
-	@scripts/content_stamp $@ -- $(FLOW_DIR)/route/route.odb $(SDC_FILES) \
+$(FLOW_DIR)/final/inputs.sha: FORCE $(FLOW_DIR)/balance/balance.odb
+	@scripts/content_stamp $@ -- $(FLOW_DIR)/balance/balance.odb $(SDC_FILES) \
 		flow/settings.tcl flow/setup.tcl flow/finish.tcl flow/clock_network.tcl flow/report.tcl
 $(FLOW_DIR)/final/$(TOP).odb: $(FLOW_DIR)/final/inputs.sha
 	$(call stage,final,STAGE_DIR=$(@D) $(call route,flow/finish.tcl))
@@ -296,7 +307,7 @@ ci:
 
 CHECKS_DIR := $(BUILD)/checks
 REPORTS_DIR := $(BUILD)/reports
-CHECK_STAGES := final route global_route repair cts place
+CHECK_STAGES := final balance route global_route repair cts place
 stage_file = $(firstword $(wildcard $(FLOW_DIR)/$(1)/$(1).$(2) $(FLOW_DIR)/$(1)/$(TOP).$(2)))
 CHECK_STAGE := $(firstword $(foreach stage,$(CHECK_STAGES),$(if $(call stage_file,$(stage),odb),$(stage))) place)
 CHECK_DB := $(or $(call stage_file,$(CHECK_STAGE),odb),$(FLOW_DIR)/$(CHECK_STAGE)/$(CHECK_STAGE).odb)

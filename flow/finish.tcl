@@ -4,7 +4,7 @@ set timing_corners {slow fast}
 source flow/setup.tcl
 source flow/clock_network.tcl
 set ::clock_tree_built 1
-open_stage [file join $::env(FLOW_DIR) route route.odb]
+open_stage [file join $::env(FLOW_DIR) balance balance.odb]
 
 # Fill the gaps in the rows and join the fill to the supplies
 filler_placement $fill_cells

@@ -1,0 +1,519 @@
+# Clock balancing on detailed routes
+
+set timing_corners {slow fast}
+source flow/setup.tcl
+source flow/clock_network.tcl
+source flow/clock_first.tcl
+source flow/clock_metal.tcl
+set ::clock_tree_built 1
+open_stage [file join $::env(FLOW_DIR) route route.odb]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+set db [ord::get_db]
+foreach corner $timing_corners {
+    read_spef -corner $corner [file join $::env(FLOW_DIR) route $corner.spef]
+}
+
+# Late arrival of a sink's active edge, from the rising edge at the port
+proc sink_arrival {iterm} {
+    set pin [get_pins [pin_name $iterm]]
+    if {[[$iterm getMTerm] getName] eq "CLK_N"} {
+        return [expr {[get_property $pin arrival_max_fall] - [get_property [get_clocks $::core_clock_port] period] / 2.0}]
+    }
+    get_property $pin arrival_max_rise
+}
+
+# Earliest and latest late arrival over sinks
+proc arrival_range {sinks} {
+    set arrivals [lmap sink $sinks {sink_arrival $sink}]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+}
+
+# Driving instance of the net on an instance's clock input
+proc clock_driver {inst} {
+    foreach name {A CLK} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            set driver [net_driver [$iterm getNet]]
+            return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
+        }
+    }
+    return NULL
+}
+
+# Group the sinks of a clock by branch, with the cells that may change its
+# delay: behind a gate, the branch buffer; else the second buffer behind the
+# head, and the branch buffer too where the second buffer drives only one.
+# The output net of each such cell belongs to its branch alone, and only the
+# input net of a gate's branch buffer is shared, with the other branch
+# buffers of the same gate. Return a dict from the first cell of each branch
+# to its cells and sinks
+proc branch_cells {port} {
+    set branches [dict create]
+    foreach sink [dict get [clock_network $port] sinks] {
+        set leaf [[net_driver [$sink getNet]] getInst]
+        set branch [clock_driver $leaf]
+        set middle [expr {$branch eq "NULL" ? "NULL" : [clock_driver $branch]}]
+        if {$middle eq "NULL"} {
+            stop_flow "[pin_name $sink] has no branch above its leaf"
+        }
+        if {[$middle findITerm $::clock_gate_output] ne "NULL"} {
+            set cells [list $branch]
+        } elseif {[llength [net_loads [[output_pin $middle] getNet]]] == 1} {
+            set cells [list $middle $branch]
+        } else {
+            set cells [list $middle]
+        }
+        set first [lindex $cells 0]
+        set sinks [expr {[dict exists $branches $first] ? [dict get $branches $first sinks] : {}}]
+        dict set branches $first [dict create cells $cells sinks [lappend sinks $sink]]
+    }
+    return $branches
+}
+
+# Arrival range of every branch, plain, as the tree's own spread is read
+proc branch_ranges {branches} {
+    unset_timing_derate
+    set ranges [dict create]
+    dict for {first branch} $branches {
+        dict set ranges $first [arrival_range [dict get $branch sinks]]
+    }
+    return $ranges
+}
+
+proc spread_of {ranges} {
+    set lows [lmap range [dict values $ranges] {lindex $range 0}]
+    set highs [lmap range [dict values $ranges] {lindex $range 1}]
+    list [tcl::mathfunc::min {*}$lows] [tcl::mathfunc::max {*}$highs] \
+        [expr {[tcl::mathfunc::max {*}$highs] - [tcl::mathfunc::min {*}$lows]}]
+}
+
+# Worst setup and hold slack at the other pins of a branch's registers and
+# SRAMs, with the derates
+proc branch_slack {sinks} {
+    set setup 1e9
+    set hold 1e9
+    foreach sink $sinks {
+        foreach iterm [[$sink getInst] getITerms] {
+            set net [$iterm getNet]
+            if {$iterm eq $sink || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins [pin_name $iterm]]
+            foreach {property name} {slack_max setup slack_min hold} {
+                set slack [get_property $pin $property]
+                if {[string is double -strict $slack] && $slack < [set $name]} {
+                    set $name $slack
+                }
+            }
+        }
+    }
+    list $setup $hold
+}
+
+# Filler cells to the right of each given cell in its row, up to the next
+# other cell, which a wider master may take: the room's width and the fillers
+proc filler_room {cells fillers} {
+    set rows [dict create]
+    foreach cell $cells {
+        dict lappend rows [lindex [$cell getLocation] 1] $cell
+    }
+    set row_cells [dict create]
+    foreach inst [$::block getInsts] {
+        set y [lindex [$inst getLocation] 1]
+        if {[dict exists $rows $y]} {
+            dict lappend row_cells $y [list [lindex [$inst getLocation] 0] $inst]
+        }
+    }
+    set room [dict create]
+    dict for {y row} $row_cells {
+        set sorted [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
+        foreach cell [dict get $rows $y] {
+            set edge [[$cell getBBox] xMax]
+            set taken {}
+            foreach next [lrange $sorted [expr {[lsearch -exact $sorted $cell] + 1}] end] {
+                if {[lindex [$next getLocation] 0] != $edge || [[$next getMaster] getName] ni $fillers} {
+                    break
+                }
+                lappend taken $next
+                set edge [[$next getBBox] xMax]
+            }
+            dict set room $cell [list [expr {$edge - [[$cell getBBox] xMin]}] $taken]
+        }
+    }
+    return $room
+}
+
+# Try each slowing cell on each cell of a branch with the wires as routed,
+# where it fits and keeps its edge: the cell, the master and the branch's
+# arrival range, plain; the branch as it is comes first. Then, with the derates,
+# drop every change that takes the worst setup or hold slack at the branch's
+# registers below the given floors, or below what it was where it lies
+# under them already
+proc branch_options {branches ranges room floors} {
+    lassign $floors setup_floor hold_floor
+    set options [dict create]
+    unset_timing_derate
+    dict for {first branch} $branches {
+        lassign [dict get $ranges $first] low high
+        set sinks [dict get $branch sinks]
+        set fits [list [list $first [[$first getMaster] getName] $low $high]]
+        foreach cell [dict get $branch cells] {
+            set original [$cell getMaster]
+            set loads [net_loads [[output_pin $cell] getNet]]
+            foreach name $::clock_slowing_cells {
+                set master [$::db findMaster $name]
+                if {$master eq $original || [$master getWidth] > [lindex [dict get $room $cell] 0]} {
+                    continue
+                }
+                $cell swapMaster $master
+                if {[tcl::mathfunc::max {*}[lmap load $loads {late_slew $load}]] <= $::clock_balance_slew} {
+                    lappend fits [list $cell $name {*}[arrival_range $sinks]]
+                }
+            }
+            $cell swapMaster $original
+        }
+        dict set options $first $fits
+    }
+    if {[read_constraints $::env(SDC)]} {
+        stop_flow "constraints name objects that the design lacks"
+    }
+    dict for {first fits} $options {
+        set sinks [dict get $branches $first sinks]
+        lassign [branch_slack $sinks] setup hold
+        set setup_least [expr {min($setup, $setup_floor)}]
+        set hold_least [expr {min($hold, $hold_floor)}]
+        set kept [lrange $fits 0 0]
+        foreach fit [lrange $fits 1 end] {
+            lassign $fit cell name
+            set original [$cell getMaster]
+            $cell swapMaster [$::db findMaster $name]
+            lassign [branch_slack $sinks] new_setup new_hold
+            $cell swapMaster $original
+            if {$new_setup >= $setup_least && $new_hold >= $hold_least} {
+                lappend kept $fit
+            }
+        }
+        dict set options $first $kept
+    }
+    return $options
+}
+
+# Pick one change or none for every branch so that every branch lies within
+# a window of the given width below the latest arrival: keep a branch as it
+# is where it fits, else take a change at its first cell before one at its
+# branch buffer, and the one that leaves most room to both ends; return the
+# window's top and the picks, or nothing
+proc pick_changes {options width} {
+    set floor 0.0
+    set tops {}
+    dict for {first fits} $options {
+        set floor [expr {max($floor, [tcl::mathfunc::min {*}[lmap fit $fits {lindex $fit 3}]])}]
+        lappend tops {*}[lmap fit $fits {lindex $fit 3}]
+    }
+    foreach top [lsort -real -unique $tops] {
+        if {$top < $floor} {
+            continue
+        }
+        set picks [dict create]
+        set missing 0
+        dict for {first fits} $options {
+            set best ""
+            set best_rank {}
+            foreach fit $fits {
+                lassign $fit cell name low high
+                if {$high > $top + 1e-6 || $low < $top - $width - 1e-6} {
+                    continue
+                }
+                if {$fit eq [lindex $fits 0]} {
+                    set best $fit
+                    break
+                }
+                set rank [list [expr {$cell eq $first}] [expr {min($low - ($top - $width), $top - $high)}]]
+                if {$best eq "" || [lindex $rank 0] > [lindex $best_rank 0]
+                    || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] > [lindex $best_rank 1])} {
+                    set best $fit
+                    set best_rank $rank
+                }
+            }
+            if {$best eq ""} {
+                set missing 1
+                break
+            }
+            dict set picks $first $best
+        }
+        if {!$missing} {
+            return [list $top $picks]
+        }
+    }
+    return {}
+}
+
+# Hold nets as special wiring, and return them with their marks for set_free
+proc hold_nets {nets} {
+    set held {}
+    foreach net $nets {
+        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        lappend held $net [$net isDoNotTouch]
+        $net setDoNotTouch 1
+        $net setSpecial
+    }
+    return $held
+}
+
+proc set_free {held} {
+    foreach {net touch} $held {
+        $net clearSpecial
+        $net setDoNotTouch $touch
+    }
+}
+
+# Route the given clock nets again as the route stage does, clock first,
+# within their guides and pins grown by the rule's spacing and the taper
+# reach. Other nets with wire on the rule's layers there lose it and have
+# their pins set aside; the clock nets are routed alone among the other
+# clock nets above the leaves, with every other net held as special wiring
+# and the supply, SRAM and cell metal near their pins kept out, and again
+# where tapered away from their pins; the cleared nets are then routed
+# around the clock held wider. Return the clock nets still tapered away
+# from their pins
+proc route_clock_again {touched options} {
+    set block $::block
+    set rule_layers $::long_life(clock_rule_layers)
+    set rule_spacing [clock_metal::rule_spacing]
+    set upper_names [upper_clock_names]
+    set touched_names [dict map {name net} $touched {string cat 1}]
+
+    # Guides of the new pins
+    global_route -start_incremental
+    dict for {name net} $touched {
+        odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+
+    # Boxes around the nets, wide enough for the detours of the taper rounds
+    set grow [expr {[tcl::mathfunc::max {*}[dict values $rule_spacing]] + [ord::microns_to_dbu $::clock_taper_reach]}]
+    set regions {}
+    dict for {name net} $touched {
+        set boxes [lmap guide [$net getGuides] {
+            set box [$guide getBox]
+            list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }]
+        foreach box [concat $boxes [clock_metal::pin_boxes $net]] {
+            lassign $box x1 y1 x2 y2
+            lappend regions [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+        }
+    }
+
+    # Take the other nets' wires there away and set their pins aside
+    set cleared {}
+    foreach net [$block getNets] {
+        if {[dict exists $upper_names [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+            continue
+        }
+        foreach box [clock_metal::wire_boxes $net $rule_layers] {
+            lassign $box - x1 y1 x2 y2
+            set near 0
+            foreach region $regions {
+                lassign $region rx1 ry1 rx2 ry2
+                if {$x1 < $rx2 && $x2 > $rx1 && $y1 < $ry2 && $y2 > $ry1} {
+                    set near 1
+                    break
+                }
+            }
+            if {$near} {
+                odb::dbWire_destroy [$net getWire]
+                lappend cleared $net [$net getITerms] [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                foreach iterm [$net getITerms] {
+                    $iterm disconnect
+                }
+                break
+            }
+        }
+    }
+
+    # Route the clock nets alone
+    set held [hold_nets [lmap net [$block getNets] {expr {[dict exists $upper_names [$net getName]] ? [continue] : $net}}]]
+    set keepouts [clock_metal::keepouts [clock_metal::fixed_near_pins [dict values $touched] $rule_layers \
+        [ord::microns_to_dbu $::clock_taper_reach]] $rule_spacing]
+    puts "clock balance: routing [dict size $touched] clock nets again, [expr {[llength $cleared] / 3}] nets cleared around them,\
+        [expr {[llength $held] / 2}] held, [llength $keepouts] keep-outs near their pins"
+    route_clock_alone $options "clock balance"
+    set left [dict keys $touched_names]
+    for {set round 1} {$round <= $::clock_taper_rounds} {incr round} {
+        set left [reroute_tapered_clock $touched_names $::clock_taper_reach $::clock_taper_keepout $options]
+        if {![llength $left]} {
+            break
+        }
+    }
+    clock_metal::remove_keepouts $keepouts
+    set_free $held
+    put_signals_back $cleared
+
+    # Route the cleared nets around every clock net above the leaves held wider
+    set held [hold_nets [dict values [dict map {name value} $upper_names {$block findNet $name}]]]
+    set widened [clock_metal::hold_wider [lmap {net touch} $held {set net}] $rule_layers $rule_spacing]
+    puts "route call: cleared nets"
+    detailed_route -output_drc [file join $::env(STAGE_DIR) violations.rpt] -bottom_routing_layer $::bottom_layer \
+        -top_routing_layer $::top_layer -verbose 1
+    clock_metal::release $widened
+    set_free $held
+    return $left
+}
+
+# Read the clock on the route stage's extraction
+set branches [branch_cells $core_clock_port]
+set ranges [branch_ranges $branches]
+set first_ranges $ranges
+lassign [spread_of $ranges] earliest latest spread
+puts [format "clock balance: %d branches, late arrival %.3f to %.3f ns, spread %.3f ns on the detailed routes" \
+    [dict size $branches] $earliest $latest $spread]
+set all_cells {}
+dict for {first branch} $branches {
+    lappend all_cells {*}[dict get $branch cells]
+}
+set room [filler_room $all_cells [concat $decap_cells $decap_gap_cells $fill_cells]]
+set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violations.rpt] \
+    -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
+
+# Keep the layout's worst setup slack, and hold slack above its floor
+if {[read_constraints $::env(SDC)]} {
+    stop_flow "constraints name objects that the design lacks"
+}
+set floors [list [sta::worst_slack -max] $clock_detail_hold_floor]
+puts [format "clock balance: setup kept from %.3f ns and hold from %.3f ns" {*}$floors]
+
+# Balance in rounds: read each branch's arrivals on the extraction, pick the
+# narrowest window that every branch can reach, change the cells that it
+# asks for and route their nets again, since a branch's arrival moves with
+# the route of its own nets
+set changed_total 0
+for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
+    if {$round > 1} {
+        extract_corners
+        set ranges [branch_ranges $branches]
+        lassign [spread_of $ranges] earliest latest spread
+        puts [format "clock balance: round %d, late arrival %.3f to %.3f ns, spread %.3f ns" $round $earliest $latest $spread]
+    }
+    if {$spread <= $clock_detail_spread} {
+        break
+    }
+    set options [branch_options $branches $ranges $room $floors]
+    set choice {}
+    for {set width $clock_detail_spread_least} {$width < $spread} {set width [expr {$width + 0.005}]} {
+        set choice [pick_changes $options $width]
+        if {[llength $choice]} {
+            break
+        }
+    }
+    if {![llength $choice]} {
+        puts "clock balance: round $round, no narrower window that every branch can reach"
+        break
+    }
+    set channel [open [file join $::env(STAGE_DIR) clock_balance_round$round.txt] w]
+    dict for {first fits} $options {
+        puts $channel "[$first getName] [lmap fit $fits {list [[lindex $fit 0] getName] {*}[lrange $fit 1 end]}]"
+    }
+    close $channel
+    lassign $choice top picks
+    set changes [dict filter $picks script {first fit} {expr {$fit ne [lindex [dict get $options $first] 0]}}]
+    puts [format "clock balance: round %d, window %.3f ns below %.3f ns, %d branches changed" \
+        $round $width $top [dict size $changes]]
+
+    # Swap the masters, taking the fillers that a wider one covers
+    set touched [dict create]
+    dict for {first fit} $changes {
+        lassign $fit cell name low high
+        set master [$db findMaster $name]
+        set right [expr {[[$cell getBBox] xMin] + [$master getWidth]}]
+        lassign [dict get $room $cell] room_width fillers
+        set kept {}
+        foreach filler $fillers {
+            if {[[$filler getBBox] xMin] < $right} {
+                odb::dbInst_destroy $filler
+            } else {
+                lappend kept $filler
+            }
+        }
+        dict set room $cell [list $room_width $kept]
+        puts [format "clock balance: %-60s %s to %s, %.3f-%.3f to %.3f-%.3f ns" [$cell getName] \
+            [[$cell getMaster] getName] $name {*}[dict get $ranges $first] $low $high]
+        $cell swapMaster $master
+        foreach iterm [$cell getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+                dict set touched [[$iterm getNet] getName] [$iterm getNet]
+            }
+        }
+    }
+    incr changed_total [dict size $changes]
+    set tapered [route_clock_again $touched $clock_options]
+    if {[llength $tapered]} {
+        write_db [file join $::env(STAGE_DIR) balance_failed.odb]
+        stop_flow "[llength $tapered] clock nets still carry tapered wire away from their pins: [join $tapered {, }]"
+    }
+}
+global_connect
+
+# Measure the clock wires' spacing from all other metal
+set rule_layers $long_life(clock_rule_layers)
+set rule_spacing [clock_metal::rule_spacing]
+set upper_nets [dict map {name value} [upper_clock_names] {$block findNet $name}]
+set every_clock [lindex [clock_metal::clock_nets] 1]
+set places [clock_metal::places $upper_nets $every_clock $rule_layers $rule_spacing]
+lassign [clock_metal::report $places [file join $::env(STAGE_DIR) clock_spacing.txt] balance.odb $clock_spacing_pin_reach] \
+    spacing_table spacing_beyond
+foreach line $spacing_table {
+    puts "clock spacing: $line"
+}
+save_stage balance
+
+# Count what the router and the antenna check leave on the whole layout
+set violations_file [file join $::env(STAGE_DIR) violations.rpt]
+drt::check_drc -output_file $violations_file
+set channel [open $violations_file]
+set violations [regexp -all -line {^violation type:} [read $channel]]
+close $channel
+set antennas [check_antennas -report_file [file join $::env(STAGE_DIR) antennas.rpt]]
+
+# Write each branch's arrivals before and after
+extract_corners
+set ranges [branch_ranges $branches]
+lassign [spread_of $ranges] earliest latest spread
+set channel [open [file join $::env(STAGE_DIR) clock_balance.txt] w]
+dict for {first branch} $branches {
+    puts $channel [format "%-64s %-48s %4d sinks, late arrival %.3f to %.3f ns before, %.3f to %.3f ns after" \
+        [$first getName] [join [lmap cell [dict get $branch cells] {[$cell getMaster] getName}] /] \
+        [llength [dict get $branch sinks]] {*}[dict get $first_ranges $first] {*}[dict get $ranges $first]]
+}
+close $channel
+puts [format "clock balance: %d branches changed, late arrival %.3f to %.3f ns, spread %.3f ns" \
+    $changed_total $earliest $latest $spread]
+
+# Time the layout with the long-life derates again
+if {[read_constraints $::env(SDC)]} {
+    stop_flow "constraints name objects that the design lacks"
+}
+set wire_source extracted
+source flow/report.tcl
+set channel [open [file join $::env(STAGE_DIR) summary.txt] a]
+puts $channel "router_violations $violations"
+puts $channel "antenna_violations $antennas"
+puts $channel "clock_spacing_places [llength $places]"
+puts $channel "clock_spacing_places_beyond_pin_reach [llength $spacing_beyond]"
+puts $channel [format "clk_core_spread_ns %.3f" $spread]
+puts $channel "clock_balance_changes $changed_total"
+close $channel
+puts "router_violations $violations"
+puts "antenna_violations $antennas"
+puts "clock_spacing_places [llength $places], [llength $spacing_beyond] farther than $clock_spacing_pin_reach um from a clock pin"
+
+# Fail on other metal within the clock wire rule's spacing, keeping the
+# database for a look
+if {[llength $spacing_beyond]} {
+    file rename -force [file join $::env(STAGE_DIR) balance.odb] [file join $::env(STAGE_DIR) balance_failed.odb]
+    stop_flow "[llength $spacing_beyond] places of other metal lie within the clock wire rule's spacing, listed in\
+        [file join $::env(STAGE_DIR) clock_spacing.txt]"
+}
