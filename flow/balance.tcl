@@ -425,6 +425,7 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
 
     # Swap the masters, taking the fillers that a wider one covers
     set touched [dict create]
+    set originals [dict create]
     dict for {first fit} $changes {
         lassign $fit cell name low high
         set master [$db findMaster $name]
@@ -441,6 +442,7 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
         dict set room $cell [list $room_width $kept]
         puts [format "clock balance: %-60s %s to %s, %.3f-%.3f to %.3f-%.3f ns" [$cell getName] \
             [[$cell getMaster] getName] $name {*}[dict get $ranges $first] $low $high]
+        dict set originals $cell [$cell getMaster]
         $cell swapMaster $master
         foreach iterm [$cell getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
@@ -450,6 +452,27 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
     }
     incr changed_total [dict size $changes]
     set tapered [route_clock_again $touched $clock_options]
+
+    # Give a cell whose nets stay tapered away from their pins its master back
+    # and route its nets again
+    if {[llength $tapered]} {
+        set touched [dict create]
+        dict for {cell master} $originals {
+            set nets [lmap iterm [$cell getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]
+            if {![llength [lmap net $nets {expr {[$net getName] in $tapered ? $net : [continue]}}]]} {
+                continue
+            }
+            puts "clock balance: [$cell getName] back to [$master getName], since its nets stay tapered"
+            $cell swapMaster $master
+            incr changed_total -1
+            foreach net $nets {
+                if {[$net getSigType] eq "CLOCK"} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+        set tapered [route_clock_again $touched $clock_options]
+    }
     if {[llength $tapered]} {
         write_db [file join $::env(STAGE_DIR) balance_failed.odb]
         stop_flow "[llength $tapered] clock nets still carry tapered wire away from their pins: [join $tapered {, }]"
