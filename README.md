@@ -121,7 +121,7 @@ Other targets:
 | Target | What it does |
 | --- | --- |
 | `make synth`, `floorplan`, `place` | the flow through placement |
-| `make layout` | clock tree, repair, routing, fill, GDS and pictures |
+| `make layout` | clock tree, repair, routing, the clock balance on the detailed routes, fill, GDS and pictures |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
 | `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check and the bad inputs of the saturation run, the clock rule check and the route stage's reading of the router's warnings |
