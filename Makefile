@@ -86,7 +86,7 @@ $(FLOW_DIR)/floorplan/floorplan.odb: $(FLOW_DIR)/floorplan/inputs.sha
 global_place: $(FLOW_DIR)/global_place/global_place.odb
 $(FLOW_DIR)/global_place/inputs.sha: FORCE $(FLOW_DIR)/floorplan/floorplan.odb
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/floorplan/floorplan.odb $(SDC_FILES) \
-		flow/settings.tcl flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/checks.tcl
+		flow/settings.tcl flow/setup.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/checks.tcl flow/spare_map.tcl
 $(FLOW_DIR)/global_place/global_place.odb: $(FLOW_DIR)/global_place/inputs.sha
 	$(call stage,global_place,STAGE_DIR=$(@D) $(call route,flow/global_place.tcl))
 
@@ -187,13 +187,13 @@ TYPICAL_LIB := $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 TYPICAL_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 HANDOFF_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v _pg.v _slow.spef _typical.spef _fast.spef \
-	_func.sdc _shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+	_func.sdc _shift.sdc $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) _spares.csv)
 handoff: $(HANDOFF_VIEWS)
 $(HANDOFF_DIR)/inputs.sha: FORCE $(FLOW_DIR)/gds/$(TOP).gds
 	@mkdir -p $(@D)
 	@scripts/content_stamp $@ -- $(FLOW_DIR)/final/$(TOP).def $(FLOW_DIR)/final/slow.spef $(FLOW_DIR)/final/fast.spef \
 		$(FLOW_DIR)/gds/$(TOP).gds $(SDC_FILES) $(LONG_LIFE) $(SRAM_LIBS) $(SLOW_LIB) $(TYPICAL_LIB) $(FAST_LIB) $(TYPICAL_RC) \
-		flow/settings.tcl flow/handoff.tcl
+		flow/settings.tcl flow/handoff.tcl flow/spare_map.tcl
 $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha
 	$(call stage,handoff,STAGE_DIR=$(@D) $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_LIB=$(SLOW_LIB) HANDOFF_RC=slow $(call route,flow/handoff.tcl) && \
@@ -202,6 +202,7 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha
 		STAGE_DIR=$(@D) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_LIB=$(FAST_LIB) HANDOFF_RC=fast $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_MODE=func $(call route,flow/handoff.tcl) && \
 		STAGE_DIR=$(@D) HANDOFF_MODE=shift $(call route,flow/handoff.tcl) && \
+		SPARE_DB=$(FLOW_DIR)/final/$(TOP).odb SPARE_MAP=$(@D)/$(TOP)_spares.csv $(call route,flow/spare_map.tcl) && \
 		cp $(FLOW_DIR)/gds/$(TOP).gds $(@D)/$(TOP).gds)
 
 # ---------------------------------------------------------------------------
@@ -249,6 +250,50 @@ handoff-check-bad-input:
 	elif ! grep -q 'FAULT tt_025C_1v80 .*the model is .* from the block' $(HANDOFF_DOCTORED)/slow_typical.log; then \
 		echo "handoff-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 	@echo "handoff-check-bad-input: PASS, the check failed on the lost pin and on the typical model on slow parasitics"
+
+# ---------------------------------------------------------------------------
+# Spare map: the hand-off map held to the final layout, and the spares' reach
+# over the synthesized cells, on the final and on the placed layout
+
+SPARE_CHECK_DIR = $(CHECKS_DIR)/spare_map
+SPARE_CELL_REACH := 150
+SPARE_FLOP_REACH := 300
+SPARE_COUNT := 400:600
+SPARE_MAP := $(HANDOFF_DIR)/$(TOP)_spares.csv
+.PHONY: spare-map-check spare-map-check-bad-input spare-reach-check
+
+# Write a layout's own spare map and cells: database, map, cells, log
+spare_layout = mkdir -p $(SPARE_CHECK_DIR) && SPARE_DB=$(1) SPARE_MAP=$(2) SPARE_CELLS=$(3) \
+	$(call route,flow/spare_map.tcl) > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+# Check map $(1) with the cells in $(2); $(3) adds options
+spare_map_check = scripts/spare_map_check --map $(1) --cells $(2) --synth $(FLOW_DIR)/synth/$(TOP).v \
+	--cell-reach $(SPARE_CELL_REACH) --flop-reach $(SPARE_FLOP_REACH) --clock clk_core --clock clk_fabric \
+	--count $(SPARE_COUNT) $(3)
+
+spare-map-check: $(SPARE_MAP) $(FLOW_DIR)/final/$(TOP).odb
+	@$(call spare_layout,$(FLOW_DIR)/final/$(TOP).odb,$(SPARE_CHECK_DIR)/final_map.csv,$(SPARE_CHECK_DIR)/final_cells.csv,$(SPARE_CHECK_DIR)/final.log)
+	$(call spare_map_check,$(SPARE_MAP),$(SPARE_CHECK_DIR)/final_cells.csv,--layout-map $(SPARE_CHECK_DIR)/final_map.csv) \
+		| tee $(SPARE_CHECK_DIR)/final_check.log
+
+# Show the check failing on a copy of the map without the first cluster that has spare flops
+spare-map-check-bad-input: $(SPARE_MAP) $(FLOW_DIR)/final/$(TOP).odb
+	@$(call spare_layout,$(FLOW_DIR)/final/$(TOP).odb,$(SPARE_CHECK_DIR)/final_map.csv,$(SPARE_CHECK_DIR)/final_cells.csv,$(SPARE_CHECK_DIR)/final.log)
+	@cluster=$$(awk -F, '$$3 == "flop" { print $$4; exit }' $(SPARE_MAP)); \
+	echo "== spare map check on a map without cluster $$cluster"; \
+	awk -F, -v cluster=$$cluster '$$4 != cluster' $(SPARE_MAP) > $(SPARE_CHECK_DIR)/lost_cluster.csv; \
+	if $(call spare_map_check,$(SPARE_CHECK_DIR)/lost_cluster.csv,$(SPARE_CHECK_DIR)/final_cells.csv,\
+		--layout-map $(SPARE_CHECK_DIR)/final_map.csv) | tee $(SPARE_CHECK_DIR)/lost_cluster.log; then \
+		echo "spare-map-check-bad-input: FAIL, the check passed a map without $$cluster"; exit 1; \
+	elif ! grep -q "FAULT $${cluster}_.*missing from the map" $(SPARE_CHECK_DIR)/lost_cluster.log; then \
+		echo "spare-map-check-bad-input: FAIL, the check failed for another reason"; exit 1; \
+	else echo "spare-map-check-bad-input: PASS, the check named the spares of $$cluster missing from the map"; fi
+
+# Check the global placement stage's map and the reach on the placed design
+spare-reach-check: $(FLOW_DIR)/global_place/global_place.odb
+	@$(call spare_layout,$<,$(SPARE_CHECK_DIR)/placed_map.csv,$(SPARE_CHECK_DIR)/placed_cells.csv,$(SPARE_CHECK_DIR)/placed.log)
+	$(call spare_map_check,$(FLOW_DIR)/global_place/spare_map.csv,$(SPARE_CHECK_DIR)/placed_cells.csv,\
+		--layout-map $(SPARE_CHECK_DIR)/placed_map.csv) | tee $(SPARE_CHECK_DIR)/placed_check.log
 
 # Mend the last violations on the final layout, by the edits in ECO_EDITS when given
 eco: $(FLOW_DIR)/eco/eco.odb
@@ -472,25 +517,41 @@ clock-levels: $(CHECK_DB)
 # and the global router's guides; before detailed routing, judge the guides alone
 CLOCK_GUIDES := $(FLOW_DIR)/global_route/route.guide
 CLOCK_CAUSES_REPORT := $(REPORTS_DIR)/clock_rule_causes.rst
+clock_rule_causes = scripts/clock_rule_causes --def $(1) --guides $(2) --long-life $(LONG_LIFE) \
+	--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(3) --measure '$(clock_metal_measure)' --places $(4)
 .PHONY: clock-rule-causes clock-rule-causes-bad-input
 clock-rule-causes: $(CHECK_DB) $(LONG_LIFE)
-	@mkdir -p $(REPORTS_DIR)
-	scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CLOCK_GUIDES) --long-life $(LONG_LIFE) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CLOCK_CAUSES_REPORT) \
-		--measure '$(clock_metal_measure)' --places $(CHECKS_DIR)/clock_rule/causes_places.txt
+	@mkdir -p $(REPORTS_DIR) $(CHECKS_DIR)/clock_rule
+	$(call clock_rule_causes,$(CHECK_DEF),$(CLOCK_GUIDES),$(CLOCK_CAUSES_REPORT),$(CHECKS_DIR)/clock_rule/causes_places.txt)
 
-# Show the cause table stopping on a guide file with a cut line
-clock-rule-causes-bad-input: $(CHECK_DB) $(LONG_LIFE)
+# Show the cause table stopping on a guide file with a cut line, and the
+# table of guides alone, on the global route stage's layout, listing the core
+# clock's port net at the distance of a met1 guide added at a far die corner
+CLOCK_GUIDES_DEF := $(FLOW_DIR)/global_route/global_route.def
+clock-rule-causes-bad-input: $(CHECK_DB) $(FLOW_DIR)/global_route/global_route.odb $(LONG_LIFE)
 	@mkdir -p $(CHECKS_DIR)/clock_rule
+	@echo "== cause table on a guide file with a cut line"
 	@awk 'NR == 5 { print $$1, $$2; next } { print }' $(CLOCK_GUIDES) > $(CHECKS_DIR)/clock_rule/cut.guide
-	@if scripts/clock_rule_causes --def $(CHECK_DEF) --guides $(CHECKS_DIR)/clock_rule/cut.guide --long-life $(LONG_LIFE) \
-		--lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS) --report $(CHECKS_DIR)/clock_rule/cut.rst \
-		--measure '$(clock_metal_measure)' --places $(CHECKS_DIR)/clock_rule/cut_places.txt \
+	@if $(call clock_rule_causes,$(CHECK_DEF),$(CHECKS_DIR)/clock_rule/cut.guide,$(CHECKS_DIR)/clock_rule/cut.rst,$(CHECKS_DIR)/clock_rule/cut_places.txt) \
 		| tee $(CHECKS_DIR)/clock_rule/cut.log; then \
 		echo "clock-rule-causes-bad-input: FAIL, the table was written"; exit 1; \
 	elif grep -q 'unparsed guide line' $(CHECKS_DIR)/clock_rule/cut.log; then \
 		echo "clock-rule-causes-bad-input: PASS, the table stopped on the cut line"; \
 	else echo "clock-rule-causes-bad-input: FAIL, the table stopped for another reason"; exit 1; fi
+	@echo "== table of guides alone with a met1 guide at a far corner of the die"
+	@DOCTOR_DEF=$(CLOCK_GUIDES_DEF) DOCTOR_GUIDES=$(CLOCK_GUIDES) DOCTOR_OUT=$(CHECKS_DIR)/clock_rule/far.guide \
+		$(call route,scripts/clock_guides_doctor.tcl) | grep '^clock_guides_doctor' | tee $(CHECKS_DIR)/clock_rule/far_doctor.log
+	@read net distance < $(CHECKS_DIR)/clock_rule/far.guide.net || exit 1; \
+	if ! $(call clock_rule_causes,$(CLOCK_GUIDES_DEF),$(CHECKS_DIR)/clock_rule/far.guide,$(CHECKS_DIR)/clock_rule/far.rst,$(CHECKS_DIR)/clock_rule/far_places.txt) \
+		| tee $(CHECKS_DIR)/clock_rule/far.log; then \
+		echo "clock-rule-causes-bad-input: FAIL, the table of guides alone was not written"; exit 1; \
+	fi; \
+	listed=$$(awk -v net="\`\`$$net\`\`" '$$1 == net { print $$NF }' $(CHECKS_DIR)/clock_rule/far.rst); \
+	if [ -z "$$listed" ]; then \
+		echo "clock-rule-causes-bad-input: FAIL, the table of guides alone does not list $$net"; exit 1; \
+	elif awk -v listed="$$listed" -v distance="$$distance" 'BEGIN { exit !(listed - distance < 0.1 && distance - listed < 0.1) }'; then \
+		echo "clock-rule-causes-bad-input: PASS, the table of guides alone lists $$net with a met1 guide $$listed um from its nearest pin"; \
+	else echo "clock-rule-causes-bad-input: FAIL, the table lists $$net at $$listed um, not at the doctored guide's $$distance um"; exit 1; fi
 
 # Measure setup and hold of modes $(1) at corners $(2) into folder $(3), and lay out
 # the table in $(4); $(5) is an optional folder of SPEF files named by corner
@@ -551,7 +612,8 @@ clock-causes-excerpt:
 # and the four-state reset check of the RTL and the synthesized netlist
 
 LOGIC_DIR := $(BUILD)/logic
-.PHONY: equiv equiv-bad-input equiv-final equiv-final-bad-input reset-x-check reset-x-check-bad-input
+.PHONY: equiv equiv-bad-input equiv-final equiv-final-bad-input reset-x-check reset-x-check-bad-input \
+	equiv-spare-bad-input equiv-final-spare-bad-input
 
 # Prove the netlist of the flow's global placement, with scan, equal to the RTL
 equiv: $(FLOW_DIR)/global_place/global_place.odb
@@ -565,6 +627,15 @@ equiv-bad-input: $(FLOW_DIR)/global_place/global_place.odb
 # clock tree, repairs, hold buffers, diodes and physical cells come after global placement
 equiv-final: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb
 	$(call equivalence,$(LOGIC_DIR)/equiv/final,$<,,$(word 2,$^))
+
+# Show the placed proof failing once the loads of the bus response register's data net are
+# moved onto a spare gate of the placed design's spare map
+equiv-spare-bad-input: $(FLOW_DIR)/global_place/global_place.odb
+	$(call equivalence,$(LOGIC_DIR)/equiv/moved,$<,,,u_ahb_bridge.hresp,$(FLOW_DIR)/global_place/spare_map.csv)
+
+# Show the final proof failing on the same move in the routed netlist, with the hand-off spare map
+equiv-final-spare-bad-input: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb $(SPARE_MAP)
+	$(call equivalence,$(LOGIC_DIR)/equiv/final_moved,$<,,$(word 2,$^),u_ahb_bridge.hresp,$(SPARE_MAP))
 
 # Show that proof failing once the same gate is changed in the routed netlist
 equiv-final-bad-input: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/global_place.odb
@@ -606,7 +677,8 @@ check-floorplan-final: $(FLOW_DIR)/final/$(TOP).odb
 
 signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
-	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input check-floorplan-final handoff-check \
+	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input equiv-final-spare-bad-input \
+		check-floorplan-final handoff-check spare-map-check spare-map-check-bad-input \
 		saturation-bench-bad-input router-warnings-bad-input clock-rule-check-bad-input THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
 	exit $$(( verdict || checks ))
@@ -634,7 +706,7 @@ CENSUS_HOLD_RENAME := s/\bhold\([0-9]\)/delay\1/g
 
 # Count the cells of the stages in folder $(1) into table $(2)
 census = scripts/cell_census --flow $(1) --top $(TOP) --lef $(CELL_LEF) $(SRAM_LEFS) \
-	--settings flow/settings.tcl $(LONG_LIFE) --names $(or $(3),$(INSTANCE_NAMES)) --out $(2)
+	--settings flow/settings.tcl $(LONG_LIFE) --names $(or $(3),$(INSTANCE_NAMES)) --spares $(1)/global_place/spare_map.csv --out $(2)
 
 # Lay out folder $(1) with links to every stage, and a copy of stage $(2) whose DEF passes through sed script $(3)
 census_copy = rm -rf $(1) && mkdir -p $(1) && \

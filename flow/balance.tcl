@@ -307,8 +307,10 @@ proc route_clock_again {touched options} {
         }
     }
 
-    # Take the other nets' wires there away and set their pins aside
+    # Take the other nets' wires there away and set their pins aside, with
+    # the cells that they hold, the spares among them, free for as long
     set cleared {}
+    set held_cells {}
     foreach net [$block getNets] {
         if {[dict exists $upper_names [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
             continue
@@ -328,6 +330,11 @@ proc route_clock_again {touched options} {
                 lappend cleared $net [$net getITerms] [$net isDoNotTouch]
                 $net setDoNotTouch 0
                 foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    if {[$inst isDoNotTouch]} {
+                        $inst setDoNotTouch 0
+                        lappend held_cells $inst
+                    }
                     $iterm disconnect
                 }
                 break
@@ -351,7 +358,7 @@ proc route_clock_again {touched options} {
     }
     clock_metal::remove_keepouts $keepouts
     set_free $held
-    put_signals_back $cleared
+    put_signals_back [list $cleared $held_cells]
 
     # Route the cleared nets around every clock net above the leaves held wider
     set held [hold_nets [dict values [dict map {name value} $upper_names {$block findNet $name}]]]
