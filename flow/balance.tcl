@@ -284,7 +284,6 @@ proc route_clock_again {touched options} {
     set rule_layers $::long_life(clock_rule_layers)
     set rule_spacing [clock_metal::rule_spacing]
     set upper_names [upper_clock_names]
-    set touched_names [dict map {name net} $touched {string cat 1}]
 
     # Guides of the new pins
     global_route -start_incremental
@@ -349,9 +348,8 @@ proc route_clock_again {touched options} {
     puts "clock balance: routing [dict size $touched] clock nets again, [expr {[llength $cleared] / 3}] nets cleared around them,\
         [expr {[llength $held] / 2}] held, [llength $keepouts] keep-outs near their pins"
     route_clock_alone $options "clock balance"
-    set left [dict keys $touched_names]
     for {set round 1} {$round <= $::clock_taper_rounds} {incr round} {
-        set left [reroute_tapered_clock $touched_names $::clock_taper_reach $::clock_taper_keepout $options]
+        set left [reroute_tapered_clock $upper_names $::clock_taper_reach $::clock_taper_keepout $options]
         if {![llength $left]} {
             break
         }
@@ -385,6 +383,23 @@ dict for {first branch} $branches {
 set room [filler_room $all_cells [concat $decap_cells $decap_gap_cells $fill_cells]]
 set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violations.rpt] \
     -bottom_routing_layer [lindex [split $clock_layers -] 0] -top_routing_layer [lindex [split $clock_layers -] end] -verbose 1]
+
+# Route again, clock first, any clock net that the route stage left tapered
+# away from its pins
+set tapered [lmap name [dict keys [upper_clock_names]] {
+    expr {[llength [far_tapered_pieces [$block findNet $name] $clock_taper_reach]] ? $name : [continue]}
+}]
+if {[llength $tapered]} {
+    puts "clock balance: [llength $tapered] nets tapered away from their pins after the route stage: [join $tapered {, }]"
+    set tapered [route_clock_again [dict create {*}[concat {*}[lmap name $tapered {list $name [$block findNet $name]}]]] $clock_options]
+    if {[llength $tapered]} {
+        write_db [file join $::env(STAGE_DIR) balance_failed.odb]
+        stop_flow "[llength $tapered] clock nets still carry tapered wire away from their pins: [join $tapered {, }]"
+    }
+    extract_corners
+    set ranges [branch_ranges $branches]
+    lassign [spread_of $ranges] earliest latest spread
+}
 
 # Keep the layout's worst setup slack, and hold slack above its floor
 if {[read_constraints $::env(SDC)]} {
@@ -460,10 +475,13 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
     incr changed_total [dict size $changes]
     set tapered [route_clock_again $touched $clock_options]
 
-    # Give a cell whose nets stay tapered away from their pins its master back
-    # and route its nets again
+    # Give a cell whose nets stay tapered away from their pins its master back,
+    # and route its nets and the other tapered nets again
     if {[llength $tapered]} {
         set touched [dict create]
+        foreach name $tapered {
+            dict set touched $name [$block findNet $name]
+        }
         dict for {cell master} $originals {
             set nets [lmap iterm [$cell getITerms] {expr {[$iterm getNet] eq "NULL" ? [continue] : [$iterm getNet]}}]
             if {![llength [lmap net $nets {expr {[$net getName] in $tapered ? $net : [continue]}}]]} {

@@ -182,7 +182,8 @@ proc far_tapered_pieces {net reach} {
 # left with tapered wire away from its pins, where the router could not keep
 # the wide rule's spacing: the piece's place, grown by margin um, is kept off
 # its layer for that route, so that the net finds another way past; return
-# the nets that still carry such wire
+# every net of upper_names that carries such wire afterwards, since the route
+# can push a neighbour into taper
 proc reroute_tapered_clock {upper_names reach margin options} {
     set block [ord::get_db_block]
     set tapered [dict create]
@@ -213,7 +214,7 @@ proc reroute_tapered_clock {upper_names reach margin options} {
         odb::dbObstruction_destroy $keepout
     }
     set left {}
-    foreach name [dict keys $tapered] {
+    foreach name [dict keys $upper_names] {
         if {[llength [far_tapered_pieces [$block findNet $name] $reach]]} {
             lappend left $name
         }
