@@ -46,8 +46,9 @@ proc clock_driver {inst} {
 # head, and the branch buffer too where the second buffer drives only one.
 # The output net of each such cell belongs to its branch alone, and only the
 # input net of a gate's branch buffer is shared, with the other branch
-# buffers of the same gate. Return a dict from the first cell of each branch
-# to its cells and sinks
+# buffers of the same gate. The head before the gate or second buffer, where
+# it drives nothing else, moves the branches behind it together. Return a
+# dict from the first cell of each branch to its cells, head and sinks
 proc branch_cells {port} {
     set branches [dict create]
     foreach sink [dict get [clock_network $port] sinks] {
@@ -64,9 +65,13 @@ proc branch_cells {port} {
         } else {
             set cells [list $middle]
         }
+        set head [clock_driver $middle]
+        if {$head ne "NULL" && [llength [net_loads [[output_pin $head] getNet]]] != 1} {
+            set head NULL
+        }
         set first [lindex $cells 0]
         set sinks [expr {[dict exists $branches $first] ? [dict get $branches $first sinks] : {}}]
-        dict set branches $first [dict create cells $cells sinks [lappend sinks $sink]]
+        dict set branches $first [dict create cells $cells head $head sinks [lappend sinks $sink]]
     }
     return $branches
 }
@@ -111,8 +116,9 @@ proc branch_slack {sinks} {
     list $setup $hold
 }
 
-# Filler cells to the right of each given cell in its row, up to the next
-# other cell, which a wider master may take: the room's width and the fillers
+# Filler cells on both sides of each given cell in its row, up to the next
+# other cells, which a wider master may take: the span's left and right
+# edges and the fillers
 proc filler_room {cells fillers} {
     set rows [dict create]
     foreach cell $cells {
@@ -129,19 +135,59 @@ proc filler_room {cells fillers} {
     dict for {y row} $row_cells {
         set sorted [lmap entry [lsort -integer -index 0 $row] {lindex $entry 1}]
         foreach cell [dict get $rows $y] {
-            set edge [[$cell getBBox] xMax]
+            set index [lsearch -exact $sorted $cell]
+            set right [[$cell getBBox] xMax]
             set taken {}
-            foreach next [lrange $sorted [expr {[lsearch -exact $sorted $cell] + 1}] end] {
-                if {[lindex [$next getLocation] 0] != $edge || [[$next getMaster] getName] ni $fillers} {
+            foreach next [lrange $sorted [expr {$index + 1}] end] {
+                if {[lindex [$next getLocation] 0] != $right || [[$next getMaster] getName] ni $fillers} {
                     break
                 }
                 lappend taken $next
-                set edge [[$next getBBox] xMax]
+                set right [[$next getBBox] xMax]
             }
-            dict set room $cell [list [expr {$edge - [[$cell getBBox] xMin]}] $taken]
+            set left [[$cell getBBox] xMin]
+            foreach next [lreverse [lrange $sorted 0 [expr {$index - 1}]]] {
+                if {[[$next getBBox] xMax] != $left || [[$next getMaster] getName] ni $fillers} {
+                    break
+                }
+                lappend taken $next
+                set left [[$next getBBox] xMin]
+            }
+            dict set room $cell [list $left $right $taken]
         }
     }
     return $room
+}
+
+# Whether a master fits in a cell's room
+proc fits_room {room cell master} {
+    lassign [dict get $room $cell] left right
+    expr {[$master getWidth] <= $right - $left}
+}
+
+# Give a cell a master in its room: keep its left edge where the master fits
+# to the right, else move it left as far as needed, and take the fillers
+# that it then covers
+proc place_in_room {room_var cell master} {
+    upvar 1 $room_var room
+    lassign [dict get $room $cell] left right fillers
+    set x [lindex [$cell getLocation] 0]
+    if {$x + [$master getWidth] > $right} {
+        set x [expr {$right - [$master getWidth]}]
+    }
+    set end [expr {$x + [$master getWidth]}]
+    set kept {}
+    foreach filler $fillers {
+        set box [$filler getBBox]
+        if {[$box xMin] < $end && [$box xMax] > $x} {
+            odb::dbInst_destroy $filler
+        } else {
+            lappend kept $filler
+        }
+    }
+    dict set room $cell [list $left $right $kept]
+    $cell swapMaster $master
+    $cell setLocation $x [lindex [$cell getLocation] 1]
 }
 
 # Try each slowing cell on each cell of a branch with the wires as routed,
@@ -163,7 +209,7 @@ proc branch_options {branches ranges room floors} {
             set loads [net_loads [[output_pin $cell] getNet]]
             foreach name $::clock_slowing_cells {
                 set master [$::db findMaster $name]
-                if {$master eq $original || [$master getWidth] > [lindex [dict get $room $cell] 0]} {
+                if {$master eq $original || ![fits_room $room $cell $master]} {
                     continue
                 }
                 $cell swapMaster $master
@@ -199,52 +245,176 @@ proc branch_options {branches ranges room floors} {
     return $options
 }
 
-# Pick one change or none for every branch so that every branch lies within
-# a window of the given width below the latest arrival: keep a branch as it
-# is where it fits, else take a change at its first cell before one at its
-# branch buffer, and the one that leaves most room to both ends; return the
-# window's top and the picks, or nothing
-proc pick_changes {options width} {
-    set floor 0.0
-    set tops {}
-    dict for {first fits} $options {
-        set floor [expr {max($floor, [tcl::mathfunc::min {*}[lmap fit $fits {lindex $fit 3}]])}]
-        lappend tops {*}[lmap fit $fits {lindex $fit 3}]
+# Try each slowing cell on the head of every group of branches behind one
+# head, as branch_options does: the head, the master and each branch's shift
+# of its earliest and latest arrival; the head as it is comes first. A
+# group without a head of its own keeps its branches' first cell as its key
+proc head_options {branches ranges room floors} {
+    lassign $floors setup_floor hold_floor
+    set groups [dict create]
+    dict for {first branch} $branches {
+        set head [dict get $branch head]
+        dict lappend groups [expr {$head eq "NULL" ? $first : $head}] $first
     }
-    foreach top [lsort -real -unique $tops] {
-        if {$top < $floor} {
-            continue
-        }
-        set picks [dict create]
-        set missing 0
-        dict for {first fits} $options {
-            set best ""
-            set best_rank {}
-            foreach fit $fits {
-                lassign $fit cell name low high
-                if {$high > $top + 1e-6 || $low < $top - $width - 1e-6} {
+    set heads [dict create]
+    unset_timing_derate
+    dict for {key firsts} $groups {
+        set still [dict create {*}[concat {*}[lmap first $firsts {list $first {0.0 0.0}}]]]
+        set fits [list [list $key "" $still]]
+        set head [dict get $branches [lindex $firsts 0] head]
+        if {$head ne "NULL"} {
+            set original [$head getMaster]
+            set loads [net_loads [[output_pin $head] getNet]]
+            foreach name $::clock_slowing_cells {
+                set master [$::db findMaster $name]
+                if {$master eq $original || ![fits_room $room $head $master]} {
                     continue
                 }
-                if {$fit eq [lindex $fits 0]} {
-                    set best $fit
+                $head swapMaster $master
+                if {[tcl::mathfunc::max {*}[lmap load $loads {late_slew $load}]] > $::clock_balance_slew} {
+                    continue
+                }
+                set shifts [dict create]
+                foreach first $firsts {
+                    lassign [dict get $ranges $first] low high
+                    lassign [arrival_range [dict get $branches $first sinks]] new_low new_high
+                    dict set shifts $first [list [expr {$new_low - $low}] [expr {$new_high - $high}]]
+                }
+                lappend fits [list $head $name $shifts]
+            }
+            $head swapMaster $original
+        }
+        dict set heads $key [dict create firsts $firsts fits $fits]
+    }
+    if {[read_constraints $::env(SDC)]} {
+        stop_flow "constraints name objects that the design lacks"
+    }
+    dict for {key group} $heads {
+        set fits [dict get $group fits]
+        if {[llength $fits] < 2} {
+            continue
+        }
+        set sinks [concat {*}[lmap first [dict get $group firsts] {dict get $branches $first sinks}]]
+        lassign [branch_slack $sinks] setup hold
+        set setup_least [expr {min($setup, $setup_floor)}]
+        set hold_least [expr {min($hold, $hold_floor)}]
+        set kept [lrange $fits 0 0]
+        foreach fit [lrange $fits 1 end] {
+            lassign $fit head name
+            set original [$head getMaster]
+            $head swapMaster [$::db findMaster $name]
+            lassign [branch_slack $sinks] new_setup new_hold
+            $head swapMaster $original
+            if {$new_setup >= $setup_least && $new_hold >= $hold_least} {
+                lappend kept $fit
+            }
+        }
+
+        # Order the changes by the least shift first
+        set ranked [lmap fit [lrange $kept 1 end] {
+            list [tcl::mathfunc::max {*}[lmap shift [dict values [lindex $fit 2]] {expr {abs([lindex $shift 1])}}]] $fit
+        }]
+        dict set heads $key fits [concat [lrange $kept 0 0] [lmap entry [lsort -real -index 0 $ranked] {lindex $entry 1}]]
+    }
+    return $heads
+}
+
+# The best change of one branch within a window, its arrivals shifted by a
+# head's change: the branch as it is where it fits, else a change at its
+# first cell before one at its branch buffer, and the one that leaves most
+# room to both ends; or nothing
+proc best_fit {first fits shift top width} {
+    lassign $shift shift_low shift_high
+    set best ""
+    set best_rank {}
+    foreach fit $fits {
+        lassign $fit cell name low high
+        set low [expr {$low + $shift_low}]
+        set high [expr {$high + $shift_high}]
+        if {$high > $top + 1e-6 || $low < $top - $width - 1e-6} {
+            continue
+        }
+        if {$fit eq [lindex $fits 0]} {
+            return $fit
+        }
+        set rank [list [expr {$cell eq $first}] [expr {min($low - ($top - $width), $top - $high)}]]
+        if {$best eq "" || [lindex $rank 0] > [lindex $best_rank 0]
+            || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] > [lindex $best_rank 1])} {
+            set best $fit
+            set best_rank $rank
+        }
+    }
+    return $best
+}
+
+# Pick for every group of branches either one change or none for each of
+# its branches, or, where that cannot do, one change at its head alone, so
+# that every branch lies within a window of the given width below the
+# latest arrival; try tops from the least that every group can keep up to
+# clock_detail_top_reach above it; return the window's top, the head picks
+# and the branch picks, or nothing
+proc pick_changes {options heads width} {
+    set floor 0.0
+    set tops {}
+    dict for {key group} $heads {
+        set least 1e9
+        foreach head_fit [dict get $group fits] {
+            set worst 0.0
+            foreach first [dict get $group firsts] {
+                set shift [lindex [dict get [lindex $head_fit 2] $first] 1]
+                set highs [lmap fit [dict get $options $first] {expr {[lindex $fit 3] + $shift}}]
+                set worst [expr {max($worst, [tcl::mathfunc::min {*}$highs])}]
+                lappend tops {*}$highs
+            }
+            set least [expr {min($least, $worst)}]
+        }
+        set floor [expr {max($floor, $least)}]
+    }
+    foreach top [lsort -real -unique $tops] {
+        if {$top < $floor - 1e-9} {
+            continue
+        }
+        if {$top > $floor + $::clock_detail_top_reach} {
+            break
+        }
+        set head_picks [dict create]
+        set picks [dict create]
+        set missing ""
+        foreach key $::pick_order {
+            set group [dict get $heads $key]
+            set found 0
+            foreach head_fit [dict get $group fits] {
+                set group_picks [dict create]
+                set changed_head [expr {[lindex $head_fit 1] ne ""}]
+                foreach first [dict get $group firsts] {
+                    set fits [dict get $options $first]
+                    if {$changed_head} {
+                        set fits [lrange $fits 0 0]
+                    }
+                    set fit [best_fit $first $fits [dict get [lindex $head_fit 2] $first] $top $width]
+                    if {$fit eq ""} {
+                        break
+                    }
+                    dict set group_picks $first $fit
+                }
+                if {[dict size $group_picks] == [llength [dict get $group firsts]]} {
+                    dict set head_picks $key $head_fit
+                    set picks [dict merge $picks $group_picks]
+                    set found 1
                     break
                 }
-                set rank [list [expr {$cell eq $first}] [expr {min($low - ($top - $width), $top - $high)}]]
-                if {$best eq "" || [lindex $rank 0] > [lindex $best_rank 0]
-                    || ([lindex $rank 0] == [lindex $best_rank 0] && [lindex $rank 1] > [lindex $best_rank 1])} {
-                    set best $fit
-                    set best_rank $rank
-                }
             }
-            if {$best eq ""} {
-                set missing 1
+            if {!$found} {
+                set missing $key
                 break
             }
-            dict set picks $first $best
         }
-        if {!$missing} {
-            return [list $top $picks]
+        if {$missing eq ""} {
+            return [list $top $head_picks $picks]
         }
+
+        # Try the group that failed first from now on
+        set ::pick_order [concat [list $missing] [lsearch -all -inline -exact -not $::pick_order $missing]]
     }
     return {}
 }
@@ -343,7 +513,7 @@ proc route_clock_again {touched options} {
 
     # Route the clock nets alone
     set held [hold_nets [lmap net [$block getNets] {expr {[dict exists $upper_names [$net getName]] ? [continue] : $net}}]]
-    set keepouts [clock_metal::keepouts [clock_metal::fixed_near_pins [dict values $touched] $rule_layers \
+    set keepouts [clock_metal::keepouts [clock_metal::fixed_near_pins $touched $rule_layers \
         [ord::microns_to_dbu $::clock_taper_reach]] $rule_spacing]
     puts "clock balance: routing [dict size $touched] clock nets again, [expr {[llength $cleared] / 3}] nets cleared around them,\
         [expr {[llength $held] / 2}] held, [llength $keepouts] keep-outs near their pins"
@@ -379,6 +549,9 @@ puts [format "clock balance: %d branches, late arrival %.3f to %.3f ns, spread %
 set all_cells {}
 dict for {first branch} $branches {
     lappend all_cells {*}[dict get $branch cells]
+    if {[dict get $branch head] ne "NULL"} {
+        lappend all_cells [dict get $branch head]
+    }
 }
 set room [filler_room $all_cells [concat $decap_cells $decap_gap_cells $fill_cells]]
 set clock_options [list -output_drc [file join $::env(STAGE_DIR) clock_violations.rpt] \
@@ -408,10 +581,10 @@ if {[read_constraints $::env(SDC)]} {
 set floors [list [sta::worst_slack -max] $clock_detail_hold_floor]
 puts [format "clock balance: setup kept from %.3f ns and hold from %.3f ns" {*}$floors]
 
-# Balance in rounds: read each branch's arrivals on the extraction, pick the
-# narrowest window that every branch can reach, change the cells that it
-# asks for and route their nets again, since a branch's arrival moves with
-# the route of its own nets
+# Balance in rounds: read each branch's arrivals on the extraction, pick a
+# window that every branch can reach, change the cells that it asks for and
+# route their nets again, since a branch's arrival moves with the route of
+# its own nets, and a head's change with the route of the net into it
 set changed_total 0
 for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
     if {$round > 1} {
@@ -424,11 +597,26 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
         break
     }
     set options [branch_options $branches $ranges $room $floors]
-    set choice {}
-    for {set width $clock_detail_spread_least} {$width < $spread} {set width [expr {$width + 0.005}]} {
-        set choice [pick_changes $options $width]
-        if {[llength $choice]} {
-            break
+    set heads [head_options $branches $ranges $room $floors]
+    set ::pick_order [dict keys $heads]
+
+    # Take the budget's window, with the fewest changes, where every branch
+    # can reach it, else the narrowest window on a 5 ps grid, found by halving
+    set width $clock_detail_spread
+    set choice [pick_changes $options $heads $width]
+    if {![llength $choice]} {
+        set low_step 0
+        set high_step [expr {int(ceil(($spread - $clock_detail_spread_least) / 0.005))}]
+        while {$low_step < $high_step} {
+            set step [expr {($low_step + $high_step) / 2}]
+            set found [pick_changes $options $heads [expr {$clock_detail_spread_least + 0.005 * $step}]]
+            if {[llength $found]} {
+                set choice $found
+                set width [expr {$clock_detail_spread_least + 0.005 * $step}]
+                set high_step $step
+            } else {
+                set low_step [expr {$step + 1}]
+            }
         }
     }
     if {![llength $choice]} {
@@ -439,40 +627,54 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
     dict for {first fits} $options {
         puts $channel "[$first getName] [lmap fit $fits {list [[lindex $fit 0] getName] {*}[lrange $fit 1 end]}]"
     }
+    dict for {key group} $heads {
+        foreach fit [lrange [dict get $group fits] 1 end] {
+            lassign $fit head name shifts
+            puts $channel "head [$head getName] $name [lmap {first shift} $shifts {list [$first getName] {*}$shift}]"
+        }
+    }
     close $channel
-    lassign $choice top picks
+    lassign $choice top head_picks picks
     set changes [dict filter $picks script {first fit} {expr {$fit ne [lindex [dict get $options $first] 0]}}]
-    puts [format "clock balance: round %d, window %.3f ns below %.3f ns, %d branches changed" \
-        $round $width $top [dict size $changes]]
+    set head_changes [dict filter $head_picks script {key fit} {expr {[lindex $fit 1] ne ""}}]
+    puts [format "clock balance: round %d, window %.3f ns below %.3f ns, %d branches and %d heads changed" \
+        $round $width $top [dict size $changes] [dict size $head_changes]]
 
-    # Swap the masters, taking the fillers that a wider one covers
-    set touched [dict create]
-    set originals [dict create]
+    # Swap the masters, taking the fillers that a wider one covers, with the
+    # room read again since a neighbour may have taken it
+    set swaps {}
     dict for {first fit} $changes {
         lassign $fit cell name low high
+        lappend swaps $cell $name [format "%.3f-%.3f to %.3f-%.3f ns" {*}[dict get $ranges $first] $low $high]
+    }
+    dict for {key fit} $head_changes {
+        lassign $fit head name shifts
+        set text [lmap {first shift} $shifts {
+            lassign [dict get $ranges $first] low high
+            format "%.3f-%.3f to %.3f-%.3f ns" $low $high [expr {$low + [lindex $shift 0]}] [expr {$high + [lindex $shift 1]}]
+        }]
+        lappend swaps $head $name "head of [llength $text] branches, [join $text {, }]"
+    }
+    set touched [dict create]
+    set originals [dict create]
+    set fillers [concat $decap_cells $decap_gap_cells $fill_cells]
+    foreach {cell name text} $swaps {
         set master [$db findMaster $name]
-        set right [expr {[[$cell getBBox] xMin] + [$master getWidth]}]
-        lassign [dict get $room $cell] room_width fillers
-        set kept {}
-        foreach filler $fillers {
-            if {[[$filler getBBox] xMin] < $right} {
-                odb::dbInst_destroy $filler
-            } else {
-                lappend kept $filler
-            }
+        set room [dict merge $room [filler_room [list $cell] $fillers]]
+        if {![fits_room $room $cell $master]} {
+            puts "clock balance: [$cell getName] keeps [[$cell getMaster] getName], since $name no longer fits beside it"
+            continue
         }
-        dict set room $cell [list $room_width $kept]
-        puts [format "clock balance: %-60s %s to %s, %.3f-%.3f to %.3f-%.3f ns" [$cell getName] \
-            [[$cell getMaster] getName] $name {*}[dict get $ranges $first] $low $high]
+        puts [format "clock balance: %-60s %s to %s, %s" [$cell getName] [[$cell getMaster] getName] $name $text]
         dict set originals $cell [$cell getMaster]
-        $cell swapMaster $master
+        place_in_room room $cell $master
         foreach iterm [$cell getITerms] {
             if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
                 dict set touched [[$iterm getNet] getName] [$iterm getNet]
             }
         }
     }
-    incr changed_total [dict size $changes]
+    incr changed_total [dict size $originals]
     set tapered [route_clock_again $touched $clock_options]
 
     # Give a cell whose nets stay tapered away from their pins its master back,
@@ -488,7 +690,8 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
                 continue
             }
             puts "clock balance: [$cell getName] back to [$master getName], since its nets stay tapered"
-            $cell swapMaster $master
+            set room [dict merge $room [filler_room [list $cell] $fillers]]
+            place_in_room room $cell $master
             incr changed_total -1
             foreach net $nets {
                 if {[$net getSigType] eq "CLOCK"} {

@@ -215,15 +215,17 @@ set route_least_setup -0.1
 
 # Clock balance on the detailed routes: in up to clock_detail_rounds rounds,
 # until the tree's own spread without derates is within clock_detail_spread,
-# each branch is brought into the narrowest window, from
-# clock_detail_spread_least up in 5 ps steps, that every branch can reach by
-# one slowing cell at its second buffer or branch buffer; a change may not
-# take the worst setup slack below that of the route stage, nor a hold slack
-# below clock_detail_hold_floor, in ns on the flow's extraction. The budget
-# is 0.3 ns: 20 ps are kept for the shift of a branch whose nets are routed
-# again
+# every branch is brought into a window of that width, or where none can do
+# into the narrowest window from clock_detail_spread_least up, with a top at
+# most clock_detail_top_reach above the least. A branch takes one slowing
+# cell at its second buffer or branch buffer, or its group of branches one at
+# their head. A change may not take the worst setup slack below that of the
+# route stage, nor a hold slack below clock_detail_hold_floor, in ns on the
+# flow's extraction. The budget is 0.3 ns: 20 ps are kept for the shift of
+# a branch whose nets are routed again
 set clock_detail_spread 0.28
 set clock_detail_spread_least 0.20
+set clock_detail_top_reach 0.05
 set clock_detail_rounds 3
 set clock_detail_hold_floor 0.05
 
