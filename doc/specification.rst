@@ -689,18 +689,22 @@ the timing repairs.
 
 The tree is balanced a third time on the detailed routes, since the route of
 the wide clock wires moves the branches against each other by up to about
-0.2 ns from their global-route estimate. The balance stage reads every branch's late arrivals without
-derates on the route stage's extraction and finds the narrowest window below
-the latest arrival that every branch can reach by one change: a cell of the
-slowing list, within its edge limit and the free row space beside it, at the
-second buffer behind the head or at the branch buffer. Both cells drive a net
-of their branch alone. A change may not take the worst setup slack below the
-route stage's, nor a hold slack below 0.05 ns. The changed cells' nets are
-routed again clock first, in a box around their guides that is cleared of
-other wire on met3 and met4, and the cleared nets are then routed around the
-clock. The stage reads the arrivals again and repeats, for up to three rounds
-or until the spread is within 0.28 ns, which keeps 20 ps of the 0.3 ns budget
-for the shift of a branch whose nets are routed again.
+0.2 ns from their global-route estimate. The balance stage reads every
+branch's late arrivals without derates on the route stage's extraction and
+brings every branch into a 0.28 ns window below the latest arrival with the
+fewest changes, or, where that cannot be done, into the narrowest window that
+every branch can reach. A branch takes a cell of the slowing list, within its
+edge limit and the free row space beside it, at the second buffer behind the
+head or at the branch buffer, which drive a net of their branch alone. Where
+its branches cannot reach the window that way, a group of branches behind
+one head (the copies of one gate's branch buffer) takes one at its head
+instead. A change may not take the worst setup slack below the route
+stage's, nor a hold slack below 0.05 ns. The changed cells' nets are routed
+again clock first, in a box around their guides that is cleared of other wire
+on met3 and met4, and the cleared nets are then routed around the clock. The
+stage reads the arrivals again and repeats, for up to three rounds or until
+the spread is within 0.28 ns, which keeps 20 ps of the 0.3 ns budget for the
+shift of a branch whose nets are routed again.
 
 The global router routes the nets above the leaves without their wide rule,
 which would otherwise move them onto met1 and met2 wherever met3 or met4 lacks
