@@ -462,9 +462,13 @@ proc route_clock_again {touched options} {
     }
     global_route -end_incremental
 
-    # Boxes around the nets, wide enough for the detours of the taper rounds
+    # Boxes around the nets, wide enough for the detours of the taper rounds,
+    # and boxes around their pins, grown by the taper keep-out, where wire on
+    # any routing layer may shut a changed cell's pin off from the router
     set grow [expr {[tcl::mathfunc::max {*}[dict values $rule_spacing]] + [ord::microns_to_dbu $::clock_taper_reach]}]
+    set pin_grow [ord::microns_to_dbu $::clock_taper_keepout]
     set regions {}
+    set pin_regions {}
     dict for {name net} $touched {
         set boxes [lmap guide [$net getGuides] {
             set box [$guide getBox]
@@ -474,7 +478,18 @@ proc route_clock_again {touched options} {
             lassign $box x1 y1 x2 y2
             lappend regions [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
         }
+        foreach box [clock_metal::pin_boxes $net] {
+            lassign $box x1 y1 x2 y2
+            lappend pin_regions [list [expr {$x1 - $pin_grow}] [expr {$y1 - $pin_grow}] [expr {$x2 + $pin_grow}] [expr {$y2 + $pin_grow}]]
+        }
     }
+    set tech [ord::get_db_tech]
+    set lowest [[$tech findLayer $::bottom_layer] getRoutingLevel]
+    set highest [[$tech findLayer $::top_layer] getRoutingLevel]
+    set routing_layers [lmap layer [$tech getLayers] {
+        expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest
+            ? [$layer getName] : [continue]}
+    }]
 
     # Take the other nets' wires there away and set their pins aside, with
     # the cells that they hold, the spares among them, free for as long
@@ -484,10 +499,10 @@ proc route_clock_again {touched options} {
         if {[dict exists $upper_names [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
             continue
         }
-        foreach box [clock_metal::wire_boxes $net $rule_layers] {
-            lassign $box - x1 y1 x2 y2
+        foreach box [clock_metal::wire_boxes $net $routing_layers] {
+            lassign $box layer x1 y1 x2 y2
             set near 0
-            foreach region $regions {
+            foreach region [expr {$layer in $rule_layers ? [concat $regions $pin_regions] : $pin_regions}] {
                 lassign $region rx1 ry1 rx2 ry2
                 if {$x1 < $rx2 && $x2 > $rx1 && $y1 < $ry2 && $y2 > $ry1} {
                     set near 1
