@@ -10,7 +10,7 @@ to E4 are the failing cases of release 1.3's functional ECO. Release 1.4 folds
 that change into the RTL and retires the ECO's flow, so E2 to E4 were covered
 at commit 675f6f9 (release 1.3) and E1 is covered on the RTL. The cases C1 to
 C5 are release 1.4's findings on the clock wire rule's spacing (run record 25),
-and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 28).
+and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 29).
 
 .. list-table::
    :header-rows: 1
@@ -242,7 +242,7 @@ and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 28).
      - ``make scan-shift-check`` through all eight chains with the 46 spare
        flops in them, the floorplan check's scan enable count, hold at the
        fast corner in shift mode in the sign-off, and the spare map check,
-       which fails on a spare flop with dont_touch (run record 28).
+       which fails on a spare flop with dont_touch (run record 29).
    * - P2
      - A change to the AHB bridge that needs one more state bit finds no flop
        on ``clk_fabric``, and a ``clk_core`` spare there makes an unlisted
@@ -252,7 +252,7 @@ and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 28).
        reach held per clock.
      - The spare map check's flop reach on ``clk_fabric`` (101.0 um at most
        on the final layout) and the scan shift check's chain 7 of 88 flops
-       (run record 28).
+       (run record 29).
    * - P3
      - Spares made before they can be fixed drift in the incremental
        placement, and port buffers, made a stage later, stand up to 450 um
@@ -263,7 +263,7 @@ and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 28).
        buffers and the cells that the tree, repair and routing add.
      - ``make spare-reach-check`` on the placed design in CI, and the spare map
        check on the final layout, which also fails on a spare that is not
-       fixed (run records 27 and 28).
+       fixed (run records 27 and 29).
    * - P4
      - Gates-only clusters can meet the cell reach for the south band's
        register file and reset logic while the nearest spare flop is several
@@ -273,7 +273,7 @@ and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 28).
        row where each clock's registers may stand, and the reach is checked
        for each clock.
      - The spare map check's flop reach on ``clk_core`` (264.5 um at most on
-       the final layout, the farthest a register-file register) (run record 28).
+       the final layout, the farthest a register-file register) (run record 29).
    * - P5
      - A spare's output joined to a function net makes two drivers, which the
        equivalence checker may refuse before it compares.

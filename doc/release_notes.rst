@@ -1,6 +1,117 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 is a new layout of release 1.4's RTL with spare cells in the base
+layers, so that a fault found after the base masks are made can be mended in
+metal alone, and with a spare map among the hand-off views. ``rtl/`` and
+``tb/`` are release 1.4's. Its figures come from release run 25,
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+commit a2e962c (run record 29). Run record 27 gives how the spares came to be
+placed, and run record 28 the balancing of the clock on the detailed routes.
+
+Targets of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ====================== ===========================================================
+Target                                  Limit                  Release 1.5 (run 25)
+======================================= ====================== ===========================================================
+Every target and project check          SIGNOFF PASS, all pass ``SIGNOFF PASS demod_slice: 29 passed``, every check passed
+Setup at ss with the aging derate       at least +0.5 ns       +0.589 ns
+Hold, every corner                      at least 0             +0.104 ns (ff)
+clk_core insertion and skew             3.5 ns and 0.6 ns      3.444 ns and 0.438 ns
+Other metal under the clock rule        none under 0.6 um      none; 494 of 494 nets pass
+Outline, routed utilization             same outline, 45%      2,720 x 2,040 um, 45.29%
+Spare cells of function, tie cells      400 to 600             534 (488 gates, 46 scan flops), and 61 tie cells
+Synthesized cells from a cluster centre at most 150 um         141.6 um at most
+Synthesized flops from a spare flop     at most 300 um         264.5 um (clk_core), 101.0 um (clk_fabric)
+Cells, spares, taps, fill, decap aside  at most 67,800         66,512 (67,107 with the spares and their ties)
+Power on the workload at tt, spares in  at most 118 mW         117.86 mW
+Tree's own spread, no derate            0.3 ns budget          **0.395 ns, over** after three attempts (Known weaknesses)
+======================================= ====================== ===========================================================
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The layout of run 25, as the README's table gives it. The sign-off command
+gave ``SIGNOFF PASS demod_slice: 29 passed``, and every project check passed:
+scan shift through all eight chains with the 46 spare flops in them, clock
+insertion and skew, the clock wire rule with its spacing from all other metal
+on 494 of 494 nets, the clock diode step, the timing summary, the four-state
+reset check, the equivalence of the final netlist through the placed one and
+its bad inputs with a changed gate and with loads moved onto a spare, the
+floorplan check (``scan_en`` reaches 7,263 of 7,263 scan flops), the hand-off
+check, the spare map check and its bad input, and the bad inputs of the
+saturation run, the clock rule check and the route stage's reading of the
+router's warnings. ``signoff/pending`` is empty. The SRAMs have typical timing
+views only, so every SRAM path and the power and drop figures are estimates.
+
+Changes since release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Spare cells (``flow/spares.tcl``): 61 clusters over every row within 100 um
+  of the synthesized logic, each of a tie cell and eight gates, 22 of them with
+  two ``clk_core`` scan flops and one with two ``clk_fabric`` scan flops beside
+  the AHB bridge. They are made after the first global placement and before
+  the scan stitch, fixed on legal sites, and tied as the specification's
+  section on spare cells gives. The flops sit in the scan chains and the
+  clock tree.
+- Spare map (``flow/spare_map.tcl``): written at global placement and as the
+  hand-off view ``demod_slice_spares.csv`` from the final database.
+  ``make spare-map-check`` holds it to the final database and the two reaches
+  to the synthesized cells, and fails on a map with one cluster taken out
+  (``make spare-map-check-bad-input``); ``make spare-reach-check`` runs on the
+  placed design in CI.
+- Equivalence reads netlists with the spares in them. ``make
+  equiv-spare-bad-input`` (in CI) and ``make equiv-final-spare-bad-input`` (in
+  ``make signoff``) move the loads of a function net onto a spare's output and
+  see the proof fail.
+- A balance stage between the route and finish stages slows early branches on
+  the detailed routes' timing and routes their nets again (run record 28). The
+  clock route's taper rounds judge every clock net above the leaves after each
+  round.
+- The cell census counts spares and their tie cells as kinds of their own,
+  from the spare map.
+- The constraints read the long-life set-up from the build's own set-up
+  folder, so that a layout repeats in any build folder, and synthesis stops on
+  a constraint command that fails.
+- The cause table's guide-only mode measures a guide's distance from a pin
+  with the shared clock metal measure.
+- The route stage's reading of the router's warnings fails on taper in the
+  signal route, and lists it for the clock routes, whose keep-outs the router
+  counts as metal; the stage's own measure decides there. The clock diode
+  check exercises the step at a factor of 15.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The tree's own spread is 0.395 ns without derates against its 0.3 ns budget,
+  after three attempts (release 1.2: 0.315 ns, release 1.4: 0.375 ns, release
+  1.5 before the balance stage: 0.493 ns). The latest branch, a copy of the
+  lane gate with 101 registers, can come earlier only by a faster head, which
+  takes the lane registers' setup below the route stage's worst slack. The
+  skew with derates, 0.438 ns, meets its 0.6 ns limit.
+- Power is 117.86 mW against 118 mW. The spares draw 0.17 mW, and the rest of
+  the rise over release 1.4 lies in the clock tree and logic of a different
+  placement (run record 27).
+- 26 of the 46 spare flops sit alone on a leaf buffer of their own, since the
+  tree's halving leaves lone registers at a branch's edge. Joining them to
+  nearby leaves lost setup and power on the layout that tried it (attempt E of
+  run record 27).
+- The clock diode step leaves pins over the ratio at a factor of 20 on this
+  layout; the check runs at 15.
+- The signal route reports violations among the widened clock shapes and that
+  its layout does not close, as in release 1.4; the router's check of the
+  whole layout and the sign-off's DRC read none.
+- The sign-off's own comparison of the final netlist with the RTL rests on
+  random cycles for 973 of 22,135 compare points; the project's equivalence chain
+  proves the final netlist.
+
+Release 1.4 stays buildable: ``make signoff SIGNOFF_FLAGS=--record THREADS=8``
+on a clean checkout of commit 07b93ad rebuilds it, as release run 22 did.
+
 Release 1.4
 -----------
 

@@ -35,7 +35,8 @@ Demodulator window          48 steps
 Decoder window              64 steps
 Latency budget              44,000 core cycles for N = 1,024 and four iterations
 Size                        about 49,000 cells from synthesis (49,058), and about
-                            66,500 placed without taps, fill and decap
+                            66,500 placed without spares, taps, fill and decap
+Spare cells                 534 of function and 61 tie cells in 61 clusters
 =========================== ======================================================
 
 The first plan put the block at about 38,000 cells. Synthesis of the full RTL
@@ -46,7 +47,8 @@ waveform entries in registers of their own, gives 48,909 cells, of which 7,217
 are registers (run 20). The layout of run 20 holds 65,816 cells without taps,
 fill and decap (run 17: 69,929). Release 1.3's RTL, with ``DROPS`` saturating,
 synthesizes to 49,058 cells, its ECO on run 20's layout holds 65,851 (run 21),
-and release 1.4's layout of that RTL 66,483 (run 22).
+and release 1.4's layout of that RTL 66,483 (run 22). Release 1.5's layout of
+the same RTL holds 66,512 besides its 595 spare cells (run 25).
 
 Number formats
 --------------
@@ -551,6 +553,16 @@ AHB, clocks and resets are on the south edge with ``clk_core`` at its centre, an
 the scan ports are on the north edge in the gaps between macros. Signals use met1
 to met4, and power uses met4 and met5.
 
+Spare clusters stand over the rows of the logic, 239 um apart before each is
+drawn towards the middle of its logic, so that every synthesized cell lies
+within 150 um of one (see Spare cells). The picture shows them over the
+synthesized cells of release run 25: clusters with ``clk_core`` flops in red,
+the one with ``clk_fabric`` flops beside the AHB bridge in orange, gates alone
+in green, each with its 150 um reach, and the SRAMs in grey.
+
+.. image:: images/spares.png
+   :width: 100%
+
 The flow can hold each unit to a region of its own through global placement
 (``unit_regions`` in the flow settings), sized from the unit's cell area at a
 density of its own. The released layout sets none: the macros, ports and
@@ -646,23 +658,23 @@ budget counts the spread of the arrivals at the same pins at ss without the OCV
 and aging derates, so it leaves 0.3 ns of the 0.6 ns limit to the derates.
 
 ================================================ ========= ================
-Spread of ``clk_core``, release run 22           Measured  Budget or limit
+Spread of ``clk_core``, release run 25           Measured  Budget or limit
 ================================================ ========= ================
-Tree's own spread, no derate                     0.375 ns  0.3 ns budget
-Skew of the clock tree check, late derates       0.415 ns  0.6 ns limit
-Sign-off's skew, mean of early and late,         0.368 ns
+Tree's own spread, no derate                     0.395 ns  0.3 ns budget
+Skew of the clock tree check, late derates       0.438 ns  0.6 ns limit
+Sign-off's skew, mean of early and late,         0.398 ns
 registers alone, on its own extraction
 ================================================ ========= ================
 
-The figures are from release run 22 (run record 26), on the flow's extraction
+The figures are from release run 25 (run record 29), on the flow's extraction
 unless named: the spread from the hand-off check's table of clock arrivals,
 the skew from ``make clock-tree-check`` and the sign-off's ``clock_skew_ns``.
-The tree's own spread exceeds its budget by 0.075 ns (run 20: 0.315 ns), and
-the skew meets its limit. In run 22's final clock report
-(``clock_branches.txt``) a copy of the lane gate (247 sinks) and one waveform
-entry's gate (32 sinks) arrive last, and ungated branches first. The ungated
-registers alone spread over 0.305 ns of late arrival, which the balancing of
-whole branches does not reach (run record 25).
+The tree's own spread exceeds its budget by 0.095 ns after three attempts
+(release 1.2: 0.315 ns, release 1.4: 0.375 ns), and the skew meets its limit.
+Before the balance stage the route stage left 0.493 ns. The latest branch is a
+copy of the lane gate with 101 registers behind the largest branch buffer,
+which only a faster head could make earlier, at the cost of the lane
+registers' setup (run record 28).
 Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
@@ -682,31 +694,31 @@ buffer of its own:
    * - Root
      - ``clkbuf_16`` at the pin, driving the trunk north through the channel between the south metric banks
      - copies
-     - 0.98
+     - 1.01
    * - Upper
      - ``clkbuf_16``, drawn 80% of the way from the middle of its heads towards the middle of all heads
      - 8 or less
-     - 0.66
+     - 0.76
    * - Head
      - ``clkbuf_4`` against the left of a clock gate; ``clkbuf_8`` for other branches; or a delay cell chosen to balance the branch
      - 1
-     - 0.38
+     - 0.41
    * - Gate
      - ``sdlclkp_4`` or one of its copies; in the other branches a second ``clkbuf_8`` against the right of the head
      - 1
-     - 0.43
+     - 0.42
    * - Branch buffer
      - ``clkbuf_16``, against the right of the gate in a gated branch
-     - 11 leaves
-     - 0.48
+     - 7 leaves
+     - 0.43
    * - Leaf
      - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers
      - 24 or fewer
-     - 0.49
+     - 0.42
    * - Total
      -
      -
-     - 3.41
+     - 3.44
 
 A gated branch has all six levels. An ungated branch and an SRAM branch have
 a second ``clkbuf_8`` behind the head where a gated branch has its gate, so
@@ -720,15 +732,15 @@ release 1.2 does not, since those copies, their heads and branches drew
 
 The tree is aimed at 3.2 ns on the placement estimate, which leaves 0.3 ns of
 the 3.5 ns limit to routing. The last column gives each level's routed delay
-along the latest path of release run 22 (``make clock-levels``), at ss, 1.60 V,
-100 C with the 6% aging derate on top of 5% OCV: from the output of the level
-above, or from the clock edge at the port's driving cell for the root, to the
-output of the level, with the wire between. That path ends at a register of
-lane 3 behind a copy of the lane gate, whose head (a ``clkbuf_1``), branch
-buffer (a ``clkbuf_8`` with 7 leaves) and leaf (a ``clkbuf_4``) the balancing
-slowed on global routes, and which the detailed route then made the latest
-(run 20: 0.92, 0.63, 0.66, 0.40, 0.37 and 0.41 ns, 3.38 ns). The root is copied at the port, eight
-copies in run 22, each driving 5 to 13 upper buffers.
+along the latest path of release run 25 (``make clock-levels`` on that run's
+final database), at ss, 1.60 V, 100 C with the 6% aging derate on top of 5%
+OCV: from the output of the level above, or from the clock edge at the port's
+driving cell for the root, to the output of the level, with the wire between.
+That path ends at a register of lane 1 behind a copy of the lane gate, whose
+head is a ``clkbuf_4``, whose branch buffer drives 7 leaves and whose leaf is a
+``clkbuf_8`` with 12 registers; only a faster head could make it earlier, and
+that would take the lane registers' setup below the route stage's worst slack
+(run 22: 0.98, 0.66, 0.38, 0.43, 0.48 and 0.49 ns, 3.41 ns).
 
 Every net into a clock gate is a few micrometres long: a gate's clock pin is the
 clock pin of its latch, so the global router takes the net for a leaf net and

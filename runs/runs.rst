@@ -319,3 +319,23 @@ Table
      - not run
      - 49,058 synthesized, 66,512 placed and 595 spares (D)
      - not run
+   * - `run 24 <29_release_1_5.rst>`_
+     - f2be3c9
+     - whole sign-off, clean checkout, attempt D without the balance stage; SIGNOFF PASS
+     - +0.589
+     - 0.000
+     - +0.106 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 49,058 synthesized, 66,512 placed and 595 spares
+     - 669,842
+   * - `release 1.5 run 25 <29_release_1_5.rst>`_
+     - a2e962c
+     - whole sign-off, clean checkout; SIGNOFF PASS
+     - +0.589
+     - 0.000
+     - +0.104 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 49,058 synthesized, 66,512 placed and 595 spares
+     - 669,750

@@ -14,87 +14,91 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-Release 1.4 is a new layout of the block from the RTL, with release 1.3's
-function folded in (`DROPS` saturates at 0xFFFF, and the testbench's twelfth
-run, `test=saturation`, runs on the RTL), and it holds the clock wire rule's
-double spacing, which the layout of releases 1.1 to 1.3 did not. Its release
-run is run 22: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean
-checkout of commit 07b93ad, which gave `SIGNOFF PASS demod_slice: 29 passed`,
-and every project check passed (run record 26). `signoff/pending` is empty.
+Release 1.5 is a new layout of release 1.4's RTL with spare cells in the base
+layers, so that a later change can be made in metal alone, and a spare map
+among the hand-off views. Its release run is run 25:
+`make signoff SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit
+a2e962c, which gave `SIGNOFF PASS demod_slice: 29 passed`, and every project check passed (run record 29). `signoff/pending` is empty.
 
-No other metal lies within 0.6 um of the wire of a clock net above the leaves
-on met3 and met4, at any distance from its pins. One measure,
-`flow/clock_metal.tcl`, reads all other metal on those layers (other nets'
-wiring and vias, supply straps and via stacks, cell and SRAM pins and
-obstructions, ports, fill) and judges it in the route stage, which stops on any
-place, and in `make clock-rule-check`, which `make signoff` runs on the final
-layout. Release 1.2's layout had such metal at 1,027 pairs of shapes, nearest
-0.311 um (run record 25).
+The spares are 61 fixed clusters of a tie cell and eight gates, 22 with two
+`clk_core` scan flops and one with two `clk_fabric` scan flops: 534 cells of
+function and 61 tie cells, counted apart from the function everywhere. Every
+synthesized cell lies within 141.6 um of a cluster's centre and every
+synthesized flop within 264.5 um of a spare flop on its own clock
+(`make spare-map-check`, `make spare-reach-check`). The spare flops are in the
+scan chains and the clock tree. The RTL holds no spare logic.
 
-The tree's own spread without derates is 0.375 ns against its 0.3 ns budget
-(release 1.2: 0.315 ns); the skew with derates, 0.415 ns, meets its 0.6 ns
-limit. The ungated registers alone spread over 0.305 ns of late arrival: the
-balancing slows a whole branch, and only one that arrives more than 0.2 ns
-early (run record 25).
+![Spare clusters over the synthesized cells](doc/images/spares.png)
 
-Release 1.3, the functional ECO on release 1.2's layout, is rebuilt by the same
-command on a clean checkout of commit 675f6f9 (release run 21, run record 24);
-its lock check needs the locked files of release 1.3, which hold release 1.2's
-`rtl/` and `tb/` and the ECO's limits file, and its final commit is c4e6934.
+The tree's own spread without derates is 0.395 ns against its 0.3 ns budget,
+after three attempts (release 1.2: 0.315 ns, release 1.4: 0.375 ns). A new
+balance stage on the detailed routes took it from 0.493 ns to 0.395 ns on this
+layout; the latest branch, a copy of the lane gate, can come earlier only at
+the cost of setup (run record 28). The skew with derates, 0.438 ns, meets its
+0.6 ns limit.
+
+Release 1.4 (run 22, commit 07b93ad) is rebuilt by the same command on a clean
+checkout of its commit, and release 1.3 on one of commit 675f6f9 (release run
+21, run record 24); release 1.3's lock check needs its own locked files, which
+hold release 1.2's `rtl/` and `tb/` and the ECO's limits file, and its final
+commit is c4e6934.
 
 Figures at ss 1.60 V 100 C with the 6% aging derate on top of 5% OCV, hold also
-at ff, from run 22 at commit 07b93ad unless the row names another source.
+at ff, from run 25 at commit a2e962c unless the row names another source.
 Release 1.0 (run 12, commit d8c6911), release 1.1 (run 17, commit 195f3ac),
-release 1.2 (run 20, commit 1e72886) and release 1.3 (run 21, commit 675f6f9)
-are in the run table.
+release 1.2 (run 20, commit 1e72886), release 1.3 (run 21, commit 675f6f9) and
+release 1.4 (run 22, commit 07b93ad) are in the run table.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 07b93ad, run 22, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 (+0.5 ns kept since release 1.2) | +0.544 ns | 07b93ad, run 22 |
-| Hold, both modes, every corner | slack at least 0 | +0.110 ns (ff) | 07b93ad, run 22 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 07b93ad, run 22 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 07b93ad, run 22 |
-| clk_core insertion delay | at most 3.5 ns | 3.411 ns | 07b93ad, run 22, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.415 ns (tree's own spread 0.375 ns, over its 0.3 ns budget) | 07b93ad, run 22, `make clock-tree-check`, `make handoff-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 473 of 473 nets; no other metal within 0.6 um | 07b93ad, run 22, `make clock-rule-check` |
-| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 07b93ad, run 22 |
-| Utilization | 45% | 44.95% routed, fill and decap aside | 07b93ad, run 22 |
-| Signal and power layers | met1 to met4, met4 and met5 | met | 07b93ad, run 22 (routing) |
-| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.079% (vssd1) | 07b93ad, run 22 |
-| DRC | no marker | no marker | 07b93ad, run 22 |
-| LVS | clean | clean | 07b93ad, run 22 |
-| Cells | about 38,000 planned, now 49,000 (specification); at most 67,000 placed (release 1.4) | 49,058 synthesized, 66,483 placed without taps, fill and decap | 07b93ad, run 22 |
-| Power on the workload, tt | at most 118 mW (release 1.4) | 115.49 mW | 07b93ad, run 22 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 07b93ad, run 22 |
-| Coverage of lines and branches | 90% | 99.4% and 99.1% | 07b93ad, run 22 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | a2e962c, run 25, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 (+0.5 ns kept since release 1.2) | +0.589 ns | a2e962c, run 25 |
+| Hold, both modes, every corner | slack at least 0 | +0.104 ns (ff) | a2e962c, run 25 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | a2e962c, run 25 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | a2e962c, run 25 |
+| clk_core insertion delay | at most 3.5 ns | 3.444 ns | a2e962c, run 25, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.438 ns (tree's own spread 0.395 ns, over its 0.3 ns budget after three attempts) | a2e962c, run 25, `make clock-tree-check`, `make handoff-check` |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 494 of 494 nets; no other metal within 0.6 um | a2e962c, run 25, `make clock-rule-check` |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | a2e962c, run 25 |
+| Utilization | 45% | 45.29% routed, fill and decap aside | a2e962c, run 25 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | a2e962c, run 25 (routing) |
+| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.070% (vssd1) | a2e962c, run 25 |
+| DRC | no marker | no marker | a2e962c, run 25 |
+| LVS | clean | clean | a2e962c, run 25 |
+| Cells | about 38,000 planned, now 49,000 (specification); at most 67,800 placed without spares, taps, fill and decap (release 1.5) | 49,058 synthesized, 66,512 placed, 67,107 with the spares | a2e962c, run 25 |
+| Spare cells of function (release 1.5) | 400 to 600, tie cells aside | 534 (488 gates, 44 clk_core and 2 clk_fabric scan flops) and 61 tie cells in 61 clusters | a2e962c, run 25, `make spare-map-check` |
+| Synthesized cell to a cluster's centre (release 1.5) | at most 150 um | 141.6 um (final), 141.6 um (placed) | a2e962c, run 25, `make spare-map-check`, `make spare-reach-check` |
+| Synthesized flop to a spare flop on its clock (release 1.5) | at most 300 um | 264.5 um (clk_core), 101.0 um (clk_fabric) | a2e962c, run 25, `make spare-map-check` |
+| Power on the workload, tt, spares included | at most 118 mW (release 1.5) | 117.86 mW | a2e962c, run 25 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | a2e962c, run 25 |
+| Coverage of lines and branches | 90% | 99.4% and 99.1% | a2e962c, run 25 |
 
-The route stage's decap, 236,458 cells with 1.19 mm2 of gate in run 22, sits
-between the rails (integration notes). Every clock net above the leaves carries the clock wire rule at its
-width on met3 and met4: each clock gate has a head buffer of its own against
-it, the global router routes the clock without its wide rule and keeps half of
-met3 and met4 back along it, and the detailed router routes the clock alone on
-met3 and met4 before the signals, routing again any net that it left with
-tapered wire away from its pins (run records 13, 14, 21 and 25). The timing
-summary, the per-net clock rule report with each net's nearest other metal,
-and the cause table of run 22 are in `runs/`, and the cell census of run 17
-beside run 12's in run record 16.
+The route stage's decap, 234,555 cells in run 25, sits between the rails
+(integration notes). Every clock net above the leaves carries the clock wire
+rule at its width on met3 and met4: each clock gate has a head buffer of its
+own against it, the global router routes the clock without its wide rule and
+keeps half of met3 and met4 back along it, and the detailed router routes the
+clock alone on met3 and met4 before the signals, routing again any net that it
+left with tapered wire away from its pins (run records 13, 14, 21 and 25). The
+balance stage then slows early branches on the detailed routes' timing and
+routes their nets again (run record 28). The timing summary, the per-net clock
+rule report with each net's nearest other metal, and the cause table of run 25
+are in `runs/`, written from a clean checkout of commit a2e962c.
 
-Equivalence is proved on two netlists of each layout. `make equiv` proves the
-netlist of global placement equal to the RTL, with `scan_en` held low and the
-scan outputs removed, and CI runs it. `make equiv-final`, which `make signoff`
-runs, proves the final routed netlist equal to the RTL in two steps, the RTL
-against the placed netlist and the placed netlist against the routed one, with
-decap, tap and fill cells dropped and the antenna diodes set aside; the
-equality with the RTL rests on the two steps together. In release 1.3 the ECO's
-chain ran the same way through a patched intermediate, the ECO's edit made on
-the base's placed netlist, and both of its steps were proved. The sign-off
-command's own comparison of the final netlist with the RTL is not a full proof:
-in run 12, 966 of 21,763 compare points, `u_decoder.u_backward.correction[*]`
-among them, rested on 20,000 random cycles, in run 17 967 of 21,763, in run 20
-960 of 22,135, and in run 21 960 of 7,217 registers of the base and 959 of the
-ECO rested on 64 random runs of 20,000 cycles, and in run 22 970 of 22,135
-compare points rested on 20,000 random cycles.
+Equivalence is proved on two netlists of each layout, with the spares in both.
+`make equiv` proves the netlist of global placement equal to the RTL, with
+`scan_en` held low and the scan outputs removed, and CI runs it. `make
+equiv-final`, which `make signoff` runs, proves the final routed netlist equal
+to the RTL in two steps, the RTL against the placed netlist and the placed
+netlist against the routed one, with decap, tap and fill cells dropped and the
+antenna diodes set aside; the equality with the RTL rests on the two steps
+together. The checker compares registers without pairing them one to one, so
+the spare flops, whose outputs reach only the scan chain, need no exception.
+`make equiv-spare-bad-input` (CI) and `make equiv-final-spare-bad-input`
+(`make signoff`) move the loads of a register's data net onto a spare gate's
+output and see the proof fail. The sign-off command's own comparison of the
+final netlist with the RTL is not a full proof: in run 25, 973 of 22,135
+compare points rested on 20,000 random cycles (run 22: 970).
 
 ## Using the repository
 
@@ -113,8 +117,9 @@ It runs the model's self-tests and golden-case check, the sign-off function
 checks (`lock`, `design`, `bench`, `coverage`, `mutants`), the saturation run on
 two copies of the RTL with wrong `DROPS` counters, which must fail, the flow
 through global placement with its checks, the equivalence check of the placed
-netlist against the RTL, and `signoff run --early` on the placed design, and
-closes with a line `N passed, N failed`.
+netlist against the RTL and its bad input with a net's loads moved onto a
+spare, the spare map and reach check on the placed design, and `signoff run
+--early` on the placed design, and closes with a line `N passed, N failed`.
 
 Other targets:
 
@@ -122,14 +127,14 @@ Other targets:
 | --- | --- |
 | `make synth`, `floorplan`, `place` | the flow through placement |
 | `make layout` | clock tree, repair, routing, the clock balance on the detailed routes, fill, GDS and pictures |
-| `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes |
+| `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes, the spare map |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
-| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check and the bad inputs of the saturation run, the clock rule check and the route stage's reading of the router's warnings |
+| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check, the spare map check and the bad inputs of the saturation run, the clock rule check, the spare map check, the final equivalence and the route stage's reading of the router's warnings |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule with its spacing from all other metal, clock diode step, timing summary |
 | `make clock-rule-check-bad-input` | the clock rule check on copies of the final DEF without a net's rule, with a trunk wire on met2, and with a signal wire, a supply strap and an SRAM's metal 0.45 um beside clock wires; each must fail |
 | `make router-warnings-bad-input` | the route stage's reading of the router's warnings on a copy of its log with three places inside a rule's spacing; must fail |
 | `make clock-spacing-survey` | every place where other metal lies within the clock wire rule's spacing of a layout's clock nets above the leaves (`SURVEY_DEF`), by class and by distance from a clock pin |
-| `make clock-diode-check` | the route stage's clock diode step on a case built to need it, the global route stage's clock routed alone under antenna ratios ten times stricter for gates without diffusion |
+| `make clock-diode-check` | the route stage's clock diode step on a case built to need it, the global route stage's clock routed alone under antenna ratios fifteen times stricter for gates without diffusion |
 | `make clock-rule-causes` | the clock nets that break the wire rule, each stray piece by cause; on a stage before detailed routing, the guides alone |
 | `make clock-levels` | the delay of each clock level along the latest path of `clk_core` |
 | `make cell-census` | the cells that each layout stage adds, by kind |
@@ -140,6 +145,11 @@ Other targets:
 | `make clock-extraction-compare` | the clock arrivals and clock nets on the flow's slow extraction against the sign-off's |
 | `make timing-excerpt`, `make clock-rule-excerpt`, `make clock-causes-excerpt` | copy the generated timing summary, clock rule report and cause table into `runs/` |
 | `make reset-x-check`, `make equiv`, `make equiv-final` | four-state reset check, and equivalence of the placed and of the final netlist |
+| `make equiv-spare-bad-input`, `make equiv-final-spare-bad-input` | the placed and the final proof with the loads of `u_ahb_bridge.hresp`'s data net moved onto a spare gate; each must fail |
+| `make spare-map-check` | the hand-off spare map against the final database, and the cell and flop reaches over the synthesized cells |
+| `make spare-reach-check` | the same on the global placement stage's map and placed design (CI) |
+| `make spare-map-check-bad-input` | the check on a copy of the map without its first cluster with spare flops; must fail |
+| `make spare-picture` | the clusters over the synthesized cells of the final layout |
 | `make saturation-bench-bad-input` | the testbench's `test=saturation` on copies of `rtl/` with release 1.2's wrapping `DROPS` and with one that saturates only from 0xFFFF; passes only if both fail at the read after two drops from 0xFFFE and `rtl/` passes |
 | `scripts/run_bench.sh` | the testbench alone |
 
