@@ -834,8 +834,10 @@ grouped by the clock gate that they sit behind (the ungated flops form one
 group), each group is ordered by location, and the groups follow each other in
 the order of their mean location, so that chain neighbours share a clock branch
 and need few hold buffers. Chains 0 to 6 hold the ``clk_core`` flops and are
-balanced, and chain 7 holds the ``clk_fabric`` flops. No chain ends on a synchronizer's first stage. ``scan_en``
-enables every clock gate, and ``test_mode`` bypasses the core reset synchronizer.
+balanced, and chain 7 holds the ``clk_fabric`` flops, the spare flops of each
+clock among them (1,025 flops in each of chains 0 to 6 and 88 in chain 7 in
+run 25). No chain ends on a synchronizer's first stage. ``scan_en`` enables
+every clock gate, and ``test_mode`` bypasses the core reset synchronizer.
 
 Long-life set-up
 ----------------
