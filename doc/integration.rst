@@ -9,17 +9,17 @@ described in the interface description, and the arithmetic in the
 specification. This page tells you what the chip level must provide and what
 the hand-off views contain.
 
-Unless a figure names another source, it comes from release 1.4's layout of
-run 22 (``build/demod_slice``), built from the sources of commit 07b93ad, and
-from its sign-off (run records 25 and 26). Release 1.4 folds release 1.3's
-change into the RTL, and its layout is a new layout of that RTL, not an ECO
-(see Release 1.3's ECO and the next one).
+Unless a figure names another source, it comes from release 1.5's layout of
+run 25 (``build/demod_slice``), built from the sources of commit a2e962c, and
+from its sign-off (run records 27 to 29). Release 1.5 is a new layout of
+release 1.4's RTL with spare cells added, not an ECO (see Release 1.3's ECO
+and the next one, and Changes in metal alone).
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/demod_slice/handoff/``, where run 22 wrote release 1.4's views. Each
+``build/demod_slice/handoff/``, where run 25 wrote release 1.5's views. Each
 timing model and each mode's constraints are written in a session of their
 own.
 
@@ -51,13 +51,17 @@ own.
    * - ``demod_slice_func.sdc``, ``demod_slice_shift.sdc``
      - Functional and shift-mode constraints, flattened, so that they need none
        of the block's own files
+   * - ``demod_slice_spares.csv``
+     - The spare map, one line for each spare cell with its box, ties, clock
+       and scan position (see Changes in metal alone)
 
 The final stage extracts only the maximum and minimum RC corners, so the
 hand-off extracts the typical corner with the nominal rules, and the typical
 model is timed on that extraction. A typical model timed on the slow
-parasitics, as earlier hand-offs were, reads the clk_core to ``smp_ready`` arc
-0.123 ns late and the clk_core clock tree up to 0.078 ns late (``make
-handoff-check-bad-input`` in the release checkout, on the views of run 22).
+parasitics, as earlier hand-offs were, reads the clk_core arcs late, and
+``make handoff-check-bad-input`` shows the check failing on such a model. That
+target was not run on the views of run 25, so how late such a model reads is
+not recorded for run 25.
 
 ``make handoff-check`` holds the views to the layout. It fails if a view is
 missing, if the LEF's size or pins differ from the final DEF, if the GDS top
@@ -66,7 +70,9 @@ ports than the LEF, or if a model arc differs from the block's own timing by
 more than 20 ps. It also tabulates the clock arrivals at the registers of both
 clocks at each corner, with and without derates, once from a sharp edge at the
 pin and once behind the constraints' port driver (see Insertion delay). It
-writes its tables to ``build/reports/handoff_check.rst``.
+writes its tables to ``build/reports/handoff_check.rst``. The check does not
+read the spare map, which ``make spare-map-check`` holds to the final database
+(see Changes in metal alone).
 
 The flattened constraints count the port budgets from one register clock pin
 of each clock, which the constraints pick at the mean clock arrival. ``make
@@ -81,7 +87,7 @@ left corner. The block has 180 signal pins and two supply pins. Signal pins on
 the north and south edges are met2 shapes of 0.14 by 0.485 um, and those on the
 east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
 ``clk_core`` and ``clk_fabric`` have wider met2 shapes of 0.28 by 2.0 um. The
-positions below are the centres of the pin shapes in run 22's final DEF.
+positions below are the centres of the pin shapes in run 25's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -173,7 +179,7 @@ edge holds no other pin within 10 um of ``clk_core`` (the nearest,
 ``clk_fabric`` and ``hwdata[25]``, are 10.12 um away). The slave reads only
 ``htrans[1]``, so ``htrans[0]`` has no load and was placed at the west end of
 the south edge. The exact shapes are in the LEF and in
-``build/demod_slice/final/demod_slice.def``, and in run 22 ``make
+``build/demod_slice/final/demod_slice.def``, and in run 25 ``make
 handoff-check`` found the two and the GDS in agreement on the outline and all
 182 pins.
 
@@ -185,17 +191,17 @@ They are asynchronous to each other. In scan shift both run at 25 MHz (40 ns),
 and they can then come from one source. Give each clock a transition of at
 most 0.40 ns at its pin, which is the long-life clock limit.
 
-The timing models of run 22 (``build/demod_slice/handoff/*.lib``) state these
+The timing models of run 25 (``build/demod_slice/handoff/*.lib``) state these
 pin figures. Pulse widths are given at a sharp clock edge.
 
 =========================== ============== ============== ==============
 Figure                      ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =========================== ============== ============== ==============
-``clk_core`` capacitance    75.4 fF        74.4 fF        74.2 fF
-``clk_core`` minimum period 12.02 ns       6.24 ns        4.02 ns
-``clk_core`` high, low      1.49, 1.33 ns  1.24, 1.16 ns  1.14, 1.12 ns
-``clk_fabric`` capacitance  9.7 fF         9.6 fF         9.6 fF
-``clk_fabric`` high, low    0.69, 0.94 ns  0.35, 0.44 ns  0.21, 0.28 ns
+``clk_core`` capacitance    75.5 fF        74.5 fF        74.3 fF
+``clk_core`` minimum period 12.01 ns       6.26 ns        4.08 ns
+``clk_core`` high, low      1.56, 1.30 ns  1.29, 1.16 ns  1.16, 1.11 ns
+``clk_fabric`` capacitance  10.2 fF        10.0 fF        10.0 fF
+``clk_fabric`` high, low    0.69, 0.94 ns  0.35, 0.44 ns  0.22, 0.28 ns
 =========================== ============== ============== ==============
 
 Insertion delay
@@ -203,21 +209,23 @@ Insertion delay
 
 The ``clk_core`` tree is built by script, as the specification describes in
 section Clocking, so every register and SRAM clock pin sits behind the same
-number of cells. In run 22 its 7,141 sinks are driven through 1,030 tree
-buffers. The latest are registers of lane 3 behind a copy of the lane gate, and
-the earliest are ungated registers such as the register file's ``bursts[0]``
-(the final stage's ``clock_branches.txt``).
+number of cells. In run 25 its 7,185 sinks (7,131 registers of the function,
+44 spare flops and 10 SRAM clock pins) are driven through 1,071 tree buffers.
+The latest are registers of lane 1 behind a copy of the lane gate, and the
+earliest are decoder registers behind a copy of the decoder's core gate, such
+as ``u_decoder.u_schedule.capture_index[9]`` (the final stage's
+``clock_branches.txt``).
 
 Release 1.4 changed the clock route so that no other metal lies within 0.6 um
 of a clock wire above the leaves on met3 and met4, the full spacing of the
 clock wire rule, and ``make clock-rule-check`` found no closer metal on any of
-the 473 nets in run 22. The specification's Clocking section and run record 25
+the 494 nets in run 25. The specification's Clocking section and run record 25
 give the details.
 
 The figures below count from a sharp edge at the block's ``clk_core`` pin, as
 the timing models do. Early and late are the arrivals with the long-life early
 and late derates, and the spread is the latest late arrival less the earliest.
-They come from run 22's final database and parasitics (commit 07b93ad), timed
+They come from run 25's final database and parasitics (commit a2e962c), timed
 by ``make handoff-check``, which writes them into the table of clock arrivals
 in ``build/reports/handoff_check.rst``. Each release run writes that table
 again, so take the figures from there when this page and the table differ.
@@ -226,57 +234,55 @@ again, so take the figures from there when this page and the table differ.
 ``clk_core`` (ns)           ss,     ss,       tt,     tt,       ff,     ff,
                             derated no derate derated no derate derated no derate
 =========================== ======= ========= ======= ========= ======= =========
-Earliest early arrival      2.206   2.322     1.215   1.279     0.800   0.843
-Earliest late arrival       2.575   2.322     1.417   1.279     0.933   0.843
-Mean of early and late      2.567   2.494     1.405   1.366     0.928   0.902
-Mean late arrival           2.765   2.494     1.513   1.366     0.999   0.902
-Latest late arrival         2.990   2.697     1.601   1.445     1.055   0.954
-Spread of the late arrivals 0.415   0.375     0.184   0.166     0.122   0.111
+Earliest early arrival      2.216   2.333     1.209   1.272     0.797   0.839
+Earliest late arrival       2.585   2.333     1.409   1.272     0.930   0.839
+Mean of early and late      2.569   2.496     1.405   1.366     0.928   0.902
+Mean late arrival           2.767   2.496     1.513   1.366     0.999   0.902
+Latest late arrival         3.023   2.728     1.641   1.482     1.083   0.979
+Spread of the late arrivals 0.437   0.395     0.232   0.210     0.153   0.139
 =========================== ======= ========= ======= ========= ======= =========
 
 These are the figures to use at chip level. The models' clock tree paths are
 the columns without derate, and they grow with the edge that your tree
-delivers to the pin. In run 22's slow model the maximum clock tree path of
-``clk_core`` reads 2.697 ns for a sharp edge, 2.798 ns for 0.224 ns and
-2.968 ns for 0.630 ns, so a timer that interpolates the table reads about
-2.87 ns for 0.40 ns, the clock transition limit. The hand-off check compares
+delivers to the pin. In run 25's slow model the maximum clock tree path of
+``clk_core`` reads 2.728 ns for a sharp edge, 2.829 ns for 0.224 ns and
+2.999 ns for 0.630 ns, so a timer that interpolates the table reads about
+2.90 ns for 0.40 ns, the clock transition limit. The hand-off check compares
 the models with the block's own timing for a sharp edge only, and the block
-was not timed at slower edges for run 22.
+was not timed at slower edges for run 25.
 
-The ``clk_core`` pin loads 0.075 pF in run 22's slow model, since the root
+The ``clk_core`` pin loads 0.075 pF in run 25's slow model, since the root
 buffer is copied at the pin. The final DEF has eight copies there, each
-driving five to 13 upper buffers. Size your last clock buffer for that load.
+driving six to 13 upper buffers. Size your last clock buffer for that load.
 
 The specification's limits of 3.5 ns insertion and 0.6 ns skew are checked by
 ``make clock-tree-check`` and by the final stage's ``summary.txt``. Like
 sign-off, they time ``clk_core`` behind the ``sky130_fd_sc_hd__buf_4`` that the
 constraints put on every input, clocks included. That driver adds its own delay
 and gives the root copies a slower edge than a sharp one, which together add
-0.421 ns at ss with the derates. Behind it the latest sink reads 3.411 ns and
-the mean late arrival 3.186 ns for run 22, with the same 0.415 ns spread,
-which the clock tree check reports as its skew. Run 22 meets the insertion
-limit with 0.089 ns to spare and the skew limit with 0.185 ns. The hand-off
+0.421 ns at ss with the derates. Behind it the latest sink reads 3.444 ns and
+the mean late arrival 3.188 ns for run 25, with a spread of 0.438 ns, which
+the clock tree check reports as its skew. Run 25 meets the insertion limit
+with 0.056 ns to spare and the skew limit with 0.162 ns. The hand-off
 check's table gives both sets, one below the other. Do not add those
 figures to the delay of your own last clock buffer, or the driver is counted
 twice.
 
-Sign-off reports a ``clk_core`` latency of 2.846 ns for run 22
+Sign-off reports a ``clk_core`` latency of 2.847 ns for run 25
 (``clock_latency_ns`` in its ``report.json``). That is the mean of the early
 and late arrivals with the derates, behind the port driver, on sign-off's own
-extraction. ``make clock-extraction-compare``, run in the release checkout on
-run 22's layout, splits the 0.565 ns between that and the clock tree check's
-3.411 ns into 0.447 ns of statistic (3.411 ns latest late against 2.964 ns mean
-of early and late on the flow's extraction) and 0.118 ns of extraction.
-Sign-off's extraction gives the clock nets about a fifth less ground
-capacitance than the flow's (21.8 against 27.5 pF, total less coupling). The
-comparison traces the path to the latest sink that the final clock report
-names, and writes its tables to ``build/reports/clock_extraction.rst``. The
-figures in the table above rest on the flow's extraction, the more pessimistic
-of the two.
+extraction. Of the 0.597 ns between that and the clock tree check's 3.444 ns,
+0.478 ns is statistic (3.444 ns latest late against 2.966 ns mean of early and
+late on the flow's extraction, in the hand-off check's table) and 0.119 ns is
+extraction. ``make clock-extraction-compare``, which compares the clock nets'
+capacitance on the two extractions and writes its tables to
+``build/reports/clock_extraction.rst``, was not run on run 25's layout, so that
+comparison is not recorded for run 25. The figures in the table above rest on
+the flow's extraction, which gives the later arrivals of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the constraints take as the mean of the early and late arrivals with the
-derates. From a sharp edge at the pin that is 2.567 ns at ss. Balance the
+derates. From a sharp edge at the pin that is 2.569 ns at ss. Balance the
 chip's tree so that the channelizer's registers on ``smp_*`` and the frame
 assembler's registers on ``dec_*`` see the ``clk_core`` edge that long after the
 block's ``clk_core`` pin does, plus what your edge at the pin adds. Time the
@@ -285,16 +291,16 @@ the long-life derates.
 
 A chip-level tree builder that reads the models sees their clock tree paths,
 without derate. If it balances to one insertion figure for the pin, give it
-the mean of early and late for the edge that you deliver (2.567 ns at ss
+the mean of early and late for the edge that you deliver (2.569 ns at ss
 for a sharp edge), not the models' maximum clock tree path and not the figures
 behind the port driver.
 
 ``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
 buffer at the pin straight into the leaves. From a sharp edge at the pin, its
-86 registers see 0.654 to 0.663 ns late at ss with the derates (spread 0.009
-ns), and the mean of early and late is 0.612 ns (the hand-off check, run
-22). Balance the AHB master's clock to about 0.61 ns after the block's
-``clk_fabric`` pin, plus what your edge adds.
+88 registers (86 of the function and two spare flops) see 0.659 to 0.667 ns
+late at ss with the derates (spread 0.007 ns), and the mean of early and late
+is 0.615 ns (the hand-off check, run 25). Balance the AHB master's clock to
+0.615 ns after the block's ``clk_fabric`` pin, plus what your edge adds.
 
 Resets
 ------
@@ -358,26 +364,26 @@ netlist, the SPEF and ``demod_slice_shift.sdc``.
 ``make handoff-check`` times the same arcs in the block, on the same final
 database and parasitics, with no clock uncertainty, no transition at the pins
 and the constraints' 10 fF output load. Each cell gives the model, then the
-block, in ns, for the views of run 22. Clock to output and setup are the worse
+block, in ns, for the views of run 25. Clock to output and setup are the worse
 edge.
 
 ======================== =================== ========= ============= ============= =============
 Arc                      Kind                Block     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================== =================== ========= ============= ============= =============
-clk_core to dec_valid    clock to output     no derate 4.051 / 4.050 2.185 / 2.185 1.439 / 1.438
-clk_core to smp_ready    clock to output     no derate 5.213 / 5.208 2.796 / 2.795 1.830 / 1.829
-clk_fabric to hrdata[0]  clock to output     no derate 1.810 / 1.810 0.960 / 0.960 0.629 / 0.628
-smp_valid to clk_core    setup               derated   2.408 / 2.409 1.140 / 1.140 0.649 / 0.649
-dec_ready to clk_core    setup               derated   2.038 / 2.038 0.967 / 0.967 0.443 / 0.443
-hwdata[0] to clk_fabric  setup               derated   1.119 / 1.119 0.445 / 0.445 0.240 / 0.240
-clk_core                 clock tree path min no derate 2.322 / 2.322 1.279 / 1.279 0.843 / 0.843
-clk_core                 clock tree path max no derate 2.697 / 2.697 1.445 / 1.445 0.954 / 0.954
-clk_fabric               clock tree path min no derate 0.590 / 0.590 0.338 / 0.338 0.233 / 0.233
-clk_fabric               clock tree path max no derate 0.598 / 0.598 0.344 / 0.344 0.237 / 0.236
+clk_core to dec_valid    clock to output     no derate 3.843 / 3.841 2.071 / 2.071 1.362 / 1.362
+clk_core to smp_ready    clock to output     no derate 5.189 / 5.182 2.772 / 2.771 1.803 / 1.801
+clk_fabric to hrdata[0]  clock to output     no derate 1.660 / 1.660 0.882 / 0.882 0.580 / 0.580
+smp_valid to clk_core    setup               derated   2.100 / 2.100 0.941 / 0.941 0.525 / 0.525
+dec_ready to clk_core    setup               derated   2.189 / 2.189 1.001 / 1.001 0.433 / 0.433
+hwdata[0] to clk_fabric  setup               derated   1.060 / 1.060 0.439 / 0.439 0.239 / 0.239
+clk_core                 clock tree path min no derate 2.333 / 2.333 1.272 / 1.272 0.839 / 0.839
+clk_core                 clock tree path max no derate 2.728 / 2.728 1.482 / 1.482 0.979 / 0.979
+clk_fabric               clock tree path min no derate 0.594 / 0.594 0.342 / 0.342 0.235 / 0.235
+clk_fabric               clock tree path max no derate 0.601 / 0.601 0.347 / 0.347 0.240 / 0.240
 ======================== =================== ========= ============= ============= =============
 
-With the derates, the block reads 4.489 ns for clk_core to ``dec_valid``,
-5.772 ns for clk_core to ``smp_ready`` and 2.008 ns for clk_fabric to
+With the derates, the block reads 4.258 ns for clk_core to ``dec_valid``,
+5.742 ns for clk_core to ``smp_ready`` and 1.842 ns for clk_fabric to
 ``hrdata[0]`` at the slow corner, about 11% above the models, which is the late
 cell derate.
 
@@ -409,8 +415,8 @@ constraints hold these exceptions:
    * - ``set_max_delay 12.5 -ignore_clock_latency -from rst_core_n``
      - func.sdc
      - Left out. The model holds the block's plain setup check of
-       ``rst_core_n`` against ``clk_core`` (-0.17 ns at the slow corner for
-       sharp edges, run 22)
+       ``rst_core_n`` against ``clk_core`` (-0.70 ns at the slow corner for
+       sharp edges, run 25)
      - Bound the chip's reset wire to 12.5 ns with latency ignored, and time
        it against no clock unless the chip launches it on ``clk_core``
    * - ``set_false_path -hold -from rst_core_n``
@@ -468,23 +474,23 @@ chip's met5 at both edges, at the same height and width.
 Static drop
 ~~~~~~~~~~~
 
-The sign-off of run 22 measured the block's own static drop with every met5
-strap taken as an ideal supply along its length, at 115.5 mW on the workload at
+The sign-off of run 25 measured the block's own static drop with every met5
+strap taken as an ideal supply along its length, at 117.9 mW on the workload at
 the typical corner. The SRAMs' share rests on their typical Liberty views, so
 the figures are estimates.
 
 =============================================== ============ ============ =============================
 Share of the 3% drop budget                     ``vccd1``    ``vssd1``    Source
 =============================================== ============ ============ =============================
-Block, straps ideal                             0.056%       0.079%       Run 22 sign-off (``ir``)
-Block's met5 straps, fed from both ends         0.43%        0.43%        Estimate below
+Block, straps ideal                             0.056%       0.070%       Run 25 sign-off (``ir``)
+Block's met5 straps, fed from both ends         0.44%        0.44%        Estimate below
 Chip grid up to the block's edge                2.5%         2.4%         The rest, rounded down
 =============================================== ============ ============ =============================
 
-The estimate takes run 22's 115.5 mW as 64.2 mA on each rail, spread evenly
+The estimate takes run 25's 117.9 mW as 65.5 mA on each rail, spread evenly
 over 25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
-strap has 24.2 ohm end to end. Fed from both ends, a strap then drops 7.8 mV at
-its middle. Fed from one end only, it would drop 31 mV (1.7%), so feed both
+strap has 24.2 ohm end to end. Fed from both ends, a strap then drops 7.9 mV at
+its middle. Fed from one end only, it would drop 32 mV (1.8%), so feed both
 ends. The chip level should confirm the split with the block's grid in its own
 drop analysis.
 
@@ -493,34 +499,35 @@ Decap
 
 The route stage fills every gap of three sites or more in the rows with decap
 cells before detailed routing, so that the router works around them, and the
-gaps of one or two sites with fill cells. Run 22 holds 236,458 decap cells with
-1,189,415 um2 of gate (the line ``decap:`` in
-``build/demod_slice/route/log.txt``). The split by master is counted in
+gaps of one or two sites with fill cells. In run 25 the route stage placed
+234,556 decap cells with 1,182,387 um2 of gate (the line ``decap:`` in
+``build/demod_slice/route/log.txt``), and the final database holds 234,555 of
+them after the balance stage. The split by master is counted in
 ``build/demod_slice/final/demod_slice.def``:
 
 ================================ ========= ================ ================
 Master                           Cells     Gate area (um2)  Capacitance (nF)
 ================================ ========= ================ ================
-``sky130_fd_sc_hd__decap_12``    143,456   963,594          8.02
-``sky130_fd_sc_hd__decap_8``     38,565    158,271          1.32
-``sky130_fd_sc_hd__decap_6``     7,710     21,565           0.18
-``sky130_fd_sc_hd__decap_4``     10,456    15,590           0.13
-``sky130_fd_sc_hd__decap_3``     36,271    30,395           0.25
-Total                            236,458   1,189,415        9.90
+``sky130_fd_sc_hd__decap_12``    142,594   957,804          7.97
+``sky130_fd_sc_hd__decap_8``     38,631    158,542          1.32
+``sky130_fd_sc_hd__decap_6``     7,535     21,075           0.18
+``sky130_fd_sc_hd__decap_4``     10,088    15,041           0.13
+``sky130_fd_sc_hd__decap_3``     35,707    29,922           0.25
+Total                            234,555   1,182,385        9.84
 ================================ ========= ================ ================
 
 The gate area of each master is the sum of W x L of its two devices in the
 kit's netlist (``decap_gate_area`` in ``flow/settings.tcl``). The capacitance
 takes the oxide of the kit's thin-oxide 1.8 V devices, 4.148 nm (``toxe`` in
 the typical model of ``sky130_fd_pr__nfet_01v8``), so that Cox is 3.9 x
-8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.9 nF is 1.82 nF per
-mm2 of the core, which is 2,699.74 by 2,018.24 um (5.449 mm2) in the DEF.
+8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.84 nF is 1.81 nF
+per mm2 of the core, which is 2,699.74 by 2,018.24 um (5.449 mm2) in the DEF.
 
 This is the upper bound that the gate oxide gives. The cells' real capacitance
 is lower, because depletion of the gate and the channel adds to the oxide and
 the pfet's oxide is slightly thicker (4.23 nm in the model of
 ``sky130_fd_pr__pfet_01v8_hvt``). Every decap cell sits between ``vccd1`` and
-``vssd1``, so the 9.9 nF is shared by the two rails, not given to each.
+``vssd1``, so the 9.84 nF is shared by the two rails, not given to each.
 
 Halos and keep-outs
 -------------------
@@ -543,8 +550,8 @@ Full scan uses eight chains, stitched after global placement, and every scan
 flop captures on the rising edge. The flops are grouped by the clock gate that
 they sit behind and ordered by location within each group, as the
 specification describes in section Test, so that neighbours on a chain share a
-clock branch. In run 22 the ``clk_core`` flops form 21 groups, and 20 links of
-the chains pass from one group to another, against 1,007 in an order by
+clock branch. In run 25 the ``clk_core`` flops form 21 groups, and 20 links of
+the chains pass from one group to another, against 1,044 in an order by
 location alone (``build/demod_slice/global_place/log.txt``).
 
 Shift with ``test_mode`` and ``scan_en`` high and both clocks at 25 MHz. Each
@@ -555,16 +562,16 @@ flop in ``build/demod_slice/global_place/scan_chains.txt``.
 ====== ============== ===== ============================== ================================
 Chain  Clock          Flops Input                          Output
 ====== ============== ===== ============================== ================================
-0 to 6 ``clk_core``   1,018 ``scan_in[0]`` to              ``scan_out[0]`` to
-                      or    ``scan_in[6]``                 ``scan_out[6]``
-                      1,019
-7      ``clk_fabric`` 86    ``scan_in[7]``                 ``scan_out[7]``
+0 to 6 ``clk_core``   1,025 ``scan_in[0]`` to              ``scan_out[0]`` to
+                            ``scan_in[6]``                 ``scan_out[6]``
+7      ``clk_fabric`` 88    ``scan_in[7]``                 ``scan_out[7]``
 ====== ============== ===== ============================== ================================
 
-These lengths are those of run 22: chains 0 and 3 hold 1,018 flops and the
-others 1,019. ``make scan-shift-check`` shifted a random pattern through every
-chain of run 22's final netlist at 40 ns, and each chain returned it after its
-length.
+These lengths are those of run 25: chains 0 to 6 hold 1,025 flops each and
+chain 7 holds 88. They include the 46 spare flops: 12 on chain 1, 32 on
+chain 2 and two on chain 7. The spare map gives the place of each.
+``make scan-shift-check`` shifted a random pattern through every chain of run
+25's final netlist at 40 ns, and each chain returned it after its length.
 
 Rebuilding the layout and the views
 -----------------------------------
@@ -578,7 +585,8 @@ folder outside the checkout if you want the results to survive a fresh clone.
 Command                     Result
 =========================== ======================================================
 ``make layout``             Long-life set-up, synthesis, floorplan, placement,
-                            clock tree, repair, routing, the final database in
+                            clock tree, repair, routing, clock balance, the
+                            final database in
                             ``build/demod_slice/final``, the GDS in
                             ``build/demod_slice/gds`` and pictures
 ``make handoff``            The views above, from the final database and GDS
@@ -594,10 +602,11 @@ synthesis stops when a constraint command fails. Up to release 1.4 they read
 ``build/setup`` whatever the build folder was, so a build elsewhere lost the
 derates and transition limits in synthesis (46,291 cells against 49,066, both at 4 threads).
 
-A stage is rebuilt when the content of its inputs changes. Run 22's
-``make layout`` took about 2.4 minutes on 8 threads (145 s, the sum of the
-stages' ``runtime.txt``), and its ``make handoff`` took 12 s. The time of
-``make handoff-check`` was not recorded for run 22.
+A stage is rebuilt when the content of its inputs changes. Run 25's
+``make layout`` took about 3.4 minutes on 8 threads (204 s, the sum of the
+stages' ``runtime.txt``, 103 s of it in the balance stage), and its
+``make handoff`` took 9 s. The time of ``make handoff-check`` was not recorded
+for run 25.
 
 Release 1.3's ECO and the next one
 ----------------------------------
@@ -645,10 +654,11 @@ Command at commit c4e6934          Result
                                    patched RTL through the patched placed netlist
 ================================== ================================================
 
-Release 1.4's layout is a new layout of the folded RTL, not an edit of release
-1.3's, so the next ECO starts from release 1.4's final database
-(``build/demod_slice/final`` of commit 07b93ad). To make it, bring the ECO flow
-back from commit c4e6934 and adapt it to release 1.4's sources and database,
+Release 1.4's layout was a new layout of the folded RTL, not an edit of
+release 1.3's, and release 1.5's is a new layout of the same RTL with spare
+cells, so the next ECO starts from release 1.5's final database
+(``build/demod_slice/final`` of commit a2e962c). To make it, bring the ECO flow
+back from commit c4e6934 and adapt it to release 1.5's sources and database,
 then:
 
 1. Write the RTL change and the testbench change as patches for ``patch -p1``
