@@ -58,10 +58,10 @@ own.
 The final stage extracts only the maximum and minimum RC corners, so the
 hand-off extracts the typical corner with the nominal rules, and the typical
 model is timed on that extraction. A typical model timed on the slow
-parasitics, as earlier hand-offs were, reads the clk_core arcs late, and
-``make handoff-check-bad-input`` shows the check failing on such a model. That
-target was not run on the views of run 25, so how late such a model reads is
-not recorded for run 25.
+parasitics, as earlier hand-offs were, reads the clk_core to ``smp_ready`` arc
+0.121 ns late and the clk_core clock tree up to 0.076 ns late (``make
+handoff-check-bad-input`` in the release checkout, on the views of run 25,
+after the run).
 
 ``make handoff-check`` holds the views to the layout. It fails if a view is
 missing, if the LEF's size or pins differ from the final DEF, if the GDS top
@@ -274,11 +274,13 @@ and late arrivals with the derates, behind the port driver, on sign-off's own
 extraction. Of the 0.597 ns between that and the clock tree check's 3.444 ns,
 0.478 ns is statistic (3.444 ns latest late against 2.966 ns mean of early and
 late on the flow's extraction, in the hand-off check's table) and 0.119 ns is
-extraction. ``make clock-extraction-compare``, which compares the clock nets'
-capacitance on the two extractions and writes its tables to
-``build/reports/clock_extraction.rst``, was not run on run 25's layout, so that
-comparison is not recorded for run 25. The figures in the table above rest on
-the flow's extraction, which gives the later arrivals of the two.
+extraction. Sign-off's extraction gives the clock nets about a fifth less
+ground capacitance than the flow's (23.2 against 29.3 pF, total less coupling),
+as ``make clock-extraction-compare`` finds on run 25's layout after the run. The
+comparison traces the path to the latest sink that the final clock report
+names, and writes its tables to ``build/reports/clock_extraction.rst``. The
+figures in the table above rest on the flow's extraction, the more pessimistic
+of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the constraints take as the mean of the early and late arrivals with the
