@@ -43,6 +43,30 @@ Flop reach, um                   none            264.5, 101.0    264.5, 101.0
 Static drop, vccd1 and vssd1     0.056%, 0.079%  not read        0.056%, 0.070%
 ================================ =============== =============== =====================
 
+The cell census of run 25's stages (``make cell-census`` in the release
+checkout after the run) counts the spares apart. In the final database:
+
+================================= ========
+Kind                              Cells
+================================= ========
+Registers and clock gates         7,237
+Other logic, tie cells            39,419
+Spare gates and flops             534
+Spare tie cells                   61
+Placement and repair buffers      17,049
+Scan enable tree, scan out gates  805
+Clock tree, copies, SRAM buffers  1,107
+Hold buffers                      622
+Antenna diodes and cells          273
+Total                             67,107
+================================= ========
+
+The placement and repair row holds the timing-driven placer's buffers, port,
+slew and setup buffers and the logic that setup repair rebuilt.
+
+The census counts the balance stage's changes in its final column, since the
+stage lies between the route and finish stages.
+
 The reaches are those of ``make spare-map-check`` on the final layout; on the
 placed design, ``make spare-reach-check`` gave 141.6 um and 264.5 and 100.6 um
 on run 25's build after the run. The scan shift check shifted its pattern
