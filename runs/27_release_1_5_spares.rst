@@ -59,6 +59,8 @@ Figure                           Run 22    A         B (trial) D         E
 Clusters                         none      80        47        61        61
 Spares of function, tie cells    none      514, 80   506, 47   534, 61   534, 61
 Setup at global route, ns        +0.053    +0.013    -0.049    +0.184    -0.013
+Insertion at global route, ns    3.388     3.359     3.407     3.432     3.459
+Skew at global route, ns         0.365     0.381     0.391     0.391     0.445
 Setup at the route stage, ns     +0.479    +0.463    +0.264    +0.495    +0.440
 Skew at the route stage, ns      0.415     0.487     0.610     0.545     0.514
 clk_core tree buffers            1,030     1,021     976       1,071     992
@@ -72,7 +74,9 @@ The setup, skew and buffer figures are the flow's own (``summary.txt`` of the
 global route and route stages); the power and setup of the sign-off come from
 ``signoff run ... --only slack,electrical,power`` (D, E) and from run 23 (A).
 ``make power-estimate`` on the global route stage with run 22's activity gave
-102.25 mW for run 22 and 105.31 mW for D. In D the spares themselves draw
+102.25 mW for run 22 and 105.31 mW for D; it was not run for A, B and E. The
+tree's own spread is read from the hand-off check on a final layout only, so
+the skew at global route stands for it before detailed routing. In D the spares themselves draw
 0.17 mW in the sign-off's instance table, and the rest of the 2.44 mW over
 run 22 lies in the clock tree (+1.23 mW) and the logic (+1.11 mW) of a
 different placement.
