@@ -989,3 +989,7 @@ clock-extraction-compare-bad-input: $(EXTRACTION_RESULTS)
 	elif grep -q 'without \*END' $(EXTRACTION_DIR)/cut.log; then \
 		echo "clock-extraction-compare-bad-input: PASS, the comparison stopped on the cut net"; \
 	else echo "clock-extraction-compare-bad-input: FAIL, the comparison stopped for another reason"; exit 1; fi
+
+# ---------------------------------------------------------------------------
+# Release 1.6, a change in metal alone
+include eco/eco.mk

@@ -88,7 +88,8 @@ Address     Name      Access Reset        Fields
 =========== ========= ====== ============ ================================================
 0x000       CTRL      RW     0x00000000   bit 0 HOLD: accept no new burst
 0x004       ITER      RW     0x00000004   bits 3:0 iteration count, 1 to 8
-0x008       STATUS    RO     0x00000000   bit 0 BUSY, bit 1 LOADING, bit 2 HELD
+0x008       STATUS    RO     0x00000000   bit 0 BUSY, bit 1 LOADING, bit 2 HELD,
+                                          bit 3 DROPPED (from release 1.6)
 0x00C       BURSTS    RO     0x00000000   bits 15:0 legal bursts accepted, wrapping
 0x010       DROPS     RO     0x00000000   bits 15:0 drop count, saturating
 0x014       FSTATUS   RW1C   0x00000001   bit 0 CORE_RESET: the core was reset (fabric domain)
@@ -118,6 +119,19 @@ Address     Name      Access Reset        Fields
   drops also give 0xFFFF, and it stays there until a core reset. Releases 1.0 to
   1.2 wrap ``DROPS`` like ``BURSTS``, so software that must tell the releases
   apart reads 0xFFFF as "at least 65,535 drops" only from release 1.3.
+- ``STATUS.DROPPED`` (release 1.6) tells software at each poll whether bursts
+  were dropped since its last read of ``STATUS``, without keeping the last
+  ``DROPS`` count. It is set at the end of every cycle in which at least one drop
+  is counted, also while ``DROPS`` stands at 0xFFFF. A read of ``STATUS`` that the
+  core performs returns the bit and clears it, unless a drop is counted in that
+  same cycle: the bit then stays set, so the next read returns 1 again, and no
+  drop goes unseen. An access that the core does not perform (an ERROR because
+  the core was not ready, or an access of the wrong size, which the bridge
+  refuses) leaves the bit as it is, as do reads and writes of every other
+  register. A core reset clears it. A fabric reset alone leaves it as it is; a
+  ``STATUS`` read that the core performed before a fabric reset cut off its
+  response has cleared the bit, and that drop is then seen only in ``DROPS``.
+  Releases 1.0 to 1.5 read 0 in bit 3.
 - The iteration count of a burst is taken from ``ITER`` when its last beat is
   accepted, and the header word reports it.
 - ``FSTATUS`` is answered by the bridge itself, with no crossing, so it can be read
@@ -217,4 +231,14 @@ Output backpressure                      Decoding stops between windows, then in
                                          stops; nothing is lost
 ``smp_first`` inside a burst             Burst so far dropped and counted, new burst
                                          starts
+Drop counted in the cycle in which the  The read returns the bit as it was;
+core performs a ``STATUS`` read          ``DROPPED`` stays set, so the next read
+                                         returns 1
+Drop while ``core_ready`` is low after   ``DROPPED`` set; the access that ends in
+a core reset                             ERROR leaves it set, and the next
+                                         performed ``STATUS`` read returns 1
+``STATUS`` read of the wrong size        ERROR from the bridge; ``DROPPED`` unchanged
+Fabric reset during a pending            The core may have performed the read and
+``STATUS`` read                          cleared ``DROPPED``; the drop then shows
+                                         only in ``DROPS``
 ======================================== ==================================================
