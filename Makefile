@@ -27,6 +27,7 @@ SLOW_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.cali
 FAST_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
 # Sources and constraints
+DESIGN_FILE ?= design.json
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
@@ -64,6 +65,11 @@ long-life-bad-input: $(LONG_LIFE)
 		-fast $(FAST_LIB) -tech $(TECH_LEF) 2>&1; then \
 		echo "long-life-bad-input: FAIL, the set-up accepted a looser limit"; exit 1; \
 	else echo "long-life-bad-input: PASS, the set-up stopped"; fi
+
+# The flow's stages, which a run of the project checks on the changed layout
+# of a change in metal alone (ECO_CHECKS set) leaves out, so that it reads that
+# layout as it stands
+ifndef ECO_CHECKS
 
 # Synthesis
 synth: $(FLOW_DIR)/synth/$(TOP).v
@@ -177,6 +183,8 @@ $(FLOW_DIR)/pictures/layout.png: $(FLOW_DIR)/pictures/inputs.sha
 
 # The whole layout, from synthesis to GDS and pictures
 layout: gds pictures
+
+endif
 
 # Hand-off views: abstract, netlists, parasitics, constraints and GDS, then one
 # timing model a corner, each in a session of its own. The final stage keeps
@@ -656,7 +664,7 @@ equiv-final-bad-input: $(FLOW_DIR)/final/$(TOP).odb $(FLOW_DIR)/global_place/glo
 # Check that no control output is unknown after reset, on the RTL and the synthesized netlist
 reset-x-check: $(FLOW_DIR)/synth/$(TOP).v
 	SIMULATION='$(call four_state_simulation,reset_x_tb)' scripts/reset_x_check --out $(LOGIC_DIR)/reset_x \
-		--rtl --netlist synthesized=$<
+		--design $(DESIGN_FILE) --rtl --netlist synthesized=$<
 
 # Show the reset check failing on a netlist copy whose dec_first register lost its reset
 reset-x-check-bad-input: $(FLOW_DIR)/synth/$(TOP).v
@@ -993,3 +1001,4 @@ clock-extraction-compare-bad-input: $(EXTRACTION_RESULTS)
 # ---------------------------------------------------------------------------
 # Release 1.6, a change in metal alone
 include eco/eco.mk
+include eco/spare.mk
