@@ -218,8 +218,8 @@ $(HANDOFF_VIEWS) &: $(HANDOFF_DIR)/inputs.sha
 # the GDS, and each corner's timing model against the block's own timing of
 # the same arcs; run it after make handoff
 
-HANDOFF_CHECK_DIR := $(BUILD)/checks/handoff
-HANDOFF_REPORT := $(BUILD)/reports/handoff_check.rst
+HANDOFF_CHECK_DIR = $(CHECKS_DIR)/handoff
+HANDOFF_REPORT = $(REPORTS_DIR)/handoff_check.rst
 HANDOFF_PYTHON := $(or $(PYTHON_EXE),python3)
 .PHONY: handoff-check handoff-check-bad-input
 
@@ -700,8 +700,16 @@ signoff: layout handoff
 	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input equiv-final-spare-bad-input \
 		check-floorplan-final handoff-check spare-map-check spare-map-check-bad-input \
 		saturation-bench-bad-input router-warnings-bad-input clock-rule-check-bad-input THREADS=$(THREADS) || checks=$$?; \
-	echo "make signoff: sign-off command exit $$verdict, project checks exit $$checks"; \
-	exit $$(( verdict || checks ))
+	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
+	eco_build=0; $(MAKE) eco-synth eco-layout eco-logic THREADS=$(THREADS) || eco_build=$$?; \
+	eco_verdict=1; [ $$eco_build -eq 0 ] && { eco_verdict=0; signoff run signoff/$(TOP)_eco.toml \
+		--out $(BUILD)/signoff/$(TOP)_eco -j $(THREADS) $(SIGNOFF_FLAGS) || eco_verdict=$$?; }; \
+	eco_checks=1; [ $$eco_build -eq 0 ] && { eco_checks=0; $(MAKE) -k eco-project-checks eco-base-check \
+		eco-spare-map-check eco-spare-map-check-bad-input mask-check mask-check-bad-input eco-equiv-final \
+		eco-equiv-bad-input eco-bench-bad-input THREADS=$(THREADS) || eco_checks=$$?; }; \
+	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
+	echo "make signoff: $(TOP)_eco: build exit $$eco_build, sign-off command exit $$eco_verdict, project checks exit $$eco_checks"; \
+	exit $$(( verdict || checks || eco_build || eco_verdict || eco_checks ))
 
 # ---------------------------------------------------------------------------
 # Clock wire spacing: the other nets' metal beside the clock wires above the leaves

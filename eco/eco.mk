@@ -118,3 +118,13 @@ eco-equiv-final: $(ECO_DIR)/final/$(TOP).odb $(ECO_DIR)/logic/eco_edit.odb eco-s
 eco-equiv-bad-input: private RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv-bad-input: $(BASE_DIR)/global_place/global_place.odb eco-sources
 	$(call equivalence,$(ECO_LOGIC_DIR)/equiv/unpatched,$<,,,,,expect)
+
+# The project checks on the changed layout: the same targets with the change's
+# folders, its patched RTL and design description, and the base's scan listing
+ECO_CHECK_VARIABLES = ECO_CHECKS=1 FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(BUILD)/checks_eco REPORTS_DIR=$(BUILD)/reports_eco \
+	LOGIC_DIR=$(ECO_LOGIC_DIR) SCAN_LISTING=$(BASE_DIR)/global_place/scan_chains.txt DESIGN_FILE=eco/design.json \
+	RTL_FILES="$(ECO_RTL_FILES)" THREADS=$(THREADS)
+.PHONY: eco-project-checks
+eco-project-checks: eco-sources
+	$(MAKE) -k $(ECO_CHECK_VARIABLES) scan-shift-check clock-tree-check clock-rule-check timing-summary reset-x-check \
+		check-floorplan-final handoff handoff-check
