@@ -13,3 +13,10 @@ $(ECO_SRC)/patched.txt: $(ECO_SRC)/inputs.sha
 	@$(foreach patch,$(ECO_PATCHES),patch -p1 --no-backup-if-mismatch -s -d $(ECO_SRC) < $(patch) &&) true
 	@$(foreach patch,$(ECO_PATCHES),echo "$(patch) $$(sha256sum < $(patch) | cut -c1-16)" &&) true > $@
 	@echo "eco-sources: $(ECO_SRC) holds rtl/ and tb/ with $(ECO_PATCHES) applied"
+
+# Show the DROPPED runs failing on the unpatched register file, on a STATUS read
+# that wins over a drop in its cycle, and on a clear while core_ready is low,
+# and passing on the patched sources
+.PHONY: eco-bench-bad-input
+eco-bench-bad-input:
+	scripts/eco_bench_bad_input --jobs $(THREADS)
