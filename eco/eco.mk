@@ -128,3 +128,10 @@ ECO_CHECK_VARIABLES = ECO_CHECKS=1 FLOW_DIR=$(ECO_DIR) CHECKS_DIR=$(BUILD)/check
 eco-project-checks: eco-sources
 	$(MAKE) -k $(ECO_CHECK_VARIABLES) scan-shift-check clock-tree-check clock-rule-check timing-summary reset-x-check \
 		check-floorplan-final handoff handoff-check
+
+# Show the DROPPED runs failing on the unpatched register file, on a STATUS read
+# that wins over a drop in its cycle, and on a clear while core_ready is low,
+# and passing on the patched sources
+.PHONY: eco-bench-bad-input
+eco-bench-bad-input:
+	scripts/eco_bench_bad_input --jobs $(THREADS)
