@@ -1010,3 +1010,4 @@ clock-extraction-compare-bad-input: $(EXTRACTION_RESULTS)
 # Release 1.6, a change in metal alone
 include eco/eco.mk
 include eco/spare.mk
+include eco/mask.mk
