@@ -39,9 +39,11 @@ $(ECO_DIR)/synth/$(TOP).v: $(ECO_DIR)/synth/inputs.sha
 # The patch mapped onto free spares of the final database, with the nets to route again
 eco-edit: $(ECO_DIR)/edit/eco_edit.odb
 $(ECO_DIR)/edit/inputs.sha: FORCE $(BASE_DIR)/final/$(TOP).odb
-	@scripts/content_stamp $@ -- $(BASE_DIR)/final/$(TOP).odb $(ECO_CHANGE) flow/eco_spares.tcl $(ECO_STAGE_FILES)
+	@scripts/content_stamp $@ -- $(BASE_DIR)/final/$(TOP).odb $(BASE_DIR)/final/slow.spef $(BASE_DIR)/final/fast.spef \
+		$(SDC_FILES) $(ECO_CHANGE) flow/eco_spares.tcl $(ECO_STAGE_FILES)
 $(ECO_DIR)/edit/eco_edit.odb: $(ECO_DIR)/edit/inputs.sha
 	$(call stage,eco_edit,STAGE_DIR=$(@D) ECO_DB=$(BASE_DIR)/final/$(TOP).odb ECO_CHANGE=$(ECO_CHANGE) \
+		ECO_BEFORE_SPEF=$(BASE_DIR)/final \
 		$(call route,flow/eco_spares.tcl))
 
 # Those nets routed alone, every other wire held

@@ -1,5 +1,8 @@
 # Change in metal alone: a gate-level patch mapped onto free spares
 
+if {[info exists ::env(ECO_BEFORE_SPEF)]} {
+    set timing_corners {slow fast}
+}
 source flow/setup.tcl
 source flow/clock_network.tcl
 set folder $::env(STAGE_DIR)
@@ -93,6 +96,27 @@ proc move_load {name pin signal} {
     lappend ::moves [list $name $pin $signal]
 }
 source $::env(ECO_CHANGE)
+
+# Time the pins that the change will feed before the change, on the base's extraction
+if {[info exists ::env(ECO_BEFORE_SPEF)]} {
+    if {[read_constraints $::env(SDC)]} {
+        stop_flow "constraints name objects that the design lacks"
+    }
+    foreach corner $timing_corners {
+        read_spef -corner $corner [file join $::env(ECO_BEFORE_SPEF) $corner.spef]
+    }
+    set listing [open [file join $folder before.txt] w]
+    foreach endpoint $endpoints {
+        lassign $endpoint name pin
+        set timed [get_pins "[[find_inst $name] getName]/$pin"]
+        puts $listing [format "before %s/%s setup %.3f hold %.3f" $name $pin \
+            [get_property $timed slack_max] [get_property $timed slack_min]]
+    }
+    close $listing
+    report_checks -path_delay max -to [lmap endpoint $endpoints {
+        get_pins "[[find_inst [lindex $endpoint 0]] getName]/[lindex $endpoint 1]"
+    }] -digits 3 > [file join $folder before_setup_paths.txt]
+}
 
 # Free spares by master, and each flop's clock
 set free [dict create]
