@@ -11,6 +11,8 @@ that change into the RTL and retires the ECO's flow, so E2 to E4 were covered
 at commit 675f6f9 (release 1.3) and E1 is covered on the RTL. The cases C1 to
 C5 are release 1.4's findings on the clock wire rule's spacing (run record 25),
 and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 29).
+D1 to D5 are the cases of release 1.6's plan, ``STATUS.DROPPED`` as a change in
+metal alone (run records 30 and 31).
 
 .. list-table::
    :header-rows: 1
@@ -285,3 +287,51 @@ and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 29).
        of ``u_ahb_bridge.hresp`` moved onto the first spare gate of the spare
        map; the proof fails with the difference at ``hresp``, as the changed-gate
        bad inputs do.
+   * - D1
+     - A ``[frozen]`` table whose ``layers`` lists the layers that the change
+       re-draws fails on the first broken tie.
+     - serious
+     - ``layers`` names li1, via4 and met5, the layers that stay; mcon, met1
+       to met4 and their vias are left out of it.
+     - ``frozen`` of ``demod_slice_eco``: base layers, clock tree, ports,
+       pins, pin order, outline, via4 and met5 pass with 0 changes, and li1
+       counts 27 new li1-to-met1 contacts, an open ``tool:`` row; the mask
+       check finds li1 and every layer below mcon, via4 and met5 identical
+       (release run 27, run record 31).
+   * - D2
+     - A thirteenth bench run fails the sign-off's bench check, and a bench
+       that watches a signal inside the design fails it too and cannot run
+       on the netlists.
+     - serious
+     - The DROPPED cases go into the registers, crossing and saturation runs
+       and are timed from the ports.
+     - ``bench`` of ``demod_slice_eco``, 16 of 16 on the RTL and the netlists
+       (release run 27), and ``lock,design,bench,coverage,mutants`` of that
+       configuration in CI.
+   * - D3
+     - A drop in the cycle of a performed ``STATUS`` read: a read that clears
+       the bit regardless loses the drop.
+     - serious
+     - A drop wins over the clear in the RTL patch.
+     - The registers run's drop sweep, which fails on
+       ``tests/faults/dropped_read_wins.patch`` (``make
+       eco-bench-bad-input``).
+   * - D4
+     - An access that the core does not perform must not clear the bit, but
+       a core reset clears it anyway.
+     - serious
+     - The clear takes a performed access only; the bench offers a drop after
+       a core reset while ``core_ready`` is low, then an ERROR read, then a
+       read that returns 1, and a ``STATUS`` read of the wrong size.
+     - The crossing and registers runs, which fail on
+       ``tests/faults/dropped_clear_not_ready.patch`` (``make
+       eco-bench-bad-input``; 3 of the 24 crossing steps show it).
+   * - D5
+     - Two builds of the same base never give the same GDS checksum, since the
+       GDS holds its write time.
+     - minor
+     - The base is held by its final DEF's checksum (``eco/base_def.sha256``,
+       ``make eco-base-check``) and by the mask check on every layer.
+     - Release runs 26 and 27 rebuilt a base with the recorded DEF checksum,
+       and the mask check compared run 26's base GDS with run 27's on every
+       layer (run record 31).

@@ -746,13 +746,55 @@ metal within 0.6 um of them, which ``make clock-rule-check`` on the changed
 layout measures.
 
 A change is signed off as an ECO of its own, as the requirements set out for
-ECOs: the frozen design's RTL and scripts stay as they are, so that
-``make layout`` rebuilds release 1.5's database, the change is a script on
-that database, with the RTL and testbench change as patches that make applies
-to a copy, and it has its own sign-off configuration with the same limits, a
-``[frozen]`` table that holds every base cell in place and lists the spares
-that the change uses under ``except``, and its own targets. Release 1.3's ECO
-flow at commit c4e6934 (see above) is the starting point. Its equivalence
-chain proves the changed routed netlist against the patched RTL, and
-``make equiv-final-spare-bad-input`` shows the proof failing when a function
-net's loads are moved onto a spare's output.
+ECOs: the frozen design's RTL and scripts stay as they are, so that ``make
+layout`` rebuilds release 1.5's database, whose final DEF checksum
+``eco/base_def.sha256`` records; the change is a script on that database, with
+the RTL and testbench change as patches that make applies to a copy; and it
+has its own sign-off configuration with the same limits and a ``[frozen]``
+table. Release 1.6's ``STATUS.DROPPED`` is the first such change (run records
+30 and 31). Its ``[frozen]`` table keeps ``base_layers``, ``clock_tree``,
+``ports``, ``pins``, ``pin_order`` and ``outline`` against the base's final
+database and names li1, via4 and met5 under ``layers``, with no ``except``:
+a used spare is neither added nor moved, so it needs no entry. The sign-off's
+reading of li1 counts each new contact from li1 to met1 as an li1 change, so
+that item stays open as a ``tool:`` row, and ``make mask-check``, which
+compares the two GDS files layer by layer, stands in for it.
+
+The next change in metal is made from release 1.6's in this way:
+
+1. Its base is release 1.6's changed layout, not release 1.5's: the spares
+   that release 1.6 used are taken. The hand-off spare map of the changed
+   layout, ``demod_slice_spares.csv``, has a ``use`` column, which names for
+   each used spare what it now does (``STATUS.DROPPED: ...``), and its inputs
+   and outputs name the new nets; a free spare has the column empty and keeps
+   every tie. ``make eco-spare-map-check`` holds that map to the changed
+   database: a used spare has no tie on a used input, and a free one keeps
+   all of its ties.
+2. Record the base's final DEF checksum as ``eco/base_def.sha256`` does, and
+   write the change as a gate-level patch on the spare masters in the manner
+   of ``eco/dropped.tcl``: find each net by query on the database and name
+   it with ``join_net``, give each cell with ``patch_cell`` (whose fifth word
+   keeps a cell beside the cell that it drives) and a flop with
+   ``patch_register``, and move loads with ``move_load``. ``flow/eco_spares.tcl``
+   maps each onto the nearest free spare of its master, breaks the used
+   inputs' ties and lists the nets to route again.
+3. Route those nets alone with ``flow/eco_route.tcl``, which holds every other
+   net as special wires and each clock wire under the wide rule wider by that
+   rule's extra spacing, and splice them back (``scripts/eco_splice``,
+   ``flow/eco_finish.tcl``). Weak spare outputs must not drive long wires:
+   release 1.6 put its mux in front of the response register's o21ai gate,
+   at the input that a strong buffer drives, and took two ``buf_2`` to cross
+   the SRAM gap (run record 30).
+4. Sign it off under a configuration of its own with the ECO limits file,
+   and run the project checks on the changed layout as ``make
+   eco-project-checks``, with the mask, spare map, equivalence and bench bad
+   inputs.
+
+The cluster mix lacks ``nor2_2`` near the register file: release 1.6 took
+five, one from each of five clusters, the farthest the sixth cluster from the
+patch's middle, and some logic of the changed layout now lies 605.6 um from
+the nearest free ``nor2_2``, against 170.3 um in release 1.5 (``make
+eco-spare-map-check``'s reach of the free spares; ``nand2_2`` 252.6 um,
+``buf_2`` 229.9 um).
+A next spare plan should give the clusters near the bridge and the register
+file more two-input gates.

@@ -71,6 +71,60 @@ release 1.3, as release run 21 did. Its lock check needs the locked files of
 release 1.3, which hold release 1.2's ``rtl/`` and ``tb/`` and the ECO's limits
 file.
 
+Release 1.6 adds ``STATUS.DROPPED`` as a change in metal alone, and its bench
+change is ``eco/tb.patch``, which make applies to a copy of ``tb/`` with
+``eco/rtl.patch`` on a copy of ``rtl/`` (``make eco-sources``). It adds checks
+to three existing runs, not a run of its own, and times every case from the
+ports; the bench's own register model holds the bit.
+
+=========================== ===================================================
+Run                         DROPPED checks (release 1.6)
+=========================== ===================================================
+``test=registers``          One drop: a read returns 1, the next 0. Two drops
+                            in one cycle. Reads of ``DROPS`` and ``BURSTS``,
+                            other accesses and a ``STATUS`` read of the wrong
+                            size, which the bridge refuses with ERROR, leave it
+                            set. A drop moved one core cycle at a time over 14
+                            offsets across two back-to-back ``STATUS`` reads:
+                            at every offset exactly one read returns 1, and
+                            the offsets reach from a drop before the first read
+                            to one after it.
+``test=crossing``           24 steps of a short core reset around a pending
+                            ``STATUS`` read's address phase, a drop offered as
+                            the reset ends and counted while ``core_ready`` is
+                            low, a read that ends in ERROR, and the next read
+                            that returns 1. The read pending at the reset
+                            must end in ERROR, or in OKAY with bit 3 clear.
+``test=saturation``         A drop while ``DROPS`` stands at 0xFFFF sets the
+                            bit, single and double counts; a core reset clears
+                            it, and a drop after the reset sets it again.
+=========================== ===================================================
+
+``make eco-bench-bad-input`` (``scripts/eco_bench_bad_input``, in CI and ``make
+signoff``) builds the bench with ``eco/tb.patch`` on three wrong register
+files and expects each named run to end with its first failure: the unpatched
+RTL (registers, saturation and crossing: ``DROPPED is 0, expected 1``), a read
+that clears the bit even with a drop in its cycle
+(``tests/faults/dropped_read_wins.patch``: the drop sweep finds an offset
+where neither read returns 1), and a clear that ignores ``core_ready``
+(``tests/faults/dropped_clear_not_ready.patch``: the crossing run's read after
+the reset returns 0). It passes only when all of these fail so and the patched
+sources pass.
+
+Known weaknesses of the DROPPED checks:
+
+- The drop sweep starts each offset at the same phase of the two clocks, which
+  repeats every five fabric cycles at the 12.5 ns core period. At another core
+  period the sweep would need its phase step set again.
+- The bench's model takes a drop as counted within 8 core cycles
+  (``DROP_SETTLE``) of the beat that drops the burst; a read that starts
+  within that window takes the bit as unknown and is not checked.
+- The clear while ``core_ready`` is low shows in 3 of the 24 crossing steps,
+  those where a stretched fabric cycle lets the bridge's request still reach
+  the core after the reset; the other steps pass on that fault.
+- The crossing case for that fault was built with the patched register file's
+  RTL in view, not from the interface description alone.
+
 Every run checks each output word against the model, the stream and AHB
 protocols, that the stream outputs move only on ``clk_core`` edges, and that no
 output is unknown when it is valid.
