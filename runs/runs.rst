@@ -339,3 +339,33 @@ Table
      - 0 DRC markers
      - 49,058 synthesized, 66,512 placed and 595 spares
      - 669,750
+   * - `release 1.6 attempts 1 to 3 <30_release_1_6_change.rst>`_
+     - working build before 90c520a
+     - the change's edit, route and finish on release 1.5's base; a trial sign-off of attempt 3
+     - +0.494 (flow's extraction)
+     - 0.000
+     - +0.100 (fast, flow's extraction)
+     - n/a (no global route)
+     - 0 on the router's check of the whole layout (attempt 3)
+     - 49,058 synthesized, 67,107 placed with the spares
+     - not read
+   * - `run 26 <30_release_1_6_change.rst>`_
+     - 4d2655c
+     - whole sign-off of base and change, clean checkout; base SIGNOFF PASS, change SIGNOFF FAIL (frozen li1)
+     - +0.589
+     - 0.000
+     - +0.104 (fast)
+     - n/a (change in metal alone)
+     - 0 DRC markers
+     - 49,103 synthesized (patched RTL), 67,107 placed
+     - 669,747
+   * - `release 1.6 run 27 <31_release_1_6.rst>`_
+     - 6ad43b3
+     - whole sign-off of base and change, clean checkout; base SIGNOFF PASS, change SIGNOFF OPEN (frozen li1, tool row)
+     - +0.589
+     - 0.000
+     - +0.104 (fast)
+     - n/a (change in metal alone)
+     - 0 DRC markers
+     - 49,103 synthesized (patched RTL), 67,107 placed
+     - 669,747
