@@ -1,6 +1,78 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.6
+-----------
+
+Release 1.6 adds ``STATUS`` bit 3, ``DROPPED`` (interface description), as a
+change in metal alone on release 1.5's routed database: 13 spare gates and a
+spare flop in clusters ``spare_00``, ``01``, ``02``, ``03``, ``06`` and ``13``,
+no cell added, removed, moved or resized, fill and decap included. Releases
+1.0 to 1.5 read 0 in bit 3. ``rtl/`` and ``tb/`` stay as release 1.5's; the
+change is ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/dropped.tcl``. Its
+figures come from release run 27, ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` on a clean checkout of commit 6ad43b3 (run record 31); run record
+30 gives the three attempts and run 26.
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The base, release 1.5's layout rebuilt with its recorded final DEF checksum:
+``SIGNOFF PASS demod_slice: 29 passed``, and every project check passed.
+
+What is not signed off
+~~~~~~~~~~~~~~~~~~~~~~
+
+The changed layout: ``SIGNOFF OPEN demod_slice_eco: 29 passed; open:
+frozen``. The frozen check's ``layer/li1`` counts 27 new contacts from li1 to
+met1 as li1 changes; every spare output that the change uses had no contact
+in the base. It stands in ``signoff/pending`` as a ``tool:`` row, and the
+project's mask check stands in for it: li1 and every layer below mcon, via4
+and met5 are identical to the base's GDS. Every other check of the sign-off
+passed on the changed layout, and every project check passed: scan shift
+through all eight chains with the used spare flop in its place, clock tree
+(3.438 ns, 0.437 ns), clock rule (494 of 494 nets, no other metal within
+0.6 um), timing summary, four-state reset check on the patched RTL and its
+netlist, floorplan, hand-off views with the spare map and its check, the
+equivalence chain and its bad input, the mask check and its bad inputs, and
+the DROPPED bench on three wrong register files.
+
+Masks re-made
+~~~~~~~~~~~~~
+
+mcon, met1, via, met2, via2, met3, via3 and met4. Every layer below mcon, via4
+and met5 are unchanged.
+
+Targets of release 1.6 (run 27, changed layout)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= ====================== ==============================================
+Target                                  Limit                  Release 1.6 (run 27)
+======================================= ====================== ==============================================
+Sign-off of base and change             SIGNOFF PASS, both     base PASS; **change OPEN** (frozen li1, tool row)
+Setup at ss with the aging derate       at least +0.5 ns       +0.589 ns
+Hold, every corner                      at least 0             +0.104 ns (ff)
+clk_core insertion and skew             3.5 ns and 0.6 ns      3.438 ns and 0.437 ns
+Clock rule                              none under 0.6 um      none; 494 of 494 nets pass
+IR drop, DRC, LVS, antennas             3%, clean              0.070%, clean
+Power on the workload at tt             at most 118 mW         117.86 mW
+Cells added, removed, moved, resized    0                      0
+Nets rerouted                           joined or broken only  32
+Tree's own spread, no derate            0.3 ns budget          **0.395 ns, over** (the base's tree)
+======================================= ====================== ==============================================
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The spare mix lacks ``nor2_2`` near the register file: the change took five
+  from five clusters, and the free ``nor2_2`` now lie up to 605.6 um from some
+  logic (integration notes).
+- The route stage's scratch session reports 971 markers among the held wires;
+  none is on a routed net, and the finish stage's check and the sign-off's DRC
+  find none, but the route stage does not itself fail on a marker on a routed
+  net (run record 30).
+- The DROPPED checks' weaknesses are listed in the verification notes.
+
 Release 1.5
 -----------
 

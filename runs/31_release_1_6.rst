@@ -89,8 +89,7 @@ Spare                        Does                Inputs (distance, um)
 Ties broken: every input above, 27 in all, from the tie-low nets of their
 clusters and, for the flop's reset, from ``spare_00_tie_high``; the flop keeps
 its clock, scan enable and its place in its chain. The 32 nets routed again
-are the 14 new nets, ``antnet33285`` (the mux's input), ``_008017_`` (the core
-reset), ``net12362``, ``spare_00_sdfrtp_1_10_scan_q``, the tie nets
+are the 14 new nets, ``antnet33285`` (the mux's input), ``_008017_``, ``net12362``, ``spare_00_sdfrtp_1_10_scan_q``, the tie nets
 ``spare_00_tie_high`` and ``spare_00``, ``spare_01``, ``spare_02``,
 ``spare_03``, ``spare_06`` and ``spare_13_tie_low``, the five bits of
 ``u_ahb_bridge.register_index``, ``u_ahb_bridge.register_write`` and the two
