@@ -706,7 +706,8 @@ signoff: layout handoff
 		--out $(BUILD)/signoff/$(TOP)_eco -j $(THREADS) $(SIGNOFF_FLAGS) || eco_verdict=$$?; }; \
 	eco_checks=1; [ $$eco_build -eq 0 ] && { eco_checks=0; $(MAKE) -k eco-project-checks eco-base-check \
 		eco-spare-map-check eco-spare-map-check-bad-input mask-check mask-check-bad-input eco-equiv-final \
-		eco-equiv-bad-input eco-bench-bad-input THREADS=$(THREADS) || eco_checks=$$?; }; \
+		eco-equiv-bad-input eco-bench-bad-input eco-route-marker-check eco-route-marker-check-bad-input \
+		THREADS=$(THREADS) || eco_checks=$$?; }; \
 	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
 	echo "make signoff: $(TOP)_eco: build exit $$eco_build, sign-off command exit $$eco_verdict, project checks exit $$eco_checks"; \
 	exit $$(( verdict || checks || eco_build || eco_verdict || eco_checks ))

@@ -137,3 +137,19 @@ eco-project-checks: eco-sources
 .PHONY: eco-bench-bad-input
 eco-bench-bad-input:
 	scripts/eco_bench_bad_input --jobs $(THREADS)
+
+# The route stage's markers: the scratch session's report holds markers among
+# the held wires (clock wires held wider than their shapes), which the finish
+# stage's check of the spliced layout judges again. None may name a routed net.
+ECO_MARKERS := $(BUILD)/reports_eco/route_markers.txt
+ECO_MARKER_CHECKS := $(BUILD)/checks_eco/route_markers
+.PHONY: eco-route-marker-check eco-route-marker-check-bad-input
+eco-route-marker-check: $(ECO_DIR)/route/eco_route.def
+	@mkdir -p $(dir $(ECO_MARKERS))
+	scripts/route_marker_check --report $(ECO_DIR)/route/route_drc.rpt --nets $(ECO_DIR)/edit/changes.txt \
+		--out $(ECO_MARKERS)
+
+# Show the check failing on copies of the report with a routed net added to
+# the first marker's sources, with a line it cannot read, and with no report
+eco-route-marker-check-bad-input: $(ECO_DIR)/route/eco_route.def
+	scripts/route_marker_check_bad_input $(ECO_DIR)/route/route_drc.rpt $(ECO_DIR)/edit/changes.txt $(ECO_MARKER_CHECKS)
