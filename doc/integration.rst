@@ -781,14 +781,17 @@ The next change in metal is made from release 1.6's in this way:
 3. Route those nets alone with ``flow/eco_route.tcl``, which holds every other
    net as special wires and each clock wire under the wide rule wider by that
    rule's extra spacing, and splice them back (``scripts/eco_splice``,
-   ``flow/eco_finish.tcl``). Weak spare outputs must not drive long wires:
+   ``flow/eco_finish.tcl``). ``make eco-route-marker-check`` reads the route
+   session's marker report and fails if a marker names a routed net; the
+   markers among the held wires are counted, and the finish stage's check of
+   the spliced layout judges them again. Weak spare outputs must not drive long wires:
    release 1.6 put its mux in front of the response register's o21ai gate,
    at the input that a strong buffer drives, and took two ``buf_2`` to cross
    the SRAM gap (run record 30).
 4. Sign it off under a configuration of its own with the ECO limits file,
    and run the project checks on the changed layout as ``make
-   eco-project-checks``, with the mask, spare map, equivalence and bench bad
-   inputs.
+   eco-project-checks``, with the mask, spare map, equivalence, bench and
+   route marker bad inputs.
 
 The cluster mix lacks ``nor2_2`` near the register file: release 1.6 took
 five, one from each of five clusters, the farthest the sixth cluster from the

@@ -10,15 +10,19 @@ spare flop in clusters ``spare_00``, ``01``, ``02``, ``03``, ``06`` and ``13``,
 no cell added, removed, moved or resized, fill and decap included. Releases
 1.0 to 1.5 read 0 in bit 3. ``rtl/`` and ``tb/`` stay as release 1.5's; the
 change is ``eco/rtl.patch``, ``eco/tb.patch`` and ``eco/dropped.tcl``. Its
-figures come from release run 27, ``make signoff SIGNOFF_FLAGS=--record
-THREADS=8`` on a clean checkout of commit 6ad43b3 (run record 31); run record
-30 gives the three attempts and run 26.
+figures come from release run 29, ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` on a clean checkout of commit 8d8deba (run record 32), and are
+those of release run 27 on a clean checkout of commit 6ad43b3 (run record 31):
+both runs built the same base and changed final DEF. Run record 30 gives the
+three attempts and run 26; run 28 rebuilt both layouts in an empty build
+folder and tried the li1 reading again.
 
 What is signed off
 ~~~~~~~~~~~~~~~~~~
 
 The base, release 1.5's layout rebuilt with its recorded final DEF checksum:
-``SIGNOFF PASS demod_slice: 29 passed``, and every project check passed.
+``SIGNOFF PASS demod_slice: 29 passed`` in runs 27 and 29, and every project
+check passed.
 
 What is not signed off
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -26,7 +30,8 @@ What is not signed off
 The changed layout: ``SIGNOFF OPEN demod_slice_eco: 29 passed; open:
 frozen``. The frozen check's ``layer/li1`` counts 27 new contacts from li1 to
 met1 as li1 changes; every spare output that the change uses had no contact
-in the base. It stands in ``signoff/pending`` as a ``tool:`` row, and the
+in the base, and signoff 1.6d still reads it so in runs 28 and 29. It stands
+in ``signoff/pending`` as a ``tool:`` row, and the
 project's mask check stands in for it: li1 and every layer below mcon, via4
 and met5 are identical to the base's GDS. Every other check of the sign-off
 passed on the changed layout, and every project check passed: scan shift
@@ -40,14 +45,14 @@ the DROPPED bench on three wrong register files.
 Masks re-made
 ~~~~~~~~~~~~~
 
-mcon, met1, via, met2, via2, met3, via3 and met4. Every layer below mcon, via4
+mcon, met1, via, met2, via2, met3, via3 and met4. The layers below mcon, via4
 and met5 are unchanged.
 
-Targets of release 1.6 (run 27, changed layout)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Targets of release 1.6 (runs 27 and 29, changed layout)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ======================================= ====================== ==============================================
-Target                                  Limit                  Release 1.6 (run 27)
+Target                                  Limit                  Release 1.6 (runs 27, 29)
 ======================================= ====================== ==============================================
 Sign-off of base and change             SIGNOFF PASS, both     base PASS; **change OPEN** (frozen li1, tool row)
 Setup at ss with the aging derate       at least +0.5 ns       +0.589 ns
@@ -67,10 +72,10 @@ Known weaknesses
 - The spare mix lacks ``nor2_2`` near the register file: the change took five
   from five clusters, and the free ``nor2_2`` now lie up to 605.6 um from some
   logic (integration notes).
-- The route stage's scratch session reports 971 markers among the held wires;
-  none is on a routed net, and the finish stage's check and the sign-off's DRC
-  find none, but the route stage does not itself fail on a marker on a routed
-  net (run record 30).
+- The route stage's scratch session reports 971 markers among the held wires
+  (run record 30); the finish stage's check and the sign-off's DRC find none
+  on the spliced layout. From commit 8d8deba, ``make eco-route-marker-check``
+  fails if a marker names a routed net: none of the 971 does (run record 32).
 - The DROPPED checks' weaknesses are listed in the verification notes.
 
 Release 1.5

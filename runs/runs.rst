@@ -369,3 +369,23 @@ Table
      - 0 DRC markers
      - 49,103 synthesized (patched RTL), 67,107 placed
      - 669,747
+   * - `run 28 <32_release_1_6_rebuild.rst>`_
+     - f77b344
+     - whole sign-off of base and change in an empty build folder; base SIGNOFF PASS, change SIGNOFF OPEN (frozen li1, tool row, tried again on signoff 1.6d)
+     - +0.589
+     - 0.000
+     - +0.104 (fast)
+     - n/a (change in metal alone)
+     - 0 DRC markers
+     - 49,103 synthesized (patched RTL), 67,107 placed
+     - 669,747
+   * - `release 1.6 run 29 <32_release_1_6_rebuild.rst>`_
+     - 8d8deba
+     - whole sign-off of base and change, clean checkout, with the route marker check; base SIGNOFF PASS, change SIGNOFF OPEN (frozen li1, tool row)
+     - +0.589
+     - 0.000
+     - +0.104 (fast)
+     - n/a (change in metal alone)
+     - 0 DRC markers
+     - 49,103 synthesized (patched RTL), 67,107 placed
+     - 669,747

@@ -16,16 +16,19 @@ sky130hd at 80 MHz with eight SRAMs.
 
 Release 1.6 adds `STATUS` bit 3, `DROPPED`, as a change in metal alone on
 release 1.5's database, on 14 of its spare cells, with no cell added, removed,
-moved or resized. Its release run is run 27: `make signoff
-SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 6ad43b3, which
+moved or resized. Its release run is run 29: `make signoff
+SIGNOFF_FLAGS=--record THREADS=8` on a clean checkout of commit 8d8deba, which
 rebuilt release 1.5's base (its final DEF checksum as recorded in
 `eco/base_def.sha256`) and gave `SIGNOFF PASS demod_slice: 29 passed` for the
 base and `SIGNOFF OPEN demod_slice_eco: 29 passed; open: frozen` for the
 changed layout, with every project check passing on both layouts (run record
-31). **The changed layout is not signed off.** The one open item is the frozen
+32). Run 27, on a clean checkout of commit 6ad43b3 (run record 31), gave the
+same verdicts, base and changed final DEF checksums and figures. **The changed
+layout is not signed off.** The one open item is the frozen
 check's `layer/li1`, a `tool:` row in `signoff/pending`: the sign-off command
 counts each new contact from li1 to met1 (27) as an li1 change, and every
-spare output that a change uses has none in the base. The project's mask
+spare output that a change uses has none in the base; signoff 1.6d, tried
+again in runs 28 and 29, reads it so still. The project's mask
 check (`make mask-check`) stands in: it compares the base's and the changed
 GDS layer by layer and finds li1 and every layer below mcon, via4 and met5
 identical. The change re-makes the mcon, met1, via, met2, via2, met3, via3 and
@@ -33,8 +36,8 @@ met4 masks. The RTL and testbench change are `eco/rtl.patch` and
 `eco/tb.patch`, applied to copies in the build folder; `rtl/` and `tb/` stay as
 the lock holds them.
 
-Release 1.6 targets, from run 27 at commit 6ad43b3 (changed layout unless
-named):
+Release 1.6 targets, from run 29 at commit 8d8deba, the same as run 27 at
+commit 6ad43b3 (changed layout unless named):
 
 | Target | Limit | Measured |
 | --- | --- | --- |
@@ -47,6 +50,7 @@ named):
 | Power on the workload at tt | at most 118 mW | 117.86 mW |
 | cells added, removed, moved, resized | 0 | 0, 0, 0, 0 |
 | nets rerouted | the nets the change joins or breaks, ties included | 32, listed in run record 31 |
+| Route markers on the routed nets | none | none of 971 (`make eco-route-marker-check`, from commit 8d8deba) |
 | frozen layers li1, via4, met5 | unchanged | via4 and met5 0 changes; li1 27 new contacts (tool row); mask check: li1 identical |
 | Masks | every layer below mcon, via4 and met5 identical | identical; 8 masks re-made |
 | Equivalence | patched RTL to routed netlist, failing on the unpatched one | pass, and the unpatched netlist found different; sign-off `equiv` 6 of 6 |
@@ -171,7 +175,7 @@ Other targets:
 | `make layout` | clock tree, repair, routing, the clock balance on the detailed routes, fill, GDS and pictures |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes, the spare map |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
-| `make signoff` | the base and release 1.6's change on it, each signed off, with the project checks on both layouts (the change's checks: `make eco-project-checks`, `eco-base-check`, `mask-check`, `eco-spare-map-check`, `eco-equiv-final`, their bad inputs, `eco-bench-bad-input`); for the base, all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check, the spare map check and the bad inputs of the saturation run, the clock rule check, the spare map check, the final equivalence and the route stage's reading of the router's warnings |
+| `make signoff` | the base and release 1.6's change on it, each signed off, with the project checks on both layouts (the change's checks: `make eco-project-checks`, `eco-base-check`, `mask-check`, `eco-spare-map-check`, `eco-equiv-final`, `eco-route-marker-check`, their bad inputs, `eco-bench-bad-input`); for the base, all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check, the spare map check and the bad inputs of the saturation run, the clock rule check, the spare map check, the final equivalence and the route stage's reading of the router's warnings |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule with its spacing from all other metal, clock diode step, timing summary |
 | `make clock-rule-check-bad-input` | the clock rule check on copies of the final DEF without a net's rule, with a trunk wire on met2, and with a signal wire, a supply strap and an SRAM's metal 0.45 um beside clock wires; each must fail |
 | `make router-warnings-bad-input` | the route stage's reading of the router's warnings on a copy of its log with three places inside a rule's spacing; must fail |
