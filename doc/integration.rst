@@ -327,8 +327,13 @@ acknowledge, each through a two-flop synchronizer, and the core reports
 ``core_ready`` to the bridge through a third. The held address, write flag and
 data stay stable while the request is high. The synchronizers assume that:
 
-- the clocks have no phase or frequency relation, which the handshake tolerates
-  at any ratio;
+- the clocks have no phase relation. The handshake needs neither clock faster
+  than its rated frequency, the ``clk_fabric`` period at most four ``clk_core``
+  periods and the ``clk_core`` period at most three ``clk_fabric`` periods (the
+  rated clocks give 1.6 and 0.63), and ``clk_fabric`` running whenever
+  ``rst_core_n`` is low and for 30 ``clk_core`` cycles after it. Outside these
+  bounds an access can end with the wrong response, and a core reset can leave
+  ``FSTATUS.CORE_RESET`` clear;
 - every held bit reaches the capturing domain within 12.5 ns, the shorter
   period, which is less than the two cycles that a synchronizer takes;
 - no held bit has a hold relation to the other clock.

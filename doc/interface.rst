@@ -96,11 +96,15 @@ Address     Name      Access Reset        Fields
 0x100-0x13C WAVE0-15  RW     nominal      waveform table entry 4a + b, {wQ1, wI1, wQ0, wI0}
 =========== ========= ====== ============ ================================================
 
+Bits that the table does not list read as 0, and writes to ``CTRL`` and
+``FSTATUS`` ignore them.
+
 - ``STATUS.BUSY`` is high from the first accepted beat of a burst until the last
-  decoder pass of the last burst has ended. ``LOADING`` is high inside a burst.
+  decoder pass of the last burst has ended. A dropped burst holds ``BUSY`` from
+  its first accepted beat until it is dropped. ``LOADING`` is high inside a burst.
   ``HELD`` is high when ``CTRL.HOLD`` is set and no burst is loading.
-- A write to ``ITER`` with a value outside 1 to 8 ends with ERROR and changes
-  nothing.
+- A write to ``ITER`` whose 32-bit value is outside 1 to 8 (0x15 included) ends
+  with ERROR and changes nothing.
 - A write to ``ITER`` or to a ``WAVE`` entry while ``STATUS.BUSY`` is high ends with
   ERROR and changes nothing. The core decides this in the cycle in which it
   performs the access. If the first beat of a burst is accepted in that same
@@ -136,7 +140,8 @@ Address     Name      Access Reset        Fields
   accepted, and the header word reports it.
 - ``FSTATUS`` is answered by the bridge itself, with no crossing, so it can be read
   while the core is in reset. ``CORE_RESET`` is set whenever the bridge sees
-  ``core_ready`` low, and is cleared by writing 1. It is set after a fabric reset,
+  ``core_ready`` low (within the clock bounds of Crossing to the core, every core
+  reset sets it), and is cleared by writing 1. It is set after a fabric reset,
   because the core's acknowledge state is unknown then.
 
 AHB transfers
@@ -177,6 +182,9 @@ The core drives a ``core_ready`` level to the bridge through a synchronizer.
   that arrives meanwhile is captured and waits with ``hreadyout`` low.
 - After an ERROR, the bridge raises no request until it sees the acknowledge low.
 
+All of this holds within the clock bounds that the integration notes give under
+Clock domain crossings, and only there.
+
 Resets
 ------
 
@@ -208,7 +216,8 @@ Reset                   Effect
 ======================= =========================================================
 
 No port accepts a transfer while the logic behind it is in reset: ``smp_ready``,
-``dec_valid`` and ``hreadyout`` are held as above.
+``dec_valid`` and ``hreadyout`` are held as above. ``hreadyout`` is high and
+``hresp`` low while ``rst_fabric_n`` is low.
 
 Requests that can meet
 ----------------------
@@ -227,6 +236,10 @@ Core reset during a pending access       ERROR, or OKAY if the core performed it
                                          reset value, ``FSTATUS.CORE_RESET`` set
 Core reset in mid-output                 Partial frame, then the next burst's header
 Fabric reset during a pending access     No response; the core may have performed it
+Fabric reset while ``core_ready`` is     The first transfer after the fabric reset
+low after a core reset                   ends with ERROR, or with OKAY if the core has
+                                         recovered by the end of the bridge's wait;
+                                         ``FSTATUS.CORE_RESET`` is set either way
 Output backpressure                      Decoding stops between windows, then input
                                          stops; nothing is lost
 ``smp_first`` inside a burst             Burst so far dropped and counted, new burst

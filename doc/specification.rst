@@ -532,7 +532,9 @@ give
     E = N + I (8N + 32 ceil(N / 48) + N + min(N, 64) + ceil(N / 64) + 86) + 140
 
 cycles, and a burst must complete within floor(44,000 E / 41,508) cycles, from its
-first accepted beat to its last accepted output word with no stalls. At 2 lanes a
+first accepted beat to its last accepted output word with no stalls, or, for a
+burst that loads while the previous one decodes, from the later of its first
+accepted beat and the previous burst's last output word. At 2 lanes a
 demodulator pass takes about 17,100 cycles and the budget is missed, so 2 lanes
 serve only the size count.
 

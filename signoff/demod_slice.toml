@@ -72,12 +72,12 @@ reason = "four-phase acknowledge level, and the core-ready level that tells the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.register_write_data", "u_ahb_bridge.register_index", "u_ahb_bridge.register_write"]
-reason = "held stable by the bridge from before it raises the request until the acknowledge returns; the core reads them only after its synchronized request"
+reason = "loaded on the edge that raises the request; bounded to 12.5 ns by the crossing's maximum delay, less than the two cycles of the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.register_read_data", "u_register_file.register_error"]
-reason = "held stable by the core from before it raises the acknowledge until the request falls; the bridge reads them only after its synchronized acknowledge"
+reason = "loaded on the edge that raises the acknowledge; bounded to 12.5 ns by the crossing's maximum delay, less than the two cycles of the synchronizer"
 
 # Structure
 
