@@ -26,9 +26,11 @@ SRAM_LEFS := $(foreach sram,$(SRAMS),$(SETUP_DIR)/sram/$(sram).lef)
 SLOW_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 FAST_RC := $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
 
-# Sources and constraints
-DESIGN_FILE ?= design.json
-RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+# Sources and constraints: the RTL is rtl/ with the patches of eco/series, in a
+# copy in the build folder (eco/sources.mk)
+include eco/sources.mk
+DESIGN_FILE ?= eco/design.json
+RTL_FILES ?= $(ECO_RTL_FILES)
 SDC := constraints/flow.sdc
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 LONG_LIFE := $(SETUP_DIR)/long_life.tcl
@@ -699,18 +701,10 @@ signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
 	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input equiv-final-spare-bad-input \
 		check-floorplan-final handoff-check spare-map-check spare-map-check-bad-input \
-		saturation-bench-bad-input router-warnings-bad-input clock-rule-check-bad-input THREADS=$(THREADS) || checks=$$?; \
+		saturation-bench-bad-input eco-bench-bad-input router-warnings-bad-input clock-rule-check-bad-input \
+		THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
-	eco_build=0; $(MAKE) eco-synth eco-layout eco-logic THREADS=$(THREADS) || eco_build=$$?; \
-	eco_verdict=1; [ $$eco_build -eq 0 ] && { eco_verdict=0; signoff run signoff/$(TOP)_eco.toml \
-		--out $(BUILD)/signoff/$(TOP)_eco -j $(THREADS) $(SIGNOFF_FLAGS) || eco_verdict=$$?; }; \
-	eco_checks=1; [ $$eco_build -eq 0 ] && { eco_checks=0; $(MAKE) -k eco-project-checks eco-base-check \
-		eco-spare-map-check eco-spare-map-check-bad-input mask-check mask-check-bad-input eco-equiv-final \
-		eco-equiv-bad-input eco-bench-bad-input eco-route-marker-check eco-route-marker-check-bad-input \
-		THREADS=$(THREADS) || eco_checks=$$?; }; \
-	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
-	echo "make signoff: $(TOP)_eco: build exit $$eco_build, sign-off command exit $$eco_verdict, project checks exit $$eco_checks"; \
-	exit $$(( verdict || checks || eco_build || eco_verdict || eco_checks ))
+	exit $$(( verdict || checks ))
 
 # ---------------------------------------------------------------------------
 # Clock wire spacing: the other nets' metal beside the clock wires above the leaves
@@ -1006,9 +1000,3 @@ clock-extraction-compare-bad-input: $(EXTRACTION_RESULTS)
 	elif grep -q 'without \*END' $(EXTRACTION_DIR)/cut.log; then \
 		echo "clock-extraction-compare-bad-input: PASS, the comparison stopped on the cut net"; \
 	else echo "clock-extraction-compare-bad-input: FAIL, the comparison stopped for another reason"; exit 1; fi
-
-# ---------------------------------------------------------------------------
-# Release 1.6, a change in metal alone
-include eco/eco.mk
-include eco/spare.mk
-include eco/mask.mk

@@ -100,8 +100,9 @@ Bits that the table does not list read as 0, and writes to ``CTRL`` and
 ``FSTATUS`` ignore them.
 
 - ``STATUS.BUSY`` is high from the first accepted beat of a burst until the last
-  decoder pass of the last burst has ended. A dropped burst holds ``BUSY`` from
-  its first accepted beat until it is dropped. ``LOADING`` is high inside a burst.
+  decoder pass of the last burst has ended, and while the buffer discards the
+  rest of an overlong burst. A dropped burst holds ``BUSY`` from its first
+  accepted beat until it is dropped. ``LOADING`` is high inside a burst.
   ``HELD`` is high when ``CTRL.HOLD`` is set and no burst is loading.
 - A write to ``ITER`` whose 32-bit value is outside 1 to 8 (0x15 included) ends
   with ERROR and changes nothing.

@@ -1,4 +1,6 @@
 # Release 1.6: STATUS.DROPPED as a change in metal alone on release 1.5's layout
+# Make no longer includes this file: release 1.7 is a new layout of the
+# patched sources, and release 1.6's change in metal alone runs at commit a0d2403.
 
 # Patched sources: the patches in eco/ applied to a copy of the RTL and testbench
 ECO_SRC := $(BUILD)/eco/src

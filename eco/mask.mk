@@ -1,4 +1,6 @@
 # Mask layer check of release 1.6 against release 1.5
+# Make no longer includes this file: release 1.7 is a new layout of the
+# patched sources, and release 1.6's change in metal alone runs at commit a0d2403.
 
 BASE_GDS ?= $(BUILD)/$(TOP)/gds/$(TOP).gds
 ECO_GDS ?= $(BUILD)/$(TOP)_eco/gds/$(TOP).gds

@@ -1,4 +1,6 @@
 # Spare map of the changed layout
+# Make no longer includes this file: release 1.7 is a new layout of the
+# patched sources, and release 1.6's change in metal alone runs at commit a0d2403.
 
 ECO_DIR ?= $(BUILD)/$(TOP)_eco
 ECO_SPARE_MAP := $(ECO_DIR)/spares/spare_map.csv

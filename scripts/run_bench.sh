@@ -3,16 +3,19 @@
 
 set -u
 
-usage="usage: scripts/run_bench.sh [--sim verilator|simulator] [--only NAME]... [--rtl FILES] [--plusargs ARGS]"
+usage="usage: scripts/run_bench.sh [--sim verilator|simulator] [--design FILE] [--only NAME]... [--rtl FILES] [--plusargs ARGS]"
 simulator=verilator
 only=()
 rtl_override=""
+# The patched sources, which make eco-sources writes
+design=eco/design.json
 extra_plusargs=""
 while [ $# -gt 0 ]; do
   case "$1" in
     --sim) simulator="$2"; shift 2 ;;
     --only) only+=("$2"); shift 2 ;;
     --rtl) rtl_override="$2"; shift 2 ;;
+    --design) design="$2"; shift 2 ;;
     --plusargs) extra_plusargs="$2"; shift 2 ;;
     *) echo "$usage" >&2; exit 2 ;;
   esac
@@ -30,24 +33,34 @@ include_dirs=""
 defines=""
 period_ns=12.5
 runs=()
-if [ -f design.json ]; then
-  design_files=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d.get("files") or []))')
-  include_dirs=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d.get("inc") or []))')
-  defines=$(python3 -c 'import json; d=json.load(open("design.json")); print(" ".join(d.get("defines") or []))')
-  period_ns=$(python3 -c 'import json; d=json.load(open("design.json")); print(d["clocks"][0]["period_ns"])')
+bench_files="tb/ahb_master.sv tb/stream_source.sv tb/stream_sink.sv tb/demod_slice_tb.sv"
+if [ -f "$design" ]; then
+  export DESIGN_FILE="$design"
+  read_design() {
+    python3 -c 'import json, os; d=json.load(open(os.environ["DESIGN_FILE"])); b=d.get("bench") or {}; print('"$1"')'
+  }
+  design_files=$(read_design '" ".join(d.get("files") or [])')
+  include_dirs=$(read_design '" ".join(d.get("inc") or [])')
+  defines=$(read_design '" ".join(d.get("defines") or [])')
+  period_ns=$(read_design 'd["clocks"][0]["period_ns"]')
+  design_bench=$(read_design '" ".join(b.get("files") or [])')
+  [ -n "$design_bench" ] && bench_files=$design_bench
   while IFS= read -r line; do
     [ -n "$line" ] && runs+=("$line")
-  done < <(python3 -c 'import json; d=json.load(open("design.json")); b=d.get("bench") or {}; print("\n".join(b.get("plusargs") or []))')
+  done < <(read_design '"\n".join(b.get("plusargs") or [])')
+elif [ -z "$rtl_override" ]; then
+  echo "run_bench: $design is missing" >&2
+  exit 2
 fi
 if [ -n "$rtl_override" ]; then
   design_files="$rtl_override"
 fi
 if [ -z "$design_files" ]; then
-  echo "run_bench: no design files (no design.json and no --rtl)" >&2
+  echo "run_bench: no design files (none in $design and no --rtl)" >&2
   exit 2
 fi
 
-# The bench's own runs when design.json lists none
+# The bench's own runs when the design description lists none
 if [ ${#runs[@]} -eq 0 ]; then
   runs=(
     "+test=workload"
@@ -66,7 +79,6 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 # Collect the bench, memory models and, where the design instantiates them, the kit's cell models
-bench_files="tb/ahb_master.sv tb/stream_source.sv tb/stream_sink.sv tb/demod_slice_tb.sv"
 model_files=$(ls tb/models/*.sv tb/models/*.v 2>/dev/null | tr '\n' ' ')
 cell_files=""
 cell_defines=""
@@ -78,7 +90,7 @@ if grep -q "sky130_fd_sc_hd__" $design_files 2>/dev/null; then
 fi
 for file in $design_files $model_files $bench_files $cell_files; do
   if [ ! -f "$file" ]; then
-    echo "run_bench: missing file $file" >&2
+    echo "run_bench: missing file $file (make eco-sources writes the patched sources)" >&2
     exit 2
   fi
 done

@@ -1,5 +1,6 @@
 include = "signoff/demod_slice.limits.toml"
-design = "design.json"
+# The patched sources (eco/series), which the layout is built from
+design = "eco/design.json"
 
 # A large block: give every tool three times its usual time
 patience = 3

@@ -1,3 +1,6 @@
+# Release 1.6's change in metal alone on release 1.5's layout. Release 1.7
+# is a new layout of the patched sources, so make no longer builds this
+# change: its scripts run at commit a0d2403.
 include = "signoff/demod_slice_eco.limits.toml"
 design = "eco/design.json"
 

@@ -1,0 +1,5 @@
+# The patches that make applies, in this order, to a copy of rtl/ and tb/
+eco/rtl.patch
+eco/tb.patch
+eco/busy_rtl.patch
+eco/busy_tb.patch
