@@ -710,7 +710,7 @@ buffer of its own:
      - 1
      - 0.42
    * - Branch buffer
-     - ``clkbuf_16``, against the right of the gate in a gated branch
+     - ``clkbuf_16``, against the right of the gate in a gated branch and of the second buffer in the others
      - 7 leaves
      - 0.43
    * - Leaf

@@ -160,8 +160,9 @@ proc add_clock_diodes {antenna_file options} {
 }
 
 # Tapered pieces of a net's wire, those that the router wrote without the
-# net's wide rule, that do not lie wholly within reach um of a pin of the
-# net, as a list of {layer x1 y1 x2 y2} in database units
+# net's wide rule, and pieces off the rule's layers, that do not lie wholly
+# within reach um of a pin of the net, as a list of {layer x1 y1 x2 y2} in
+# database units: the clock rule check allows either only within that reach
 proc far_tapered_pieces {net reach} {
     if {[$net getNonDefaultRule] eq "NULL"} {
         return {}
@@ -171,7 +172,8 @@ proc far_tapered_pieces {net reach} {
     set far {}
     foreach piece [lindex [clock_metal::pieces $net] 0] {
         lassign $piece layer ruled x1 y1 x2 y2
-        if {!$ruled && ![clock_metal::near_pin [list $x1 $y1 $x2 $y2] $pins $reach]} {
+        if {(!$ruled || $layer ni $::long_life(clock_rule_layers))
+            && ![clock_metal::near_pin [list $x1 $y1 $x2 $y2] $pins $reach]} {
             lappend far [list $layer $x1 $y1 $x2 $y2]
         }
     }

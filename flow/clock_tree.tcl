@@ -362,7 +362,9 @@ proc balance_clock_cells {port cells limit} {
 # Put each gate's head against the left of the gate and its branch buffer
 # against the right once the rest is legal, since the net into the gate is
 # routed as a leaf, on any layer, and the gate's own net is short; a second
-# buffer goes against the right of its head
+# buffer goes against the right of its head, and the branch buffer that it
+# drives against its right, so that its net runs on from the second buffer
+# rather than back past the head's pins
 proc place_gate_heads {heads branches pres} {
     foreach {head gate} $heads {
         lassign [$gate getLocation] x y
@@ -374,7 +376,16 @@ proc place_gate_heads {heads branches pres} {
     }
     foreach {pre head} $pres {
         lassign [$head getLocation] x y
-        $pre setLocation [expr {$x + [[$head getMaster] getWidth]}] $y
+        set x [expr {$x + [[$head getMaster] getWidth]}]
+        $pre setLocation $x $y
+        set owner [regsub {_pre$} [$pre getName] {}]
+        set branch [[ord::get_db_block] findInst $owner]
+        if {$branch eq "NULL"} {
+            set branch [[ord::get_db_block] findInst ${owner}_branch]
+        }
+        if {$branch ne "NULL"} {
+            $branch setLocation [expr {$x + [[$pre getMaster] getWidth]}] $y
+        }
     }
     detailed_placement
 }
