@@ -447,8 +447,9 @@ proc set_free {held} {
 # clock nets above the leaves, with every other net held as special wiring
 # and the supply, SRAM and cell metal near their pins kept out, and again
 # where tapered away from their pins; the cleared nets are then routed
-# around the clock held wider. Return the clock nets still tapered away
-# from their pins
+# around the clock held wider, with the router's contacts kept off the set
+# scan flops' set ports as in the route stage. Return the clock nets still
+# tapered away from their pins
 proc route_clock_again {touched options} {
     set block $::block
     set rule_layers $::long_life(clock_rule_layers)
@@ -546,9 +547,13 @@ proc route_clock_again {touched options} {
     # Route the cleared nets around every clock net above the leaves held wider
     set held [hold_nets [dict values [dict map {name value} $upper_names {$block findNet $name}]]]
     set widened [clock_metal::hold_wider [lmap {net touch} $held {set net}] $rule_layers $rule_spacing]
+    set contact_keepouts [add_contact_keepouts]
     puts "route call: cleared nets"
     detailed_route -output_drc [file join $::env(STAGE_DIR) violations.rpt] -bottom_routing_layer $::bottom_layer \
         -top_routing_layer $::top_layer -verbose 1
+    foreach keepout $contact_keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
     clock_metal::release $widened
     set_free $held
     return $left

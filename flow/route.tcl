@@ -77,47 +77,8 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts [format "decap: %d cells, %.0f um2 of gate" $decap_count $decap_area]
 
-# Keep the router's contacts off the pin ports that the kit's abstract gives
-# without the contact that the cell has there (the first set port of the set
-# scan flops): a contact of the router beside it merges with the cell's into
-# one too long for the contact rule
-set mcon_layer [[ord::get_db_tech] findLayer mcon]
-set contact_keepouts {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    foreach {pattern pin_name} $contact_keepout_pins {
-        if {![string match $pattern [$master getName]]} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set width [$master getWidth]
-        set height [$master getHeight]
-        set orient [$inst getOrient]
-        foreach mpin [[$master findMTerm $pin_name] getMPins] {
-            set boxes [$mpin getGeometry]
-            if {[llength [lmap box $boxes {expr {[[$box getTechLayer] getName] eq "mcon" ? $box : [continue]}}]]} {
-                continue
-            }
-            foreach box $boxes {
-                if {[[$box getTechLayer] getName] ne "li1"} {
-                    continue
-                }
-                set left [$box xMin]
-                set right [$box xMax]
-                set bottom [$box yMin]
-                set top [$box yMax]
-                if {$orient in {FN S}} {
-                    lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
-                }
-                if {$orient in {FS S}} {
-                    lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
-                }
-                lappend contact_keepouts [odb::dbObstruction_create $block $mcon_layer \
-                    [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
-            }
-        }
-    }
-}
+# Keep the router's contacts off the set ports of the set scan flops
+set contact_keepouts [add_contact_keepouts]
 puts "contact keep-outs: [llength $contact_keepouts] pin ports"
 
 # Hold the clock's wires as special wiring while the rest is routed, since

@@ -195,3 +195,51 @@ proc save_stage {name} {
     write_verilog [file join $folder $name.v]
     puts "saved [file join $folder $name.odb]"
 }
+
+# Keep the router's contacts off the pin ports that the kit's abstract gives
+# without the contact that the cell has there (the first set port of the set
+# scan flops, contact_keepout_pins): a contact of the router beside it merges
+# with the cell's into one too long for the contact rule. Each port's li1
+# shape, placed with its cell's orientation, becomes an obstruction on mcon;
+# return the obstructions, for every route that may reach such a pin
+proc add_contact_keepouts {} {
+    set block [ord::get_db_block]
+    set mcon_layer [[ord::get_db_tech] findLayer mcon]
+    set keepouts {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        foreach {pattern pin_name} $::contact_keepout_pins {
+            if {![string match $pattern [$master getName]]} {
+                continue
+            }
+            lassign [$inst getLocation] x y
+            set width [$master getWidth]
+            set height [$master getHeight]
+            set orient [$inst getOrient]
+            foreach mpin [[$master findMTerm $pin_name] getMPins] {
+                set boxes [$mpin getGeometry]
+                if {[llength [lmap box $boxes {expr {[[$box getTechLayer] getName] eq "mcon" ? $box : [continue]}}]]} {
+                    continue
+                }
+                foreach box $boxes {
+                    if {[[$box getTechLayer] getName] ne "li1"} {
+                        continue
+                    }
+                    set left [$box xMin]
+                    set right [$box xMax]
+                    set bottom [$box yMin]
+                    set top [$box yMax]
+                    if {$orient in {MY R180}} {
+                        lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+                    }
+                    if {$orient in {MX R180}} {
+                        lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+                    }
+                    lappend keepouts [odb::dbObstruction_create $block $mcon_layer \
+                        [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]]
+                }
+            }
+        }
+    }
+    return $keepouts
+}
