@@ -238,7 +238,7 @@ handoff-check:
 
 # Show the check failing on a copy of the abstract without the pin dec_ready, and
 # on views whose typical model was timed on the slow parasitics
-HANDOFF_DOCTORED := $(HANDOFF_CHECK_DIR)/doctored
+HANDOFF_DOCTORED = $(HANDOFF_CHECK_DIR)/doctored
 handoff-check-bad-input:
 	@mkdir -p $(HANDOFF_DOCTORED)
 	@echo "== hand-off check with a LEF that lacks the pin dec_ready"
