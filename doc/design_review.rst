@@ -12,7 +12,9 @@ at commit 675f6f9 (release 1.3) and E1 is covered on the RTL. The cases C1 to
 C5 are release 1.4's findings on the clock wire rule's spacing (run record 25),
 and P1 to P5 the cases on release 1.5's spare cells (run records 27 and 29).
 D1 to D5 are the cases of release 1.6's plan, ``STATUS.DROPPED`` as a change in
-metal alone (run records 30 and 31).
+metal alone (run records 30 and 31); release 1.7 lays the block out anew, so
+D1 and D5 were covered at commit a0d2403 (release 1.6). B1 is a failing case
+of release 1.6's design at the ports, which release 1.7 mends (run record 33).
 
 .. list-table::
    :header-rows: 1
@@ -305,8 +307,8 @@ metal alone (run records 30 and 31).
      - serious
      - The DROPPED cases go into the registers, crossing and saturation runs
        and are timed from the ports.
-     - ``bench`` of ``demod_slice_eco``, 16 of 16 on the RTL and the netlists
-       (release run 27), and ``lock,design,bench,coverage,mutants`` of that
+     - ``bench`` of ``demod_slice`` on the patched sources, on the RTL and the
+       netlists, and ``lock,design,bench,coverage,mutants`` of that
        configuration in CI.
    * - D3
      - A drop in the cycle of a performed ``STATUS`` read: a read that clears
@@ -335,3 +337,16 @@ metal alone (run records 30 and 31).
      - Release runs 26 and 27 rebuilt a base with the recorded DEF checksum,
        and the mask check compared run 26's base GDS with run 27's on every
        layer (run record 31).
+   * - B1
+     - With ``CTRL.HOLD`` set while a burst loads, the burst's 1,025th beat
+       drops it and the buffer discards the rest, where a beat with
+       ``smp_first`` still starts a burst. ``STATUS.BUSY`` read 0 there, so
+       software took the procedure's leave to write, a first beat was then
+       accepted under ``HOLD``, the ``ITER`` write ended with ERROR and a
+       table update was split between two bursts.
+     - serious
+     - ``BUSY`` stays high while the buffer discards (``eco/busy_rtl.patch``),
+       so the procedure waits until that burst and any burst it let in have
+       ended.
+     - The ``HOLD`` procedure at the end of ``test=framing``, which fails
+       without the change (``make eco-bench-bad-input``).

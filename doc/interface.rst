@@ -245,7 +245,7 @@ Output backpressure                      Decoding stops between windows, then in
                                          stops; nothing is lost
 ``smp_first`` inside a burst             Burst so far dropped and counted, new burst
                                          starts
-Drop counted in the cycle in which the  The read returns the bit as it was;
+Drop counted in the cycle in which the   The read returns the bit as it was;
 core performs a ``STATUS`` read          ``DROPPED`` stays set, so the next read
                                          returns 1
 Drop while ``core_ready`` is low after   ``DROPPED`` set; the access that ends in

@@ -1,6 +1,127 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.7
+-----------
+
+Release 1.7 keeps ``STATUS.BUSY`` high while the input buffer discards the
+rest of an overlong burst, so that software's ``HOLD`` procedure holds
+(interface description, Registers). It is a new layout of the patched
+sources: ``rtl/`` and ``tb/`` stay as the lock holds them (release 1.5's), and
+make applies the patches of ``eco/series`` to a copy: ``eco/rtl.patch`` and
+``eco/tb.patch`` (release 1.6's ``STATUS.DROPPED``), then
+``eco/busy_rtl.patch`` and ``eco/busy_tb.patch``. Its figures come from
+release run 33, ``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean
+checkout of commit 08bea2b (run record 33), which also gives the first layout
+of the patched sources (run 30), the attempts that led to this one, and run 32,
+whose DRC failed.
+
+Targets of release 1.7
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= =========================== ======================================================
+Target                                  Limit                       Release 1.7 (run 33)
+======================================= =========================== ======================================================
+Sign-off                                SIGNOFF PASS, pending empty ``SIGNOFF PASS demod_slice: 29 passed``; pending empty
+Project checks                          every check passes          all but the clock diode check (listed miss)
+Setup at ss with the aging derate       at least +0.5 ns            +0.573 ns
+Hold, every corner                      at least 0                  +0.085 ns (ff)
+clk_core insertion and skew             3.5 ns and 0.6 ns           3.472 ns and 0.315 ns
+Other metal under the clock rule        none under 0.6 um           none; 461 of 461 nets pass
+Outline, routed utilization             same outline, 45%           2,720 x 2,040 um, 45.23%
+IR drop, DRC, LVS, antennas             3%, clean                   0.056% and 0.042%, clean
+Spare cells of function, tie cells      400 to 600                  556 (504 gates, 52 scan flops), and 63 tie cells
+Synthesized cells from a cluster centre at most 150 um              142.1 um placed, 139.3 um final
+Synthesized flops from a spare flop     at most 300 um              244.8 um (clk_core), 137.7 um (clk_fabric)
+Cells, spares, taps, fill, decap aside  at most 67,800              66,643 (67,262 with the spares and their ties)
+Power on the workload at tt, spares in  at most 118 mW              117.08 mW
+Tree's own spread, no derate            0.3 ns budget               0.282 ns
+Burst of 1,024 symbols, four iterations at most 44,000 cycles       39,722 cycles
+``HOLD`` procedure across a discard     writes OKAY, no burst       met; fails without the change
+======================================= =========================== ======================================================
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The layout of run 33, as the README's table gives it: ``SIGNOFF PASS demod_slice: 29 passed``, and
+``signoff/pending`` is empty. Every project check passed but the clock diode
+check (below): scan shift through all eight chains with the 52 spare flops in
+them, clock insertion and skew, the clock wire rule with its spacing from all
+other metal on 461 of 461 nets, the timing summary, the four-state reset check
+on the patched RTL and its netlist, the equivalence of the final netlist with
+the patched RTL through the placed one and its bad inputs, the floorplan
+check, the hand-off check, the spare map check and its bad input, and the bad
+inputs of the saturation run, of the ``DROPPED`` and ``HOLD`` procedure checks,
+of the clock rule check and of the route stage's reading of the router's
+warnings. The tree's own spread without derates, 0.282 ns, meets its 0.3 ns
+budget, which releases 1.2, 1.4 and 1.5 did not. The SRAMs have typical timing
+views only, so every SRAM path and the power and drop figures are estimates.
+
+What is not met
+~~~~~~~~~~~~~~~
+
+- The clock diode check (``make clock-diode-check``) fails: routed under
+  antenna ratios fifteen times stricter, the clock keeps two pins over
+  the ratio on met3 after the route stage's diode step, where the diode joins
+  the net only through met4 although the step keeps met4 off the diode and the
+  cell. Release 1.5's layout passed at 15 and failed at 20. Run 33's route
+  stage needed no diode at the kit's ratios, and the sign-off's antenna check
+  passes. It is a listed miss, not a target of the requirements.
+
+Changes since release 1.6
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``STATUS.BUSY`` is high while the buffer discards the rest of an overlong
+  burst (``eco/busy_rtl.patch``: the input buffer exports its discard state,
+  and the sequencer's ``busy`` covers it). A ``STATUS`` read during the
+  discard returns ``BUSY`` 1; ``ITER`` and ``WAVE`` writes then end with ERROR,
+  as for any other busy cycle. Releases 1.0 to 1.6 read ``BUSY`` 0 there.
+- The bench's ``test=framing`` ends with the ``HOLD`` procedure across a
+  discard (``eco/busy_tb.patch``, verification notes), and ``make
+  eco-bench-bad-input`` sees it fail on the sources without the change.
+- The layout is built from the patched sources (``eco/sources.mk``), and
+  ``signoff/demod_slice.toml`` signs that copy off (``design =
+  "eco/design.json"``). Release 1.6's change in metal alone and its
+  configuration ``signoff/demod_slice_eco.toml`` run at commit a0d2403; make
+  and CI no longer build them, so the frozen check's li1 row has left
+  ``signoff/pending``.
+- Spares cover the rows within 120 um of the first placement's logic, where
+  100 um left a cell of the south band 157.6 um from the nearest centre on
+  run 30's layout: 63 clusters, 504 gates, 50 ``clk_core`` and 2
+  ``clk_fabric`` flops and 63 tie cells.
+- The branch buffer of an ungated or SRAM branch stands against the right of
+  its second buffer, so that the second buffer's net runs on rather than back
+  past the head's output pins, where a layout of attempt C of run record 33
+  kept other clock metal 0.55 um from it.
+- The route and balance stages route again a clock net with a piece off met3
+  and met4 beyond the taper reach, as they did for tapered pieces.
+- The balance stage keeps the router's contacts off the set scan flops' set
+  ports when it routes the nets that it cleared, and the keep-outs read the
+  cells' orientations as the database names them.
+- The sign-off's two qualified crossings give the edge that loads the held
+  bits and the 12.5 ns bound as their reason, and the integration notes give
+  the clock bounds that the crossing needs.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Release 1.7 is not pin-compatible with releases 1.5 and 1.6: the pin
+  placement of its floorplan follows the new netlist, so 168 of the 180
+  signal pins moved, by up to 83.0 um (``dec_data[25]``), and
+  the order along the east, south and west edges changed. Each bus stays on
+  the edge that the specification gives it; the chip's top must be routed
+  again to the new views (integration notes, Outline and pins).
+- The ``HOLD`` procedure check's weaknesses are listed in the verification
+  notes: one timing point, cases of the discard that it does not drive, and
+  ``BUSY`` during the discard printed rather than compared.
+- The sign-off's own comparison of the final netlist with the RTL rests on
+  random cycles for 965 of 22,141 compare points; the project's equivalence
+  chain proves the final netlist.
+
+Release 1.6 stays buildable: ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` on a clean checkout of commit 8d8deba rebuilds it, as release run
+29 did, and commit a0d2403 holds its final documents.
+
 Release 1.6
 -----------
 

@@ -37,7 +37,8 @@ Run                         What it checks
                             write swept across a first beat, latency of a short
                             eight-iteration burst
 ``test=framing``            Every framing rule with ``DROPS`` and ``BURSTS``
-                            read after each, and overlong bursts
+                            read after each, and overlong bursts; then the
+                            ``HOLD`` procedure across a discard (release 1.7)
 ``test=registers``          Reset values, ERROR cases, writes while busy,
                             ``HOLD``, a programmed table
 ``test=core_reset``         Core reset alone in mid-load, mid-demodulation and
@@ -71,9 +72,10 @@ release 1.3, as release run 21 did. Its lock check needs the locked files of
 release 1.3, which hold release 1.2's ``rtl/`` and ``tb/`` and the ECO's limits
 file.
 
-Release 1.6 adds ``STATUS.DROPPED`` as a change in metal alone, and its bench
-change is ``eco/tb.patch``, which make applies to a copy of ``tb/`` with
-``eco/rtl.patch`` on a copy of ``rtl/`` (``make eco-sources``). It adds checks
+Release 1.6 added ``STATUS.DROPPED``, and its bench change is
+``eco/tb.patch``, which make applies to a copy of ``tb/`` with
+``eco/rtl.patch`` on a copy of ``rtl/`` (``make eco-sources``, in the order of
+``eco/series``). It adds checks
 to three existing runs, not a run of its own, and times every case from the
 ports; the bench's own register model holds the bit.
 
@@ -101,7 +103,7 @@ Run                         DROPPED checks (release 1.6)
 =========================== ===================================================
 
 ``make eco-bench-bad-input`` (``scripts/eco_bench_bad_input``, in CI and ``make
-signoff``) builds the bench with ``eco/tb.patch`` on three wrong register
+signoff``) builds the bench with the bench patches on three wrong register
 files and expects each named run to end with its first failure: the unpatched
 RTL (registers, saturation and crossing: ``DROPPED is 0, expected 1``), a read
 that clears the bit even with a drop in its cycle
@@ -124,6 +126,46 @@ Known weaknesses of the DROPPED checks:
   the core after the reset; the other steps pass on that fault.
 - The crossing case for that fault was built with the patched register file's
   RTL in view, not from the interface description alone.
+
+Release 1.7 keeps ``STATUS.BUSY`` high while the buffer discards the rest of
+an overlong burst. Its bench change is ``eco/busy_tb.patch``, applied after
+``eco/tb.patch`` in the order of ``eco/series``, and adds the ``HOLD``
+procedure to the end of ``test=framing``, timed from the ports:
+
+- ``CTRL.HOLD`` is written while a burst of 1,031 beats without ``smp_last``
+  loads, and must end OKAY before the 1,025th beat; the drop is read back in
+  ``DROPS``.
+- Software polls ``STATUS`` every 20 fabric cycles until ``BUSY`` is low,
+  within the cycle budget of a 64-symbol burst. The golden case ``len49``
+  (reset table, four iterations) is offered after the first poll, meets the
+  discard, starts a burst and must decode at the old configuration.
+- Once ``BUSY`` reads low, the case ``table`` (120 symbols, two iterations,
+  a programmed table) is offered. Until the write that clears ``HOLD``, no
+  first beat may be accepted and all 120 beats must still wait. ``ITER`` and
+  the 16 ``WAVE`` entries are written meanwhile; each write must end OKAY and
+  read back. ``HOLD`` is then cleared, and the waiting burst must decode at
+  the new configuration.
+
+``make eco-bench-bad-input`` also builds the bench on the series without
+``eco/busy_rtl.patch`` and expects ``test=framing`` to fail first with
+``HOLD procedure: first beat accepted in core cycle ... under HOLD, after
+STATUS read 0000000c``: without the change the first poll reads ``BUSY`` low
+during the discard, and ``len49`` is then accepted under ``HOLD``.
+
+Known weaknesses of the ``HOLD`` procedure check:
+
+- The first beat is offered once, after the first poll with six beats
+  discarded; it is not swept across the cycle in which ``BUSY`` falls.
+- ``HOLD`` set during the discard rather than while the burst loads, a
+  discard ended by a beat with both ``smp_first`` and ``smp_last``, and a
+  discard ended by ``smp_last`` under ``HOLD`` are not driven.
+- ``BUSY``, ``LOADING`` and ``HELD`` during the discard are printed, not
+  compared; the check holds the procedure's outcome, not the bit.
+- The window closes when the write that clears ``HOLD`` is issued, since the
+  bench cannot see the cycle in which the core performs it: a first beat
+  accepted between the two would not be flagged.
+- The new and old configurations are each checked on one golden case, and
+  the sign-off runs the bench at seed 1 only.
 
 Every run checks each output word against the model, the stream and AHB
 protocols, that the stream outputs move only on ``clk_core`` edges, and that no

@@ -32,6 +32,13 @@ Its reason is that a gateway that reads ``DROPS`` seldom could not tell a
 link that drops very many bursts from one that drops few (run records 23 and
 24). Release 1.4 folds the change into ``rtl/`` and ``tb/``, which the lock
 now holds with it, and builds a new layout from them (run records 25 and 26).
+Release 1.6's ``STATUS.DROPPED`` and release 1.7's ``BUSY`` change are RTL and
+bench patches in ``eco/``, which make applies to a copy of the locked ``rtl/``
+and ``tb/`` in the order of ``eco/series``. Release 1.6 was a change in metal
+alone on release 1.5's layout (run records 30 to 32); release 1.7 lays the
+patched copy out anew (run record 33). Its reason is a failing case at the
+ports: ``STATUS.BUSY`` read 0 while the buffer discarded an overlong burst, so
+the ``HOLD`` procedure let a burst start under ``HOLD``.
 
 Table
 -----
@@ -389,3 +396,53 @@ Table
      - 0 DRC markers
      - 49,103 synthesized (patched RTL), 67,107 placed
      - 669,747
+   * - `run 30 <33_release_1_7.rst>`_
+     - aa9c24f
+     - first layout of the patched sources, timing, power and function checks, project checks by hand; spare reach, clock rule and clock diode checks fail
+     - +0.596
+     - 0.000
+     - +0.047 (fast)
+     - 0 beyond tracks
+     - not run
+     - 49,047 synthesized, 67,401 placed with the spares
+     - not read
+   * - `run 31 <33_release_1_7.rst>`_
+     - a0d2403
+     - release 1.5's layout rebuilt (final DEF d02c3330..., as recorded) for the power groups and the setup repair trace
+     - +0.589
+     - 0.000
+     - +0.104 (fast)
+     - 0 beyond tracks
+     - not run
+     - 49,058 synthesized, 67,107 placed with the spares
+     - as run 25
+   * - `attempts B to F <33_release_1_7.rst>`_
+     - aa9c24f and working trees
+     - spares over rows within 120 and 130 um, clock pieces off met3 and met4 routed again, second buffers' branch buffers against them; E chosen (commit fde80f0)
+     - E +0.568
+     - 0.000
+     - E +0.089 (fast)
+     - 0 beyond tracks
+     - not run
+     - E 67,261 placed with the spares
+     - not read
+   * - `release 1.7 run 32 <33_release_1_7.rst>`_
+     - fde80f0
+     - whole sign-off, clean checkout; SIGNOFF FAIL (drc: ct.1_b at four set scan flops' set ports)
+     - +0.568
+     - 0.000
+     - +0.089 (fast)
+     - 0 beyond tracks
+     - 8 ct.1_b markers
+     - 49,047 synthesized, 66,642 placed and 619 spares
+     - 666,382
+   * - `release 1.7 run 33 <33_release_1_7.rst>`_
+     - 08bea2b
+     - whole sign-off, clean checkout; SIGNOFF PASS, 29 passed; every project check but the clock diode check
+     - +0.573
+     - 0.000
+     - +0.085 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 49,047 synthesized, 66,643 placed and 619 spares
+     - 666,318
