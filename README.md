@@ -16,9 +16,8 @@ sky130hd at 80 MHz with eight SRAMs.
 
 Release 1.7 keeps `STATUS.BUSY` high while the input buffer discards the rest
 of an overlong burst, so that software's `HOLD` procedure holds (interface
-description, Registers): before it, `BUSY` read 0 during the discard, a first
-beat could then start a burst under `HOLD`, and the procedure's writes ended
-with ERROR. It is a new layout of the patched sources: make applies the
+description, Registers): once software reads `BUSY` low under `HOLD`, no burst
+starts until it clears `HOLD`. It is a new layout of the patched sources: make applies the
 patches of `eco/series` (release 1.6's `STATUS.DROPPED` and release 1.7's
 `BUSY` change, RTL and testbench) to a copy of `rtl/` and `tb/`, which stay as
 the lock holds them, and synthesizes, lays out and signs off that copy. Its
