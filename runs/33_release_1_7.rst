@@ -216,5 +216,6 @@ CI
 --
 
 ``.ci/run`` on a clean clone of commit d101fd9, with an empty home folder and
-the locked files beside it: 12 passed, 0 failed, in 608 s.
+the locked files beside it: 12 passed, 0 failed, in 608 s; on commit e2b1864,
+with the release's documents, 12 passed, 0 failed, in 483 s.
 
