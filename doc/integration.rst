@@ -335,7 +335,8 @@ Clock domain crossings
 The AHB bridge and the register file exchange a four-phase request and
 acknowledge, each through a two-flop synchronizer, and the core reports
 ``core_ready`` to the bridge through a third. The held address, write flag and
-data stay stable while the request is high. The synchronizers assume that:
+data stay stable from the edge that raises a request until the next request
+rises. The synchronizers assume that:
 
 - the clocks have no phase relation. The handshake needs neither clock faster
   than its rated frequency, the ``clk_fabric`` period at most four ``clk_core``

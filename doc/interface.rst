@@ -164,10 +164,11 @@ software that sees that bit set programs the block again.
 Crossing to the core
 --------------------
 
-The bridge holds the address, write flag and data stable and raises a request
-level. A two-flop synchronizer brings it into the core domain, where the
-register file performs the access in one cycle and raises an acknowledge level,
-which a two-flop synchronizer brings back. The bridge then drops the request,
+The bridge loads the address, write flag and data on the edge that raises a
+request level, and holds them until it raises the next request. A two-flop
+synchronizer brings the request into the core domain, where the register file
+performs the access in one cycle and raises an acknowledge level, which a
+two-flop synchronizer brings back. The bridge then drops the request,
 and the core drops the acknowledge once it sees the request low. The held
 address, data, write flag, read data and response have no reset.
 
@@ -178,9 +179,11 @@ The core drives a ``core_ready`` level to the bridge through a synchronizer.
   request low. It takes no request while ``core_ready`` is low.
 - The bridge raises no request while it sees ``core_ready`` low, and ends with
   ERROR any access during which it sees ``core_ready`` low.
-- After its own reset, the bridge raises no request for at least eight
-  ``clk_fabric`` cycles, and then until it sees the acknowledge low. A transfer
-  that arrives meanwhile is captured and waits with ``hreadyout`` low.
+- After its own reset, the bridge raises no request for 16 ``clk_fabric``
+  cycles, and then until it sees the acknowledge low. A transfer that arrives
+  meanwhile is captured and waits with ``hreadyout`` low. An access that the
+  reset cut is thus performed by the core as itself or not at all, and its
+  acknowledge never ends the next transfer.
 - After an ERROR, the bridge raises no request until it sees the acknowledge low.
 
 All of this holds within the clock bounds that the integration notes give under

@@ -3,3 +3,5 @@ eco/rtl.patch
 eco/tb.patch
 eco/busy_rtl.patch
 eco/busy_tb.patch
+eco/bridge_rtl.patch
+eco/bridge_tb.patch

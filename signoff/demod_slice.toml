@@ -73,12 +73,12 @@ reason = "four-phase acknowledge level, and the core-ready level that tells the 
 [[crossing]]
 scheme = "qualified"
 from = ["u_ahb_bridge.register_write_data", "u_ahb_bridge.register_index", "u_ahb_bridge.register_write"]
-reason = "loaded on the edge that raises the request; bounded to 12.5 ns by the crossing's maximum delay, less than the two cycles of the synchronizer"
+reason = "loaded on the edge that raises the request and held until the next request rises; bounded to 12.5 ns by the crossing's maximum delay, less than the two cycles of the synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.register_read_data", "u_register_file.register_error"]
-reason = "loaded on the edge that raises the acknowledge; bounded to 12.5 ns by the crossing's maximum delay, less than the two cycles of the synchronizer"
+reason = "loaded on the edge that raises the acknowledge and held until the next access; bounded to 12.5 ns by the crossing's maximum delay, less than the two cycles of the synchronizer"
 
 # Structure
 
