@@ -701,7 +701,7 @@ signoff: layout handoff
 	@verdict=0; signoff run signoff/$(TOP).toml --out $(BUILD)/signoff/$(TOP) -j $(THREADS) $(SIGNOFF_FLAGS) || verdict=$$?; \
 	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input equiv-final-spare-bad-input \
 		check-floorplan-final handoff-check spare-map-check spare-map-check-bad-input \
-		saturation-bench-bad-input eco-bench-bad-input router-warnings-bad-input clock-rule-check-bad-input \
+		saturation-bench-bad-input eco-bench-bad-input cut-request-sweep router-warnings-bad-input clock-rule-check-bad-input \
 		THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
 	exit $$(( verdict || checks ))

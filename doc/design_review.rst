@@ -15,6 +15,8 @@ D1 to D5 are the cases of release 1.6's plan, ``STATUS.DROPPED`` as a change in
 metal alone (run records 30 and 31); release 1.7 lays the block out anew, so
 D1 and D5 were covered at commit a0d2403 (release 1.6). B1 is a failing case
 of release 1.6's design at the ports, which release 1.7 mends (run record 33).
+B2 is a failing case of release 1.7's design at the ports, and B3 one that
+the sweep of B2's fix found, both mended in release 1.8 (run record 34).
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +173,9 @@ of release 1.6's design at the ports, which release 1.7 mends (run record 33).
      - After a one-cycle fabric reset, an acknowledge left from the access before
        the reset completed the first new read with stale data.
      - serious
-     - After its reset the bridge raises no request for eight cycles and then
-       until it sees the acknowledge low; the transfer waits with ``hreadyout``
-       low.
+     - After its reset the bridge raises no request for 16 cycles (eight
+       before B3) and then until it sees the acknowledge low; the transfer
+       waits with ``hreadyout`` low.
      - Bench run ``crossing``; bridge unit harness case 2.
    * - C1
      - The clock wire rule asks 0.6 um between a clock wire above the leaves
@@ -350,3 +352,29 @@ of release 1.6's design at the ports, which release 1.7 mends (run record 33).
        ended.
      - The ``HOLD`` procedure at the end of ``test=framing``, which fails
        without the change (``make eco-bench-bad-input``).
+   * - B2
+     - With both clocks at 20 ns, a table write whose request a core edge had
+       sampled was cut by a fabric reset, and the first transfer after the
+       reset, a ``CTRL`` write of 0, was captured before the core performed
+       the cut request. The core wrote the table data to ``CTRL`` with the
+       new address and write flag, so ``HOLD`` was set and ``smp_ready``
+       fell. A byte write in its place ended with ERROR but its entry took
+       the cut write's value.
+     - serious
+     - The bridge keeps a captured transfer apart and loads the held
+       address, write flag and data only on the edge that raises the request
+       (``eco/bridge_rtl.patch``).
+     - The cut write sweep in ``test=crossing`` and ``make
+       cut-request-sweep``, which both fail without the change (``make
+       eco-bench-bad-input``).
+   * - B3
+     - With B2 mended, ``clk_core`` at 58 to 60 ns, ``clk_fabric`` at 20 ns
+       and the crossing's 12.4 ns delays, the acknowledge of a cut request
+       rose in the bridge after its eight-cycle wait, so the first read
+       after the reset ended OKAY with the cut write's response (0) and was
+       not performed.
+     - serious
+     - The bridge waits 16 ``clk_fabric`` cycles after its reset
+       (``eco/bridge_rtl.patch``).
+     - ``make cut-request-sweep``, which fails with an eight-cycle wait
+       (``tests/faults/bridge_window_eight.patch``).

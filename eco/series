@@ -5,3 +5,4 @@ eco/busy_rtl.patch
 eco/busy_tb.patch
 eco/bridge_rtl.patch
 eco/bridge_tb.patch
+eco/pending_status_tb.patch
