@@ -98,19 +98,20 @@ set scan_out_gate_cell sky130_fd_sc_hd__and2_1
 
 # Spares: clusters within spare_cell_reach um of every row within
 # spare_logic_spread um of the first placement's logic, which the incremental
-# placement after the scan stitch can move by more than 100 um (run record 33),
-# and a spare flop of each clock within spare_flop_reach um of every row where
-# its registers may stand (clk_fabric's within spare_fabric_spread um of where they are),
+# placement after the scan stitch can move more than 120 um into the south
+# band (run records 33 and 34), and a spare flop of each clock within
+# spare_flop_reach um of every row where its registers may stand (clk_fabric's within spare_fabric_spread um of where they are),
 # both planned spare_reach_margin um short for the bins of spare_bin um and
 # the cluster's own size; spare_window um is how far a cluster's cells may
 # stand from its centre, and a bin without logic weighs spare_empty_weight
-# cells when a centre is drawn towards its logic
+# cells when a centre is drawn towards its logic. A spread of 150 um would
+# take 69 clusters and 604 cells of function, above the 600 allowed
 set spare_cell_reach 150.0
 set spare_flop_reach 300.0
 set spare_reach_margin 12.0
 set spare_bin 10.0
 set spare_fabric_spread 100.0
-set spare_logic_spread 120.0
+set spare_logic_spread 140.0
 set spare_empty_weight 0.1
 set spare_settle_rounds 4
 set spare_window 25.0
