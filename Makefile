@@ -486,7 +486,7 @@ clock-rule-check-bad-input: $(CHECK_DB) $(LONG_LIFE)
 	else echo "clock-rule-check-bad-input: FAIL, the check failed for another reason"; exit 1; fi
 
 # Show the route stage's reading of the router's warnings failing on a copy
-# of its log with metal inside the rule's spacing after the signal route
+# of its log with metal inside the rule's spacing after its last routing call
 .PHONY: router-warnings-bad-input
 router-warnings-bad-input: $(FLOW_DIR)/route/route.odb
 	@mkdir -p $(CHECKS_DIR)/router_warnings
@@ -496,7 +496,7 @@ router-warnings-bad-input: $(FLOW_DIR)/route/route.odb
 		echo "router-warnings-bad-input: FAIL, the reading passed"; exit 1; \
 	elif grep -q "FAIL, the router left metal inside a non-default rule's spacing at 3 places" \
 		$(CHECKS_DIR)/router_warnings/check.log; then \
-		echo "router-warnings-bad-input: PASS, the reading failed on the 3 places after the signal route"; \
+		echo "router-warnings-bad-input: PASS, the reading failed on the 3 places after the last routing call"; \
 	else echo "router-warnings-bad-input: FAIL, the reading failed for another reason"; exit 1; fi
 
 # Diodes beside the clock pins that the clock's own wires leave over the

@@ -419,146 +419,6 @@ proc pick_changes {options heads width} {
     return {}
 }
 
-# Hold nets as special wiring, and return them with their marks for set_free
-proc hold_nets {nets} {
-    set held {}
-    foreach net $nets {
-        if {[$net isSpecial] || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        lappend held $net [$net isDoNotTouch]
-        $net setDoNotTouch 1
-        $net setSpecial
-    }
-    return $held
-}
-
-proc set_free {held} {
-    foreach {net touch} $held {
-        $net clearSpecial
-        $net setDoNotTouch $touch
-    }
-}
-
-# Route the given clock nets again as the route stage does, clock first,
-# within their guides and pins grown by the rule's spacing and the taper
-# reach. Other nets with wire on the rule's layers there lose it and have
-# their pins set aside; the clock nets are routed alone among the other
-# clock nets above the leaves, with every other net held as special wiring
-# and the supply, SRAM and cell metal near their pins kept out, and again
-# where tapered away from their pins; the cleared nets are then routed
-# around the clock held wider, with the router's contacts kept off the set
-# scan flops' set ports as in the route stage. Return the clock nets still
-# tapered away from their pins
-proc route_clock_again {touched options} {
-    set block $::block
-    set rule_layers $::long_life(clock_rule_layers)
-    set rule_spacing [clock_metal::rule_spacing]
-    set upper_names [upper_clock_names]
-
-    # Guides of the new pins
-    global_route -start_incremental
-    dict for {name net} $touched {
-        odb::dbWire_destroy [$net getWire]
-    }
-    global_route -end_incremental
-
-    # Boxes around the nets, wide enough for the detours of the taper rounds,
-    # and boxes around their pins, grown by the taper keep-out, where wire on
-    # any routing layer may shut a changed cell's pin off from the router
-    set grow [expr {[tcl::mathfunc::max {*}[dict values $rule_spacing]] + [ord::microns_to_dbu $::clock_taper_reach]}]
-    set pin_grow [ord::microns_to_dbu $::clock_taper_keepout]
-    set regions {}
-    set pin_regions {}
-    dict for {name net} $touched {
-        set boxes [lmap guide [$net getGuides] {
-            set box [$guide getBox]
-            list [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-        }]
-        foreach box [concat $boxes [clock_metal::pin_boxes $net]] {
-            lassign $box x1 y1 x2 y2
-            lappend regions [list [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
-        }
-        foreach box [clock_metal::pin_boxes $net] {
-            lassign $box x1 y1 x2 y2
-            lappend pin_regions [list [expr {$x1 - $pin_grow}] [expr {$y1 - $pin_grow}] [expr {$x2 + $pin_grow}] [expr {$y2 + $pin_grow}]]
-        }
-    }
-    set tech [ord::get_db_tech]
-    set lowest [[$tech findLayer $::bottom_layer] getRoutingLevel]
-    set highest [[$tech findLayer $::top_layer] getRoutingLevel]
-    set routing_layers [lmap layer [$tech getLayers] {
-        expr {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= $lowest && [$layer getRoutingLevel] <= $highest
-            ? [$layer getName] : [continue]}
-    }]
-
-    # Take the other nets' wires there away and set their pins aside, with
-    # the cells that they hold, the spares among them, free for as long
-    set cleared {}
-    set held_cells {}
-    foreach net [$block getNets] {
-        if {[dict exists $upper_names [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-            continue
-        }
-        foreach box [clock_metal::wire_boxes $net $routing_layers] {
-            lassign $box layer x1 y1 x2 y2
-            set near 0
-            foreach region [expr {$layer in $rule_layers ? [concat $regions $pin_regions] : $pin_regions}] {
-                lassign $region rx1 ry1 rx2 ry2
-                if {$x1 < $rx2 && $x2 > $rx1 && $y1 < $ry2 && $y2 > $ry1} {
-                    set near 1
-                    break
-                }
-            }
-            if {$near} {
-                odb::dbWire_destroy [$net getWire]
-                lappend cleared $net [$net getITerms] [$net isDoNotTouch]
-                $net setDoNotTouch 0
-                foreach iterm [$net getITerms] {
-                    set inst [$iterm getInst]
-                    if {[$inst isDoNotTouch]} {
-                        $inst setDoNotTouch 0
-                        lappend held_cells $inst
-                    }
-                    $iterm disconnect
-                }
-                break
-            }
-        }
-    }
-
-    # Route the clock nets alone
-    set held [hold_nets [lmap net [$block getNets] {expr {[dict exists $upper_names [$net getName]] ? [continue] : $net}}]]
-    set keepouts [clock_metal::keepouts [clock_metal::fixed_near_pins $touched $rule_layers \
-        [ord::microns_to_dbu $::clock_taper_reach]] $rule_spacing]
-    puts "clock balance: routing [dict size $touched] clock nets again, [expr {[llength $cleared] / 3}] nets cleared around them,\
-        [expr {[llength $held] / 2}] held, [llength $keepouts] keep-outs near their pins"
-    route_clock_alone $options "clock balance"
-    for {set round 1} {$round <= $::clock_taper_rounds} {incr round} {
-        set left [reroute_tapered_clock $upper_names $::clock_taper_reach $::clock_taper_keepout $options]
-        if {![llength $left]} {
-            break
-        }
-    }
-    clock_metal::remove_keepouts $keepouts
-    set_free $held
-    put_signals_back [list $cleared $held_cells]
-
-    # Route the cleared nets around every clock net above the leaves held wider
-    set held [hold_nets [dict values [dict map {name value} $upper_names {$block findNet $name}]]]
-    set widened [clock_metal::hold_wider [lmap {net touch} $held {set net}] $rule_layers $rule_spacing]
-    set contact_keepouts [add_contact_keepouts]
-    puts "route call: cleared nets"
-    detailed_route -output_drc [file join $::env(STAGE_DIR) violations.rpt] -bottom_routing_layer $::bottom_layer \
-        -top_routing_layer $::top_layer -verbose 1
-    foreach keepout $contact_keepouts {
-        odb::dbObstruction_destroy $keepout
-    }
-    clock_metal::release $widened
-    set_free $held
-    return $left
-}
-
 # Read the clock on the route stage's extraction
 set branches [branch_cells $core_clock_port]
 set ranges [branch_ranges $branches]
@@ -728,10 +588,24 @@ for {set round 1} {$round <= $clock_detail_rounds} {incr round} {
 }
 global_connect
 
-# Measure the clock wires' spacing from all other metal
+# Route again, clock first, the clock nets that other metal comes too near, and
+# cure the antenna faults that the cleared nets' new routes leave
 set rule_layers $long_life(clock_rule_layers)
 set rule_spacing [clock_metal::rule_spacing]
 set upper_nets [dict map {name value} [upper_clock_names] {$block findNet $name}]
+route_spacing_again $upper_nets $rule_layers $rule_spacing $clock_options
+if {[check_antennas]} {
+    puts "route call: antennas"
+    set contact_keepouts [add_contact_keepouts]
+    detailed_route -output_drc [file join $::env(STAGE_DIR) violations.rpt] -bottom_routing_layer $bottom_layer \
+        -top_routing_layer $top_layer -verbose 1
+    foreach keepout $contact_keepouts {
+        odb::dbObstruction_destroy $keepout
+    }
+}
+global_connect
+
+# Measure the clock wires' spacing from all other metal
 set every_clock [lindex [clock_metal::clock_nets] 1]
 set places [clock_metal::places $upper_nets $every_clock $rule_layers $rule_spacing]
 lassign [clock_metal::report $places [file join $::env(STAGE_DIR) clock_spacing.txt] balance.odb $clock_spacing_pin_reach] \

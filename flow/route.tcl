@@ -110,6 +110,9 @@ foreach net $held {
     $net clearSpecial
 }
 
+# Route again, clock first, the clock nets that other metal comes too near
+route_spacing_again $upper_nets $rule_layers $rule_spacing $clock_options
+
 # Cure the antenna faults that the held clock wires keep, with the clock free
 if {[check_antennas]} {
     puts "route call: antennas"

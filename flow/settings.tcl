@@ -248,8 +248,10 @@ set clock_taper_rounds 3
 
 # Clock wire rule: other metal may come within the rule's spacing of a clock
 # net above the leaves only where the gap lies wholly within this many um of a
-# pin of that net
+# pin of that net; the route and balance stages route such a net again, clock
+# first, for up to the given rounds
 set clock_spacing_pin_reach 0.0
+set clock_spacing_rounds 2
 
 # Clock route: a net still over the antenna ratio after its diodes is routed
 # again alone, up to this many rounds, with the top clock layer kept off its
