@@ -47,7 +47,9 @@ Run                         What it checks
 ``test=fabric_reset``       Fabric reset alone at each handshake phase; the
                             first transfer after the reset
 ``test=crossing``           Three-cycle core resets and one-cycle fabric resets
-                            against pending accesses, over clock phases
+                            against pending accesses, over clock phases; then
+                            table writes cut by fabric resets at a 20 ns
+                            ``clk_core`` (release 1.8)
 ``test=noise``              Noise only, long noise, low SNR, programmed table
 ``test=saturation``         ``DROPS`` climbed to 0xFFFE by 65,535 beats with
                             ``smp_first``, then two drops in one cycle, one
@@ -121,9 +123,13 @@ Known weaknesses of the DROPPED checks:
 - The bench's model takes a drop as counted within 8 core cycles
   (``DROP_SETTLE``) of the beat that drops the burst; a read that starts
   within that window takes the bit as unknown and is not checked.
-- The clear while ``core_ready`` is low shows in 3 of the 24 crossing steps,
-  those where a stretched fabric cycle lets the bridge's request still reach
-  the core after the reset; the other steps pass on that fault.
+- The clear while ``core_ready`` is low needs a stretched fabric cycle (46 ns,
+  within four core periods) that lets the bridge's request still reach the
+  core after the reset. Each of the 24 crossing steps puts the reset's fall
+  and the fabric edge before it at a phase of ``clk_core`` of its own (release
+  1.8), and all 24 show the fault in Verilator. The phases were chosen on the
+  faulty register file, and the end steps lie 0.3 ns from a phase that misses.
+  The reset takes three positions against the address phase.
 - The crossing case for that fault was built with the patched register file's
   RTL in view, not from the interface description alone.
 
@@ -166,6 +172,54 @@ Known weaknesses of the ``HOLD`` procedure check:
   accepted between the two would not be flagged.
 - The new and old configurations are each checked on one golden case, and
   the sign-off runs the bench at seed 1 only.
+
+Release 1.8 loads the bridge's held address, write flag and data only on the
+edge that raises the request, and makes the bridge wait 16 ``clk_fabric``
+cycles after its reset. Its bench change is ``eco/bridge_tb.patch``, a cut
+write sweep near the end of ``test=crossing``:
+
+- While the block is idle, ``clk_core`` is set to 20 ns, which with the 20 ns
+  ``clk_fabric`` is within the integration notes' bounds.
+- In each of 30 steps, a word write of a random value with bit 0 set to a
+  table entry is cut by a one-cycle fabric reset 4 ns after the edge that
+  samples its data, with the reset's fall stepped over one core period. The
+  first transfer after the reset, taken in the first cycle after it, is a
+  ``CTRL`` write of 0 (OKAY) or a byte write to another entry (ERROR), two
+  steps of each in turn.
+- ``smp_ready`` is watched every core cycle of the step and must stay high,
+  since software never sets ``HOLD``. ``CTRL`` must then read 0, the cut entry
+  its old value or the cut write's, every other entry and ``ITER`` their old
+  values, and ``FSTATUS.CORE_RESET`` 1.
+
+On the series without ``eco/bridge_rtl.patch`` the run fails first with ``cut
+write step 0: smp_ready fell in core cycle ... with the block idle and HOLD
+never set``, and ``make eco-bench-bad-input`` expects that.
+
+``make cut-request-sweep`` (``scripts/cut_request_sweep``, in CI and ``make
+signoff``) runs the bridge and the register file alone
+(``tests/crossing/cut_request_tb.sv``) with every crossing bit delayed by up
+to 12.4 ns, the bound that the constraints set. It cuts a table write by a
+fabric reset at 120 phases, with the first transfer a ``CTRL`` write, an
+``ITER`` read or a byte write, resets low at no edge or at one, over nine
+clock pairs at the corners of the bounds (the rated pair, equal periods,
+``clk_core`` at three ``clk_fabric`` periods, ``clk_fabric`` at four
+``clk_core`` periods and pairs between). It expects no fault at any of the 324
+points, ``HOLD was set`` without ``eco/bridge_rtl.patch``, and a wrong ``ITER``
+read with an eight-cycle wait (``tests/faults/bridge_window_eight.patch``).
+
+Known weaknesses of the cut request checks:
+
+- The bench sweep runs at one clock pair, and only 6 of its 30 steps put a
+  core edge between the request and the reset. It infers the request's edge
+  from the bus, and cannot see whether the core sampled it.
+- The ``CTRL`` write of 0 leaves ``CTRL`` as it was, so a first transfer
+  performed twice or a ``CTRL`` write ended by the cut write's acknowledge
+  shows only through the other checks of the step.
+- Neither check drives stream traffic during the cut, or cuts a read, an
+  ``ITER`` write or a ``CTRL`` write.
+- The crossing delays of the sweep are transport delays on whole signals,
+  the same for every bit of a bus; skew between the held bits is not driven.
+- The sweep's harness was written with the bridge's RTL in view.
 
 Every run checks each output word against the model, the stream and AHB
 protocols, that the stream outputs move only on ``clk_core`` edges, and that no

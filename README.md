@@ -14,6 +14,16 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
+The sources at the head of `main` carry release 1.8's bridge change
+(`eco/bridge_rtl.patch`): the bridge loads the held address, write flag and
+data only on the edge that raises a request and waits 16 `clk_fabric` cycles
+after its reset, so that a register access cut by a fabric reset completes as
+itself or not at all (interface description, Crossing to the core). Its
+checks pass (`make eco-bench-bad-input`, `make cut-request-sweep`), but
+release 1.8 is **not laid out and signed off yet**: the layouts tried miss the
+118 mW power target or stopped in the flow (run record 34). The targets table
+below is release 1.7's, at commit 08bea2b, whose `make signoff` rebuilds it.
+
 Release 1.7 keeps `STATUS.BUSY` high while the input buffer discards the rest
 of an overlong burst, so that software's `HOLD` procedure holds (interface
 description, Registers): once software reads `BUSY` low under `HOLD`, no burst
@@ -138,9 +148,10 @@ It runs the model's self-tests and golden-case check, the long-life set-up,
 the patched sources (`make eco-sources`: `rtl/` and `tb/` with the patches of
 `eco/series`), the sign-off function checks on them (`lock`, `design`,
 `bench`, `coverage`, `mutants`), the saturation run on two copies of `rtl/`
-with wrong `DROPS` counters, which must fail, the bench's `DROPPED` and
-`HOLD` procedure checks on wrong sources, which must fail (`make
-eco-bench-bad-input`), the flow through global placement with its checks, the
+with wrong `DROPS` counters, which must fail, the bench's `DROPPED`,
+`HOLD` procedure and cut write checks on wrong sources, which must fail (`make
+eco-bench-bad-input`), the cut request sweep over the crossing's bounds and
+its wrong bridges (`make cut-request-sweep`), the flow through global placement with its checks, the
 equivalence check of the placed netlist against the patched RTL and its bad
 input with a net's loads moved onto a spare, the spare map and reach check on
 the placed design, and `signoff run --early` on the placed design, and closes
