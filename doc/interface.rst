@@ -178,7 +178,8 @@ The core drives a ``core_ready`` level to the bridge through a synchronizer.
   ``clk_core`` cycles after the reset has ended, and then until it has seen the
   request low. It takes no request while ``core_ready`` is low.
 - The bridge raises no request while it sees ``core_ready`` low, and ends with
-  ERROR any access during which it sees ``core_ready`` low.
+  ERROR any access during which it sees ``core_ready`` low, outside its wait
+  after its own reset.
 - After its own reset, the bridge raises no request for 16 ``clk_fabric``
   cycles, and then until it sees the acknowledge low. A transfer that arrives
   meanwhile is captured and waits with ``hreadyout`` low. An access that the
@@ -241,8 +242,9 @@ Core reset during a pending access       ERROR, or OKAY if the core performed it
 Core reset in mid-output                 Partial frame, then the next burst's header
 Fabric reset during a pending access     No response; the core may have performed it
 Fabric reset while ``core_ready`` is     The first transfer after the fabric reset
-low after a core reset                   ends with ERROR, or with OKAY if the core has
-                                         recovered by the end of the bridge's wait;
+low after a core reset, or core reset    ends with ERROR, or with OKAY if the core has
+during the bridge's wait after a         recovered by the end of the bridge's wait
+fabric reset                             (it is then performed after the core reset);
                                          ``FSTATUS.CORE_RESET`` is set either way
 Output backpressure                      Decoding stops between windows, then input
                                          stops; nothing is lost
