@@ -15,8 +15,9 @@ D1 to D5 are the cases of release 1.6's plan, ``STATUS.DROPPED`` as a change in
 metal alone (run records 30 and 31); release 1.7 lays the block out anew, so
 D1 and D5 were covered at commit a0d2403 (release 1.6). B1 is a failing case
 of release 1.6's design at the ports, which release 1.7 mends (run record 33).
-B2 is a failing case of release 1.7's design at the ports, and B3 one that
-the sweep of B2's fix found, both mended in release 1.8 (run record 34).
+B2 is a failing case of release 1.7's design at the ports, B3 one that the
+sweep of B2's fix found, and B4 one that B3's longer wait opened, all mended
+in release 1.8 (run record 34).
 
 .. list-table::
    :header-rows: 1
@@ -378,3 +379,17 @@ the sweep of B2's fix found, both mended in release 1.8 (run record 34).
        (``eco/bridge_rtl.patch``).
      - ``make cut-request-sweep``, which fails with an eight-cycle wait
        (``tests/faults/bridge_window_eight.patch``).
+   * - B4
+     - With B3 mended, at the rated clocks, both resets asserted together,
+       ``rst_fabric_n`` for one ``clk_fabric`` cycle and ``rst_core_n`` for
+       three ``clk_core`` cycles, and ``FSTATUS`` cleared in the first cycle
+       after the fabric reset: the core held ``core_ready`` low only inside
+       the bridge's 16-cycle wait, where the bridge ignored it, so
+       ``FSTATUS.CORE_RESET`` read 0 after ``ITER`` was back at its reset
+       value.
+     - serious
+     - The bridge sets ``CORE_RESET`` whenever it sees ``core_ready`` low
+       from the third cycle after its own reset, when its synchronizer
+       holds real samples (``eco/core_reset_rtl.patch``).
+     - The core reset in the bridge's wait in ``test=core_reset``, which
+       fails without the change (``make eco-bench-bad-input``).

@@ -221,6 +221,29 @@ Known weaknesses of the cut request checks:
   the same for every bit of a bus; skew between the held bits is not driven.
 - The sweep's harness was written with the bridge's RTL in view.
 
+``test=core_reset`` also asserts both resets together with ``ITER`` at 8,
+releases ``rst_fabric_n`` after one ``clk_fabric`` edge and ``rst_core_n``
+after three to four core periods, and writes 1 to ``FSTATUS`` in the first
+cycle after the fabric reset (``eco/core_reset_tb.patch``). The write must end
+OKAY, ``ITER`` must then read 4 and ``FSTATUS`` 1, because the core reset
+inside the bridge's wait sets ``CORE_RESET`` again. On the series without
+``eco/core_reset_rtl.patch`` the run fails first with ``core reset in the
+fabric wait: FSTATUS reads 00000000, CORE_RESET clear after a core reset``, and
+``make eco-bench-bad-input`` expects that.
+
+Known weaknesses of this step:
+
+- It drives one reset timing at the rated clocks. The fault shows only where
+  the core's whole ``core_ready`` low time ends inside the bridge's wait: with
+  ``clk_core`` at 15 ns or slower, the RTL without the change passes the step.
+- It does not sweep the release of the core reset or the time of the clear
+  within the wait, and drives no traffic during the resets.
+- It checks what ``FSTATUS`` reads afterwards, not the cycle in which the bit
+  is set.
+- With ``clk_core`` at 30 ns, outside the sign-off's clock, ``test=core_reset``
+  stops at an earlier step (``smp_ready`` is not low during the core reset or
+  in the first cycle after it), on the RTL with and without the change.
+
 Every run checks each output word against the model, the stream and AHB
 protocols, that the stream outputs move only on ``clk_core`` edges, and that no
 output is unknown when it is valid.

@@ -6,3 +6,5 @@ eco/busy_tb.patch
 eco/bridge_rtl.patch
 eco/bridge_tb.patch
 eco/pending_status_tb.patch
+eco/core_reset_rtl.patch
+eco/core_reset_tb.patch
