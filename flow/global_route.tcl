@@ -106,6 +106,19 @@ global_connect
 file delete $congestion_file
 route_without_clock_rule -congestion_report_file $congestion_file -allow_congestion
 
+# Repair setup once more on the full routes, which read worse than the
+# incremental update that the first repair timed, and route again in full
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement
+global_connect
+file delete $congestion_file
+route_without_clock_rule -congestion_report_file $congestion_file -allow_congestion
+
 # Count the gcell edges over the reserved capacity, and those over the tracks
 # themselves; an edge keeps back at most the largest layer share and, in a
 # clock corridor, the corridor's share of the rest, so capacity over what that

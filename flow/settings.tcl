@@ -164,7 +164,10 @@ set utilization_tolerance 3.0
 # slow one. Early branches are then slowed by the slowing cells at their heads
 # or leaves, down to clock_balance_margin before the latest branch, at the tree
 # stage and again on global routes. The tree's cells keep clock_cell_padding
-# sites free on each side for the wide wires' pin access
+# sites free on each side for the wide wires' pin access. No slowing cell is
+# clkbuf_1, whose input pin lies at its right edge and output at its left: in
+# a row of head, second buffer and branch buffer its two ruled nets cross
+# within 1.4 um, where the rule's spacing can't be kept
 set register_output Q
 set clock_gate_output GCLK
 set clock_gate_cell sky130_fd_sc_hd__sdlclkp_4
@@ -182,8 +185,8 @@ set clock_balance_slew 0.3
 set clock_cell_padding 1
 set clock_slowing_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
-    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2
-    sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+    sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 }
 set clock_branch_sinks 256
 set clock_branch_span 600.0
