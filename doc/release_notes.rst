@@ -1,6 +1,127 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.8
+-----------
+
+Release 1.8 mends two faults of the AHB bridge across resets. A core register
+access that a fabric reset cuts now completes in the core as itself, or not
+at all, and the first transfer after the reset is performed once, as itself
+(interface description, Crossing to the core and Resets). A core reset that
+the bridge sees during its wait after its own reset now sets
+``FSTATUS.CORE_RESET`` (interface description, Registers). It is a new layout
+of the patched sources: make applies the patches of ``eco/series`` to a copy
+of ``rtl/`` and ``tb/``, which stay as the lock holds them, and release 1.8
+adds ``eco/bridge_rtl.patch``, ``eco/bridge_tb.patch``,
+``eco/pending_status_tb.patch``, ``eco/core_reset_rtl.patch`` and
+``eco/core_reset_tb.patch``. Its figures come from release run 34, ``make
+signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit
+467df18 (run record 34), which also lists the layouts that led to it.
+
+Targets of release 1.8
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= =========================== ======================================================
+Target                                  Limit                       Release 1.8 (run 34)
+======================================= =========================== ======================================================
+Sign-off                                SIGNOFF PASS, pending empty ``SIGNOFF PASS demod_slice: 29 passed``; pending empty
+Project checks                          every check passes          all but the clock diode check (listed miss)
+Setup at ss with the aging derate       at least +0.5 ns            +0.678 ns
+Hold, every corner                      at least 0                  +0.088 ns (ff)
+clk_core insertion and skew             3.5 ns and 0.6 ns           3.294 ns and 0.305 ns
+Other metal under the clock rule        none under 0.6 um           none; 476 of 476 nets pass
+Outline, routed utilization             same outline, 45%           2,720 x 2,040 um, 45.28%
+IR drop, DRC, LVS, antennas             3%, clean                   0.057% and 0.062%, clean
+Spare cells of function, tie cells      400 to 600                  566 (520 gates, 46 scan flops), and 65 tie cells
+Synthesized cells from a cluster centre at most 150 um              141.8 um placed, 140.2 um final
+Synthesized flops from a spare flop     at most 300 um              261.3 um (clk_core), 173.1 um (clk_fabric)
+Cells, spares, taps, fill, decap aside  at most 67,800              66,120 (66,751 with the spares and their ties)
+Power on the workload at tt, spares in  at most 118 mW              117.88 mW
+Tree's own spread, no derate            0.3 ns budget               0.276 ns
+Burst of 1,024 symbols, four iterations at most 44,000 cycles       39,722 cycles
+Register access cut by a fabric reset   as itself or not at all     met at 324 sweep points; fails without the change
+``CORE_RESET`` after a core reset in    set                         met; fails without the change
+the bridge's wait
+======================================= =========================== ======================================================
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The layout of run 34, as the README's table gives it: ``SIGNOFF PASS
+demod_slice: 29 passed``, and ``signoff/pending`` is empty. Every project
+check passed but the clock diode check (below): scan shift through all eight
+chains with the 46 spare flops in them, clock insertion and skew, the clock
+wire rule with its spacing from all other metal on 476 of 476 nets, the
+timing summary, the four-state reset check on the patched RTL and its
+netlist, the equivalence of the final netlist with the patched RTL through
+the placed one and its bad inputs, the floorplan check, the hand-off check,
+the spare map check and its bad input, the cut request sweep, and the bad
+inputs of the saturation run, of the ``DROPPED``, ``HOLD`` procedure, cut
+write and core reset checks, of the clock rule check and of the route stage's
+reading of the router's warnings. The SRAMs have typical timing views only, so
+every SRAM path and the power and drop figures are estimates.
+
+What is not met
+~~~~~~~~~~~~~~~
+
+- The clock diode check (``make clock-diode-check``) fails: routed under
+  antenna ratios fifteen times stricter, the clock keeps three pins over the
+  ratio on met3 after the route stage's diode step. Run 34's route stage
+  needed no diode at the kit's ratios, and the sign-off's antenna check
+  passes. It is a listed miss, not a target of the requirements.
+
+Changes since release 1.7
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The bridge keeps a captured transfer apart and loads the held address,
+  write flag and data only on the edge that raises the request
+  (``eco/bridge_rtl.patch``). In release 1.7 a table write cut by a fabric
+  reset could be performed on the register of the first transfer after the
+  reset, so that ``HOLD`` was set or a table entry took a value never written
+  to it, with both clocks at 20 ns.
+- The bridge waits 16 ``clk_fabric`` cycles after its reset, not 8, so that
+  the acknowledge of a request that the reset cut is seen before the next
+  request rises, at every clock ratio within the integration notes' bounds.
+  The first transfer after a fabric reset therefore waits up to 16 cycles.
+- The bridge sets ``FSTATUS.CORE_RESET`` whenever it sees ``core_ready`` low
+  from the third cycle after its own reset on (``eco/core_reset_rtl.patch``).
+  In the same wait it ends no access with ERROR for a low ``core_ready``: a
+  transfer captured there ends OKAY once the core has recovered, and is then
+  performed after the core reset (interface description, Requests that can
+  meet).
+- The bench's ``test=crossing`` has the cut write sweep, its pending
+  ``STATUS`` steps set their phase against ``clk_core``, and
+  ``test=core_reset`` has the core reset in the bridge's wait (verification
+  notes). ``make cut-request-sweep`` runs the bridge and the register file
+  over the crossing's clock and delay bounds, in CI and in ``make signoff``.
+- Spares cover the rows within 140 um of the first placement's logic (was 120
+  um): 65 clusters, 520 gates, 44 ``clk_core`` and 2 ``clk_fabric`` flops and
+  65 tie cells.
+- The route and balance stages route again, clock first, a clock net that
+  other metal comes within the rule's spacing of, for up to two rounds.
+- ``clkbuf_1`` is no longer among the clock's slowing cells, and the global
+  route stage repairs setup and hold once more after its full route.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Release 1.8 is not pin-compatible with release 1.7: the pin placement of
+  its floorplan follows the new netlist, so 166 of the 180 signal pins moved,
+  by up to 184.0 um (``hrdata[25]``), and the order along the west, east and
+  south edges changed. Each bus stays on the edge that the specification
+  gives it; the chip's top must be routed again to the new views (integration
+  notes, Outline and pins).
+- The weaknesses of the cut write sweep, the cut request sweep and the core
+  reset step are listed in the verification notes.
+- Power is 117.88 mW against the 118 mW target, 0.12 mW of margin.
+- The sign-off's own comparison of the final netlist with the RTL rests on
+  random cycles for 977 of 22,162 compare points; the project's equivalence
+  chain proves the final netlist.
+
+Release 1.7 stays buildable: ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` on a clean checkout of commit 08bea2b rebuilds it, as release run
+33 did.
+
 Release 1.7
 -----------
 

@@ -34,9 +34,9 @@ Trellis step                16 / ``LANES`` cycles
 Demodulator window          48 steps
 Decoder window              64 steps
 Latency budget              44,000 core cycles for N = 1,024 and four iterations
-Size                        about 49,000 cells from synthesis (49,047), and about
-                            66,600 placed without spares, taps, fill and decap
-Spare cells                 556 of function and 63 tie cells in 63 clusters
+Size                        about 49,000 cells from synthesis (48,793), and about
+                            66,100 placed without spares, taps, fill and decap
+Spare cells                 566 of function and 65 tie cells in 65 clusters
 =========================== ======================================================
 
 The first plan put the block at about 38,000 cells. Synthesis of the full RTL
@@ -47,9 +47,9 @@ waveform entries in registers of their own, gives 48,909 cells, of which 7,217
 are registers (run 20). The layout of run 20 holds 65,816 cells without taps,
 fill and decap (run 17: 69,929). Release 1.3's RTL, with ``DROPS`` saturating,
 synthesizes to 49,058 cells, its ECO on run 20's layout holds 65,851 (run 21),
-and release 1.4's layout of that RTL 66,483 (run 22). Release 1.7's layout of
-that RTL with the patches of ``eco/series``, which synthesizes to 49,047
-cells, holds 66,643 besides its 619 spare cells (run 33).
+and release 1.4's layout of that RTL 66,483 (run 22). Release 1.8's layout of
+that RTL with the patches of ``eco/series``, which synthesizes to 48,793
+cells, holds 66,120 besides its 631 spare cells (run 34).
 
 Number formats
 --------------
@@ -558,8 +558,8 @@ to met4, and power uses met4 and met5.
 
 Spare clusters stand over the rows of the logic, 239 um apart before each is
 drawn towards the middle of its logic, so that every synthesized cell lies
-within 150 um of one (see Spare cells). The picture shows the 63 clusters
-over the synthesized cells of release run 33: clusters with ``clk_core`` flops
+within 150 um of one (see Spare cells). The picture shows the 65 clusters
+over the synthesized cells of release run 34: clusters with ``clk_core`` flops
 in red, the one with ``clk_fabric`` flops beside the AHB bridge in orange,
 gates alone in green, each with its 150 um reach, and the SRAMs in grey.
 
@@ -611,18 +611,18 @@ placed and on the final layout (``make spare-reach-check`` and
 repair and routing add are left out of these reaches, since they follow ports
 and wires. The incremental placement after the scan stitch moves the logic by
 31 um at the median and up to 750 um from the first placement, so the clusters
-reach every row within 120 um of the first placement's logic rather than the
+reach every row within 140 um of the first placement's logic rather than the
 cells themselves. The plan starts from a hexagonal lattice of centres 239 um
 apart, whose covering radius is the 150 um reach less 12 um for the 10 um bins
 of the plan and the cluster's own size. It keeps the centres that such rows
 are nearest to, draws each towards the middle of its logic only as far as all
 its rows stay in reach, so that dense logic gets clusters inside it, and drops
 a centre whose rows all lie in reach of others. Spare flops go to the fewest
-clusters that reach, within 288 um, every row within 120 um of the logic for
+clusters that reach, within 288 um, every row within 140 um of the logic for
 ``clk_core``, and within 100 um of its registers for ``clk_fabric``. The
-release layout holds 63 clusters: 504 gates, 50 ``clk_core`` flops in 25
-clusters and 2 ``clk_fabric`` flops in one cluster beside the AHB bridge, 556
-cells of function and 63 tie cells.
+release layout holds 65 clusters: 520 gates, 44 ``clk_core`` flops in 22
+clusters and 2 ``clk_fabric`` flops in one cluster beside the AHB bridge, 566
+cells of function and 65 tie cells.
 
 Each gate has every input on its cluster's tie-low net and its output free,
 and the gates, the tie cell and the tie nets are marked dont_touch, so that
@@ -636,9 +636,9 @@ builds their leaves. They carry no dont_touch mark, since the tree builder and
 hold repair must reach them. Their data pin is on the tie-low net, so that
 each captures a known 0 on the first functional edge, and their reset pin on
 the tie-high net, out of reset. A flop held in reset would stop its chain in
-shift mode, and one on the core's synchronized reset would add 50 loads across
+shift mode, and one on the core's synchronized reset would add 44 loads across
 the die to a function net. The scan shift check passes through all eight
-chains with the spares in them, the tree holds the 52 flops as leaves, and the
+chains with the spares in them, the tree holds the 46 flops as leaves, and the
 sign-off's crossing and structure checks pass with these ties. A change that
 uses a spare flop breaks the reset tie and joins the flop to its domain's
 reset, as the integration notes describe.
@@ -661,25 +661,25 @@ budget counts the spread of the arrivals at the same pins at ss without the OCV
 and aging derates, so it leaves 0.3 ns of the 0.6 ns limit to the derates.
 
 ================================================ ========= ================
-Spread of ``clk_core``, release run 33           Measured  Budget or limit
+Spread of ``clk_core``, release run 34           Measured  Budget or limit
 ================================================ ========= ================
-Tree's own spread, no derate                     0.282 ns  0.3 ns budget
-Skew of the clock tree check, late derates       0.315 ns  0.6 ns limit
-Sign-off's skew, mean of early and late,         0.287 ns
+Tree's own spread, no derate                     0.276 ns  0.3 ns budget
+Skew of the clock tree check, late derates       0.305 ns  0.6 ns limit
+Sign-off's skew, mean of early and late,         0.284 ns
 registers alone, on its own extraction
 ================================================ ========= ================
 
-The figures are from release run 33 (run record 33), on the flow's extraction
+The figures are from release run 34 (run record 34), on the flow's extraction
 unless named: the spread from the hand-off check's table of clock arrivals,
 the skew from ``make clock-tree-check`` and the sign-off's ``clock_skew_ns``.
-The tree's own spread meets its budget with 0.018 ns to spare, which releases
+The tree's own spread meets its budget with 0.024 ns to spare, which releases
 1.2 (0.315 ns), 1.4 (0.375 ns) and 1.5 (0.395 ns) did not, and the skew meets
-its limit. Before the balance stage the route stage left 0.346 ns, as the
-balance stage reads it behind the port driver. The latest branch is the gate
-of register-file entry 14 with 16 registers behind one of its two branch
-buffers, a ``clkbuf_16`` (the balance stage's ``clock_balance.txt``). In
-release 1.5 it was a copy of the lane gate, which only a faster head could
-make earlier, at the cost of the lane registers' setup (run record 28).
+its limit. Before the balance stage the route stage left 0.398 ns, as the
+balance stage reads it behind the port driver. The latest branch is copy 3 of
+the lane gate, with 50 registers behind one of its four branch buffers, a
+``clkbuf_16`` (the balance stage's ``clock_balance.txt``). In release 1.5 it
+was also a copy of the lane gate, which only a faster head could make earlier,
+at the cost of the lane registers' setup (run record 28).
 Clock gates with a test enable
 cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
@@ -699,31 +699,31 @@ buffer of its own:
    * - Root
      - ``clkbuf_16`` at the pin, driving the trunk north through the channel between the south metric banks
      - copies
-     - 1.005
+     - 0.987
    * - Upper
      - ``clkbuf_16``, drawn 80% of the way from the middle of its heads towards the middle of all heads
      - 8 or less
-     - 0.652
+     - 0.638
    * - Head
      - ``clkbuf_4`` against the left of a clock gate; ``clkbuf_8`` for other branches; or a delay cell chosen to balance the branch
      - 1
-     - 0.655
+     - 0.289
    * - Gate
      - ``sdlclkp_4`` or one of its copies; in the other branches a second ``clkbuf_8`` against the right of the head
      - 1
-     - 0.393
+     - 0.459
    * - Branch buffer
      - ``clkbuf_16``, against the right of the gate in a gated branch and of the second buffer in the others
-     - 3 leaves
-     - 0.368
+     - 1 to 8 leaves
+     - 0.450
    * - Leaf
      - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers
      - 24 or fewer
-     - 0.396
+     - 0.468
    * - Total
      -
      -
-     - 3.472
+     - 3.294
 
 A gated branch has all six levels. An ungated branch and an SRAM branch have
 a second ``clkbuf_8`` behind the head where a gated branch has its gate, so
@@ -737,16 +737,16 @@ release 1.2 does not, since those copies, their heads and branches drew
 
 The tree is aimed at 3.2 ns on the placement estimate, which leaves 0.3 ns of
 the 3.5 ns limit to routing. The last column gives each level's routed delay
-along the latest path of release run 33 (``make clock-levels`` on that run's
+along the latest path of release run 34 (``make clock-levels`` on that run's
 final database), at ss, 1.60 V, 100 C with the 6% aging derate on top of 5%
 OCV: from the output of the level above, or from the clock edge at the port's
 driving cell for the root, to the output of the level, with the wire between.
 The total also holds the 0.003 ns of the leaf's wire to the register. That
-path ends at a register of register-file entry 14. Its head is a delay cell
-(``clkdlybuf4s25_2``), its gate drives the branch buffer and a copy of it that
-took half of its leaves, the branch buffer drives 3 leaves, and the leaf is a
-``clkbuf_8`` with 8 registers (run 22: 0.98, 0.66, 0.38, 0.43, 0.48 and
-0.49 ns, 3.41 ns).
+path ends at a demodulator state register behind copy 3 of the lane gate.
+Its head is a ``clkbuf_2``, to which the balance stage slowed a ``clkbuf_4``,
+its gate drives the branch buffer and three copies of it, the copy on the path
+drives 5 leaves, and the leaf is a ``clkbuf_8`` with 11 registers (run 22:
+0.98, 0.66, 0.38, 0.43, 0.48 and 0.49 ns, 3.41 ns).
 
 Every net into a clock gate is a few micrometres long: a gate's clock pin is the
 clock pin of its latch, so the global router takes the net for a leaf net and
@@ -841,10 +841,10 @@ group), each group is ordered by location, and the groups follow each other in
 the order of their mean location, so that chain neighbours share a clock branch
 and need few hold buffers. Chains 0 to 6 hold the ``clk_core`` flops and are
 balanced, and chain 7 holds the ``clk_fabric`` flops, the spare flops of each
-clock among them (1,026 flops in each of chains 0 to 5, 1,027 in chain 6 and
-88 in chain 7 in run 33). No chain ends on a synchronizer's first stage.
-``scan_en`` enables every clock gate, and ``test_mode`` bypasses the core reset
-synchronizer.
+clock among them (1,025 flops in each of chains 0, 1, 2, 4 and 5, 1,026 in
+chains 3 and 6 and 95 in chain 7 in run 34). No chain ends on a synchronizer's
+first stage. ``scan_en`` enables every clock gate, and ``test_mode`` bypasses
+the core reset synchronizer.
 
 Long-life set-up
 ----------------

@@ -1,11 +1,13 @@
-Release 1.8: a register access cut by a fabric reset, and a new layout
-=====================================================================
+Release 1.8: register accesses across a fabric reset, and a new layout
+======================================================================
 
 Release 1.8 makes a core register access that a fabric reset cuts either
 complete in the core as itself or not at all, and makes the first transfer
 after the reset complete once, as itself (interface description, Crossing to
-the core and Resets). Every layout below was built at 8 threads, with signoff
-1.6d.
+the core and Resets). It also makes every core reset that the bridge sees set
+``FSTATUS.CORE_RESET``, inside the bridge's wait after its own reset too
+(interface description, Registers). Every layout below was built at 8
+threads, with signoff 1.6d, and release run 34 signed the release off.
 
 The fault
 ---------
@@ -48,6 +50,24 @@ finds no fault at 324 points over nine clock pairs at the corners of the
 bounds. With an eight-cycle wait (``tests/faults/bridge_window_eight.patch``)
 it fails, and without the RTL change it fails with ``HOLD was set``.
 
+CORE_RESET in the bridge's wait
+-------------------------------
+
+The bridge set ``core_reset_seen`` only when ``must_refuse`` was high, that is
+once its wait after its own reset had ended. A minimal core reset holds
+``core_ready`` low for about 19 ``clk_core`` cycles (about 240 ns at 12.5 ns),
+which fits inside the 16-cycle wait (320 ns at 20 ns). At the rated clocks,
+with both resets asserted together, ``rst_fabric_n`` low for one
+``clk_fabric`` cycle and ``rst_core_n`` for three ``clk_core`` cycles, a
+write of 1 to ``FSTATUS`` in the first cycle after the fabric reset cleared
+the bit, ``ITER`` then read 4, its reset value, and ``FSTATUS`` read 0.
+
+The change is ``eco/core_reset_rtl.patch``, applied after
+``eco/bridge_rtl.patch``. The bridge sets the bit whenever its ``core_ready``
+synchronizer reads low from the third cycle after its own reset on, when the
+synchronizer holds real samples; its reset sets the bit itself. A clear in
+the first two cycles is performed as before.
+
 The checks
 ----------
 
@@ -64,17 +84,24 @@ The checks
   Verilator, so ``make eco-bench-bad-input`` failed. Each step now sets its
   own phase against ``clk_core`` (``eco/pending_status_tb.patch``), and the
   fault shows at all 24 steps for seeds 1 to 3.
+- ``eco/core_reset_tb.patch`` adds a step to ``test=core_reset`` that drives
+  the case above at the ports (verification notes). On the series without
+  ``eco/core_reset_rtl.patch`` it fails first with ``core reset in the fabric
+  wait: FSTATUS reads 00000000, CORE_RESET clear after a core reset``; with
+  it the twelve runs pass. The bench was written from the interface
+  description, without the RTL in view.
 - ``make eco-bench-bad-input`` expects the cut write sweep's failure on the
-  series without the RTL change, and CI and ``make signoff`` run ``make
-  cut-request-sweep``.
+  series without the bridge change and the new step's failure on the series
+  without the core reset change, and CI and ``make signoff`` run ``make
+  cut-request-sweep``, which also passes with the core reset change.
 
 Layouts of the new netlist
 --------------------------
 
-No layout of release 1.8 is signed off yet. Each row is ``make layout
-THREADS=8`` in a working tree, with ``signoff run --only power,slack`` and the
-quick project checks where the layout finished. The synthesized netlist has
-48,818 cells (48,810 besides the SRAMs).
+Each row is ``make layout THREADS=8`` in a working tree, with ``signoff run
+--only power,slack`` and the quick project checks where the layout finished.
+Layouts 1 to 10 are of the bridge change alone (48,818 synthesized cells);
+layouts 11 to 13 also carry the core reset change (48,793 cells).
 
 ================================ ============================================================
 Layout                           Result
@@ -103,20 +130,98 @@ Layout                           Result
                                  from its pin; not signed off
 10: 7 with leaf slew 0.20 ns     stopped at the balance stage: a register-file gate branch
     and the spacing rounds       net kept tapered wire away from its pins
+11: commit 05a473d (the core     stopped at the route stage: setup -0.141 ns on global routes,
+    reset change)                under the least of -0.1 ns, against +0.04 ns beyond the
+                                 margin after the stage's repair; the worst path runs from a
+                                 lane's ``select_imaginary`` into the state registers, with
+                                 its launch clock 3.202 ns and its capture clock 2.646 ns
+12: 11 with a least setup of     a look at the next stop only: the route stage stopped on 3
+    -0.2 ns                      places of met3 0.55 um apart between the nets into and out
+                                 of the second buffers of branches 33 and 39, both slowed to
+                                 ``clkbuf_1``, whose input pin lies at its right edge and
+                                 output at its left, between a head to its left and the
+                                 branch buffer to its right
+13: 11 with no ``clkbuf_1``      finished: setup +0.548 ns on global routes (the added
+    among the slowing cells and  repair found no end under its margin, and hold repair added
+    a second repair after the    49 buffers), no clock spacing place after routing; 117.88 mW,
+    full global route (commit    setup +0.678 ns, hold +0.088 ns; 65 clusters, 566 cells of
+    467df18)                     function, reach 141.8 um placed; clock tree 3.294 and 0.305
+                                 ns, clock rule on 476 nets, clock diode check 3 pins
 ================================ ============================================================
 
 The global route estimate reads 0.46 ns below the route stage's extraction at
 the median endpoint of layout 3 (0.13 ns at least, over 1,077 endpoints). A
 setup margin of 0 on global routes would save about 0.6 mW on the estimate,
 but the +0.5 ns setup target then rests on that gap alone, so it was dropped.
+The leaf slew of 0.20 ns of layouts 8 to 10 was dropped too, since the cause
+of layout 9's antenna faults on port nets was not found.
+
+Commit 467df18 makes two changes to the flow. ``clkbuf_1`` is no longer among
+the clock's slowing cells (``flow/settings.tcl``), since its pins cross the
+two ruled nets of a second buffer within 1.4 um. The global route stage
+repairs setup and hold once more on its full route and routes in full again
+(``flow/global_route.tcl``), since the full route of layout 11 read 0.18 ns
+worse than the incremental update that the first repair timed. On layout 13
+the first change moved the tree enough that the second repair had no setup
+end to mend.
+
+Release run 34
+--------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of
+commit 467df18, with an empty home folder and the locked files beside it::
+
+    SIGNOFF PASS demod_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    make signoff: demod_slice: sign-off command exit 0, project checks exit 2
+
+The final DEF checksum is 1d89a0ac..., the same as layout 13's.
+``signoff/pending`` is empty; the ``record`` check is not applicable under
+``--record``, which wrote ``runs/signoff.csv``.
+
+- Sign-off figures: setup +0.678 ns at ss with the aging derate, hold +0.088
+  ns (ff), 117.88 mW on the workload at tt, static drop 0.057% (vccd1) and
+  0.062% (vssd1), DRC 0 markers (236 rules), LVS clean (377,319 instances,
+  70,643 nets, 182 ports), 0 antenna faults, 0 routing faults, 48,793
+  synthesized cells, 669,186 um2 of cells, the burst of 1,024 symbols in
+  39,722 cycles, mutants 29 of 30 and 17 of 20, coverage 99.1% of lines and
+  98.6% of branches, the worst clock pin slew at tt 133 ps against 150 ps. The
+  sign-off's comparison of the final netlist with the RTL left 977 of 22,162
+  compare points to random cycles.
+- Project checks: scan shift through 8 chains of 1,025 (five), 1,026 (two)
+  and 95 flops; clock tree 3.294 ns insertion and 0.305 ns skew; clock rule
+  476 of 476 nets; timing summary without a violating endpoint; four-state
+  reset check on the patched RTL and its netlist; equivalence of the final
+  netlist through the placed one, and its bad inputs; floorplan; hand-off
+  check (12 views, 182 pins, 30 arcs within 0.02 ns); spare map check (65
+  clusters, 566 cells of function and 65 tie cells, 140.2 um cell reach,
+  261.3 and 173.1 um flop reach) and its bad input; the bad inputs of the
+  saturation run, of the ``DROPPED``, ``HOLD`` procedure and core reset
+  checks, of the clock rule check and of the route stage's reading of the
+  router's warnings; the cut request sweep: all passed. ``make
+  clock-diode-check`` failed with 3 faults (below).
+- The balance stage brought the tree's own spread without derates from 0.398
+  ns on the detailed routes to 0.276 ns in three rounds, within its 0.3 ns
+  budget.
+- The timing summary, the clock rule report, the cause table and the spare
+  picture were written again from that checkout after the run (``make
+  timing-excerpt clock-rule-excerpt clock-rule-causes clock-causes-excerpt
+  spare-picture``).
+
+The clock diode check
+---------------------
+
+Routed under antenna ratios fifteen times stricter, the clock had 9 pins over
+the ratio on 5 nets; the route stage's diode step put 12 diodes, and 3 pins
+stay over the side-area ratio on met3 (``clk_core_branch19_leaf4/A``,
+``clk_core_branch39_leaf4/A`` and ``clk_core_branch36_head/A``), as on the
+layouts of release 1.7. The route stage of run 34 needed no diode at the
+kit's ratios, and the sign-off's antenna check passes. The check stays as it
+is, failing, and is a listed miss of release 1.8.
 
 Open
 ----
 
-- Release 1.8 is not laid out and signed off. Layout 3, the committed
-  settings, misses the 118 mW power target by 0.75 mW, and the clock diode
-  check stays a listed miss.
-- The leaf slew of 0.20 ns (layout 8) saves power on the estimate but gives
-  antenna faults on six port nets, whose cause was not found.
-- The route and balance stages' spacing rounds (commit a5bccfc) ran on one
-  layout only (layout 9), and not in a whole sign-off.
+- The clock diode check fails (above).
+- Power is 117.88 mW against the 118 mW target, 0.12 mW of margin.
+- The leaf slew of 0.20 ns gave antenna faults on port nets whose cause was
+  not found (layout 9).

@@ -446,3 +446,23 @@ Table
      - 0 DRC markers
      - 49,047 synthesized, 66,643 placed and 619 spares
      - 666,318
+   * - `release 1.8 layouts 1 to 13 <34_release_1_8.rst>`_
+     - 5e7f501 to 467df18 and working trees
+     - spares over rows within 120 to 150 um, setup margin 0 on global routes, leaf slew 0.20 ns, spacing rounds, the core reset change, no clkbuf_1 among the slowing cells and a second repair on the full global route; 13 chosen (commit 467df18)
+     - 3 +0.558, 13 +0.678
+     - 0.000
+     - 3 +0.080, 13 +0.088 (fast)
+     - 0 beyond tracks
+     - not run
+     - 1 to 10 48,818 synthesized, 11 to 13 48,793
+     - not read
+   * - `release 1.8 run 34 <34_release_1_8.rst>`_
+     - 467df18
+     - whole sign-off, clean checkout; SIGNOFF PASS, 29 passed; every project check but the clock diode check
+     - +0.678
+     - 0.000
+     - +0.088 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 48,793 synthesized, 66,120 placed and 631 spares
+     - 669,186

@@ -14,33 +14,29 @@ sky130hd at 80 MHz with eight SRAMs.
 
 ## Status
 
-The sources at the head of `main` carry release 1.8's bridge change
-(`eco/bridge_rtl.patch`): the bridge loads the held address, write flag and
+Release 1.8 is signed off. Its bridge loads the held address, write flag and
 data only on the edge that raises a request and waits 16 `clk_fabric` cycles
 after its reset, so that a register access cut by a fabric reset completes as
-itself or not at all (interface description, Crossing to the core). Its
-checks pass (`make eco-bench-bad-input`, `make cut-request-sweep`), but
-release 1.8 is **not laid out and signed off yet**: the layouts tried miss the
-118 mW power target or stopped in the flow (run record 34). The targets table
-below is release 1.7's, at commit 08bea2b, whose `make signoff` rebuilds it.
+itself or not at all (interface description, Crossing to the core), and it
+sets `FSTATUS.CORE_RESET` on every low `core_ready` that it sees, inside that
+wait too (interface description, Registers). Both changes are patches in
+`eco/series` (`eco/bridge_rtl.patch`, `eco/core_reset_rtl.patch` and their
+testbench patches), which make applies to a copy of `rtl/` and `tb/`; these
+stay as the lock holds them. Make synthesizes, lays out and signs off that
+copy. The release run is run 34: `make signoff SIGNOFF_FLAGS=--record
+THREADS=8` on a clean checkout of commit 467df18, which gave `SIGNOFF PASS
+demod_slice: 29 passed` (run record 34). `signoff/pending` is empty. Every
+project check passed but one, a listed miss: **the clock diode check** (`make
+clock-diode-check`), which routes the clock under antenna ratios fifteen times
+stricter and runs the route stage's diode step, leaves three pins over the
+ratio on met3 (run record 34). The route stage of run 34 needed no diode at
+the kit's ratios, and the sign-off's antenna check passes. Power is 117.88 mW
+against the 118 mW target. The new netlist moved the pins again, so release
+1.8 is not pin-compatible with release 1.7 (release notes).
 
-Release 1.7 keeps `STATUS.BUSY` high while the input buffer discards the rest
-of an overlong burst, so that software's `HOLD` procedure holds (interface
-description, Registers): once software reads `BUSY` low under `HOLD`, no burst
-starts until it clears `HOLD`. It is a new layout of the patched sources: make applies the
-patches of `eco/series` (release 1.6's `STATUS.DROPPED` and release 1.7's
-`BUSY` change, RTL and testbench) to a copy of `rtl/` and `tb/`, which stay as
-the lock holds them, and synthesizes, lays out and signs off that copy. Its
-release run is run 33: `make signoff SIGNOFF_FLAGS=--record THREADS=8` on a
-clean checkout of commit 08bea2b, which gave `SIGNOFF PASS demod_slice: 29 passed` (run record 33).
-`signoff/pending` is empty. Every project check passed but one, a listed
-miss: **the clock diode check** (`make clock-diode-check`), which routes the
-clock under antenna ratios fifteen times stricter and runs the route stage's
-diode step, leaves two pins over the ratio on met3 (run record 33).
-The route stage of run 33 needed no diode at the kit's ratios, and the
-sign-off's antenna check passes. Release 1.7 is not pin-compatible with
-release 1.6: 168 of the 180 signal pins moved, by up to 83.0 um, each on its
-own edge, and `clk_core` stays (release notes).
+Release 1.7 (run 33, commit 08bea2b) keeps `STATUS.BUSY` high while the input
+buffer discards the rest of an overlong burst, and is rebuilt by the same
+command on a clean checkout of its commit.
 
 Release 1.6's change in metal alone on release 1.5's layout (run 29, commit
 8d8deba) stayed SIGNOFF OPEN on the frozen check's li1 reading (a `tool:`
@@ -50,52 +46,54 @@ row), and make no longer builds it: its scripts (`eco/eco.mk`,
 marker checks) stay in the tree and run at commit a0d2403, whose `make
 signoff` rebuilds both of its layouts.
 
-Release 1.7 targets, from release run 33 at commit 08bea2b, at ss 1.60 V 100 C
+Release 1.8 targets, from release run 34 at commit 467df18, at ss 1.60 V 100 C
 with the 6% aging derate on top of 5% OCV, hold also at ff, unless the row
-names another source. Releases 1.0 to 1.6 (runs 12, 17, 20, 21, 22, 25 and
-29) are in the run table.
+names another source. Releases 1.0 to 1.7 (runs 12, 17, 20, 21, 22, 25, 29
+and 33) are in the run table.
 
 | Target | Limit | Measured | Commit and run |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS, `signoff/pending` empty | SIGNOFF PASS, 29 passed; pending empty | 08bea2b, run 33 |
-| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 08bea2b, run 33, bench `test=workload` |
-| clk_core at 80 MHz, setup | slack at least 0 (+0.5 ns kept since release 1.2) | +0.573 ns | 08bea2b, run 33 |
-| Hold, both modes, every corner | slack at least 0 | +0.085 ns (ff) | 08bea2b, run 33 |
-| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 08bea2b, run 33 |
-| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 08bea2b, run 33 |
-| clk_core insertion delay | at most 3.5 ns | 3.472 ns | 08bea2b, run 33, `make clock-tree-check` |
-| clk_core skew | at most 0.6 ns | 0.315 ns (tree's own spread 0.282 ns, within its 0.3 ns budget) | 08bea2b, run 33, `make clock-tree-check`, `make handoff-check` |
-| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 461 of 461 nets; no other metal within 0.6 um | 08bea2b, run 33, `make clock-rule-check` |
-| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 08bea2b, run 33 |
-| Utilization | 45% | 45.23% routed, fill and decap aside | 08bea2b, run 33 |
-| Signal and power layers | met1 to met4, met4 and met5 | met | 08bea2b, run 33 (routing) |
-| Static IR drop per rail | at most 3% | 0.056% (vccd1), 0.042% (vssd1) | 08bea2b, run 33 |
-| DRC | no marker | no marker | 08bea2b, run 33 |
-| LVS | clean | clean | 08bea2b, run 33 |
-| Antennas | no violation | none | 08bea2b, run 33 |
-| Cells | about 38,000 planned, now 49,000 (specification); at most 67,800 placed without spares, taps, fill and decap (release 1.5) | 49,047 synthesized, 66,643 placed, 67,262 with the spares | 08bea2b, run 33 |
-| Spare cells of function (release 1.5) | 400 to 600, tie cells aside | 556 (504 gates, 50 clk_core and 2 clk_fabric scan flops) and 63 tie cells in 63 clusters | 08bea2b, run 33, `make spare-map-check` |
-| Synthesized cell to a cluster's centre (release 1.5) | at most 150 um | 139.3 um (final), 142.1 um (placed) | 08bea2b, run 33, `make spare-map-check`, `make spare-reach-check` |
-| Synthesized flop to a spare flop on its clock (release 1.5) | at most 300 um | 244.8 um (clk_core), 137.7 um (clk_fabric) | 08bea2b, run 33, `make spare-map-check` |
-| Power on the workload, tt, spares included | at most 118 mW (release 1.5) | 117.08 mW | 08bea2b, run 33 |
-| `HOLD` procedure across a discard (release 1.7) | every write OKAY, no burst under `HOLD` | met; fails without the change | 08bea2b, run 33, bench `test=framing`, `make eco-bench-bad-input` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 08bea2b, run 33 |
-| Coverage of lines and branches | 90% | 99.4% and 99.1% | 08bea2b, run 33 |
-| Project checks | every check passes | all but `make clock-diode-check` (listed miss) | 08bea2b, run 33 |
+| Sign-off | SIGNOFF PASS, `signoff/pending` empty | SIGNOFF PASS, 29 passed; pending empty | 467df18, run 34 |
+| Burst of 1,024 symbols, four iterations | at most 44,000 cycles | 39,722 cycles | 467df18, run 34, bench `test=workload` |
+| clk_core at 80 MHz, setup | slack at least 0 (+0.5 ns kept since release 1.2) | +0.678 ns | 467df18, run 34 |
+| Hold, both modes, every corner | slack at least 0 | +0.088 ns (ff) | 467df18, run 34 |
+| clk_fabric 50 MHz, scan shift 25 MHz | slack at least 0 | met in both modes | 467df18, run 34 |
+| Maximum transition, data and clock | 0.75 ns and 0.40 ns | met (electrical passes) | 467df18, run 34 |
+| clk_core insertion delay | at most 3.5 ns | 3.294 ns | 467df18, run 34, `make clock-tree-check` |
+| clk_core skew | at most 0.6 ns | 0.305 ns (tree's own spread 0.276 ns, within its 0.3 ns budget) | 467df18, run 34, `make clock-tree-check`, balance stage |
+| Clock nets above the leaves on met3 and met4, double width and spacing | every net | 476 of 476 nets; no other metal within 0.6 um | 467df18, run 34, `make clock-rule-check` |
+| Outline | rectangle at 4:3, 5.53 to 5.57 mm2 | 2,720 x 2,040 um, 5.549 mm2, aspect 1.333 | 467df18, run 34 |
+| Utilization | 45% | 45.28% routed, fill and decap aside | 467df18, run 34 |
+| Signal and power layers | met1 to met4, met4 and met5 | met | 467df18, run 34 (routing) |
+| Static IR drop per rail | at most 3% | 0.057% (vccd1), 0.062% (vssd1) | 467df18, run 34 |
+| DRC | no marker | no marker | 467df18, run 34 |
+| LVS | clean | clean | 467df18, run 34 |
+| Antennas | no violation | none | 467df18, run 34 |
+| Cells | about 38,000 planned, now 49,000 (specification); at most 67,800 placed without spares, taps, fill and decap (release 1.5) | 48,793 synthesized, 66,120 placed, 66,751 with the spares | 467df18, run 34 |
+| Spare cells of function (release 1.5) | 400 to 600, tie cells aside | 566 (520 gates, 44 clk_core and 2 clk_fabric scan flops) and 65 tie cells in 65 clusters | 467df18, run 34, `make spare-map-check` |
+| Synthesized cell to a cluster's centre (release 1.5) | at most 150 um | 140.2 um (final), 141.8 um (placed) | 467df18, run 34, `make spare-map-check`, `make spare-reach-check` |
+| Synthesized flop to a spare flop on its clock (release 1.5) | at most 300 um | 261.3 um (clk_core), 173.1 um (clk_fabric) | 467df18, run 34, `make spare-map-check` |
+| Power on the workload, tt, spares included | at most 118 mW (release 1.5) | 117.88 mW | 467df18, run 34 |
+| `HOLD` procedure across a discard (release 1.7) | every write OKAY, no burst under `HOLD` | met; fails without the change | 467df18, run 34, bench `test=framing`, `make eco-bench-bad-input` |
+| Register access cut by a fabric reset (release 1.8) | performed as itself or not at all, within the clock bounds | met at 324 sweep points and in the bench's cut write sweep; both fail without the change | 467df18, run 34, `make cut-request-sweep`, bench `test=crossing`, `make eco-bench-bad-input` |
+| `CORE_RESET` after a core reset in the bridge's wait (release 1.8) | set | met; fails without the change | 467df18, run 34, bench `test=core_reset`, `make eco-bench-bad-input` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 | 467df18, run 34 |
+| Coverage of lines and branches | 90% | 99.1% and 98.6% | 467df18, run 34 |
+| Project checks | every check passes | all but `make clock-diode-check` (listed miss) | 467df18, run 34 |
 
-The spares are 63 fixed clusters of a tie cell and eight gates, 25 with two
-`clk_core` scan flops and one with two `clk_fabric` scan flops: 556 cells of
-function and 63 tie cells, counted apart from the function everywhere. Every
-synthesized cell lies within 142.1 um of a cluster's centre on the placed
-design and 139.3 um on the final one, and every
-synthesized flop within 244.8 um of a spare flop on its own clock
-(`make spare-map-check`, `make spare-reach-check`). The spare flops are in the
-scan chains and the clock tree. The RTL holds no spare logic.
+The spares are 65 fixed clusters of a tie cell and eight gates, 22 with two
+`clk_core` scan flops and one with two `clk_fabric` scan flops: 566 cells of
+function and 65 tie cells, counted apart from the function everywhere. Every
+synthesized cell lies within 141.8 um of a cluster's centre on the placed
+design and 140.2 um on the final one, and every synthesized flop within 261.3
+um of a spare flop on its own clock (`make spare-map-check`, `make
+spare-reach-check`). The spare flops are in the scan chains and the clock
+tree. The RTL holds no spare logic.
 
 ![Spare clusters over the synthesized cells](doc/images/spares.png)
 
-Release 1.6 (run 29, commit 8d8deba) and release 1.5 (run 25, commit a2e962c)
-are rebuilt by the same command on a clean checkout of their commits; release
+Release 1.7 (run 33, commit 08bea2b), release 1.6 (run 29, commit 8d8deba)
+and release 1.5 (run 25, commit a2e962c) are rebuilt by the same command on a clean checkout of their commits; release
 1.6's final documents are at commit a0d2403.
 
 Release 1.4 (run 22, commit 07b93ad) is rebuilt by the same command on a clean
@@ -104,7 +102,7 @@ checkout of its commit, and release 1.3 on one of commit 675f6f9 (release run
 hold release 1.2's `rtl/` and `tb/` and the ECO's limits file, and its final
 commit is c4e6934.
 
-The route stage's decap, 235,081 cells in the final database of run 33, sits between the rails
+The route stage's decap, 234,625 cells in the final database of run 34, sits between the rails
 (integration notes). Every clock net above the leaves carries the clock wire
 rule at its width on met3 and met4: each clock gate has a head buffer of its
 own against it, the global router routes the clock without its wide rule and
@@ -113,8 +111,8 @@ clock alone on met3 and met4 before the signals, routing again any net that it
 left with tapered wire away from its pins (run records 13, 14, 21 and 25). The
 balance stage then slows early branches on the detailed routes' timing and
 routes their nets again (run record 28). The timing summary, the per-net clock
-rule report with each net's nearest other metal, and the cause table of run 33
-are in `runs/`, written from a clean checkout of commit 08bea2b.
+rule report with each net's nearest other metal, and the cause table of run 34
+are in `runs/`, written from a clean checkout of commit 467df18.
 
 Equivalence is proved on two netlists of each layout, with the spares in both.
 `make equiv` proves the netlist of global placement equal to the RTL, with
@@ -128,8 +126,8 @@ the spare flops, whose outputs reach only the scan chain, need no exception.
 `make equiv-spare-bad-input` (CI) and `make equiv-final-spare-bad-input`
 (`make signoff`) move the loads of a register's data net onto a spare gate's
 output and see the proof fail. The sign-off command's own comparison of the
-final netlist with the RTL is not a full proof: in run 33, 965 of 22,141
-compare points rested on 20,000 random cycles (run 25: 973 of 22,135).
+final netlist with the RTL is not a full proof: in run 34, 977 of 22,162
+compare points rested on 20,000 random cycles (run 33: 965 of 22,141).
 
 ## Using the repository
 
@@ -149,8 +147,8 @@ the patched sources (`make eco-sources`: `rtl/` and `tb/` with the patches of
 `eco/series`), the sign-off function checks on them (`lock`, `design`,
 `bench`, `coverage`, `mutants`), the saturation run on two copies of `rtl/`
 with wrong `DROPS` counters, which must fail, the bench's `DROPPED`,
-`HOLD` procedure and cut write checks on wrong sources, which must fail (`make
-eco-bench-bad-input`), the cut request sweep over the crossing's bounds and
+`HOLD` procedure, cut write and core reset checks on wrong sources, which must
+fail (`make eco-bench-bad-input`), the cut request sweep over the crossing's bounds and
 its wrong bridges (`make cut-request-sweep`), the flow through global placement with its checks, the
 equivalence check of the placed netlist against the patched RTL and its bad
 input with a net's loads moved onto a spare, the spare map and reach check on
@@ -165,9 +163,9 @@ Other targets:
 | `make layout` | clock tree, repair, routing, the clock balance on the detailed routes, fill, GDS and pictures |
 | `make handoff` | GDS, LEF, Liberty for three corners, netlists with and without supplies, SPEF for three corners, flat SDC for both modes, the spare map |
 | `make handoff-check` | holds the views to the layout and the models' arcs to the block's timing |
-| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check, the spare map check and the bad inputs of the saturation run, the `DROPPED` and `HOLD` procedure checks, the clock rule check, the spare map check, the final equivalence and the route stage's reading of the router's warnings |
+| `make signoff` | all of the above from the sources, the whole sign-off, and the project's own checks with the hand-off check, the spare map check and the bad inputs of the saturation run, the `DROPPED`, `HOLD` procedure, cut write and core reset checks, the clock rule check, the spare map check, the final equivalence and the route stage's reading of the router's warnings, and the cut request sweep |
 | `make eco-sources` | the patched sources in `build/eco/src`: `rtl/` and `tb/` with the patches that `eco/series` lists, in its order; every other target brings them up to date first |
-| `make eco-bench-bad-input` | the bench on the patched sources, on release 1.5's RTL, on a `STATUS` read that wins over a drop, on a clear while `core_ready` is low and on the sources without `eco/busy_rtl.patch`; passes only if the patched sources pass and each wrong one fails with its expected first error |
+| `make eco-bench-bad-input` | the bench on the patched sources, on release 1.5's RTL, on a `STATUS` read that wins over a drop, on a clear while `core_ready` is low, and on the sources without `eco/busy_rtl.patch`, without `eco/bridge_rtl.patch` and without `eco/core_reset_rtl.patch`; passes only if the patched sources pass and each wrong one fails with its expected first error |
 | `make project-checks` | scan shift, clock insertion and skew, clock wire rule with its spacing from all other metal, clock diode step, timing summary |
 | `make clock-rule-check-bad-input` | the clock rule check on copies of the final DEF without a net's rule, with a trunk wire on met2, and with a signal wire, a supply strap and an SRAM's metal 0.45 um beside clock wires; each must fail |
 | `make router-warnings-bad-input` | the route stage's reading of the router's warnings on a copy of its log with three places inside a rule's spacing; must fail |
