@@ -218,6 +218,13 @@ layouts of release 1.7. The route stage of run 34 needed no diode at the
 kit's ratios, and the sign-off's antenna check passes. The check stays as it
 is, failing, and is a listed miss of release 1.8.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 467df18, with an empty home folder and
+the locked files beside it: 13 passed, 0 failed; on commit 272f9ac, with the
+release's documents, 13 passed, 0 failed, in about 9 minutes.
+
 Open
 ----
 
