@@ -42,9 +42,13 @@ if {[read_constraints $::env(SDC)]} {
     stop_flow "constraints name objects that the design lacks"
 }
 set clock_speed_up_verbose 1
-for {set pass 0} {$pass < 3} {incr pass} {
+for {set pass 0} {$pass < $clock_speed_up_passes} {incr pass} {
     estimate_parasitics -placement
-    puts "clock tree: [speed_up_slow_clock_cells $clock_leaf_slew $clock_tree_slew] cells sped up"
+    set changed [speed_up_slow_clock_cells $clock_leaf_slew $clock_tree_slew]
+    puts "clock tree: $changed cells sped up"
+    if {!$changed} {
+        break
+    }
 }
 detailed_placement
 

@@ -149,6 +149,78 @@ proc larger_master {master} {
     return NULL
 }
 
+# Distance in microns from a driver to the middle of its loads, along the rows
+# and columns
+proc clock_loads_reach {driver loads} {
+    lassign [$driver getAvgXY] - x y
+    lassign [mean_load_point $loads] mx my
+    ord::dbu_to_microns [expr {abs($mx - $x) + abs($my - $y)}]
+}
+
+# Half perimeter in microns of the box around loads
+proc clock_loads_spread {loads} {
+    set xs [lmap load $loads {lindex [$load getAvgXY] 1}]
+    set ys [lmap load $loads {lindex [$load getAvgXY] 2}]
+    ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc mean_load_point {loads} {
+    set x 0
+    set y 0
+    foreach load $loads {
+        lassign [$load getAvgXY] - load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
+}
+
+# Put a repeater of the trunk's cell halfway from a trunk cell to the middle of
+# its loads, and move the loads to it; where that point lies on a macro, slide
+# it back towards the driver until it is clear of the macro and its halo
+proc repeat_clock_net {inst driver net loads} {
+    set block [ord::get_db_block]
+    lassign [$driver getAvgXY] - x y
+    lassign [mean_load_point $loads] mx my
+    set step [ord::microns_to_dbu 10]
+    set halo [ord::microns_to_dbu $::clock_repeat_macro_clearance]
+    set fraction 0.5
+    while {1} {
+        set px [expr {round($x + $fraction * ($mx - $x))}]
+        set py [expr {round($y + $fraction * ($my - $y))}]
+        set clear 1
+        foreach macro [$block getInsts] {
+            if {![[$macro getMaster] isBlock]} {
+                continue
+            }
+            set box [$macro getBBox]
+            if {$px > [$box xMin] - $halo && $px < [$box xMax] + $halo && $py > [$box yMin] - $halo && $py < [$box yMax] + $halo} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear || $fraction <= 0.0} {
+            break
+        }
+        set fraction [expr {max(0.0, $fraction - 0.05)}]
+    }
+    set name [$inst getName]_repeat[incr ::clock_repeats]
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_trunk_buffer] $name]
+    set repeated [odb::dbNet_create $block ${name}_clock]
+    $repeated setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $repeated setNonDefaultRule [$net getNonDefaultRule]
+    }
+    foreach load $loads {
+        $load disconnect
+        $load connect $repeated
+    }
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm X] connect $repeated
+    place_at $repeater $px $py
+}
+
 # Speed up tree cells whose edge reads slower than a limit on the present wire
 # estimate, one limit for the leaves and one above them: give each the next
 # larger size, or where it has the largest already, a copy beside it that
@@ -158,6 +230,9 @@ proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
     set block [ord::get_db_block]
     if {![info exists ::clock_halves]} {
         set ::clock_halves 0
+    }
+    if {![info exists ::clock_repeats]} {
+        set ::clock_repeats 0
     }
     set changed 0
     foreach port [list $::core_clock_port $::fabric_clock_port] {
@@ -172,8 +247,15 @@ proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
         dict for {net limit} $limits {
             set driver [net_driver $net]
             set loads [net_loads $net]
-            if {$driver eq "NULL" || [llength $loads] < 2} {
+            if {$driver eq "NULL" || ![llength $loads]} {
                 continue
+            }
+            set trunk [regexp {_(root|upper_[0-9]+)(_middle)?(_(half|repeat)[0-9]+)*$} [[$driver getInst] getName]]
+            if {!$trunk && [llength $loads] < 2} {
+                continue
+            }
+            if {$trunk} {
+                set limit $::clock_trunk_slew
             }
             if {[tcl::mathfunc::max {*}[lmap load $loads {late_slew $load}]] <= $limit} {
                 continue
@@ -186,6 +268,12 @@ proc speed_up_slow_clock_cells {leaf_limit upper_limit} {
             }
             if {$larger ne "NULL"} {
                 $inst swapMaster $larger
+            } elseif {$trunk && [tcl::mathfunc::max {*}[lmap load $loads {late_slew $load}]] > $::clock_repeat_slew
+                && [set reach [clock_loads_reach $driver $loads]] > $::clock_repeat_reach
+                && ([llength $loads] < 2 || [clock_loads_spread $loads] < $reach)} {
+                repeat_clock_net $inst $driver $net $loads
+            } elseif {[llength $loads] < 2} {
+                continue
             } elseif {[$inst findITerm $::clock_gate_output] ne "NULL" && [lsearch -exact [dict get $network leaf_nets] $net] < 0} {
                 continue
             } else {

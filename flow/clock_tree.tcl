@@ -141,15 +141,22 @@ proc copy_clock_gate {gate name} {
 # Drive the heads from upper buffers of at most clock_upper_fanout loads, each
 # drawn from the middle of the heads that it drives towards the centre by the
 # share clock_upper_pull, so that the root's wires stay short of the die's
-# edges and the upper buffers reach out from the middle
-proc build_upper {net points name centre} {
+# edges and the upper buffers reach out from the middle. Each upper buffer is
+# fed by a middle buffer of its own; the middle buffers stand together,
+# clock_middle_share of the way from the root to the centre, so that the root
+# drives one short wire and no trunk wire spans the whole way to the heads
+proc build_upper {net points name centre root_point} {
     set groups [cut_points $points [expr {int(ceil([llength $points] / double($::clock_upper_fanout)))}]]
+    set middle_point [list [expr {round([lindex $root_point 0] + $::clock_middle_share * ([lindex $centre 0] - [lindex $root_point 0]))}] \
+        [expr {round([lindex $root_point 1] + $::clock_middle_share * ([lindex $centre 1] - [lindex $root_point 1]))}]]
     set index 0
     foreach group $groups {
         lassign [mean_point $group] x y
-        set point [list [expr {round($x + $::clock_upper_pull * ([lindex $centre 0] - $x))}] \
-            [expr {round($y + $::clock_upper_pull * ([lindex $centre 1] - $y))}]]
-        move_loads $group [add_clock_buffer $::clock_trunk_buffer ${name}_[incr index] $point $net]
+        set point [list [expr {round($x + $::clock_upper_pull * ([lindex $middle_point 0] - $x))}] \
+            [expr {round($y + $::clock_upper_pull * ([lindex $middle_point 1] - $y))}]]
+        set upper_name ${name}_[incr index]
+        set middle [add_clock_buffer $::clock_trunk_buffer ${upper_name}_middle $middle_point $net]
+        move_loads $group [add_clock_buffer $::clock_trunk_buffer $upper_name $point $middle]
     }
     return [llength $groups]
 }
@@ -302,7 +309,7 @@ proc build_clock_tree {port name} {
 
     # Root at the port, then the upper level around the middle of the heads
     set trunk [add_clock_buffer $::clock_trunk_buffer ${name}_root $port_point $root_net]
-    set uppers [build_upper $trunk $branch_inputs ${name}_upper [mean_point $branch_inputs]]
+    set uppers [build_upper $trunk $branch_inputs ${name}_upper [mean_point $branch_inputs] $port_point]
     puts "clock tree: $port drives [llength $branch_inputs] branch cells through $uppers upper buffers"
 }
 

@@ -78,7 +78,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set levels [clock_tree_levels]
 puts "clock tree: [balance_clock_cells $core_clock_port [dict get $levels heads] $clock_balance_slew] branch heads slowed"
-puts "clock tree: [balance_clock_cells $core_clock_port [dict keys [dict get $levels gate_branches]] $clock_balance_slew]\
+puts "clock tree: [balance_clock_cells $core_clock_port [dict keys [dict get $levels gate_branches]] $clock_branch_balance_slew]\
     gated branch buffers slowed"
 puts "clock tree: [balance_clock_cells $core_clock_port [dict get $levels leaves] $clock_leaf_slew] leaf buffers slowed"
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

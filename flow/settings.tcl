@@ -140,9 +140,12 @@ set utilization_tolerance 3.0
 
 # Clock tree: gates are found by their gated output and registers by Q. The
 # tree is built by script from the budget in the clocking section of the
-# specification: a root buffer at the port, upper buffers of at most
-# clock_upper_fanout heads each, drawn clock_upper_pull of the way from their
-# heads to the middle of all heads, then branches of a head buffer, a branch
+# specification: a root buffer at the port, middle buffers that stand
+# together clock_middle_share of the way from the port to the middle of all
+# heads, one for each upper buffer of at most clock_upper_fanout heads, which
+# is drawn clock_upper_pull of the way from its heads to the middle buffers,
+# so that no trunk wire runs from the port to the die's edges and none runs
+# out past its heads and back; then branches of a head buffer, a branch
 # buffer and leaves of at most clock_leaf_sinks registers. A gated branch has
 # the clock gate, or one of its copies for each group of at most
 # clock_gate_sinks of its registers, between head and branch buffer; a gate of
@@ -158,12 +161,28 @@ set utilization_tolerance 3.0
 # own, sram_clock_offset um out from the SRAM's edge; both have a second buffer
 # behind the head where a gated branch has its gate, so that every branch is as
 # deep. Tree cells are then made larger, or get a copy, where their edge reads
-# over clock_leaf_slew at the registers or over clock_tree_slew above them, in
-# ns at the slow corner on placed wires: routed leaves read up to a tenth
-# slower, and sign-off allows 150 ps at the typical corner, about 0.58 of the
-# slow one. Early branches are then slowed by the slowing cells at their heads
-# or leaves, down to clock_balance_margin before the latest branch, at the tree
-# stage and again on global routes. The tree's cells keep clock_cell_padding
+# over clock_leaf_slew at the registers, over clock_trunk_slew on the trunk
+# (root, middle and upper buffers, their copies and repeaters) or over
+# clock_tree_slew elsewhere above the leaves, in ns at the slow corner on
+# placed wires, in up to clock_speed_up_passes passes until none is left: routed
+# leaves read up to a tenth slower, and sign-off allows 150 ps at the typical
+# corner, about 0.58 of the slow one. A copy takes half of the loads and stands
+# beside its cell, so it can't shorten a wire to loads that lie together far
+# away: a trunk net that still reads over clock_repeat_slew, whose loads' middle
+# lies more than clock_repeat_reach um away and further than their own spread,
+# gets a repeater halfway to that middle instead, moved back towards its driver
+# until it is clock_repeat_macro_clearance um clear of every SRAM. The trunk's
+# limits keep its routed edges under the specification's 0.40 ns on clock nets
+# (clocking section) with a margin for the wire that routing adds; repeating
+# every trunk net over 0.30 ns instead gave chains of repeaters and 4.14 ns of
+# insertion at the tree stage (run record 35, layout 1). Early branches are
+# then slowed by the slowing cells at their heads or leaves, down to
+# clock_balance_margin before the latest branch, at the tree stage and again on
+# global routes, where a gated branch buffer is slowed only while its edge
+# reads at most clock_branch_balance_slew: global routes read the ruled branch
+# nets about a third lighter than extraction: a branch buffer slowed while it
+# read 0.30 ns there read 0.465 ns routed (run record 35, layout 4). The tree's
+# cells keep clock_cell_padding
 # sites free on each side for the wide wires' pin access. No slowing cell is
 # clkbuf_1, whose input pin lies at its right edge and output at its left: in
 # a row of head, second buffer and branch buffer its two ruled nets cross
@@ -179,9 +198,11 @@ set clock_leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set sram_clock_buffer sky130_fd_sc_hd__clkbuf_4
 set sram_clock_offset 30.0
 set clock_upper_fanout 8
-set clock_upper_pull 0.8
+set clock_upper_pull 0.5
+set clock_middle_share 0.6
 set clock_balance_margin 0.1
 set clock_balance_slew 0.3
+set clock_branch_balance_slew 0.22
 set clock_cell_padding 1
 set clock_slowing_cells {
     sky130_fd_sc_hd__clkdlybuf4s50_2 sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s18_2
@@ -199,6 +220,11 @@ set clock_leaf_gate_branch 12
 set clock_leaf_span 150.0
 set clock_leaf_slew 0.18
 set clock_tree_slew 0.20
+set clock_trunk_slew 0.28
+set clock_repeat_slew 0.36
+set clock_repeat_reach 300.0
+set clock_repeat_macro_clearance 10.0
+set clock_speed_up_passes 12
 set clock_rule clock_double
 
 # Timing repair behind the tree, margins in ns; of the 0.15 ns of hold kept on
