@@ -604,7 +604,22 @@ timing-summary-bad-input: $(CHECK_DB)
 		echo "timing-summary-bad-input: FAIL, the summary passed without a mode file"; exit 1; \
 	elif ! grep -q 'FAIL, constraints/capture.sdc is missing' $(CHECKS_DIR)/timing_doctored/mode.log; then \
 		echo "timing-summary-bad-input: FAIL, the summary failed for another reason"; exit 1; fi
-	@echo "timing-summary-bad-input: PASS, the summary failed on the missing SPEF and on the missing mode file"
+	@echo "== timing summary under constraints that tighten the clock transition limit to 0.05 ns"
+	@rm -rf $(CHECKS_DIR)/timing_doctored/slew; mkdir -p $(CHECKS_DIR)/timing_doctored/slew
+	@printf '%s\n' 'source constraints/func.sdc' 'set_max_transition -clock_path 0.05 [all_clocks]' \
+		> $(CHECKS_DIR)/timing_doctored/tight_clock_slew.sdc
+	@STAGE_DB=$(CHECK_DB) STAGE_NAME=$(CHECK_STAGE) TIMING_MODE=func TIMING_SDC=$(CHECKS_DIR)/timing_doctored/tight_clock_slew.sdc \
+		TIMING_CORNER=slow TIMING_LIB=$(TIMING_LIB_slow) TIMING_RC=$(TIMING_RC_slow) RESULT=$(CHECKS_DIR)/timing_doctored/slew/func_slow.txt \
+		$(call route,scripts/timing_summary.tcl) > $(CHECKS_DIR)/timing_doctored/slew/func_slow.log 2>&1 \
+		|| { tail -5 $(CHECKS_DIR)/timing_doctored/slew/func_slow.log; echo "timing-summary-bad-input: FAIL, the doctored run did not finish"; exit 1; }
+	@if tclsh scripts/timing_summary.tcl table $(CHECKS_DIR)/timing_doctored/slew $(CHECKS_DIR)/timing_doctored/slew.rst func slow \
+		> $(CHECKS_DIR)/timing_doctored/slew.log 2>&1; then \
+		echo "timing-summary-bad-input: FAIL, the summary passed under a clock transition limit of 0.05 ns"; exit 1; \
+	elif ! grep -q 'FAIL, 0 violating endpoints and [1-9][0-9]* pins over a slew' $(CHECKS_DIR)/timing_doctored/slew.log; then \
+		grep '^timing_summary' $(CHECKS_DIR)/timing_doctored/slew.log; \
+		echo "timing-summary-bad-input: FAIL, the summary failed for another reason"; exit 1; \
+	else grep '^timing_summary: FAIL' $(CHECKS_DIR)/timing_doctored/slew.log; fi
+	@echo "timing-summary-bad-input: PASS, the summary failed on the missing SPEF, on the missing mode file and on clock pins over a tightened transition limit"
 
 # ---------------------------------------------------------------------------
 # Report excerpts for the hand-off: the timing summary and the per-net clock
@@ -702,6 +717,7 @@ signoff: layout handoff
 	checks=0; $(MAKE) -k project-checks reset-x-check equiv-final equiv-final-bad-input equiv-final-spare-bad-input \
 		check-floorplan-final handoff-check spare-map-check spare-map-check-bad-input \
 		saturation-bench-bad-input eco-bench-bad-input cut-request-sweep router-warnings-bad-input clock-rule-check-bad-input \
+		timing-summary-bad-input \
 		THREADS=$(THREADS) || checks=$$?; \
 	echo "make signoff: $(TOP): sign-off command exit $$verdict, project checks exit $$checks"; \
 	exit $$(( verdict || checks ))

@@ -88,6 +88,8 @@ if {[lindex $argv 0] eq "table"} {
     set rows {}
     set missing {}
     set violations 0
+    set electrical_violations 0
+    set electrical_rows {}
     set notes [dict create]
     set conditions {}
     set derates [dict create]
@@ -102,7 +104,9 @@ if {[lindex $argv 0] eq "table"} {
             }
             set result [read_result $path]
             foreach key {stage database database_time constraints library parasitics parasitics_source clocks setup_wns setup_tns
-                         setup_violations hold_wns hold_tns hold_violations setup_paths hold_paths derates} {
+                         setup_violations hold_wns hold_tns hold_violations setup_paths hold_paths derates
+                         slew_violations capacitance_violations fanout_violations slew_listed capacitance_listed fanout_listed
+                         slew_least} {
                 if {![dict exists $result $key]} {
                     stop "$path has no $key"
                 }
@@ -112,6 +116,34 @@ if {[lindex $argv 0] eq "table"} {
             lappend rows [list $mode [dict get $result library] \
                 [slack_cell [dict get $result setup_wns]] [slack_cell [dict get $result setup_tns]] [dict get $result setup_violations] \
                 [slack_cell [dict get $result hold_wns]] [slack_cell [dict get $result hold_tns]] [dict get $result hold_violations]]
+
+            # Pins over the slew, capacitance and fanout limits
+            if {[llength [dict get $result slew_least]] != 4} {
+                stop "$path has a pin nearest the slew limit that is not pin, limit, value and slack: [dict get $result slew_least]"
+            }
+            lassign [dict get $result slew_least] pin limit value slack
+            set electrical_row [list $mode [dict get $result library] "``$pin`` $value (limit $limit)"]
+            foreach kind {slew capacitance fanout} {
+                set count [dict get $result ${kind}_violations]
+                incr electrical_violations $count
+                set pins [numbered $result ${kind}_pin]
+                if {[llength $pins] != [dict get $result ${kind}_listed] || ($count && ![llength $pins])} {
+                    stop "$path lists [llength $pins] $kind pins, not [dict get $result ${kind}_listed]"
+                }
+                foreach entry $pins {
+                    if {[llength $entry] != 4} {
+                        stop "$path has a $kind pin that is not pin, limit, value and slack: $entry"
+                    }
+                }
+                if {$count} {
+                    lassign [lindex $pins 0] pin limit value
+                    lappend electrical_row $count "``$pin`` $value (limit $limit)"
+                    dict set notes electrical $kind $mode $corner $pins
+                } else {
+                    lappend electrical_row 0 none
+                }
+            }
+            lappend electrical_rows $electrical_row
 
             # Check that every run timed the same database
             foreach key {stage database database_time clocks} {
@@ -190,12 +222,38 @@ if {[lindex $argv 0] eq "table"} {
         The report was written from the checkout $checkout."
     set verdict [expr {$violations ? "$violations endpoints violate setup or hold over the $runs runs." \
         : "No endpoint violates setup or hold in any of the $runs runs."}]
+    append verdict [expr {$electrical_violations ? " $electrical_violations pins are over a slew, capacitance or fanout limit over the $runs runs." \
+        : " No pin is over a slew, capacitance or fanout limit in any of the $runs runs."}]
     set text [list [heading "Timing summary" =] "" [paragraph $generator] "" [paragraph $source] "" [paragraph $verdict] ""]
 
     # Slack by mode and corner
     lappend text [heading "Setup and hold" -] "" [paragraph "WNS is the worst slack, TNS the sum of negative slack,\
         and violations counts the endpoints with negative slack. Hold WNS is the worst hold slack. Times are in ns."] ""
     lappend text [simple_table {Mode Corner {Setup WNS} {Setup TNS} {Setup violations} {Hold WNS} {Hold TNS} {Hold violations}} $rows] ""
+
+    # Slew, capacitance and fanout by mode and corner
+    lappend text [heading "Slew, capacitance and fanout" -] "" [paragraph "Pins over the limits that the constraints and\
+        the libraries set, the transition limit of the constraints on clock paths included: the pin nearest its slew\
+        limit, then the count and the worst pin of each kind over its limit, with value and limit, slew in ns and\
+        capacitance in pF."] ""
+    lappend text [simple_table {Mode Corner {Nearest slew limit} {Slew pins} {Worst slew} {Capacitance pins} {Worst capacitance} {Fanout pins} {Worst fanout}} \
+        $electrical_rows] ""
+    if {[dict exists $notes electrical]} {
+        dict for {kind by_mode} [dict get $notes electrical] {
+            dict for {mode by_corner} $by_mode {
+                dict for {corner pins} $by_corner {
+                    lappend text [heading "[string totitle $kind] over the limit, $mode mode, $corner corner" ~] ""
+                    set pin_rows {}
+                    set rank 0
+                    foreach entry $pins {
+                        lassign $entry pin limit value slack
+                        lappend pin_rows [list [incr rank] "``$pin``" $limit $value $slack]
+                    }
+                    lappend text [simple_table {# Pin Limit Value Slack} $pin_rows] ""
+                }
+            }
+        }
+    }
 
     # Conditions: parasitics by corner, derates and clocks
     set mode_files [join [lmap mode $modes {string cat "``" [dict get $notes constraints $mode] "`` in $mode mode"}] " and "]
@@ -270,11 +328,13 @@ if {[lindex $argv 0] eq "table"} {
     close $channel
     puts $text
     puts "timing_summary: wrote $report"
-    if {$violations} {
-        puts "timing_summary: FAIL, $violations violating endpoints over [llength $modes] modes and [llength $corners] corners"
+    if {$violations || $electrical_violations} {
+        puts "timing_summary: FAIL, $violations violating endpoints and $electrical_violations pins over a slew,\
+            capacitance or fanout limit over [llength $modes] modes and [llength $corners] corners"
         exit 1
     }
-    puts "timing_summary: PASS, no violating endpoint in [llength $modes] modes and [llength $corners] corners"
+    puts "timing_summary: PASS, no violating endpoint and no pin over a slew, capacitance or fanout limit in\
+        [llength $modes] modes and [llength $corners] corners"
     exit 0
 }
 
@@ -529,6 +589,63 @@ foreach {check side} {setup max hold min} {
         puts [format "timing_summary: %s path %d: %s to %s, slack %.3f ns" $check $index [lindex $entry 1] [lindex $entry 2] [lindex $entry 0]]
     }
 }
+# Check slew, capacitance and fanout against the limits of the constraints and
+# the libraries, clock paths under their own limit; keep the timer's report
+# beside the result, and take its violators line by line, each section's count
+# matching the timer's own count
+set electrical_report "[file rootname $::env(RESULT)]_electrical.txt"
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $electrical_report
+set counts [dict create slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count] \
+    fanout [sta::max_fanout_violation_count]]
+set channel [open $electrical_report r]
+set section ""
+set listed [dict create slew {} capacitance {} fanout {}]
+while {[gets $channel line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [string match {Pin *} $line] || [regexp {^-+$} $line]} {
+        continue
+    }
+    if {[regexp {^max (slew|capacitance|fanout)$} $line -> kind]} {
+        set section $kind
+    } elseif {$section ne "" && [regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit value slack]} {
+        dict lappend listed $section [list $pin $limit $value $slack]
+    } else {
+        close $channel
+        stop "$electrical_report has a line not understood: $line"
+    }
+}
+close $channel
+# The pin nearest its slew limit, over it or not
+set least_report "[file rootname $::env(RESULT)]_least_slew.txt"
+report_check_types -max_slew -digits 3 > $least_report
+set channel [open $least_report r]
+set least {}
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)\s*$} $line -> pin limit value slack]} {
+        lappend least [list $pin $limit $value $slack]
+    }
+}
+close $channel
+if {[llength $least] != 1} {
+    stop "$least_report gives [llength $least] pins nearest the slew limit, not one"
+}
+lappend result "slew_least [lindex $least 0]"
+
+foreach kind {slew capacitance fanout} {
+    set entries [dict get $listed $kind]
+    if {[llength $entries] != [dict get $counts $kind]} {
+        stop "$electrical_report lists [llength $entries] $kind violations, the timer counts [dict get $counts $kind]"
+    }
+    lappend result "${kind}_violations [llength $entries]"
+    set entries [lsort -real -index 3 $entries]
+    lappend result "${kind}_listed [llength [lrange $entries 0 [expr {$worst_path_count - 1}]]]"
+    set index 0
+    foreach entry [lrange $entries 0 [expr {$worst_path_count - 1}]] {
+        lappend result "${kind}_pin_[incr index] [list {*}$entry]"
+    }
+    puts [format "timing_summary: %s %s at %s: %d pins over the limit" $mode $kind $corner [llength $entries]]
+}
+
 file mkdir [file dirname $::env(RESULT)]
 set channel [open $::env(RESULT) w]
 puts $channel [join $result \n]
