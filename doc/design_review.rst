@@ -17,7 +17,8 @@ D1 and D5 were covered at commit a0d2403 (release 1.6). B1 is a failing case
 of release 1.6's design at the ports, which release 1.7 mends (run record 33).
 B2 is a failing case of release 1.7's design at the ports, B3 one that the
 sweep of B2's fix found, and B4 one that B3's longer wait opened, all mended
-in release 1.8 (run record 34).
+in release 1.8 (run record 34). K1 is a failing case of release 1.8's layout
+against the clock transition limit, mended in release 1.9 (run record 35).
 
 .. list-table::
    :header-rows: 1
@@ -393,3 +394,18 @@ in release 1.8 (run record 34).
        holds real samples (``eco/core_reset_rtl.patch``).
      - The core reset in the bridge's wait in ``test=core_reset``, which
        fails without the change (``make eco-bench-bad-input``).
+   * - K1
+     - Release 1.8's upper buffers stood together near the die's middle, so
+       the root drove them over up to 1.4 mm of double-width wire and each
+       drove its heads over up to 1.6 mm; a copy stands beside its cell and
+       does not shorten such a wire. 92 clock-path pins of the trunk read
+       over the constraints' 0.40 ns at ss, up to 0.55 ns, and the sign-off's
+       electrical check did not report them.
+     - serious
+     - Middle buffers between the root and the upper buffers, upper buffers
+       drawn towards them, repeaters on trunk nets that copies cannot mend,
+       and a stricter slowing limit for gated branch buffers on global
+       routes (flow settings, clock tree).
+     - ``make timing-summary``, which fails on any pin over a slew,
+       capacitance or fanout limit, and counts the 92 pins on release
+       1.8's layout; ``make timing-summary-bad-input``.

@@ -9,17 +9,20 @@ described in the interface description, and the arithmetic in the
 specification. This page tells you what the chip level must provide and what
 the hand-off views contain.
 
-Unless a figure names another source, it comes from release 1.8's layout of
-run 34 (``build/demod_slice``), built from the sources of commit 467df18, and
-from its sign-off (run record 34). Release 1.8 is a new layout, with spare
+Unless a figure names another source, it comes from release 1.9's layout of
+run 35 (``build/demod_slice``), built from the sources of commit 2de8033, and
+from its sign-off (run record 35). Release 1.9 is a new layout, with spare
 cells, of ``rtl/`` with the patches of ``eco/series`` applied, not an ECO (see
-Release 1.3's ECO and the next one, and Changes in metal alone).
+Release 1.3's ECO and the next one, and Changes in metal alone). It keeps
+release 1.8's netlist, floorplan and pins, and builds the trunk of the
+``clk_core`` tree anew, so that no clock pin passes the 0.40 ns clock
+transition limit at ss (run record 35).
 
 Views
 -----
 
 ``make handoff`` writes the views from the final database into
-``build/demod_slice/handoff/``, where run 34 wrote release 1.8's views. Each
+``build/demod_slice/handoff/``, where run 35 wrote release 1.9's views. Each
 timing model and each mode's constraints are written in a session of their
 own.
 
@@ -59,8 +62,9 @@ The final stage extracts only the maximum and minimum RC corners, so the
 hand-off extracts the typical corner with the nominal rules, and the typical
 model is timed on that extraction. A typical model timed on the slow
 parasitics, as earlier hand-offs were, reads the clk_core to ``smp_ready`` arc
-0.111 ns late and the clk_core clock tree up to 0.052 ns late (``make
-handoff-check-bad-input`` on run 34's views, after the run).
+0.111 ns late and the clk_core clock tree up to 0.042 ns late (the typical
+model step of ``make handoff-check-bad-input`` on run 35's views, after the
+run).
 
 ``make handoff-check`` holds the views to the layout. It fails if a view is
 missing, if the LEF's size or pins differ from the final DEF, if the GDS top
@@ -86,7 +90,7 @@ left corner. The block has 180 signal pins and two supply pins. Signal pins on
 the north and south edges are met2 shapes of 0.14 by 0.485 um, and those on the
 east and west edges are met3 shapes of 0.80 by 0.30 um, each at the die edge.
 ``clk_core`` and ``clk_fabric`` have wider met2 shapes of 0.28 by 2.0 um. The
-positions below are the centres of the pin shapes in run 34's final DEF.
+positions below are the centres of the pin shapes in run 35's final DEF.
 
 .. list-table::
    :header-rows: 1
@@ -171,15 +175,15 @@ positions below are the centres of the pin shapes in run 34's final DEF.
      - met5
      - 25 straps each, see Power
 
-Release 1.8 is not pin-compatible with release 1.7. The floorplan places the
-pins from the netlist, so the new netlist moved them. Against run 33's final
-DEF, rebuilt from commit 08bea2b with the checksum that run record 33 gives,
-166 of the 180 signal pins moved, by up to 184.0 um (``hrdata[25]``), and the
-order along the west, east and south edges changed. Every pin, and so every
-bus, kept its edge. ``clk_core``, ``htrans[0]``, ``test_mode``, the eight
-``scan_in`` pins, ``scan_out[6]``, ``scan_out[7]`` and ``smp_data[11]`` did
-not move. Connect the chip's top to the new views. Release 1.7 had in turn
-moved 168 pins against releases 1.5 and 1.6, by up to 83.0 um.
+Release 1.9 is pin-compatible with release 1.8. The PINS section of run 35's
+final DEF is identical to that of run 34's final DEF, rebuilt with the
+checksum that run record 34 gives, so every pin keeps its position, layer and
+shape, and a chip top that connects release 1.8's views needs no change of its
+pins. Release 1.8
+was not pin-compatible with release 1.7. The floorplan places the pins from
+the netlist, and release 1.8's new netlist moved 166 of the 180 signal pins,
+by up to 184.0 um (``hrdata[25]``), each on its own edge. A chip top that
+still connects release 1.7's views must move to the positions below.
 
 The bus, ``clk_fabric`` and ``rst_fabric_n`` are placed around ``clk_core`` in
 the middle of the south edge. No pin lies within 20 um of a corner (the
@@ -188,7 +192,7 @@ edge holds no other pin within 10 um of ``clk_core`` (the nearest,
 ``hrdata[4]`` and ``hwdata[3]``, are 10.12 um away). The slave reads only
 ``htrans[1]``, so ``htrans[0]`` has no load and was placed at the west end of
 the south edge. The exact shapes are in the LEF and in
-``build/demod_slice/final/demod_slice.def``, and in run 34 ``make
+``build/demod_slice/final/demod_slice.def``, and in run 35 ``make
 handoff-check`` found the two and the GDS in agreement on the outline and all
 182 pins.
 
@@ -200,17 +204,17 @@ They are asynchronous to each other. In scan shift both run at 25 MHz (40 ns),
 and they can then come from one source. Give each clock a transition of at
 most 0.40 ns at its pin, which is the long-life clock limit.
 
-The timing models of run 34 (``build/demod_slice/handoff/*.lib``) state these
+The timing models of run 35 (``build/demod_slice/handoff/*.lib``) state these
 pin figures. Pulse widths are given at a sharp clock edge.
 
 =========================== ============== ============== ==============
 Figure                      ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 =========================== ============== ============== ==============
-``clk_core`` capacitance    74.0 fF        73.3 fF        73.2 fF
-``clk_core`` minimum period 11.93 ns       6.26 ns        3.99 ns
-``clk_core`` high, low      1.51, 1.30 ns  1.26, 1.16 ns  1.15, 1.12 ns
+``clk_core`` capacitance    20.7 fF        20.4 fF        20.3 fF
+``clk_core`` minimum period 11.92 ns       6.24 ns        3.99 ns
+``clk_core`` high, low      1.46, 1.44 ns  1.23, 1.23 ns  1.14, 1.15 ns
 ``clk_fabric`` capacitance  10.4 fF        10.2 fF        10.1 fF
-``clk_fabric`` high, low    0.71, 0.95 ns  0.37, 0.44 ns  0.23, 0.28 ns
+``clk_fabric`` high, low    0.72, 0.95 ns  0.37, 0.44 ns  0.23, 0.28 ns
 =========================== ============== ============== ==============
 
 Insertion delay
@@ -218,27 +222,31 @@ Insertion delay
 
 The ``clk_core`` tree is built by script, as the specification describes in
 section Clocking, so every register and SRAM clock pin sits behind the same
-number of cells. In run 34 its 7,187 sinks (7,133 registers of the function,
-44 spare flops and 10 SRAM clock pins) are driven through 1,036 tree buffers.
-The latest are demodulator state registers behind copy 3 of the lane gate,
-such as
-``u_demodulator.u_state_registers.halves[1].states[1].difference_register[4]``,
-and the earliest is a correlator register,
-``u_demodulator.u_correlator.position[39]`` (the final stage's
+number of cells. The exceptions are the 12 sinks of six far heads, which sit
+behind one cell more. Two repeaters serve these heads, one in the west
+(``clk_core_branch15_head`` and the head of ``u_sample_ram1``'s clock pin) and
+one, with two copies, in the north-east (``clk_core_branch43_head``,
+``clk_core_branch44_head`` and the heads of ``u_llr_ram1``'s two clock pins).
+In run 35 the tree's 7,187 sinks (7,133 registers of the function, 44 spare
+flops and 10 SRAM clock pins) are driven through 1,006 tree buffers. The
+latest are lane registers of the demodulator behind copy 4 of the lane gate,
+such as ``u_demodulator.lanes[0].u_lane.reference_select[3]``, and the
+earliest is a register-file register behind copy 2 of the gate of entry 1,
+``u_register_file.g_entry[1].entry_value[10]`` (the final stage's
 ``clock_branches.txt``). The earliest SRAM clock pin is
-``u_metric_ram2.u_sram/clk0``, 0.004 ns later than that register (``make
+``u_llr_ram0.u_sram/clk0``, 0.009 ns later than that register (``make
 clock-tree-check``).
 
 Release 1.4 changed the clock route so that no other metal lies within 0.6 um
 of a clock wire above the leaves on met3 and met4, the full spacing of the
 clock wire rule, and ``make clock-rule-check`` found no closer metal on any of
-the 476 nets in run 34. The specification's Clocking section and run record 25
+the 446 nets in run 35. The specification's Clocking section and run record 25
 give the details.
 
 The figures below count from a sharp edge at the block's ``clk_core`` pin, as
 the timing models do. Early and late are the arrivals with the long-life early
 and late derates, and the spread is the latest late arrival less the earliest.
-They come from run 34's final database and parasitics (commit 467df18), timed
+They come from run 35's final database and parasitics (commit 2de8033), timed
 by ``make handoff-check``, which writes them into the table of clock arrivals
 in ``build/reports/handoff_check.rst``. Each release run writes that table
 again, so take the figures from there when this page and the table differ.
@@ -247,50 +255,51 @@ again, so take the figures from there when this page and the table differ.
 ``clk_core`` (ns)           ss,     ss,       tt,     tt,       ff,     ff,
                             derated no derate derated no derate derated no derate
 =========================== ======= ========= ======= ========= ======= =========
-Earliest early arrival      2.206   2.322     1.203   1.267     0.789   0.831
-Earliest late arrival       2.575   2.322     1.404   1.267     0.920   0.831
-Mean of early and late      2.537   2.465     1.390   1.351     0.918   0.892
-Mean late arrival           2.732   2.465     1.496   1.351     0.988   0.892
-Latest late arrival         2.879   2.598     1.609   1.453     1.066   0.963
-Spread of the late arrivals 0.305   0.275     0.206   0.186     0.146   0.132
+Earliest early arrival      2.437   2.565     1.319   1.388     0.869   0.915
+Earliest late arrival       2.846   2.565     1.539   1.388     1.015   0.915
+Mean of early and late      2.784   2.705     1.532   1.489     1.019   0.990
+Mean late arrival           2.999   2.705     1.650   1.489     1.097   0.990
+Latest late arrival         3.148   2.840     1.774   1.601     1.186   1.071
+Spread of the late arrivals 0.302   0.274     0.235   0.213     0.172   0.156
 =========================== ======= ========= ======= ========= ======= =========
 
 These are the figures to use at chip level. The models' clock tree paths are
 the columns without derate, and they grow with the edge that your tree
-delivers to the pin. In run 34's slow model the maximum clock tree path of
-``clk_core`` reads 2.598 ns for a sharp edge, 2.699 ns for 0.224 ns and
-2.870 ns for 0.630 ns, so a timer that interpolates the table reads about
-2.77 ns for 0.40 ns, the clock transition limit. The hand-off check compares
+delivers to the pin. In run 35's slow model the maximum clock tree path of
+``clk_core`` reads 2.840 ns for a sharp edge, 2.941 ns for 0.224 ns and
+3.110 ns for 0.630 ns, so a timer that interpolates the table reads about
+3.01 ns for 0.40 ns, the clock transition limit. The hand-off check compares
 the models with the block's own timing for a sharp edge only, and the block
-was not timed at slower edges for run 34.
+was not timed at slower edges for run 35.
 
-The ``clk_core`` pin loads 0.0740 pF in run 34's slow model, since the root
-buffer is copied at the pin. The final DEF has eight copies there, each
-driving seven to 12 upper buffers. Size your last clock buffer for that load.
+The ``clk_core`` pin loads 0.0207 pF in run 35's slow model. The final DEF
+has the root buffer and one copy at the pin. The two drive the trunk's 15
+middle buffers (one of them a copy), eight and seven, which stand together
+about 600 um north of the pin. Size your last clock buffer for that load.
 
 The specification's limits of 3.5 ns insertion and 0.6 ns skew are checked by
 ``make clock-tree-check`` and by the final stage's ``summary.txt``. Like
 sign-off, they time ``clk_core`` behind the ``sky130_fd_sc_hd__buf_4`` that the
 constraints put on every input, clocks included. That driver adds its own delay
-and gives the root copies a slower edge than a sharp one, which together add
-0.415 ns at ss with the derates. Behind it the latest sink reads 3.294 ns and
-the mean late arrival 3.146 ns for run 34, with a spread of 0.305 ns, which
-the clock tree check reports as its skew. Run 34 meets the insertion limit
-with 0.206 ns to spare and the skew limit with 0.295 ns. The hand-off
-check's table gives both sets, one below the other. Do not add those
+and gives the root and its copy a slower edge than a sharp one, which
+together add 0.139 ns at ss with the derates. Behind it the latest sink reads
+3.287 ns and the mean late arrival 3.139 ns for run 35, with a spread of
+0.302 ns, which the clock tree check reports as its skew. Run 35 meets the
+insertion limit with 0.213 ns to spare and the skew limit with 0.298 ns. The
+hand-off check's table gives both sets, one below the other. Do not add those
 figures to the delay of your own last clock buffer, or the driver is counted
 twice.
 
-Sign-off reports a ``clk_core`` latency of 2.811 ns for run 34
+Sign-off reports a ``clk_core`` latency of 2.804 ns for run 35
 (``clock_latency_ns`` in its ``report.json``). That is the mean of the early
 and late arrivals with the derates, behind the port driver, on sign-off's own
-extraction. Of the 0.483 ns between that and the clock tree check's 3.294 ns,
-0.367 ns is statistic (3.294 ns latest late against 2.927 ns mean of early and
-late on the flow's extraction, in the hand-off check's table) and 0.116 ns is
+extraction. Of the 0.483 ns between that and the clock tree check's 3.287 ns,
+0.371 ns is statistic (3.287 ns latest late against 2.916 ns mean of early and
+late on the flow's extraction, in the hand-off check's table) and 0.112 ns is
 extraction. Sign-off's extraction gives the clock nets about a fifth less
-ground capacitance than the flow's (23.1 against 29.5 pF, total less coupling),
-as ``make clock-extraction-compare`` finds on run 34's layout with that run's
-sign-off SPEF, after the run. The
+ground capacitance than the flow's (18.9 against 24.3 pF, total less coupling),
+as the scripts of ``make clock-extraction-compare`` find on run 35's layout
+with that run's sign-off SPEF, after the run. The
 comparison traces the path to the latest sink that the final clock report
 names, and writes its tables to ``build/reports/clock_extraction.rst``. The
 figures in the table above rest on the flow's extraction, the more pessimistic
@@ -298,7 +307,7 @@ of the two.
 
 The port budgets count from the mean clock arrival at the block's registers,
 which the constraints take as the mean of the early and late arrivals with the
-derates. From a sharp edge at the pin that is 2.537 ns at ss. Balance the
+derates. From a sharp edge at the pin that is 2.784 ns at ss. Balance the
 chip's tree so that the channelizer's registers on ``smp_*`` and the frame
 assembler's registers on ``dec_*`` see the ``clk_core`` edge that long after the
 block's ``clk_core`` pin does, plus what your edge at the pin adds. Time the
@@ -307,16 +316,16 @@ the long-life derates.
 
 A chip-level tree builder that reads the models sees their clock tree paths,
 without derate. If it balances to one insertion figure for the pin, give it
-the mean of early and late for the edge that you deliver (2.537 ns at ss
+the mean of early and late for the edge that you deliver (2.784 ns at ss
 for a sharp edge), not the models' maximum clock tree path and not the figures
 behind the port driver.
 
 ``clk_fabric`` has no clock gates or SRAMs, so its tree goes from a root
 buffer at the pin straight into the leaves. From a sharp edge at the pin, its
-95 registers (93 of the function and two spare flops) see 0.656 to 0.690 ns
-late at ss with the derates (spread 0.034 ns), and the mean of early and late
-is 0.626 ns (the hand-off check, run 34). Balance the AHB master's clock to
-0.626 ns after the block's ``clk_fabric`` pin, plus what your edge adds.
+95 registers (93 of the function and two spare flops) see 0.658 to 0.693 ns
+late at ss with the derates (spread 0.035 ns), and the mean of early and late
+is 0.628 ns (the hand-off check, run 35). Balance the AHB master's clock to
+0.628 ns after the block's ``clk_fabric`` pin, plus what your edge adds.
 
 Resets
 ------
@@ -386,26 +395,26 @@ netlist, the SPEF and ``demod_slice_shift.sdc``.
 ``make handoff-check`` times the same arcs in the block, on the same final
 database and parasitics, with no clock uncertainty, no transition at the pins
 and the constraints' 10 fF output load. Each cell gives the model, then the
-block, in ns, for the views of run 34. Clock to output and setup are the worse
+block, in ns, for the views of run 35. Clock to output and setup are the worse
 edge.
 
 ======================== =================== ========= ============= ============= =============
 Arc                      Kind                Block     ss_100C_1v60  tt_025C_1v80  ff_n40C_1v95
 ======================== =================== ========= ============= ============= =============
-clk_core to dec_valid    clock to output     no derate 3.957 / 3.954 2.097 / 2.097 1.372 / 1.372
-clk_core to smp_ready    clock to output     no derate 4.991 / 4.990 2.717 / 2.717 1.778 / 1.777
-clk_fabric to hrdata[0]  clock to output     no derate 1.713 / 1.713 0.911 / 0.911 0.596 / 0.596
-smp_valid to clk_core    setup               derated   1.804 / 1.804 0.873 / 0.873 0.488 / 0.488
-dec_ready to clk_core    setup               derated   1.945 / 1.945 0.900 / 0.900 0.405 / 0.405
-hwdata[0] to clk_fabric  setup               derated   1.378 / 1.378 0.610 / 0.610 0.298 / 0.298
-clk_core                 clock tree path min no derate 2.322 / 2.322 1.267 / 1.267 0.831 / 0.831
-clk_core                 clock tree path max no derate 2.598 / 2.598 1.453 / 1.453 0.963 / 0.963
-clk_fabric               clock tree path min no derate 0.591 / 0.591 0.340 / 0.340 0.234 / 0.234
-clk_fabric               clock tree path max no derate 0.622 / 0.622 0.361 / 0.361 0.249 / 0.249
+clk_core to dec_valid    clock to output     no derate 4.037 / 4.035 2.154 / 2.154 1.424 / 1.424
+clk_core to smp_ready    clock to output     no derate 5.277 / 5.271 2.865 / 2.865 1.869 / 1.869
+clk_fabric to hrdata[0]  clock to output     no derate 1.713 / 1.713 0.912 / 0.912 0.597 / 0.596
+smp_valid to clk_core    setup               derated   1.539 / 1.539 0.707 / 0.707 0.371 / 0.371
+dec_ready to clk_core    setup               derated   1.865 / 1.865 0.845 / 0.845 0.358 / 0.358
+hwdata[0] to clk_fabric  setup               derated   1.381 / 1.381 0.611 / 0.611 0.298 / 0.298
+clk_core                 clock tree path min no derate 2.565 / 2.565 1.388 / 1.388 0.915 / 0.915
+clk_core                 clock tree path max no derate 2.840 / 2.840 1.601 / 1.601 1.071 / 1.071
+clk_fabric               clock tree path min no derate 0.593 / 0.593 0.341 / 0.341 0.235 / 0.235
+clk_fabric               clock tree path max no derate 0.625 / 0.625 0.363 / 0.363 0.250 / 0.250
 ======================== =================== ========= ============= ============= =============
 
-With the derates, the block reads 4.384 ns for clk_core to ``dec_valid``,
-5.533 ns for clk_core to ``smp_ready`` and 1.901 ns for clk_fabric to
+With the derates, the block reads 4.475 ns for clk_core to ``dec_valid``,
+5.844 ns for clk_core to ``smp_ready`` and 1.902 ns for clk_fabric to
 ``hrdata[0]`` at the slow corner, about 11% above the models, which is the late
 cell derate.
 
@@ -437,8 +446,8 @@ constraints hold these exceptions:
    * - ``set_max_delay 12.5 -ignore_clock_latency -from rst_core_n``
      - func.sdc
      - Left out. The model holds the block's plain setup check of
-       ``rst_core_n`` against ``clk_core`` (-1.08 ns at the slow corner for
-       sharp edges, run 34)
+       ``rst_core_n`` against ``clk_core`` (-1.14 ns at the slow corner for
+       sharp edges, run 35)
      - Bound the chip's reset wire to 12.5 ns with latency ignored, and time
        it against no clock unless the chip launches it on ``clk_core``
    * - ``set_false_path -hold -from rst_core_n``
@@ -496,23 +505,23 @@ chip's met5 at both edges, at the same height and width.
 Static drop
 ~~~~~~~~~~~
 
-The sign-off of run 34 measured the block's own static drop with every met5
-strap taken as an ideal supply along its length, at 117.9 mW on the workload at
+The sign-off of run 35 measured the block's own static drop with every met5
+strap taken as an ideal supply along its length, at 115.6 mW on the workload at
 the typical corner. The SRAMs' share rests on their typical Liberty views, so
 the figures are estimates.
 
 =============================================== ============ ============ =============================
 Share of the 3% drop budget                     ``vccd1``    ``vssd1``    Source
 =============================================== ============ ============ =============================
-Block, straps ideal                             0.057%       0.062%       Run 34 sign-off (``ir``)
-Block's met5 straps, fed from both ends         0.44%        0.44%        Estimate below
-Chip grid up to the block's edge                2.50%        2.49%        The rest, rounded down
+Block, straps ideal                             0.057%       0.042%       Run 35 sign-off (``ir``)
+Block's met5 straps, fed from both ends         0.43%        0.43%        Estimate below
+Chip grid up to the block's edge                2.51%        2.52%        The rest, rounded down
 =============================================== ============ ============ =============================
 
-The estimate takes run 34's 117.9 mW as 65.5 mA on each rail, spread evenly
+The estimate takes run 35's 115.6 mW as 64.2 mA on each rail, spread evenly
 over 25 straps, and 0.0285 ohm a square for met5 (technology LEF), so that each
-strap has 24.2 ohm end to end. Fed from both ends, a strap then drops 7.9 mV at
-its middle. Fed from one end only, it would drop 31.7 mV (1.76%), so feed both
+strap has 24.2 ohm end to end. Fed from both ends, a strap then drops 7.8 mV at
+its middle. Fed from one end only, it would drop 31.1 mV (1.73%), so feed both
 ends. The chip level should confirm the split with the block's grid in its own
 drop analysis.
 
@@ -521,35 +530,35 @@ Decap
 
 The route stage fills every gap of three sites or more in the rows with decap
 cells before detailed routing, so that the router works around them, and the
-gaps of one or two sites with fill cells. In run 34 the route stage placed
-234,629 decap cells with 1,182,703 um2 of gate (the line ``decap:`` in
-``build/demod_slice/route/log.txt``), and the final database holds 234,625 of
+gaps of one or two sites with fill cells. In run 35 the route stage placed
+234,821 decap cells with 1,184,433 um2 of gate (the line ``decap:`` in
+``build/demod_slice/route/log.txt``), and the final database holds 234,819 of
 them after the balance stage. The split by master is counted in
 ``build/demod_slice/final/demod_slice.def``:
 
 ================================ ========= ================ ================
 Master                           Cells     Gate area (um2)  Capacitance (nF)
 ================================ ========= ================ ================
-``sky130_fd_sc_hd__decap_12``    142,857   959,570          7.99
-``sky130_fd_sc_hd__decap_8``     38,141    156,531          1.30
-``sky130_fd_sc_hd__decap_6``     7,684     21,492           0.18
-``sky130_fd_sc_hd__decap_4``     10,096    15,053           0.13
-``sky130_fd_sc_hd__decap_3``     35,847    30,040           0.25
-Total                            234,625   1,182,686        9.85
+``sky130_fd_sc_hd__decap_12``    143,060   960,934          8.00
+``sky130_fd_sc_hd__decap_8``     38,324    157,282          1.31
+``sky130_fd_sc_hd__decap_6``     7,594     21,240           0.18
+``sky130_fd_sc_hd__decap_4``     10,038    14,967           0.12
+``sky130_fd_sc_hd__decap_3``     35,803    30,003           0.25
+Total                            234,819   1,184,426        9.86
 ================================ ========= ================ ================
 
 The gate area of each master is the sum of W x L of its two devices in the
 kit's netlist (``decap_gate_area`` in ``flow/settings.tcl``). The capacitance
 takes the oxide of the kit's thin-oxide 1.8 V devices, 4.148 nm (``toxe`` in
 the typical model of ``sky130_fd_pr__nfet_01v8``), so that Cox is 3.9 x
-8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.85 nF is 1.81 nF
+8.854e-12 / 4.148e-9 F/m2, or 8.32 fF/um2. The total of 9.86 nF is 1.81 nF
 per mm2 of the core, which is 2,699.74 by 2,018.24 um (5.449 mm2) in the DEF.
 
 This is the upper bound that the gate oxide gives. The cells' real capacitance
 is lower, because depletion of the gate and the channel adds to the oxide and
 the pfet's oxide is slightly thicker (4.23 nm in the model of
 ``sky130_fd_pr__pfet_01v8_hvt``). Every decap cell sits between ``vccd1`` and
-``vssd1``, so the 9.85 nF is shared by the two rails, not given to each.
+``vssd1``, so the 9.86 nF is shared by the two rails, not given to each.
 
 Halos and keep-outs
 -------------------
@@ -572,7 +581,7 @@ Full scan uses eight chains, stitched after global placement, and every scan
 flop captures on the rising edge. The flops are grouped by the clock gate that
 they sit behind and ordered by location within each group, as the
 specification describes in section Test, so that neighbours on a chain share a
-clock branch. In run 34 the ``clk_core`` flops form 21 groups, and 20 links of
+clock branch. In run 35 the ``clk_core`` flops form 21 groups, and 20 links of
 the chains pass from one group to another, against 964 in an order by
 location alone (``build/demod_slice/global_place/log.txt``).
 
@@ -592,11 +601,11 @@ Chain  Clock          Flops Input                          Output
 7      ``clk_fabric`` 95    ``scan_in[7]``                 ``scan_out[7]``
 ====== ============== ===== ============================== ==================================
 
-These lengths are those of run 34: chains 0, 1, 2, 4 and 5 hold 1,025 flops
+These lengths are those of run 35: chains 0, 1, 2, 4 and 5 hold 1,025 flops
 each, chains 3 and 6 hold 1,026 and chain 7 holds 95. They include the 46
 spare flops: 12 on chain 1, 32 on chain 2 and two on chain 7. The spare map
 gives the place of each. ``make scan-shift-check`` shifted a random pattern
-through every chain of run 34's final netlist at 40 ns, and each chain
+through every chain of run 35's final netlist at 40 ns, and each chain
 returned it after its length.
 
 Rebuilding the layout and the views
@@ -628,11 +637,11 @@ synthesis stops when a constraint command fails. Up to release 1.4 they read
 ``build/setup`` whatever the build folder was, so a build elsewhere lost the
 derates and transition limits in synthesis (46,291 cells against 49,066, both at 4 threads).
 
-A stage is rebuilt when the content of its inputs changes. Run 34's
-``make layout`` took about 3.4 minutes on 8 threads (204 s, the sum of the
-stages' ``runtime.txt``, 94 s of it in the balance stage), and its
-``make handoff`` took 9 s. The time of ``make handoff-check`` was not recorded
-for run 34.
+A stage is rebuilt when the content of its inputs changes. Run 35's
+``make layout`` took about 7.5 minutes on 8 threads (449 s, the sum of the
+stages' ``runtime.txt`` from the set-up to the pictures, 144 s of it in the
+balance stage), and its ``make handoff`` took 25 s. The time of ``make
+handoff-check`` was not recorded for run 35.
 
 Release 1.3's ECO and the next one
 ----------------------------------
@@ -683,10 +692,10 @@ Command at commit c4e6934          Result
 
 Release 1.4's layout was a new layout of the folded RTL, not an edit of
 release 1.3's, and release 1.5's a new layout of the same RTL with spare
-cells. Releases 1.7 and 1.8 are new layouts of the patched sources, so the
-next functional ECO starts from release 1.8's final database
+cells. Releases 1.7, 1.8 and 1.9 are new layouts of the patched sources, so
+the next functional ECO starts from release 1.9's final database
 (``build/demod_slice/final``). To make it, bring the ECO flow back from commit
-c4e6934 and adapt it to release 1.8's sources and database, then:
+c4e6934 and adapt it to release 1.9's sources and database, then:
 
 1. Write the RTL change and the testbench change as patches for ``patch -p1``
    in ``eco/``, since ``rtl/`` and ``tb/`` are locked, and list the files and
@@ -778,7 +787,7 @@ patches that make applies to a copy; and it has its own sign-off
 configuration with the same limits and a ``[frozen]`` table.
 
 Release 1.6's ``STATUS.DROPPED`` was such a change on release 1.5's layout (run
-records 30 to 32). Releases 1.7 and 1.8 lay the block out anew from the patched
+records 30 to 32). Releases 1.7 to 1.9 lay the block out anew from the patched
 sources, so their spares are all free and make no longer builds release 1.6's
 change: ``eco/eco.mk``, ``eco/spare.mk``, ``eco/mask.mk``, ``eco/dropped.tcl``,
 ``eco/base_def.sha256``, ``flow/eco_spares.tcl``, ``flow/eco_route.tcl``,
@@ -793,7 +802,7 @@ from li1 to met1 as an li1 change, and every spare output that a change uses
 has none in the base, so that item stayed open as a ``tool:`` row, and ``make
 mask-check``, which compares the two GDS files layer by layer, stood in for it.
 
-The next change in metal is made on release 1.8's layout with that flow,
+The next change in metal is made on release 1.9's layout with that flow,
 brought back from commit a0d2403 into make:
 
 1. Record the base's final DEF checksum as ``eco/base_def.sha256`` does, and

@@ -1,6 +1,118 @@
 Albizia-DEMOD release notes
 ===========================
 
+Release 1.9
+-----------
+
+Release 1.9 keeps release 1.8's netlist, floorplan and pins and rebuilds the
+trunk of the ``clk_core`` tree, so that every clock pin meets the
+specification's maximum transition of 0.40 ns on clock nets at ss (clocking
+section), which the constraints set on clock paths. Release 1.8's layout had
+92 clock pins over that limit on the flow's extraction, up to 0.55 ns, which
+its sign-off did not report. Its figures come from release run 35, ``make signoff
+SIGNOFF_FLAGS=--record THREADS=8`` on a clean checkout of commit 2de8033 (run
+record 35), which also lists the layouts that led to it.
+
+Targets of release 1.9
+~~~~~~~~~~~~~~~~~~~~~~
+
+======================================= =========================== ======================================================
+Target                                  Limit                       Release 1.9 (run 35)
+======================================= =========================== ======================================================
+Sign-off                                SIGNOFF PASS, pending empty ``SIGNOFF PASS demod_slice: 29 passed``; pending empty
+Project checks                          every check passes          all but the clock diode check (listed miss)
+Setup at ss with the aging derate       at least +0.5 ns            +0.712 ns
+Hold, every corner                      at least 0                  +0.070 ns (ff)
+Maximum transition, data and clock      0.75 ns and 0.40 ns         no pin over either, both modes, every corner;
+                                                                    nearest at ss 0.340 ns on a clock pin
+clk_core insertion and skew             3.5 ns and 0.6 ns           3.287 ns and 0.302 ns
+Other metal under the clock rule        none under 0.6 um           none; 446 of 446 nets pass
+Outline, routed utilization             same outline, 45%           2,720 x 2,040 um, 45.22%
+IR drop, DRC, LVS, antennas             3%, clean                   0.057% and 0.042%, clean
+Spare cells of function, tie cells      400 to 600                  566 (520 gates, 46 scan flops), and 65 tie cells
+Synthesized cells from a cluster centre at most 150 um              141.8 um placed, 139.8 um final
+Synthesized flops from a spare flop     at most 300 um              261.3 um (clk_core), 173.1 um (clk_fabric)
+Cells, spares, taps, fill, decap aside  at most 67,800              65,715 (66,346 with the spares and their ties)
+Power on the workload at tt, spares in  at most 118 mW              115.56 mW
+Tree's own spread, no derate            0.3 ns budget               0.274 ns
+Burst of 1,024 symbols, four iterations at most 44,000 cycles       39,722 cycles
+======================================= =========================== ======================================================
+
+What is signed off
+~~~~~~~~~~~~~~~~~~
+
+The layout of run 35, as the README's table gives it: ``SIGNOFF PASS
+demod_slice: 29 passed``, and ``signoff/pending`` is empty. Every project
+check passed but the clock diode check (below): scan shift through all eight
+chains, clock insertion and skew, the clock wire rule with its spacing from
+all other metal on 446 of 446 nets, the timing summary with its new count of
+pins over the slew, capacitance and fanout limits, the four-state reset check
+on the patched RTL and its netlist, the equivalence of the final netlist with
+the patched RTL through the placed one and its bad inputs, the floorplan
+check, the hand-off check, the spare map check and its bad input, the cut
+request sweep, and the bad inputs of the saturation run, of the ``DROPPED``,
+``HOLD`` procedure, cut write and core reset checks, of the clock rule check,
+of the timing summary and of the route stage's reading of the router's
+warnings. The SRAMs have typical timing views only, so every SRAM path and the
+power and drop figures are estimates.
+
+What is not met
+~~~~~~~~~~~~~~~
+
+- The clock diode check (``make clock-diode-check``) fails: routed under
+  antenna ratios fifteen times stricter, the clock keeps five pins on three
+  nets over the ratio on met3 after the route stage's diode step (three pins
+  in release 1.8). Run 35's route stage needed no diode at the kit's ratios,
+  and the sign-off's antenna check passes. It is a listed miss, not a target
+  of the requirements.
+
+Changes since release 1.8
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The root of ``clk_core`` drives middle buffers that stand together 60% of
+  the way from the pin to the middle of the branch heads, one for each upper
+  buffer, and each upper buffer stands halfway from its heads towards them; in
+  release 1.8 the upper buffers stood near the die's middle and drove heads up
+  to 1.6 mm away.
+- A trunk net that still reads over 0.36 ns, with its loads together far off,
+  gets a repeater halfway to them; two repeaters serve the far heads. The tree
+  stage's speed-up runs until no cell is left to mend (up to 12 passes, was 3),
+  with a limit of 0.28 ns on the trunk.
+- The global route stage slows a gated branch buffer only while its edge reads
+  at most 0.22 ns there, since global routes read the ruled branch nets about
+  a third lighter than the extraction after routing.
+- The timing summary counts the pins over the constraints' and the libraries'
+  slew, capacitance and fanout limits in both modes at every corner, the
+  clock paths under their own limit, gives the pin nearest its slew limit, and
+  fails on any pin over; its bad input tightens the clock limit to 0.05 ns,
+  and ``make signoff`` runs it.
+- Release 1.9 is pin-compatible with release 1.8: the pins and the floorplan
+  are the same. The tree has 446 nets above the leaves (476) and 1,006
+  ``clk_core`` tree buffers (1,036), and the power on the workload fell by
+  2.32 mW, to 115.56 mW, with the shorter trunk wire (run 34 recorded no share
+  by group to compare).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The sign-off command's electrical check held the pins to the libraries' and
+  the constraints' data limit, and did not report the clock pins of release
+  1.8 over the constraints' clock limit. The project's timing summary stands
+  in for that part; it reads the flow's own extraction with the kit's rules,
+  not the sign-off's parasitics. On release 1.8's layout it counts 92 pins
+  over, the worst at 0.55 ns.
+- The latest path of ``clk_core`` has three trunk stages, against two in
+  release 1.8; insertion is 3.287 ns against the 3.5 ns cap.
+- The SRAM data pins read within 0.03 ns of the 0.75 ns data limit on two of
+  the layouts that led to this one (run record 35); run 35 has none over.
+- The sign-off's own comparison of the final netlist with the RTL rests on
+  random cycles for 977 of 22,162 compare points; the project's equivalence
+  chain proves the final netlist.
+
+Release 1.8 stays buildable: ``make signoff SIGNOFF_FLAGS=--record
+THREADS=8`` on a clean checkout of commit 467df18 rebuilds it, as release run
+34 did; its layout has the 92 clock pins over the clock limit.
+
 Release 1.8
 -----------
 

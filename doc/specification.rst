@@ -49,7 +49,8 @@ fill and decap (run 17: 69,929). Release 1.3's RTL, with ``DROPS`` saturating,
 synthesizes to 49,058 cells, its ECO on run 20's layout holds 65,851 (run 21),
 and release 1.4's layout of that RTL 66,483 (run 22). Release 1.8's layout of
 that RTL with the patches of ``eco/series``, which synthesizes to 48,793
-cells, holds 66,120 besides its 631 spare cells (run 34).
+cells, holds 66,120 besides its 631 spare cells (run 34), and release 1.9's
+layout of the same netlist, with a new clock trunk, 65,715 (run 35).
 
 Number formats
 --------------
@@ -559,7 +560,7 @@ to met4, and power uses met4 and met5.
 Spare clusters stand over the rows of the logic, 239 um apart before each is
 drawn towards the middle of its logic, so that every synthesized cell lies
 within 150 um of one (see Spare cells). The picture shows the 65 clusters
-over the synthesized cells of release run 34: clusters with ``clk_core`` flops
+over the synthesized cells of release run 35: clusters with ``clk_core`` flops
 in red, the one with ``clk_fabric`` flops beside the AHB bridge in orange,
 gates alone in green, each with its 150 um reach, and the SRAMs in grey.
 
@@ -661,23 +662,23 @@ budget counts the spread of the arrivals at the same pins at ss without the OCV
 and aging derates, so it leaves 0.3 ns of the 0.6 ns limit to the derates.
 
 ================================================ ========= ================
-Spread of ``clk_core``, release run 34           Measured  Budget or limit
+Spread of ``clk_core``, release run 35           Measured  Budget or limit
 ================================================ ========= ================
-Tree's own spread, no derate                     0.276 ns  0.3 ns budget
-Skew of the clock tree check, late derates       0.305 ns  0.6 ns limit
-Sign-off's skew, mean of early and late,         0.284 ns
+Tree's own spread, no derate                     0.274 ns  0.3 ns budget
+Skew of the clock tree check, late derates       0.302 ns  0.6 ns limit
+Sign-off's skew, mean of early and late,         0.280 ns
 registers alone, on its own extraction
 ================================================ ========= ================
 
-The figures are from release run 34 (run record 34), on the flow's extraction
+The figures are from release run 35 (run record 35), on the flow's extraction
 unless named: the spread from the hand-off check's table of clock arrivals,
 the skew from ``make clock-tree-check`` and the sign-off's ``clock_skew_ns``.
-The tree's own spread meets its budget with 0.024 ns to spare, which releases
+The tree's own spread meets its budget with 0.026 ns to spare, which releases
 1.2 (0.315 ns), 1.4 (0.375 ns) and 1.5 (0.395 ns) did not, and the skew meets
-its limit. Before the balance stage the route stage left 0.398 ns, as the
-balance stage reads it behind the port driver. The latest branch is copy 3 of
-the lane gate, with 50 registers behind one of its four branch buffers, a
-``clkbuf_16`` (the balance stage's ``clock_balance.txt``). In release 1.5 it
+its limit. Before the balance stage the route stage left 0.424 ns, as the
+balance stage reads it behind the port driver. The latest branch is copy 4 of
+the lane gate, with 136 registers behind its branch buffer, a ``clkbuf_16``
+(the balance stage's ``clock_balance.txt``). In release 1.5 it
 was also a copy of the lane gate, which only a faster head could make earlier,
 at the cost of the lane registers' setup (run record 28).
 Clock gates with a test enable
@@ -685,8 +686,16 @@ cover the lanes, the correlator, the decoder, the waveform table writes and the
 output packer. ``clk_fabric`` clocks only the AHB bridge.
 
 The tree is built by script. Every register and SRAM clock pin sits behind a
-root, an upper buffer and one branch, and every branch begins with a head
-buffer of its own:
+root, a middle buffer, an upper buffer and one branch, and every branch begins
+with a head buffer of its own. The middle buffers stand together 60% of the
+way from the pin to the middle of all heads, so that the root drives one wire
+of about 600 um, and each drives one upper buffer, which stands halfway from
+the middle of its heads towards them, so that no trunk wire runs past its
+heads and back. Where a trunk net whose loads lie together far off still reads
+over 0.36 ns, a repeater halfway to those loads takes them: in release run 35,
+two repeaters, one with two copies, serve the far heads in the west and in the
+north-east, among them the heads of the clock pins of ``u_sample_ram1`` and
+``u_llr_ram1`` (run record 35):
 
 .. list-table::
    :header-rows: 1
@@ -699,31 +708,35 @@ buffer of its own:
    * - Root
      - ``clkbuf_16`` at the pin, driving the trunk north through the channel between the south metric banks
      - copies
-     - 0.987
+     - 0.551
+   * - Middle
+     - ``clkbuf_16``, one for each upper buffer, all together 60% of the way from the pin to the middle of all heads
+     - 1, with the upper buffer's copies
+     - 0.574
    * - Upper
-     - ``clkbuf_16``, drawn 80% of the way from the middle of its heads towards the middle of all heads
+     - ``clkbuf_16``, drawn 50% of the way from the middle of its heads towards the middle buffers
      - 8 or less
-     - 0.638
+     - 0.569
    * - Head
      - ``clkbuf_4`` against the left of a clock gate; ``clkbuf_8`` for other branches; or a delay cell chosen to balance the branch
      - 1
-     - 0.289
+     - 0.336
    * - Gate
      - ``sdlclkp_4`` or one of its copies; in the other branches a second ``clkbuf_8`` against the right of the head
      - 1
-     - 0.459
+     - 0.432
    * - Branch buffer
      - ``clkbuf_16``, against the right of the gate in a gated branch and of the second buffer in the others
      - 1 to 8 leaves
-     - 0.450
+     - 0.410
    * - Leaf
      - ``clkbuf_8`` or ``clkbuf_16`` in the middle of its registers
      - 24 or fewer
-     - 0.468
+     - 0.407
    * - Total
      -
      -
-     - 3.294
+     - 3.287
 
 A gated branch has all six levels. An ungated branch and an SRAM branch have
 a second ``clkbuf_8`` behind the head where a gated branch has its gate, so
@@ -737,16 +750,19 @@ release 1.2 does not, since those copies, their heads and branches drew
 
 The tree is aimed at 3.2 ns on the placement estimate, which leaves 0.3 ns of
 the 3.5 ns limit to routing. The last column gives each level's routed delay
-along the latest path of release run 34 (``make clock-levels`` on that run's
+along the latest path of release run 35 (``make clock-levels`` on that run's
 final database), at ss, 1.60 V, 100 C with the 6% aging derate on top of 5%
 OCV: from the output of the level above, or from the clock edge at the port's
 driving cell for the root, to the output of the level, with the wire between.
-The total also holds the 0.003 ns of the leaf's wire to the register. That
-path ends at a demodulator state register behind copy 3 of the lane gate.
-Its head is a ``clkbuf_2``, to which the balance stage slowed a ``clkbuf_4``,
-its gate drives the branch buffer and three copies of it, the copy on the path
-drives 5 leaves, and the leaf is a ``clkbuf_8`` with 11 registers (run 22:
-0.98, 0.66, 0.38, 0.43, 0.48 and 0.49 ns, 3.41 ns).
+The total also holds the 0.009 ns of the leaf's wire to the register. That
+path runs through the root, with 8 loads, the middle buffer of upper buffer
+6, which drives that buffer and three copies of it, and one of the copies, to
+a lane register behind
+copy 4 of the lane gate. Its head is a ``clkbuf_2``, to which the balance stage
+slowed a ``clkbuf_4``, its gate drives the branch buffer and two copies of it,
+the branch buffer drives 6 leaves, and the leaf is a ``clkbuf_16`` with 23
+registers (run 34, without the middle level: 0.99, 0.64, 0.29, 0.46, 0.45 and
+0.47 ns, 3.29 ns).
 
 Every net into a clock gate is a few micrometres long: a gate's clock pin is the
 clock pin of its latch, so the global router takes the net for a leaf net and
@@ -761,11 +777,15 @@ typical corner on register clock pins, which is about 0.26 ns at the slow
 corner, and routed leaves read up to a tenth slower than placed ones, so the
 leaves are aimed at 0.18 ns on the placement estimate. A ``clkbuf_16`` meets
 that with 24 registers within a 150 um box. Above the leaves every net is
-aimed at 0.20 ns on the placement estimate, under the 0.40 ns clock limit. The
-double-width trunks halve the wire resistance but not the capacitance that a
-driver sees, so a driver whose edge reads slower than the aim is copied, and
-each copy takes the half of the loads on one side; a copied gate takes a head
-of its own.
+aimed at 0.20 ns on the placement estimate, and the trunk (root, middle and
+upper buffers) at 0.28 ns, under the 0.40 ns clock limit. The double-width
+trunks halve the wire resistance but not the capacitance that a driver sees,
+so a driver whose edge reads slower than the aim is copied, and each copy takes
+the half of the loads on one side; a copied gate takes a head of its own. A
+copy stands beside its cell, so it cannot shorten a wire to loads that lie
+together far off: there the trunk takes a repeater (above). In release 1.8 the
+upper buffers stood near the die's middle, and 92 clock pins of the trunk read
+over 0.40 ns at ss, up to 0.55 ns (run record 35).
 
 Large clock gates are copied, one copy for every group of at most 256 of
 their registers within a 600 um box, and each copy sits at the middle of its
@@ -842,7 +862,7 @@ the order of their mean location, so that chain neighbours share a clock branch
 and need few hold buffers. Chains 0 to 6 hold the ``clk_core`` flops and are
 balanced, and chain 7 holds the ``clk_fabric`` flops, the spare flops of each
 clock among them (1,025 flops in each of chains 0, 1, 2, 4 and 5, 1,026 in
-chains 3 and 6 and 95 in chain 7 in run 34). No chain ends on a synchronizer's
+chains 3 and 6 and 95 in chain 7 in run 35). No chain ends on a synchronizer's
 first stage. ``scan_en`` enables every clock gate, and ``test_mode`` bypasses
 the core reset synchronizer.
 

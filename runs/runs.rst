@@ -466,3 +466,23 @@ Table
      - 0 DRC markers
      - 48,793 synthesized, 66,120 placed and 631 spares
      - 669,186
+   * - `release 1.9 layouts 1 to 6 <35_release_1_9.rst>`_
+     - working trees on d3481ff, then 3a0f752
+     - clock trunk under the 0.40 ns clock transition limit: repeaters, middle buffers, slowing limit of gated branch buffers on global routes; 6 chosen (commit 3a0f752)
+     - 6: +0.607 (flow), +0.712 (sign-off)
+     - 0.000
+     - 6: +0.070 (fast, sign-off)
+     - 0 beyond tracks
+     - not run
+     - 48,793 synthesized
+     - not read
+   * - `release 1.9 run 35 <35_release_1_9.rst>`_
+     - 2de8033
+     - whole sign-off, clean checkout; SIGNOFF PASS, 29 passed; every project check but the clock diode check
+     - +0.712
+     - 0.000
+     - +0.070 (fast)
+     - 0 beyond tracks
+     - 0 DRC markers
+     - 48,793 synthesized, 65,715 placed and 631 spares
+     - 665,890
