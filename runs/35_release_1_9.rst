@@ -166,6 +166,13 @@ release 1.8's three. The route stage of run 35 needed no diode at the kit's
 ratios, and the sign-off's antenna check passes. The check stays as it is,
 failing, and is a listed miss of release 1.9.
 
+CI
+--
+
+``.ci/run`` on a clean clone of commit 1cbb9bc, with the release's documents,
+an empty home folder and the locked files beside it: 13 passed, 0 failed, in
+about 19 minutes; its spare reach check gave 141.8 um on the placed design.
+
 Open
 ----
 
